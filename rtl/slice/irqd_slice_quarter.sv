@@ -1,0 +1,150 @@
+// ============================================================================
+// irqd_slice_quarter.sv : quarter tree, quarter bests and their masks
+// ============================================================================
+
+module irqd_slice_quarter
+  import irqd_slice_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        clear,
+  input  logic                                        test_mode,
+
+  // Summary word written in slot cycle 2
+  input  logic                                        word_valid,
+  input  logic [3:0]                                  word_core,
+  input  logic [1:0]                                  word_quarter,
+  input  summary_entry_t [SUMMARY_ENTRIES-1:0]        word_entry,
+
+  // Younger operations in flight
+  input  logic                                        update_issue,
+  input  slot_t                                       update_slot,
+  input  slot_t                                       stage1,
+  input  slot_t                                       stage2,
+
+  // Activation granted this cycle
+  input  logic                                        grant_shared,
+  input  logic [3:0]                                  grant_core,
+  input  logic [10:0]                                 grant_id,
+
+  output quarter_best_t [CORES-1:0][QUARTERS-1:0]     quarter_best,
+  output logic [CORES-1:0][QUARTERS-1:0]              quarter_mask
+);
+
+  // --------------------------------------------------------------------------
+  // Quarter tree (slot cycle 3)
+  // --------------------------------------------------------------------------
+  quarter_best_t [15:0] leaf;
+  quarter_best_t [7:0]  level1;
+  quarter_best_t [3:0]  level2;
+  quarter_best_t [1:0]  level3;
+  quarter_best_t        new_best;
+
+  always_comb begin
+    for (int j = 0; j < SUMMARY_ENTRIES; j++) begin
+      leaf[j].valid     = word_entry[j].valid;
+      leaf[j].level     = word_entry[j].level;
+      leaf[j].group_bit = word_entry[j].group_bit;
+      leaf[j].position  = {4'(j), word_entry[j].index};
+    end
+    for (int j = 0; j < 8; j++)
+      level1[j] = quarter_pick(leaf[2*j], leaf[2*j+1]);
+    for (int j = 0; j < 4; j++)
+      level2[j] = quarter_pick(level1[2*j], level1[2*j+1]);
+    for (int j = 0; j < 2; j++)
+      level3[j] = quarter_pick(level2[2*j], level2[2*j+1]);
+    new_best = quarter_pick(level3[0], level3[1]);
+  end
+
+  // --------------------------------------------------------------------------
+  // Mask of the new quarter best
+  // --------------------------------------------------------------------------
+  // The new best stays masked while a younger CLEAR, PRIORITY or TAKE names it
+  logic [10:0] new_id;
+  logic        issue_new_names;
+  logic        stage1_names;
+  logic        stage2_names;
+  logic        grant_names;
+  logic        new_masked;
+
+  assign new_id = {word_quarter, new_best.position};
+
+  assign issue_new_names = update_issue && update_slot.core == word_core
+                        && ((update_slot.mask_first && update_slot.first_id == new_id)
+                         || (update_slot.mask_second && update_slot.second_id == new_id));
+
+  assign stage1_names = stage1.valid && stage1.core == word_core
+                     && ((stage1.mask_first && stage1.first_id == new_id)
+                      || (stage1.mask_second && stage1.second_id == new_id));
+
+  assign stage2_names = stage2.valid && stage2.core == word_core
+                     && ((stage2.mask_first && stage2.first_id == new_id)
+                      || (stage2.mask_second && stage2.second_id == new_id));
+
+  assign grant_names = grant_shared && grant_core == word_core && grant_id == new_id;
+
+  assign new_masked = new_best.valid && (issue_new_names || stage1_names || stage2_names || grant_names);
+
+  // --------------------------------------------------------------------------
+  // Mask of an update at issue
+  // --------------------------------------------------------------------------
+  // The mask is set at issue, so the winner of the next cycle already leaves
+  // the ID out. A TAKE can issue two cycles later at the earliest, so no ID
+  // that an earlier CLEAR found set is ever activated.
+  quarter_best_t current_best;
+  logic [10:0]   current_id;
+  logic          issue_names;
+
+  assign current_best = quarter_best[update_slot.core][update_slot.group[5:4]];
+  assign current_id   = {update_slot.group[5:4], current_best.position};
+
+  assign issue_names = update_issue && current_best.valid
+                    && ((update_slot.mask_first && update_slot.first_id == current_id)
+                     || (update_slot.mask_second && update_slot.second_id == current_id));
+
+  // --------------------------------------------------------------------------
+  // Quarter best banks, one clock gate per core
+  // --------------------------------------------------------------------------
+  for (genvar c = 0; c < CORES; c++) begin : g_core
+    logic                         bank_enable;
+    logic                         bank_clk;
+    quarter_best_t [QUARTERS-1:0] bank;
+
+    assign bank_enable = clear || (word_valid && word_core == 4'(c));
+
+    irqd_clock_gate u_bank_gate (
+      .clk       (clk),
+      .enable    (bank_enable),
+      .test_mode (test_mode),
+      .gated_clk (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      if (clear)
+        bank <= '0;
+      else
+        bank[word_quarter] <= new_best;
+    end
+
+    assign quarter_best[c] = bank;
+
+    for (genvar q = 0; q < QUARTERS; q++) begin : g_quarter
+      logic written;
+      logic granted;
+      logic named;
+
+      assign written = word_valid && word_core == 4'(c) && word_quarter == 2'(q);
+      assign granted = grant_shared && grant_core == 4'(c) && grant_id[10:9] == 2'(q);
+      assign named   = issue_names && update_slot.core == 4'(c) && update_slot.group[5:4] == 2'(q);
+
+      always_ff @(posedge clk) begin
+        if (clear)
+          quarter_mask[c][q] <= 1'b0;
+        else if (written)
+          quarter_mask[c][q] <= new_masked;
+        else if (granted || named)
+          quarter_mask[c][q] <= 1'b1;
+      end
+    end
+  end
+
+endmodule
