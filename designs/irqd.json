@@ -3,28 +3,101 @@
   "files": [
     "rtl/irqd_pkg.sv",
     "rtl/irqd_slice_pkg.sv",
-    "rtl/lib/irqd_clock_gate.sv"
+    "rtl/top/irqd_top_pkg.sv",
+    "rtl/lib/irqd_async_fifo.sv",
+    "rtl/lib/irqd_clock_gate.sv",
+    "rtl/lib/irqd_handshake.sv",
+    "rtl/lib/irqd_reset_sync.sv",
+    "rtl/lib/irqd_sync.sv",
+    "rtl/mem/irqd_sram_config.sv",
+    "rtl/mem/irqd_sram_mirror.sv",
+    "rtl/mem/irqd_sram_msi_table.sv",
+    "rtl/mem/irqd_sram_pending.sv",
+    "rtl/mem/irqd_sram_private.sv",
+    "rtl/mem/irqd_sram_summary.sv",
+    "rtl/slice/irqd_slice.sv",
+    "rtl/slice/irqd_slice_bist.sv",
+    "rtl/slice/irqd_slice_core.sv",
+    "rtl/slice/irqd_slice_issue.sv",
+    "rtl/slice/irqd_slice_loop.sv",
+    "rtl/slice/irqd_slice_notify.sv",
+    "rtl/slice/irqd_slice_private.sv",
+    "rtl/slice/irqd_slice_quarter.sv",
+    "rtl/slice/irqd_slice_receive.sv",
+    "rtl/slice/irqd_slice_round_robin.sv",
+    "rtl/slice/irqd_slice_sweep.sv",
+    "rtl/slice/irqd_slice_transmit.sv",
+    "rtl/slice/irqd_slice_update_queue.sv",
+    "rtl/top/irqd.sv",
+    "rtl/top/irqd_ahb_slave.sv",
+    "rtl/top/irqd_bist.sv",
+    "rtl/top/irqd_fanout.sv",
+    "rtl/top/irqd_fanout_capture.sv",
+    "rtl/top/irqd_init_sweep.sv",
+    "rtl/top/irqd_line_sync.sv",
+    "rtl/top/irqd_lookup.sv",
+    "rtl/top/irqd_msg_skid.sv",
+    "rtl/top/irqd_notify.sv",
+    "rtl/top/irqd_register_engine.sv",
+    "rtl/top/irqd_retarget.sv",
+    "rtl/top/irqd_table_arbiter.sv",
+    "rtl/top/irqd_translate.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "main_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "fabric_clk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "main_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "main_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "main_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "irqd_tb",
     "files": [],
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/irqd_model.py",
-  "macros": ["fakeram7_2048x39", "fakeram7_256x32", "irqd_slice"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_256x32",
+    "irqd_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/irqd/config.mk", "sdc": ["constraints/irqd.func.sdc"]},
-  "goal": {"figure": "all_levels_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/irqd/config.mk",
+    "sdc": [
+      "constraints/irqd.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "all_levels_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

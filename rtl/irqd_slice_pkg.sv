@@ -187,22 +187,6 @@ package irqd_slice_pkg;
   // --------------------------------------------------------------------------
   // Selection order
   // --------------------------------------------------------------------------
-  // Lower level wins; the ID breaks ties, and a private candidate beats a shared one
-  function automatic logic candidate_beats(candidate_t challenger, candidate_t holder);
-    logic result;
-    if (!challenger.valid)
-      result = 1'b0;
-    else if (!holder.valid)
-      result = 1'b1;
-    else if (challenger.level != holder.level)
-      result = challenger.level < holder.level;
-    else if (challenger.is_private != holder.is_private)
-      result = challenger.is_private;
-    else
-      result = challenger.id < holder.id;
-    return result;
-  endfunction
-
   function automatic logic summary_beats(summary_entry_t challenger, summary_entry_t holder);
     logic result;
     if (!challenger.valid)

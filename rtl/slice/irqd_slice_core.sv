@@ -117,26 +117,28 @@ module irqd_slice_core
 
   assign threshold = queue_minimum;
 
+  delivery_entry_t [DELIVERY_DEPTH-1:0] next_entry;
+
+  always_comb begin
+    for (int i = 0; i < DELIVERY_DEPTH; i++) begin
+      delivery_entry_t value;
+      value = entry[i];
+      if (acknowledge_commit && entry_match[i])
+        value.valid = 1'b0;
+      else if (grant_allocate && free_slot[i])
+        value = {1'b1, grant_entry.is_private, grant_entry.id, grant_entry.level};
+      else if (direct_allocate && direct_slot[i])
+        value = {1'b1, 1'b0, direct_entry.id, direct_entry.level};
+      next_entry[i] = value;
+    end
+  end
+
   always_ff @(posedge bank_clk) begin
     if (clear) begin
       entry   <= '0;
       running <= irqd_pkg::PRIORITY_IDLE;
     end else begin
-      for (int i = 0; i < DELIVERY_DEPTH; i++) begin
-        if (acknowledge_commit && entry_match[i])
-          entry[i].valid <= 1'b0;
-        else if (grant_allocate && free_slot[i]) begin
-          entry[i].valid      <= 1'b1;
-          entry[i].is_private <= grant_entry.is_private;
-          entry[i].id         <= grant_entry.id;
-          entry[i].level      <= grant_entry.level;
-        end else if (direct_allocate && direct_slot[i]) begin
-          entry[i].valid      <= 1'b1;
-          entry[i].is_private <= 1'b0;
-          entry[i].id         <= direct_entry.id;
-          entry[i].level      <= direct_entry.level;
-        end
-      end
+      entry <= next_entry;
       if (running_write)
         running <= running_level;
     end
@@ -177,12 +179,14 @@ module irqd_slice_core
     candidate[0].is_private = 1'b1;
     candidate[0].id         = {6'd0, private_best.id};
     for (int q = 0; q < QUARTERS; q++) begin
-      candidate[q+1].valid      = quarter_best[q].valid;
-      candidate[q+1].held       = quarter_mask[q];
-      candidate[q+1].level      = quarter_best[q].level;
-      candidate[q+1].group_bit  = quarter_best[q].group_bit;
-      candidate[q+1].is_private = 1'b0;
-      candidate[q+1].id         = {2'(q), quarter_best[q].position};
+      candidate_t value;
+      value.valid      = quarter_best[q].valid;
+      value.held       = quarter_mask[q];
+      value.level      = quarter_best[q].level;
+      value.group_bit  = quarter_best[q].group_bit;
+      value.is_private = 1'b0;
+      value.id         = {2'(q), quarter_best[q].position};
+      candidate[q+1]   = value;
     end
   end
 

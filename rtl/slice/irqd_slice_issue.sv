@@ -70,6 +70,7 @@ module irqd_slice_issue
   logic [6:0]  set_level;
   logic [10:0] set_id;
   candidate_t  core_winner;
+  logic [QUARTERS-1:0] core_mask;
   logic        beats_winner;
   logic        beats_flight;
   logic        direct_ok;
@@ -78,6 +79,7 @@ module irqd_slice_issue
   assign set_level   = merge_first.data[6:0];
   assign set_id      = merge_first.id;
   assign core_winner = winner[set_core];
+  assign core_mask   = quarter_mask[set_core];
 
   // Strictly lower level: the winner may be granted in this same cycle, and
   // the SET must then still be below it in the delivery queue.
@@ -101,7 +103,7 @@ module irqd_slice_issue
                   && beats_flight
                   && set_level < threshold[set_core]
                   && direct_room[set_core]
-                  && !quarter_mask[set_core][set_id[10:9]]
+                  && !core_mask[set_id[10:9]]
                   && !private_block[set_core];
 
   // --------------------------------------------------------------------------

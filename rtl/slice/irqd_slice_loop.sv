@@ -147,18 +147,20 @@ module irqd_slice_loop
   summary_entry_t [31:0] leaf;
   summary_entry_t [15:0] level1;
   summary_entry_t [7:0]  level2;
-  mirror_entry_t         mirror_entry [32];
 
   assign group_bits = stage1.from_register ? follow_word : merged_word[32*stage1.group[1:0] +: 32];
 
   always_comb begin
     for (int k = 0; k < GROUP_SIZE; k++) begin
-      mirror_entry[k]    = new_mirror[8*k +: 8];
-      leaf[k].spare      = 2'd0;
-      leaf[k].valid      = group_bits[k] && !(stage1.exclude_valid && stage1.exclude_index == 5'(k));
-      leaf[k].group_bit  = mirror_entry[k].group_bit;
-      leaf[k].level      = mirror_entry[k].level;
-      leaf[k].index      = 5'(k);
+      mirror_entry_t  entry;
+      summary_entry_t value;
+      entry           = new_mirror[8*k +: 8];
+      value.spare     = 2'd0;
+      value.valid     = group_bits[k] && !(stage1.exclude_valid && stage1.exclude_index == 5'(k));
+      value.group_bit = entry.group_bit;
+      value.level     = entry.level;
+      value.index     = 5'(k);
+      leaf[k]         = value;
     end
     for (int k = 0; k < 16; k++)
       level1[k] = summary_pick(leaf[2*k], leaf[2*k+1]);

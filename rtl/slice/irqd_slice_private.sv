@@ -59,8 +59,7 @@ module irqd_slice_private
 
   state_t          state;
   private_event_t  current;
-  logic [3:0]      read_word;
-  logic            read_last;
+  logic            rebuild_done;
   logic            data_valid;
   logic            data_last;
   logic [2:0]      data_word;
@@ -213,10 +212,48 @@ module irqd_slice_private
   assign set_candidate = entry_candidate(new_entry, current.id);
 
   // --------------------------------------------------------------------------
-  // Rebuild: eight words of the core, ascending
+  // Pending map
   // --------------------------------------------------------------------------
-  private_best_t word_best;
-  private_best_t [3:0] word_candidate;
+  // A copy of the pending bits, so that a rebuild reads only the words that
+  // hold a pending entry.
+  logic [CORES-1:0][PRIVATE_IDS-1:0] pending_map;
+  logic [PRIVATE_IDS-1:0]            core_pending;
+  logic [PRIVATE_WORDS-1:0]          pending_words;
+
+  always_comb begin
+    core_pending = pending_map[current.core];
+    core_pending[current.id] = new_entry.pending;
+    for (int w = 0; w < PRIVATE_WORDS; w++)
+      pending_words[w] = |core_pending[4*w +: 4];
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      pending_map <= '0;
+    else if (state == STATE_MODIFY)
+      pending_map[current.core] <= core_pending;
+  end
+
+  // --------------------------------------------------------------------------
+  // Rebuild: the core's pending words, ascending
+  // --------------------------------------------------------------------------
+  logic [PRIVATE_WORDS-1:0] scan;
+  logic [2:0]               scan_word;
+  logic [PRIVATE_WORDS-1:0] scan_rest;
+  logic                     scan_read;
+  private_best_t            word_best;
+  private_best_t [3:0]      word_candidate;
+
+  always_comb begin
+    scan_word = '0;
+    for (int w = PRIVATE_WORDS - 1; w >= 0; w--)
+      if (scan[w])
+        scan_word = 3'(w);
+    scan_rest            = scan;
+    scan_rest[scan_word] = 1'b0;
+  end
+
+  assign scan_read = state == STATE_REBUILD && scan != 0;
 
   always_comb begin
     for (int e = 0; e < 4; e++)
@@ -227,20 +264,21 @@ module irqd_slice_private
         word_best = word_candidate[e];
   end
 
-  assign read_last = read_word == 4'd7;
+  // A rebuild with no pending word ends in its first cycle with no best
+  assign rebuild_done = state == STATE_REBUILD && (data_last || (scan == 0 && !data_valid));
 
   always_ff @(posedge clk) begin
     if (clear) begin
       state      <= STATE_IDLE;
       current    <= '0;
-      read_word  <= '0;
+      scan       <= '0;
       data_valid <= 1'b0;
       data_last  <= 1'b0;
       data_word  <= '0;
     end else begin
-      data_valid <= state == STATE_REBUILD && !read_word[3];
-      data_last  <= state == STATE_REBUILD && read_last;
-      data_word  <= read_word[2:0];
+      data_valid <= scan_read;
+      data_last  <= scan_read && scan_rest == 0;
+      data_word  <= scan_word;
       case (state)
         STATE_IDLE: begin
           if (chosen.valid) begin
@@ -249,13 +287,16 @@ module irqd_slice_private
           end
         end
         STATE_MODIFY: begin
-          read_word <= '0;
-          state     <= rebuild ? STATE_REBUILD : STATE_IDLE;
+          scan  <= pending_words;
+          if (rebuild)
+            state <= STATE_REBUILD;
+          else
+            state <= STATE_IDLE;
         end
         STATE_REBUILD: begin
-          if (!read_word[3])
-            read_word <= read_word + 1'b1;
-          if (data_last)
+          if (scan_read)
+            scan <= scan_rest;
+          if (rebuild_done)
             state <= STATE_IDLE;
         end
         default: state <= STATE_IDLE;
@@ -273,7 +314,7 @@ module irqd_slice_private
   // --------------------------------------------------------------------------
   // u_private port
   // --------------------------------------------------------------------------
-  assign private_ce         = chosen.valid || state == STATE_MODIFY || (state == STATE_REBUILD && !read_word[3]);
+  assign private_ce         = chosen.valid || state == STATE_MODIFY || scan_read;
   assign private_write      = state == STATE_MODIFY && current.kind != PRIVATE_EVENT_READ;
   assign private_write_data = modified_word;
 
@@ -281,7 +322,7 @@ module irqd_slice_private
     if (state == STATE_MODIFY)
       private_address = {current.core, current.id[4:2]};
     else if (state == STATE_REBUILD)
-      private_address = {current.core, read_word[2:0]};
+      private_address = {current.core, scan_word};
     else
       private_address = {chosen.core, chosen.id[4:2]};
   end
@@ -303,14 +344,14 @@ module irqd_slice_private
                                       || (set_candidate.level == private_best[c].level && set_candidate.id < private_best[c].id)))
             private_best[c] <= set_candidate;
         end
-        if (data_last && current.core == 4'(c))
-          private_best[c] <= word_best;
+        if (rebuild_done && current.core == 4'(c))
+          private_best[c] <= data_last ? word_best : '0;
 
         if (take_request && take_core == 4'(c))
           private_mask[c] <= 1'b1;
         else if (state == STATE_MODIFY && current.core == 4'(c) && rebuild)
           private_mask[c] <= 1'b1;
-        else if (data_last && current.core == 4'(c) && !take_pending[c])
+        else if (rebuild_done && current.core == 4'(c) && !take_pending[c])
           private_mask[c] <= 1'b0;
       end
     end

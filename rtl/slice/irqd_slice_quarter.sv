@@ -41,10 +41,14 @@ module irqd_slice_quarter
 
   always_comb begin
     for (int j = 0; j < SUMMARY_ENTRIES; j++) begin
-      leaf[j].valid     = word_entry[j].valid;
-      leaf[j].level     = word_entry[j].level;
-      leaf[j].group_bit = word_entry[j].group_bit;
-      leaf[j].position  = {4'(j), word_entry[j].index};
+      summary_entry_t entry;
+      quarter_best_t  value;
+      entry           = word_entry[j];
+      value.valid     = entry.valid;
+      value.level     = entry.level;
+      value.group_bit = entry.group_bit;
+      value.position  = {4'(j), entry.index};
+      leaf[j]         = value;
     end
     for (int j = 0; j < 8; j++)
       level1[j] = quarter_pick(leaf[2*j], leaf[2*j+1]);
@@ -90,11 +94,13 @@ module irqd_slice_quarter
   // The mask is set at issue, so the winner of the next cycle already leaves
   // the ID out. A TAKE can issue two cycles later at the earliest, so no ID
   // that an earlier CLEAR found set is ever activated.
-  quarter_best_t current_best;
-  logic [10:0]   current_id;
-  logic          issue_names;
+  quarter_best_t [QUARTERS-1:0] current_core;
+  quarter_best_t                current_best;
+  logic [10:0]                  current_id;
+  logic                         issue_names;
 
-  assign current_best = quarter_best[update_slot.core][update_slot.group[5:4]];
+  assign current_core = quarter_best[update_slot.core];
+  assign current_best = current_core[update_slot.group[5:4]];
   assign current_id   = {update_slot.group[5:4], current_best.position};
 
   assign issue_names = update_issue && current_best.valid

@@ -147,11 +147,13 @@ module irqd_slice_receive
   // a sweep are dropped, and their credit is returned.
   always_comb begin
     for (int i = 0; i <= BUFFER_DEPTH; i++) begin
-      marked[i] = line[i];
+      flit_t value;
+      value = line[i];
       if (apply_select[i]) begin
-        marked[i].applied = 1'b1;
-        marked[i].finish  = apply && ((is_acknowledge && matched) || is_end || is_private_pend);
+        value.applied = 1'b1;
+        value.finish  = apply && ((is_acknowledge && matched) || is_end || is_private_pend);
       end
+      marked[i] = value;
     end
   end
 
@@ -210,12 +212,15 @@ module irqd_slice_receive
   // Private pend and clear flits not yet finished
   always_comb begin
     for (int i = 0; i <= BUFFER_DEPTH; i++) begin
-      private_waiting[i]       = '0;
-      private_waiting[i].valid = line[i].valid
-                              && (line[i].kind == CLUSTER_PRIVATE_SET || line[i].kind == CLUSTER_PRIVATE_CLEAR);
-      private_waiting[i].kind  = (line[i].kind == CLUSTER_PRIVATE_SET) ? PRIVATE_EVENT_SET : PRIVATE_EVENT_CLEAR;
-      private_waiting[i].core  = line[i].core;
-      private_waiting[i].id    = line[i].id[4:0];
+      flit_t          stored;
+      private_event_t value;
+      stored      = line[i];
+      value       = '0;
+      value.valid = stored.valid && (stored.kind == CLUSTER_PRIVATE_SET || stored.kind == CLUSTER_PRIVATE_CLEAR);
+      value.kind  = (stored.kind == CLUSTER_PRIVATE_SET) ? PRIVATE_EVENT_SET : PRIVATE_EVENT_CLEAR;
+      value.core  = stored.core;
+      value.id    = stored.id[4:0];
+      private_waiting[i] = value;
     end
   end
 

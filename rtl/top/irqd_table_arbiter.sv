@@ -87,23 +87,32 @@ module irqd_table_arbiter
   // Grant
   // --------------------------------------------------------------------------
   // Lookups come first, but a waiting write-back or register access takes the
-  // third cycle. Between the two, the one served last yields.
+  // third cycle. Between the two, the one served last yields. The choice is
+  // made without the port being open, so the slot, and with it the table
+  // address, does not wait on the occupancy and hold terms.
   logic [1:0] lost_count;
   logic       prefer_line;
   logic       prefer_control;
+  logic       pick_lookup;
+  logic       pick_line;
+  logic       pick_control;
   logic       grant_lookup;
   logic       grant_other;
   logic       grant_line;
   logic       grant_control;
 
-  assign grant_lookup  = open & lookup_request & ~(other_request & (lost_count == 2'd2));
-  assign grant_other   = open & other_request & ~grant_lookup;
-  assign grant_line    = grant_lookup & line_request & (prefer_line | ~message_request);
-  assign grant_control = grant_other & control_request & (prefer_control | ~writeback_request);
+  assign pick_lookup  = lookup_request & ~(other_request & (lost_count == 2'd2));
+  assign pick_line    = line_request & (prefer_line | ~message_request);
+  assign pick_control = control_request & (prefer_control | ~writeback_request);
 
-  assign message_take   = grant_lookup & ~grant_line;
+  assign grant_lookup  = open & pick_lookup;
+  assign grant_other   = open & other_request & ~pick_lookup;
+  assign grant_line    = grant_lookup & pick_line;
+  assign grant_control = grant_other & pick_control;
+
+  assign message_take   = grant_lookup & ~pick_line;
   assign line_take      = grant_line;
-  assign writeback_take = grant_other & ~grant_control;
+  assign writeback_take = grant_other & ~pick_control;
   assign retarget_take  = grant_control & retarget_valid;
   assign register_take  = grant_control & ~retarget_valid;
 
@@ -130,21 +139,21 @@ module irqd_table_arbiter
   always_comb begin
     issue_valid = grant_lookup | grant_other;
     issue_slot  = '0;
-    if (message_take) begin
+    if (pick_lookup && !pick_line) begin
       issue_slot.kind = SLOT_LOOKUP;
       issue_slot.code = EVENT_SET;
       issue_slot.id   = message_id;
-    end else if (line_take) begin
+    end else if (pick_lookup) begin
       issue_slot.kind = SLOT_LOOKUP;
       issue_slot.code = line_code;
       issue_slot.id   = {3'd0, line_id};
-    end else if (writeback_take) begin
+    end else if (!pick_control) begin
       issue_slot.kind    = SLOT_WRITEBACK;
       issue_slot.id      = writeback_id;
       issue_slot.data[0] = writeback_active;
-    end else if (retarget_take) begin
+    end else if (retarget_valid) begin
       issue_slot = retarget_slot;
-    end else if (register_take) begin
+    end else begin
       issue_slot = register_slot;
     end
   end
