@@ -70,13 +70,31 @@
   ],
   "bench": {
     "top": "irqd_tb",
-    "files": [],
+    "files": [
+      "tb/top/irqd_tb_pkg.sv",
+      "tb/top/irqd_tb_ahb_master.sv",
+      "tb/top/irqd_tb_message_source.sv",
+      "tb/top/irqd_tb_wired_driver.sv",
+      "tb/top/irqd_tb_cluster.sv",
+      "tb/top/irqd_tb_scoreboard.sv",
+      "tb/top/irqd_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=storm",
+      "+test=retarget",
+      "+test=config_race",
+      "+test=wired",
+      "+test=reset_alone",
+      "+test=reset_sweep +reset=main +seed=2",
+      "+test=reset_sweep +reset=fabric +seed=3",
+      "+test=reset_sweep +reset=both +seed=5",
+      "+test=bist"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/irqd_model.py",
