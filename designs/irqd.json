@@ -101,6 +101,9 @@
   "macros": [
     "fakeram7_2048x39",
     "fakeram7_256x32",
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_128x64",
     "irqd_slice"
   ],
   "platform": "asap7",
