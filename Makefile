@@ -20,3 +20,22 @@ all: test
 # ----------------------------------------------------------------------------
 model:
 	$(MAKE) -C proto BUILD=$(abspath $(BUILD))/model
+
+# ----------------------------------------------------------------------------
+# Project tests and the landing checks
+# ----------------------------------------------------------------------------
+.PHONY: ci test-model test-latency test-xprop
+
+ci:
+	python3 scripts/ci.py
+
+test: test-model test-latency test-xprop
+
+test-model:
+	python3 -m pytest -q tests/model
+
+test-latency:
+	bash tests/latency/run.sh
+
+test-xprop:
+	bash tests/xprop/run.sh

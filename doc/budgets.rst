@@ -1,0 +1,269 @@
+.. ============================================================================
+.. budgets.rst : slice outline and port budgets
+.. ============================================================================
+
+==========================================
+otterburn-irqd: slice outline and budgets
+==========================================
+
+The redistributor slice ``irqd_slice`` is hardened once and placed four times
+along the south edge of the top, all R0. This datasheet derives the slice's
+outline from its measured cell area and its port budgets from the top's
+budgets. The budgets stand in the slice's SDC files and in the
+``[[timing.port]]`` entries of its sign-off configuration.
+
+1 Clock latency between the levels
+==================================
+
+The slice has its own clock tree. The top delivers ``main_clk`` to the
+slice's clock pin early by the slice's own insertion delay, so that the mean
+arrival at the slice's registers equals the mean arrival at the top's
+registers. A slice port budget counts from the slice's mean arrival, as a top
+budget counts from the top's.
+
+The two means can differ by the residual of that balance. Every budget
+below allows 30 ps for it (``e``), which is the ASAP7 bound that sign-off
+puts on the registers of port paths about their level's mean. The allowance
+makes a maximum delay later and a minimum delay earlier, so both setup and
+hold in the slice cover a top that misses the balance by up to 30 ps either
+way.
+
+2 Outline
+=========
+
+2.1 Height
+----------
+
+u_pending (fakeram_256x128, 16.72 x 84.0 um) stands at the west edge over the
+full height, with a 2 um row halo above and below it. The core height is
+therefore 84.0 + 2 x 2.0 = 88.0 um, rounded up to 326 rows of 0.27 um
+(88.02 um). No row is left above or below u_pending.
+
+2.2 Width
+---------
+
+Utilization is the placed standard-cell area, taps and repair buffers
+included, over the core area outside the macros, and its target at freeze is
+54%. Table 2.1 gives the figures from which the width is set.
+
+.. list-table:: Table 2.1 Area of the slice
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - standard cells after synthesis
+     - AREA_SYNTH um2
+     - synthesis report, 46,281 cells
+   * - standard cells after placement and repair
+     - AREA_PLACED um2
+     - placed database, taps and scan flops included
+   * - macros
+     - 4,877.9 um2
+     - 16.72 x 84.0 + 2 x 33.25 x 46.8 + 16.72 x 21.6
+   * - core area outside the macros at 54%
+     - AREA_FREE um2
+     - placed cell area / 0.54
+   * - core width at 88.02 um
+     - WIDTH um
+     - (free area + macro area) / 88.02, rounded up to the 0.054 um site
+
+The die adds 1.08 um (four rows) on every side, for the pins and the top's
+joins. Table 2.2 compares the result with the first plan.
+
+.. list-table:: Table 2.2 Slice outline
+   :header-rows: 1
+
+   * - Item
+     - First plan
+     - Derived
+   * - core (um)
+     - 140 x 88
+     - WIDTH x 88.02
+   * - die (um)
+     - about 140.5 x 92
+     - DIE_WIDTH x 90.18
+   * - utilization at placement
+     - 54%
+     - UTIL_PLACED
+
+The core is wider than the first plan because the synthesized slice has about
+1.9 times the estimated 25,000 cells. The width goes to the two logic
+columns. The loop column between u_pending and u_mirror is LOOP um wide, and
+the summary column east of u_summary takes the rest (SUMMARY um). u_mirror
+and u_summary stand flush with the north edge, 4 um apart, and u_private
+stands 4 um under u_mirror. A 4 um gap equals two row halos, so no row too
+short for its taps is left between macros.
+
+3 Port budgets
+==============
+
+3.1 Terms
+---------
+
+The delays in Table 3.1 are taken from the kit's RVT Liberty with a 5 fF
+load, at SS (0.63 V, 100 C) for maximum delays and FF for minimum delays.
+
+.. list-table:: Table 3.1 Terms of the budgets
+   :header-rows: 1
+
+   * - Term
+     - SS (ps)
+     - FF (ps)
+     - Meaning
+   * - t_cq
+     - 79
+     - 36
+     - clock to output of a top capture register (DFFHQNx2)
+   * - t_rep
+     - 54
+     - 16
+     - one BUFx4 repeater across the channel
+   * - t_pb
+     - 38 (54 into 5 fF)
+     - 16 (24 into 5 fF)
+     - the top's port buffer on a cluster port
+   * - t_su, t_h
+     - 9, 13
+     - 9, 7
+     - setup and hold of a top capture register
+   * - t_wire
+     - 720
+     - 190
+     - test wiring across the top's band, about 800 um repeated every 50 um
+   * - e
+     - 30
+     - 30
+     - clock mean allowance of section 1
+
+Every input is driven in the SDC by a BUFx4, which stands for the top's last
+stage, and every output drives 5 fF. Input and output delays therefore count
+the top's delay up to that stage and after the slice pin.
+
+3.2 Derivation
+--------------
+
+The cluster links meet the top's budget of 530 ps at the top's south port,
+with the top's port buffer between the slice pin and the port. The slices sit
+eight rows above the top's south core edge, so the wire from pin to pin is a
+few micrometres and is taken as zero.
+
+* Cluster input, maximum: 530 + t_pb + e = 598 ps, set to 600 ps.
+* Cluster input, minimum: 0 + t_pb(FF) - e = -14 ps, set to -15 ps.
+* Cluster output, maximum: 530 + t_pb(5 fF) + e = 614 ps, set to 620 ps.
+* Cluster output, minimum: the top port may change no earlier than 0 ps, so
+  the slice pin may change no earlier than e - t_pb(FF, 5 fF) = 6 ps, which
+  is an output delay of -6 ps, set to -10 ps.
+
+The update, notify and BIST ports meet capture registers of the top that sit
+in the band directly above each slice. One repeater is allowed across the
+channel.
+
+* Band input, maximum: t_cq + t_rep + e = 163 ps, set to 170 ps.
+* Band input, minimum: t_cq(FF) - e = 6 ps with no repeater, set to 0 ps.
+* Band output, maximum: t_rep + t_su + e = 93 ps, set to 100 ps.
+* Band output, minimum: the slice pin must hold for t_h(FF) + e = 37 ps, an
+  output delay of -37 ps, set to -40 ps.
+
+The scan ports reach the west test port, whose budget at the top is 470 ps.
+In shift mode they take the test wiring across the band. In functional and
+BIST mode they take the band budgets, because scan_in feeds only SI pins,
+which scan_enable holds off, and scan_out is the last flop of its chain.
+
+* Test input in shift mode, maximum: 470 + t_pb + t_wire + e = 1,258 ps, set
+  to 1,300 ps. Minimum: 0 ps.
+* Test output in shift mode, maximum: 470 + t_pb(5 fF) + t_wire + e = 1,274
+  ps, set to 1,300 ps. Minimum as for a cluster output, -10 ps.
+
+main_rst_n comes synchronized from a register in the top's band and takes the
+band input budget. scan_enable and test_mode are held by case analysis in
+every mode and take the band input budget in functional and BIST mode and the
+test budget in shift mode, so that an implementation that leaves them free is
+still constrained.
+
+3.3 Table of ports
+------------------
+
+Table 3.2 gives the budget of every slice port, in ps against the slice's
+mean clock arrival.
+
+.. list-table:: Table 3.2 Slice port budgets
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Min (ps)
+     - Max (ps)
+     - Reason
+   * - main_clk
+     - in
+     - ..
+     - ..
+     - clock, BUFx4 driver
+   * - main_rst_n
+     - in
+     - 0
+     - 170
+     - band input
+   * - update_valid, update_op, update_core, update_id, update_data
+     - in
+     - 0
+     - 170
+     - band input
+   * - update_credit
+     - out
+     - -40
+     - 100
+     - band output
+   * - notify_valid, notify_op, notify_data
+     - out
+     - -40
+     - 100
+     - band output
+   * - notify_credit
+     - in
+     - 0
+     - 170
+     - band input
+   * - bist_valid, bist_op, bist_select, bist_background
+     - in
+     - 0
+     - 170
+     - band input
+   * - bist_fail, bist_last
+     - out
+     - -40
+     - 100
+     - band output
+   * - scan_in, scan_enable, test_mode
+     - in
+     - 0
+     - 170 (shift 1,300)
+     - band input, test input in shift mode
+   * - scan_out
+     - out
+     - -40 (shift -10)
+     - 100 (shift 1,300)
+     - band output, test output in shift mode
+   * - cluster_tx_credit, cluster_rx_valid, cluster_rx_data
+     - in
+     - -15
+     - 600
+     - cluster input
+   * - cluster_tx_valid, cluster_tx_data, cluster_rx_credit
+     - out
+     - -10
+     - 620
+     - cluster output
+
+3.4 What the top must provide
+-----------------------------
+
+The budgets hold only while the top keeps its side of them:
+
+* the mean arrival at the slice's registers within 30 ps of the top's mean,
+* a capture register for each band port within one repeater of the slice pin,
+* scan chains of the slices registered in the band in functional and BIST
+  mode, or the scan outputs left untimed there by the top's own constraints,
+* a port buffer at each cluster port and no other logic between it and the
+  slice pin.
