@@ -7,26 +7,37 @@ import argparse
 import pathlib
 import subprocess
 import sys
+import threading
 import time
 
 BUILD = pathlib.Path("build")
 
 # ----------------------------------------------------------------------------
-# Steps: name, command, time-out in seconds
+# Lanes of steps: name, command, time-out in seconds
 # ----------------------------------------------------------------------------
-STEPS = [
-    ("lock", ["signoff", "lock"], 120),
-    ("model-unit", ["python3", "-m", "pytest", "-q", "tests/model"], 300),
-    ("slice-function", ["signoff", "run", "signoff/irqd_slice.toml",
-                        "--only", "lock,design,bench,mutants"], 3600),
-    ("top-function", ["signoff", "run", "signoff/irqd.toml",
-                      "--only", "lock,design,bench,mutants"], 3600),
-    ("latency", ["make", "test-latency"], 600),
-    ("xprop", ["make", "test-xprop"], 600),
-    ("slice-gpl", ["make", "slice-gpl"], 3600),
-    ("slice-floorplan-check", ["make", "slice-check-floorplan"], 600),
-    ("slice-early", ["make", "slice-early"], 1800),
-    ("top-early", ["make", "top-early"], 1800),
+# Lanes run side by side; the steps of one lane run in order, and a lane stops
+# at its first failure because later steps need the earlier results.
+LANES = [
+    [
+        ("lock", ["signoff", "lock"], 120),
+        ("model-unit", ["python3", "-m", "pytest", "-q", "tests/model"], 300),
+        ("latency", ["make", "test-latency"], 900),
+        ("xprop", ["make", "test-xprop"], 900),
+        ("slice-function", ["signoff", "run", "signoff/irqd_slice.toml", "-j", "4",
+                            "--out", "build/signoff/irqd_slice.function",
+                            "--only", "lock,design,bench,mutants"], 5400),
+        ("top-function", ["signoff", "run", "signoff/irqd.toml", "-j", "4",
+                          "--out", "build/signoff/irqd.function",
+                          "--only", "lock,design,bench,mutants"], 5400),
+    ],
+    [
+        ("slice-gpl", ["make", "slice-gpl"], 5400),
+        ("slice-check", ["make", "slice-check"], 900),
+        ("slice-early", ["make", "slice-early"], 1800),
+        ("slice-views", ["make", "slice-views-early"], 1800),
+        ("top-synth", ["make", "top-synth"], 3600),
+        ("top-early", ["make", "top-early-synth"], 1800),
+    ],
 ]
 
 
@@ -37,7 +48,7 @@ def run_step(name, command, timeout):
     with log.open("w") as handle:
         try:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
-                                    timeout=timeout)
+                                    stdin=subprocess.DEVNULL, timeout=timeout)
             ok = result.returncode == 0
             why = f"exit {result.returncode}"
         except subprocess.TimeoutExpired:
@@ -47,12 +58,21 @@ def run_step(name, command, timeout):
             ok = False
             why = str(error)
     seconds = time.time() - start
-    tail = log.read_text(errors="replace").splitlines()[-12:]
     status = "PASS" if ok else "FAIL"
-    print(f"{status} {name} ({why}, {seconds:.0f} s)", flush=True)
-    for line in tail:
-        print(f"    {line}")
-    return ok
+    report = [f"{status} {name} ({why}, {seconds:.0f} s)"]
+    report += [f"    {line}" for line in log.read_text(errors="replace").splitlines()[-12:]]
+    print(report[0], flush=True)
+    return ok, report
+
+
+def run_lane(lane, results):
+    for name, command, timeout in lane:
+        ok, report = run_step(name, command, timeout)
+        results.append((name, ok, report))
+        if not ok:
+            for later, _, _ in lane[lane.index((name, command, timeout)) + 1:]:
+                results.append((later, False, [f"FAIL {later} (not run: {name} failed)"]))
+            return
 
 
 def main():
@@ -60,20 +80,25 @@ def main():
     parser.add_argument("--only", nargs="*", help="step names to run")
     args = parser.parse_args()
 
-    steps = [step for step in STEPS if not args.only or step[0] in args.only]
-    unknown = set(args.only or []) - {step[0] for step in STEPS}
+    names = {step[0] for lane in LANES for step in lane}
+    unknown = set(args.only or []) - names
     if unknown:
         print(f"unknown steps: {sorted(unknown)}")
         return 2
+    lanes = [[step for step in lane if not args.only or step[0] in args.only] for lane in LANES]
 
-    passed = 0
-    failed = 0
-    for name, command, timeout in steps:
-        if run_step(name, command, timeout):
-            passed += 1
-        else:
-            failed += 1
+    results = []
+    threads = [threading.Thread(target=run_lane, args=(lane, results)) for lane in lanes if lane]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
 
+    for name, ok, report in results:
+        for line in report:
+            print(line)
+    passed = sum(1 for _, ok, _ in results if ok)
+    failed = len(results) - passed
     print(f"ci: {passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 

@@ -43,8 +43,10 @@ module irqd_line_sync
   );
 
   always_comb begin
-    resend_request             = '0;
-    resend_request[ended_line] = ended_valid;
+    resend_request = '0;
+    for (int line = 0; line < WIRED_LINES; line++)
+      if (ended_line == 8'(line))
+        resend_request[line] = ended_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -225,8 +227,11 @@ module irqd_line_sync
   end
 
   always_comb begin
-    window_served              = '0;
-    window_served[line_choice] = line_fire;
+    window_served = '0;
+    for (int line = 0; line < 8; line++)
+      if (line_choice == 3'(line))
+        window_served[line] = line_fire;
+
     clear_rise_window          = {8{clear_rise}};
     clear_fall_window          = {8{clear_fall}};
   end

@@ -190,8 +190,10 @@ module irqd_notify
   assign current_id   = current_data[10:0];
 
   always_comb begin
-    buffer_pop         = '0;
-    buffer_pop[chosen] = chosen_valid & current_free;
+    buffer_pop = '0;
+    for (int slice = 0; slice < 4; slice++)
+      if (chosen == 2'(slice))
+        buffer_pop[slice] = chosen_valid & current_free;
   end
 
   always_ff @(posedge clk) begin
@@ -273,19 +275,28 @@ module irqd_notify
       queue_tail      <= '0;
     end else begin
       if (queue_pop) begin
-        queue_valid[queue_head] <= 1'b0;
-        queue_head              <= queue_head + 3'd1;
+        for (int entry = 0; entry < 8; entry++)
+          if (queue_head == 3'(entry))
+            queue_valid[entry] <= 1'b0;
+        queue_head <= queue_head + 3'd1;
       end
+
       if (queue_push) begin
-        queue_id[queue_tail]        <= push_id;
-        queue_active[queue_tail]    <= push_active;
-        queue_cancelled[queue_tail] <= 1'b0;
-        queue_valid[queue_tail]     <= 1'b1;
-        queue_tail                  <= queue_tail + 3'd1;
+        queue_id[queue_tail] <= push_id;
+        for (int entry = 0; entry < 8; entry++) begin
+          if (queue_tail == 3'(entry)) begin
+            queue_active[entry]    <= push_active;
+            queue_cancelled[entry] <= 1'b0;
+            queue_valid[entry]     <= 1'b1;
+          end
+        end
+        queue_tail <= queue_tail + 3'd1;
       end
+
       if (pair_valid && !pair_taken) begin
-        queue_cancelled[pair_activated] <= 1'b1;
-        queue_cancelled[pair_ended]     <= 1'b1;
+        for (int entry = 0; entry < 8; entry++)
+          if (pair_activated == 3'(entry) || pair_ended == 3'(entry))
+            queue_cancelled[entry] <= 1'b1;
       end
     end
   end
