@@ -13,6 +13,7 @@ all: test
 # Levels and checks
 # ----------------------------------------------------------------------------
 -include flow/irqd_slice/rules.mk
+-include flow/irqd_slice/views.mk
 -include flow/irqd/rules.mk
 
 # ----------------------------------------------------------------------------

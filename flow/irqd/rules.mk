@@ -76,3 +76,12 @@ top-picture: top-place
 # ----------------------------------------------------------------------------
 top-early: top-gpl
 	signoff run signoff/irqd.toml --early $(TOP_BUILD)/3_3_place_gp.odb -D slice_views=$(TOP_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Early check on the synthesized netlist, for CI
+# ----------------------------------------------------------------------------
+.PHONY: top-early-synth
+
+top-early-synth: top-synth
+	signoff run signoff/irqd.toml --early $(TOP_BUILD)/1_2_yosys.v -D slice_views=$(TOP_VIEWS) \
+	  --out $(abspath $(BUILD))/signoff/irqd.early
