@@ -229,4 +229,45 @@ package irqd_slice_pkg;
     return result;
   endfunction
 
+  // Four-way node: all six comparisons run side by side. Inputs are in ID
+  // order, so a later one wins only with a strictly lower level.
+  function automatic logic [1:0] pick4(logic [3:0] valid, logic [3:0][6:0] level);
+    logic [3:0] wins;
+    logic [1:0] result;
+    for (int i = 0; i < 4; i++) begin
+      wins[i] = valid[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j < i && valid[j] && !(level[i] < level[j]))
+          wins[i] = 1'b0;
+        if (j > i && valid[j] && level[j] < level[i])
+          wins[i] = 1'b0;
+      end
+    end
+    result = 2'd0;
+    for (int i = 3; i >= 0; i--)
+      if (wins[i])
+        result = 2'(i);
+    return result;
+  endfunction
+
+  function automatic summary_entry_t summary_pick4(summary_entry_t [3:0] item);
+    logic [3:0]      valid;
+    logic [3:0][6:0] level;
+    for (int i = 0; i < 4; i++) begin
+      valid[i] = item[i].valid;
+      level[i] = item[i].level;
+    end
+    return item[pick4(valid, level)];
+  endfunction
+
+  function automatic quarter_best_t quarter_pick4(quarter_best_t [3:0] item);
+    logic [3:0]      valid;
+    logic [3:0][6:0] level;
+    for (int i = 0; i < 4; i++) begin
+      valid[i] = item[i].valid;
+      level[i] = item[i].level;
+    end
+    return item[pick4(valid, level)];
+  endfunction
+
 endpackage

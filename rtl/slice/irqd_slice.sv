@@ -61,8 +61,10 @@ module irqd_slice
   always_ff @(posedge main_clk)
     reset_n <= main_rst_n;
 
-  // Functional state is held clear in reset, during BIST and during the sweep
-  assign clear = !reset_n || bist_mode || sweep_active;
+  // Functional state is held clear in reset, during BIST and during the sweep.
+  // The clear is registered so that its wide fan-out has a whole cycle.
+  always_ff @(posedge main_clk)
+    clear <= !reset_n || bist_mode || sweep_active;
 
   irqd_slice_sweep u_sweep (
     .clk           (main_clk),
@@ -137,31 +139,43 @@ module irqd_slice
   candidate_t [CORES-1:0]           winner;
   logic [CORES-1:0]                 winner_request;
   logic [CORES-1:0]                 queue_added;
+  logic [CORES-1:0]                 recent_added;
   logic [CORES-1:0][6:0]            threshold;
   logic [CORES-1:0]                 direct_room;
-  candidate_t [CORES-1:0]           direct;
+  logic                             direct_free;
   quarter_best_t [CORES-1:0][QUARTERS-1:0] quarter_best;
   logic [CORES-1:0][QUARTERS-1:0]   quarter_mask;
   private_best_t [CORES-1:0]        private_best;
   logic [CORES-1:0]                 private_mask;
   logic [CORES-1:0]                 private_block;
-  logic [3:0]                       flight_valid;
-  logic [3:0]                       flight_block;
-  logic [3:0][3:0]                  flight_core;
-  logic [3:0][6:0]                  flight_level;
+  logic [4:0]                       flight_valid;
+  logic [4:0]                       flight_block;
+  logic [4:0][3:0]                  flight_core;
+  logic [4:0][6:0]                  flight_level;
   logic                             direct_allocate;
   logic [3:0]                       direct_core;
   candidate_t                       direct_entry;
   logic                             take_issue;
   logic                             take_open;
+  logic                             pending_take;
+  logic [3:0]                       pending_take_core;
+  logic [10:0]                      pending_take_id;
   logic [2:0]                       notify_credits;
   logic [1:0]                       notify_reserve;
   logic                             private_update_ready;
   private_event_t                   private_update;
   slot_t                            issue_slot;
+  logic                             read_pending;
+  logic                             read_mirror;
+  logic [7:0]                       read_pending_address;
+  logic [5:0]                       read_mirror_address;
   slot_t                            update_slot;
   logic                             issue_update;
   logic                             grant_valid;
+  logic [CORES-1:0]                 grant_winner;
+  logic                             direct_new;
+  logic [3:0]                       direct_new_core;
+  candidate_t                       direct_new_entry;
   logic [3:0]                       grant_core;
   logic                             grant_direct;
   candidate_t                       grant_entry;
@@ -177,6 +191,10 @@ module irqd_slice
     .winner          (winner),
     .threshold       (threshold),
     .direct_room     (direct_room),
+    .queue_added     (queue_added),
+    .direct_free     (direct_free),
+    .direct_new      (direct_new),
+    .direct_new_core (direct_new_core),
     .quarter_mask    (quarter_mask),
     .private_block   (private_block),
     .flight_valid    (flight_valid),
@@ -187,7 +205,10 @@ module irqd_slice
     .direct_core     (direct_core),
     .direct_entry    (direct_entry),
     .take_open       (take_open),
-    .take_issue      (take_issue),
+    .take_grant      (take_issue),
+    .pending_take      (pending_take),
+    .pending_take_core (pending_take_core),
+    .pending_take_id   (pending_take_id),
     .take_core       (grant_core),
     .take_id         (grant_entry.id),
     .notify_credits  (notify_credits),
@@ -195,6 +216,10 @@ module irqd_slice
     .private_ready   (private_update_ready),
     .private_update  (private_update),
     .issue_slot      (issue_slot),
+    .read_pending    (read_pending),
+    .read_mirror     (read_mirror),
+    .read_pending_address (read_pending_address),
+    .read_mirror_address  (read_mirror_address),
     .update_slot     (update_slot),
     .issue_update    (issue_update)
   );
@@ -219,6 +244,7 @@ module irqd_slice
   logic [SUMMARY_WIDTH-1:0]             summary_read_data;
   slot_t                                stage1;
   slot_t                                stage2;
+  slot_t                                stage3;
   logic                                 word_valid;
   logic [3:0]                           word_core;
   logic [1:0]                           word_quarter;
@@ -229,6 +255,10 @@ module irqd_slice
     .clk                (main_clk),
     .clear              (clear),
     .issue_slot         (issue_slot),
+    .read_pending       (read_pending),
+    .read_mirror        (read_mirror),
+    .read_pending_address (read_pending_address),
+    .read_mirror_address  (read_mirror_address),
     .pending_ce         (loop_pending_ce),
     .pending_write      (loop_pending_write),
     .pending_address    (loop_pending_address),
@@ -246,6 +276,7 @@ module irqd_slice
     .summary_read_data  (summary_read_data),
     .stage1             (stage1),
     .stage2             (stage2),
+    .stage3             (stage3),
     .word_valid         (word_valid),
     .word_core          (word_core),
     .word_quarter       (word_quarter),
@@ -272,7 +303,11 @@ module irqd_slice
     .update_slot  (update_slot),
     .stage1       (stage1),
     .stage2       (stage2),
+    .stage3       (stage3),
     .grant_shared (take_issue),
+    .pending_take      (pending_take),
+    .pending_take_core (pending_take_core),
+    .pending_take_id   (pending_take_id),
     .grant_core   (grant_core),
     .grant_id     (grant_entry.id),
     .quarter_best (quarter_best),
@@ -298,11 +333,10 @@ module irqd_slice
       .quarter_mask        (quarter_mask[c]),
       .private_best        (private_best[c]),
       .private_mask        (private_mask[c]),
-      .grant_allocate      (grant_valid && !grant_direct && grant_core == 4'(c)),
+      .grant_allocate      (grant_winner[c]),
       .grant_entry         (grant_entry),
-      .direct_allocate     (direct_allocate && direct_core == 4'(c)),
-      .direct_entry        (direct_entry),
-      .direct_sent         (grant_valid && grant_direct && grant_core == 4'(c)),
+      .direct_allocate     (direct_new && direct_new_core == 4'(c)),
+      .direct_entry        (direct_new_entry),
       .acknowledge_private (acknowledge_private),
       .acknowledge_id      (acknowledge_id),
       .acknowledge_match   (acknowledge_match[c]),
@@ -312,9 +346,9 @@ module irqd_slice
       .winner              (winner[c]),
       .winner_request      (winner_request[c]),
       .queue_added         (queue_added[c]),
+      .recent_added        (recent_added[c]),
       .threshold           (threshold[c]),
-      .direct_room         (direct_room[c]),
-      .direct              (direct[c])
+      .direct_room         (direct_room[c])
     );
   end
 
@@ -325,12 +359,20 @@ module irqd_slice
     .clk               (main_clk),
     .reset_n           (reset_n),
     .clear             (clear),
-    .direct            (direct),
+    .direct_allocate   (direct_allocate),
+    .direct_core       (direct_core),
+    .direct_entry      (direct_entry),
+    .direct_free       (direct_free),
+    .direct_new        (direct_new),
+    .direct_new_core   (direct_new_core),
+    .direct_new_entry  (direct_new_entry),
     .winner            (winner),
     .winner_request    (winner_request),
-    .queue_added       (queue_added),
+    .recent_added      (recent_added),
     .take_open         (take_open),
+    .quarter_mask      (quarter_mask),
     .grant_valid       (grant_valid),
+    .grant_winner      (grant_winner),
     .grant_core        (grant_core),
     .grant_direct      (grant_direct),
     .grant_entry       (grant_entry),

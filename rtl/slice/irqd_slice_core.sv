@@ -20,7 +20,6 @@ module irqd_slice_core
   input  candidate_t                   grant_entry,
   input  logic                         direct_allocate,
   input  candidate_t                   direct_entry,
-  input  logic                         direct_sent,
 
   // Acknowledge and END
   input  logic                         acknowledge_private,
@@ -34,9 +33,9 @@ module irqd_slice_core
   output candidate_t                   winner,
   output logic                         winner_request,
   output logic                         queue_added,
+  output logic                         recent_added,
   output logic [6:0]                   threshold,
-  output logic                         direct_room,
-  output candidate_t                   direct
+  output logic                         direct_room
 );
 
   // --------------------------------------------------------------------------
@@ -45,7 +44,7 @@ module irqd_slice_core
   logic bank_enable;
   logic bank_clk;
 
-  assign bank_enable = clear || grant_allocate || direct_allocate || acknowledge_commit || running_write || direct_sent;
+  assign bank_enable = clear || grant_allocate || direct_allocate || acknowledge_commit || running_write;
 
   irqd_clock_gate u_bank_gate (
     .clk       (clk),
@@ -61,8 +60,6 @@ module irqd_slice_core
   logic [6:0]                           running;
   logic [DELIVERY_DEPTH-1:0]            entry_match;
   logic [DELIVERY_DEPTH-1:0]            free_slot;
-  logic [DELIVERY_DEPTH-1:0]            second_free_slot;
-  logic [DELIVERY_DEPTH-1:0]            direct_slot;
   logic [$clog2(DELIVERY_DEPTH+1)-1:0]  entry_count;
   logic                                 queue_room;
   logic [6:0]                           queue_minimum;
@@ -76,7 +73,13 @@ module irqd_slice_core
 
   assign acknowledge_match = |entry_match;
 
-  // First and second free entries
+  // The acknowledge is committed a cycle after its search
+  logic [DELIVERY_DEPTH-1:0] entry_match_held;
+
+  always_ff @(posedge clk)
+    entry_match_held <= entry_match;
+
+  // First free entry
   always_comb begin
     free_slot = '0;
     for (int i = DELIVERY_DEPTH - 1; i >= 0; i--) begin
@@ -87,18 +90,8 @@ module irqd_slice_core
     end
   end
 
-  always_comb begin
-    second_free_slot = '0;
-    for (int i = DELIVERY_DEPTH - 1; i >= 0; i--) begin
-      if (!entry[i].valid && !free_slot[i]) begin
-        second_free_slot    = '0;
-        second_free_slot[i] = 1'b1;
-      end
-    end
-  end
-
-  // A direct delivery takes the second free entry when a grant takes the first
-  assign direct_slot = grant_allocate ? second_free_slot : free_slot;
+  // A core takes at most one new entry a cycle: a grant never meets the
+  // entry of a direct delivery for the same core.
 
   always_comb begin
     entry_count = '0;
@@ -115,7 +108,22 @@ module irqd_slice_core
         queue_minimum = entry[i].level;
   end
 
-  assign threshold = queue_minimum;
+  // The threshold is registered, so it lags a new entry by one cycle; the
+  // requests of the next two cycles and a direct delivery in the next cycle
+  // are held for that reason.
+  logic queue_added_before;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      threshold          <= irqd_pkg::PRIORITY_IDLE;
+      queue_added_before <= 1'b0;
+    end else begin
+      threshold          <= queue_minimum;
+      queue_added_before <= queue_added;
+    end
+  end
+
+  assign recent_added = queue_added || queue_added_before;
 
   delivery_entry_t [DELIVERY_DEPTH-1:0] next_entry;
 
@@ -123,11 +131,11 @@ module irqd_slice_core
     for (int i = 0; i < DELIVERY_DEPTH; i++) begin
       delivery_entry_t value;
       value = entry[i];
-      if (acknowledge_commit && entry_match[i])
+      if (acknowledge_commit && entry_match_held[i])
         value.valid = 1'b0;
       else if (grant_allocate && free_slot[i])
         value = {1'b1, grant_entry.is_private, grant_entry.id, grant_entry.level};
-      else if (direct_allocate && direct_slot[i])
+      else if (direct_allocate && free_slot[i])
         value = {1'b1, 1'b0, direct_entry.id, direct_entry.level};
       next_entry[i] = value;
     end
@@ -144,29 +152,22 @@ module irqd_slice_core
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Direct delivery waiting for transmit
-  // --------------------------------------------------------------------------
-  always_ff @(posedge bank_clk) begin
-    if (clear)
-      direct <= '0;
-    else if (direct_allocate)
-      direct <= direct_entry;
-    else if (direct_sent)
-      direct.valid <= 1'b0;
-  end
-
   // A grant may land in the same cycle as a direct delivery, so room for both is needed
-  assign direct_room = !direct.valid && (int'(entry_count) + int'(winner_request) < DELIVERY_DEPTH);
+  assign direct_room = int'(entry_count) + int'(winner_request) < DELIVERY_DEPTH;
 
   // --------------------------------------------------------------------------
   // Winner
   // --------------------------------------------------------------------------
   candidate_t [QUARTERS:0] candidate;
-  candidate_t              lower_pair;
-  candidate_t              upper_pair;
+  logic [QUARTERS:0]       eligible;
+  logic [QUARTERS-1:0]     quarter_valid;
+  logic [QUARTERS-1:0][6:0] quarter_level;
+  logic [1:0]              shared_index;
   candidate_t              shared_best;
+  logic                    shared_eligible;
+  logic                    take_shared;
   candidate_t              best;
+  logic                    best_eligible;
 
   // Order of the ID tie-break: private, then quarters 0 to 3. A masked
   // entry still takes part and holds back every candidate below it, since the
@@ -190,10 +191,23 @@ module irqd_slice_core
     end
   end
 
-  assign lower_pair  = candidate_pick(candidate[1], candidate[2]);
-  assign upper_pair  = candidate_pick(candidate[3], candidate[4]);
-  assign shared_best = candidate_pick(lower_pair, upper_pair);
-  assign best        = candidate_pick(candidate[0], shared_best);
+  // Each candidate is checked against the threshold beside the tree, and the
+  // tree's choice then selects the result.
+  always_comb begin
+    for (int k = 0; k <= QUARTERS; k++)
+      eligible[k] = !candidate[k].held && candidate[k].level < threshold;
+    for (int q = 0; q < QUARTERS; q++) begin
+      quarter_valid[q] = quarter_best[q].valid;
+      quarter_level[q] = quarter_best[q].level;
+    end
+  end
+
+  assign shared_index    = pick4(quarter_valid, quarter_level);
+  assign shared_best     = candidate[shared_index + 3'd1];
+  assign shared_eligible = eligible[shared_index + 3'd1];
+  assign take_shared     = shared_best.valid && (!candidate[0].valid || shared_best.level < candidate[0].level);
+  assign best            = take_shared ? shared_best : candidate[0];
+  assign best_eligible   = take_shared ? shared_eligible : eligible[0];
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -202,7 +216,7 @@ module irqd_slice_core
       queue_added    <= 1'b0;
     end else begin
       winner         <= best;
-      winner_request <= best.valid && !best.held && best.level < queue_minimum && queue_room;
+      winner_request <= best.valid && best_eligible && queue_room;
       queue_added    <= grant_allocate || direct_allocate;
     end
   end

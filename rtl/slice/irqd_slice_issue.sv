@@ -1,5 +1,5 @@
 // ============================================================================
-// irqd_slice_issue.sv : slot issue, direct delivery and TAKE queue
+// irqd_slice_issue.sv : slot issue and direct delivery
 // ============================================================================
 
 module irqd_slice_issue
@@ -18,23 +18,30 @@ module irqd_slice_issue
   input  candidate_t [CORES-1:0]             winner,
   input  logic [CORES-1:0][6:0]              threshold,
   input  logic [CORES-1:0]                   direct_room,
+  input  logic [CORES-1:0]                   queue_added,
+  input  logic                               direct_free,
+  input  logic                               direct_new,
+  input  logic [3:0]                         direct_new_core,
   input  logic [CORES-1:0][QUARTERS-1:0]     quarter_mask,
   input  logic [CORES-1:0]                   private_block,
-  input  logic [3:0]                         flight_valid,
-  input  logic [3:0]                         flight_block,
-  input  logic [3:0][3:0]                    flight_core,
-  input  logic [3:0][6:0]                    flight_level,
+  input  logic [4:0]                         flight_valid,
+  input  logic [4:0]                         flight_block,
+  input  logic [4:0][3:0]                    flight_core,
+  input  logic [4:0][6:0]                    flight_level,
 
   // Direct delivery
   output logic                               direct_allocate,
   output logic [3:0]                         direct_core,
   output candidate_t                         direct_entry,
 
-  // TAKE of a shared winner, issued in the cycle of its grant
+  // TAKE of a shared winner, granted in transmit arbitration
   output logic                               take_open,
-  input  logic                               take_issue,
+  input  logic                               take_grant,
   input  logic [3:0]                         take_core,
   input  logic [10:0]                        take_id,
+  output logic                               pending_take,
+  output logic [3:0]                         pending_take_core,
+  output logic [10:0]                        pending_take_id,
 
   // Notify entries reserved for READ_DATA and CLEARED
   input  logic [2:0]                         notify_credits,
@@ -46,6 +53,10 @@ module irqd_slice_issue
 
   // Slot in cycle 0, and the update slot with its issue
   output slot_t                              issue_slot,
+  output logic                               read_pending,
+  output logic                               read_mirror,
+  output logic [7:0]                         read_pending_address,
+  output logic [5:0]                         read_mirror_address,
   output slot_t                              update_slot,
   output logic                               issue_update
 );
@@ -90,7 +101,7 @@ module irqd_slice_issue
   // is out.
   always_comb begin
     beats_flight = 1'b1;
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 5; s++) begin
       if (flight_valid[s] && flight_core[s] == set_core && set_level >= flight_level[s])
         beats_flight = 1'b0;
       if (flight_block[s] && flight_core[s] == set_core)
@@ -103,6 +114,9 @@ module irqd_slice_issue
                   && beats_flight
                   && set_level < threshold[set_core]
                   && direct_room[set_core]
+                  && !queue_added[set_core]
+                  && direct_free
+                  && !(direct_new && direct_new_core == set_core)
                   && !core_mask[set_id[10:9]]
                   && !private_block[set_core];
 
@@ -302,33 +316,57 @@ module irqd_slice_issue
   // --------------------------------------------------------------------------
   // TAKE slot
   // --------------------------------------------------------------------------
-  slot_t take_slot;
+  // A granted shared winner issues its TAKE in the next cycle, which the grant
+  // has kept free.
+  logic        take_held;
+  logic [3:0]  take_held_core;
+  logic [10:0] take_held_id;
+  slot_t       take_slot;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      take_held <= 1'b0;
+    else
+      take_held <= take_grant;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_grant) begin
+      take_held_core <= take_core;
+      take_held_id   <= take_id;
+    end
+  end
 
   always_comb begin
     take_slot                = '0;
     take_slot.valid          = 1'b1;
-    take_slot.core           = take_core;
-    take_slot.block          = take_id[10:7];
-    take_slot.group          = take_id[10:5];
+    take_slot.core           = take_held_core;
+    take_slot.block          = take_held_id[10:7];
+    take_slot.group          = take_held_id[10:5];
     take_slot.pending_read   = 1'b1;
     take_slot.pending_write  = 1'b1;
     take_slot.mirror_read    = 1'b1;
     take_slot.summary_update = 1'b1;
     take_slot.first_valid    = 1'b1;
-    take_slot.first_bit      = take_id[6:0];
-    take_slot.first_id       = take_id;
+    take_slot.first_bit      = take_held_id[6:0];
+    take_slot.first_id       = take_held_id;
     take_slot.entry_mode     = ENTRY_TREE;
     take_slot.mask_first     = 1'b1;
     take_slot.is_take        = 1'b1;
   end
 
+  assign pending_take       = take_held;
+  assign pending_take_core  = take_held_core;
+  assign pending_take_id    = take_held_id;
+
   // --------------------------------------------------------------------------
   // Issue choice
   // --------------------------------------------------------------------------
-  // A shared winner is granted only in a cycle in which its TAKE can issue, so
-  // the ACTIVATE and the TAKE go together and every update accepted after the
-  // ACTIVATE issues after the TAKE. A follow-on slot goes directly after its
-  // first slot: a TAKE between them would be undone by the held word.
+  // A shared winner is granted only in a cycle in which no slot issues and
+  // none is due in the next one. Its ACTIVATE leaves with the grant and its
+  // TAKE issues in the next cycle, so every update accepted after the ACTIVATE
+  // issues after the TAKE. A follow-on slot goes directly after its first
+  // slot: a TAKE between them would be undone by the held word.
   slot_t follow_slot;
   logic  slot_issued;
   logic  prefer_take;
@@ -336,19 +374,25 @@ module irqd_slice_issue
   logic  update_waits;
   logic  update_wants_slot;
   logic  issue_follow;
+  logic  issue_take;
 
   assign slot_open         = !clear && !slot_issued;
   assign update_waits      = merge_first.valid && is_slot_update;
   assign update_wants_slot = update_waits && !direct_ok && {1'b0, notify_need} <= notify_credits;
 
-  assign take_open    = slot_open && !follow_slot.valid && (prefer_take || !update_waits);
+  logic update_ready;
+
+  assign update_ready = update_waits && {1'b0, notify_need} <= notify_credits;
+  assign take_open    = !clear && !follow_slot.valid && !take_held
+                     && (slot_issued ? (prefer_take || !update_ready) : !update_ready);
   assign issue_follow = slot_open && follow_slot.valid;
-  assign issue_update = slot_open && !follow_slot.valid && update_wants_slot && !take_issue;
+  assign issue_take   = slot_open && take_held;
+  assign issue_update = slot_open && !follow_slot.valid && !take_held && update_wants_slot;
 
   always_comb begin
     if (issue_follow)
       issue_slot = follow_slot;
-    else if (take_issue)
+    else if (issue_take)
       issue_slot = take_slot;
     else if (issue_update)
       issue_slot = update_slot;
@@ -356,14 +400,24 @@ module irqd_slice_issue
       issue_slot = '0;
   end
 
+  // The cycle 0 reads do not wait for the direct delivery check: a slot that
+  // could issue reads its words, and a read that is not used writes nothing.
+  logic read_update;
+
+  assign read_update          = slot_open && !follow_slot.valid && !take_held && update_waits;
+  assign read_pending         = issue_take || (read_update && update_slot.pending_read);
+  assign read_mirror          = issue_follow || issue_take || (read_update && update_slot.mirror_read);
+  assign read_pending_address = take_held ? {take_slot.core, take_slot.block} : {update_slot.core, update_slot.block};
+  assign read_mirror_address  = follow_slot.valid ? follow_slot.group : (take_held ? take_slot.group : update_slot.group);
+
   always_ff @(posedge clk) begin
     if (clear) begin
       slot_issued <= 1'b0;
       prefer_take <= 1'b0;
       follow_slot <= '0;
     end else begin
-      slot_issued <= issue_follow || take_issue || issue_update;
-      if (take_issue)
+      slot_issued <= issue_follow || issue_take || issue_update;
+      if (issue_take)
         prefer_take <= 1'b0;
       else if (issue_update)
         prefer_take <= 1'b1;

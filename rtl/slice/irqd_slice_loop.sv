@@ -10,6 +10,10 @@ module irqd_slice_loop
 
   // Slot in cycle 0
   input  slot_t                                 issue_slot,
+  input  logic                                  read_pending,
+  input  logic                                  read_mirror,
+  input  logic [7:0]                            read_pending_address,
+  input  logic [5:0]                            read_mirror_address,
 
   // u_pending
   output logic                                  pending_ce,
@@ -35,16 +39,17 @@ module irqd_slice_loop
   // Pipeline state
   output slot_t                                 stage1,
   output slot_t                                 stage2,
+  output slot_t                                 stage3,
   output logic                                  word_valid,
   output logic [3:0]                            word_core,
   output logic [1:0]                            word_quarter,
   output summary_entry_t [SUMMARY_ENTRIES-1:0]  word_entry,
 
-  // Levels brought in by operations in cycles 1 to 4
-  output logic [3:0]                            flight_valid,
-  output logic [3:0]                            flight_block,
-  output logic [3:0][3:0]                       flight_core,
-  output logic [3:0][6:0]                       flight_level,
+  // Levels brought in by operations in cycles 1 to 5
+  output logic [4:0]                            flight_valid,
+  output logic [4:0]                            flight_block,
+  output logic [4:0][3:0]                       flight_core,
+  output logic [4:0][6:0]                       flight_level,
 
   // READ_DATA and CLEARED
   output notify_t                               notify_push
@@ -53,14 +58,18 @@ module irqd_slice_loop
   // --------------------------------------------------------------------------
   // Stage registers
   // --------------------------------------------------------------------------
-  summary_entry_t [3:0] partial;
-  summary_entry_t [3:0] next_partial;
+  summary_entry_t [7:0] partial;
+  summary_entry_t [7:0] next_partial;
   logic                 second_old;
   logic                 next_second_old;
   logic [31:0]          follow_word;
   logic                 stage3_brings;
   logic                 stage3_block;
   logic                 stage4_block;
+  logic                 stage5_block;
+  logic                 stage5_brings;
+  logic [3:0]           stage5_core;
+  logic [6:0]           stage5_level;
   logic [3:0]           stage3_core;
   logic [6:0]           stage3_level;
   logic                 stage4_brings;
@@ -72,9 +81,11 @@ module irqd_slice_loop
     if (clear) begin
       stage1 <= '0;
       stage2 <= '0;
+      stage3 <= '0;
     end else begin
       stage1 <= issue_slot;
       stage2 <= stage1;
+      stage3 <= stage2;
     end
   end
 
@@ -91,14 +102,14 @@ module irqd_slice_loop
   logic [PENDING_WIDTH-1:0] merged_word;
   logic [MIRROR_WIDTH-1:0]  new_mirror;
 
-  assign pending_ce         = issue_slot.pending_read || stage1.pending_write;
+  assign pending_ce         = read_pending || stage1.pending_write;
   assign pending_write      = stage1.pending_write;
-  assign pending_address    = stage1.pending_write ? {stage1.core, stage1.block} : {issue_slot.core, issue_slot.block};
+  assign pending_address    = stage1.pending_write ? {stage1.core, stage1.block} : read_pending_address;
   assign pending_write_data = merged_word;
 
-  assign mirror_ce          = issue_slot.mirror_read || stage1.mirror_write;
+  assign mirror_ce          = read_mirror || stage1.mirror_write;
   assign mirror_write       = stage1.mirror_write;
-  assign mirror_address     = stage1.mirror_write ? stage1.group : issue_slot.group;
+  assign mirror_address     = stage1.mirror_write ? stage1.group : read_mirror_address;
   assign mirror_write_data  = new_mirror;
 
   assign summary_ce         = stage1.summary_update || stage2.summary_update;
@@ -141,12 +152,10 @@ module irqd_slice_loop
   end
 
   // --------------------------------------------------------------------------
-  // Cycle 1: tree levels 1 to 3
+  // Cycle 1: tree, 32 to 8
   // --------------------------------------------------------------------------
   logic [31:0]           group_bits;
   summary_entry_t [31:0] leaf;
-  summary_entry_t [15:0] level1;
-  summary_entry_t [7:0]  level2;
 
   assign group_bits = stage1.from_register ? follow_word : merged_word[32*stage1.group[1:0] +: 32];
 
@@ -162,38 +171,58 @@ module irqd_slice_loop
       value.index     = 5'(k);
       leaf[k]         = value;
     end
-    for (int k = 0; k < 16; k++)
-      level1[k] = summary_pick(leaf[2*k], leaf[2*k+1]);
     for (int k = 0; k < 8; k++)
-      level2[k] = summary_pick(level1[2*k], level1[2*k+1]);
-    for (int k = 0; k < 4; k++)
-      next_partial[k] = summary_pick(level2[2*k], level2[2*k+1]);
+      next_partial[k] = summary_pick4(leaf[4*k +: 4]);
   end
 
   // --------------------------------------------------------------------------
-  // Cycle 2: tree levels 4 and 5, summary entry replace
+  // Cycle 2: tree, 8 to 1, summary entry replace
   // --------------------------------------------------------------------------
-  summary_entry_t                       tree_best;
+  // Each old entry is compared with the SET candidates side by side, so the
+  // replace adds no multiplexer in front of the comparison.
   summary_entry_t [SUMMARY_ENTRIES-1:0] old_word;
-  summary_entry_t                       first_base;
-  summary_entry_t                       first_value;
-  summary_entry_t                       other_old;
-  summary_entry_t                       other_value;
+  summary_entry_t [1:0]                 half;
+  logic                                 take_right;
+  logic                                 beats_left;
+  logic                                 beats_right;
+  summary_entry_t                       tree_value;
+  logic [SUMMARY_ENTRIES-1:0]           first_hit;
+  logic [SUMMARY_ENTRIES-1:0]           other_hit;
+  logic [SUMMARY_ENTRIES-1:0]           first_beats;
+  logic [SUMMARY_ENTRIES-1:0]           other_beats;
 
-  assign tree_best = summary_pick(summary_pick(partial[0], partial[1]), summary_pick(partial[2], partial[3]));
-  assign old_word  = summary_read_data;
+  assign old_word = summary_read_data;
 
-  assign first_base  = (stage2.entry_mode == ENTRY_TREE) ? tree_best : old_word[stage2.group[3:0]];
-  assign first_value = summary_beats(stage2.candidate, first_base) ? stage2.candidate : first_base;
-  assign other_old   = old_word[stage2.other_entry];
-  assign other_value = summary_beats(stage2.other_candidate, other_old) ? stage2.other_candidate : other_old;
+  assign half[0]     = summary_pick4(partial[3:0]);
+  assign half[1]     = summary_pick4(partial[7:4]);
+  assign take_right  = half[1].valid && (!half[0].valid || half[1].level < half[0].level);
+  assign beats_left  = summary_beats(stage2.candidate, half[0]);
+  assign beats_right = summary_beats(stage2.candidate, half[1]);
+
+  always_comb begin
+    if (take_right)
+      tree_value = beats_right ? stage2.candidate : half[1];
+    else
+      tree_value = beats_left ? stage2.candidate : half[0];
+  end
 
   always_comb begin
     for (int j = 0; j < SUMMARY_ENTRIES; j++) begin
-      if (stage2.entry_mode != ENTRY_KEEP && stage2.group[3:0] == 4'(j))
-        new_word[j] = first_value;
-      else if (stage2.other_valid && stage2.other_entry == 4'(j))
-        new_word[j] = other_value;
+      first_hit[j]   = stage2.entry_mode != ENTRY_KEEP && stage2.group[3:0] == 4'(j);
+      other_hit[j]   = stage2.other_valid && stage2.other_entry == 4'(j);
+      first_beats[j] = summary_beats(stage2.candidate, old_word[j]);
+      other_beats[j] = summary_beats(stage2.other_candidate, old_word[j]);
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < SUMMARY_ENTRIES; j++) begin
+      if (first_hit[j] && stage2.entry_mode == ENTRY_TREE)
+        new_word[j] = tree_value;
+      else if (first_hit[j])
+        new_word[j] = first_beats[j] ? stage2.candidate : old_word[j];
+      else if (other_hit[j])
+        new_word[j] = other_beats[j] ? stage2.other_candidate : old_word[j];
       else
         new_word[j] = old_word[j];
     end
@@ -228,7 +257,11 @@ module irqd_slice_loop
       stage4_brings <= 1'b0;
       stage3_block  <= 1'b0;
       stage4_block  <= 1'b0;
+      stage5_brings <= 1'b0;
+      stage5_block  <= 1'b0;
     end else begin
+      stage5_brings <= stage4_brings;
+      stage5_block  <= stage4_block;
       stage3_brings <= stage2.valid && stage2.brings_level;
       stage4_brings <= stage3_brings;
       stage3_block  <= uncovers(stage2);
@@ -241,14 +274,16 @@ module irqd_slice_loop
     stage3_level <= stage2.brought_level;
     stage4_core  <= stage3_core;
     stage4_level <= stage3_level;
+    stage5_core  <= stage4_core;
+    stage5_level <= stage4_level;
   end
 
-  assign flight_valid    = {stage4_brings, stage3_brings,
+  assign flight_valid    = {stage5_brings, stage4_brings, stage3_brings,
                             stage2.valid && stage2.brings_level,
                             stage1.valid && stage1.brings_level};
-  assign flight_block    = {stage4_block, stage3_block, uncovers(stage2), uncovers(stage1)};
-  assign flight_core     = {stage4_core, stage3_core, stage2.core, stage1.core};
-  assign flight_level    = {stage4_level, stage3_level, stage2.brought_level, stage1.brought_level};
+  assign flight_block    = {stage5_block, stage4_block, stage3_block, uncovers(stage2), uncovers(stage1)};
+  assign flight_core     = {stage5_core, stage4_core, stage3_core, stage2.core, stage1.core};
+  assign flight_level    = {stage5_level, stage4_level, stage3_level, stage2.brought_level, stage1.brought_level};
 
   // --------------------------------------------------------------------------
   // Notifications

@@ -93,6 +93,7 @@ module irqd_slice_notify
   logic [2:0] request;
   logic       arbiter_valid;
   logic [1:0] arbiter_index;
+  logic [2:0] arbiter_grant;
   logic       send;
   notify_t    chosen;
 
@@ -106,13 +107,14 @@ module irqd_slice_notify
     .request     (request),
     .advance     (send),
     .grant_valid (arbiter_valid),
+    .grant       (arbiter_grant),
     .grant_index (arbiter_index)
   );
 
   assign send        = !clear && arbiter_valid && credits != 0;
-  assign slot_pop    = send && arbiter_index == 2'd0;
-  assign receive_pop = send && arbiter_index == 2'd1;
-  assign private_pop = send && arbiter_index == 2'd2;
+  assign slot_pop    = send && arbiter_grant[0];
+  assign receive_pop = send && arbiter_grant[1];
+  assign private_pop = send && arbiter_grant[2];
 
   always_comb begin
     case (arbiter_index)

@@ -212,26 +212,27 @@ module irqd_slice_private
   assign set_candidate = entry_candidate(new_entry, current.id);
 
   // --------------------------------------------------------------------------
-  // Pending map
+  // Pending words
   // --------------------------------------------------------------------------
-  // A copy of the pending bits, so that a rebuild reads only the words that
-  // hold a pending entry.
-  logic [CORES-1:0][PRIVATE_IDS-1:0] pending_map;
-  logic [PRIVATE_IDS-1:0]            core_pending;
-  logic [PRIVATE_WORDS-1:0]          pending_words;
+  // One flag per u_private word that holds a pending entry, so that a rebuild
+  // reads only those words. The word being modified gives its own flag.
+  logic [CORES-1:0][PRIVATE_WORDS-1:0] word_pending;
+  logic [PRIVATE_WORDS-1:0]            pending_words;
+  logic                                modified_pending;
 
   always_comb begin
-    core_pending = pending_map[current.core];
-    core_pending[current.id] = new_entry.pending;
-    for (int w = 0; w < PRIVATE_WORDS; w++)
-      pending_words[w] = |core_pending[4*w +: 4];
+    modified_pending = 1'b0;
+    for (int e = 0; e < 4; e++)
+      modified_pending = modified_pending || modified_word[16*e + 9];
+    pending_words = word_pending[current.core];
+    pending_words[current.id[4:2]] = modified_pending;
   end
 
   always_ff @(posedge clk) begin
     if (clear)
-      pending_map <= '0;
+      word_pending <= '0;
     else if (state == STATE_MODIFY)
-      pending_map[current.core] <= core_pending;
+      word_pending[current.core] <= pending_words;
   end
 
   // --------------------------------------------------------------------------
@@ -255,17 +256,47 @@ module irqd_slice_private
 
   assign scan_read = state == STATE_REBUILD && scan != 0;
 
+  // The best of a word is registered and joins the running best a cycle later
+  logic [3:0]      entry_valid;
+  logic [3:0][6:0] entry_level;
+  private_best_t   word_pick;
+  private_best_t   word_held;
+  logic            word_held_valid;
+  logic            word_held_last;
+
   always_comb begin
-    for (int e = 0; e < 4; e++)
+    for (int e = 0; e < 4; e++) begin
       word_candidate[e] = entry_candidate(private_read_data[16*e +: 16], {data_word, 2'(e)});
-    word_best = accumulator;
-    for (int e = 0; e < 4; e++)
-      if (word_candidate[e].valid && (!word_best.valid || word_candidate[e].level < word_best.level))
-        word_best = word_candidate[e];
+      entry_valid[e]    = word_candidate[e].valid;
+      entry_level[e]    = word_candidate[e].level;
+    end
+    word_pick = word_candidate[pick4(entry_valid, entry_level)];
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      word_held_valid <= 1'b0;
+      word_held_last  <= 1'b0;
+    end else begin
+      word_held_valid <= data_valid;
+      word_held_last  <= data_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_held <= word_pick;
+  end
+
+  always_comb begin
+    if (word_held.valid && (!accumulator.valid || word_held.level < accumulator.level))
+      word_best = word_held;
+    else
+      word_best = accumulator;
   end
 
   // A rebuild with no pending word ends in its first cycle with no best
-  assign rebuild_done = state == STATE_REBUILD && (data_last || (scan == 0 && !data_valid));
+  assign rebuild_done = state == STATE_REBUILD
+                     && (word_held_last || (scan == 0 && !data_valid && !word_held_valid));
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -307,7 +338,7 @@ module irqd_slice_private
   always_ff @(posedge clk) begin
     if (state == STATE_MODIFY)
       accumulator <= '0;
-    else if (data_valid)
+    else if (word_held_valid)
       accumulator <= word_best;
   end
 
@@ -328,6 +359,32 @@ module irqd_slice_private
   end
 
   // --------------------------------------------------------------------------
+  // Comparison of a set or written entry, one cycle after its write
+  // --------------------------------------------------------------------------
+  logic          offer_valid;
+  logic [3:0]    offer_core;
+  private_best_t offer;
+  private_best_t offer_holder;
+  logic          offer_wins;
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      offer_valid <= 1'b0;
+    else
+      offer_valid <= state == STATE_MODIFY && compare && set_candidate.valid;
+  end
+
+  always_ff @(posedge clk) begin
+    offer_core <= current.core;
+    offer      <= set_candidate;
+  end
+
+  assign offer_holder = private_best[offer_core];
+  assign offer_wins   = !offer_holder.valid
+                     || offer.level < offer_holder.level
+                     || (offer.level == offer_holder.level && offer.id < offer_holder.id);
+
+  // --------------------------------------------------------------------------
   // Private bests and masks
   // --------------------------------------------------------------------------
   // A rebuild masks the old best until it ends, and a granted private winner
@@ -338,14 +395,10 @@ module irqd_slice_private
       private_mask <= '0;
     end else begin
       for (int c = 0; c < CORES; c++) begin
-        if (state == STATE_MODIFY && current.core == 4'(c) && compare) begin
-          if (set_candidate.valid && (!private_best[c].valid
-                                      || set_candidate.level < private_best[c].level
-                                      || (set_candidate.level == private_best[c].level && set_candidate.id < private_best[c].id)))
-            private_best[c] <= set_candidate;
-        end
+        if (offer_valid && offer_core == 4'(c) && offer_wins)
+          private_best[c] <= offer;
         if (rebuild_done && current.core == 4'(c))
-          private_best[c] <= data_last ? word_best : '0;
+          private_best[c] <= word_held_last ? word_best : '0;
 
         if (take_request && take_core == 4'(c))
           private_mask[c] <= 1'b1;
@@ -390,13 +443,20 @@ module irqd_slice_private
     end
   end
 
-  assign winner_mask = private_mask | waiting_mask;
+  // Registered, so the mask lags an arriving event by one cycle
+  always_ff @(posedge clk) begin
+    if (clear)
+      winner_mask <= '0;
+    else
+      winner_mask <= private_mask | waiting_mask;
+  end
 
   // Direct delivery waits while a core's private best may still change
   always_comb begin
     for (int c = 0; c < CORES; c++)
       private_block[c] = winner_mask[c] || take_pending[c]
                       || (state != STATE_IDLE && current.core == 4'(c))
+                      || (offer_valid && offer_core == 4'(c))
                       || (receive_hold.valid && receive_hold.core == 4'(c) && receive_hold.kind == PRIVATE_EVENT_SET);
   end
 

@@ -20,6 +20,12 @@ module irqd_slice_quarter
   input  slot_t                                       update_slot,
   input  slot_t                                       stage1,
   input  slot_t                                       stage2,
+  input  slot_t                                       stage3,
+
+  // TAKE granted in the last cycle, issuing now
+  input  logic                                        pending_take,
+  input  logic [3:0]                                  pending_take_core,
+  input  logic [10:0]                                 pending_take_id,
 
   // Activation granted this cycle
   input  logic                                        grant_shared,
@@ -31,12 +37,14 @@ module irqd_slice_quarter
 );
 
   // --------------------------------------------------------------------------
-  // Quarter tree (slot cycle 3)
+  // Quarter tree: 16 to 4 in slot cycle 3, 4 to 1 in cycle 4
   // --------------------------------------------------------------------------
   quarter_best_t [15:0] leaf;
-  quarter_best_t [7:0]  level1;
-  quarter_best_t [3:0]  level2;
-  quarter_best_t [1:0]  level3;
+  quarter_best_t [3:0]  level1;
+  quarter_best_t [3:0]  part;
+  logic                 part_valid;
+  logic [3:0]           part_core;
+  logic [1:0]           part_quarter;
   quarter_best_t        new_best;
 
   always_comb begin
@@ -50,14 +58,24 @@ module irqd_slice_quarter
       value.position  = {4'(j), entry.index};
       leaf[j]         = value;
     end
-    for (int j = 0; j < 8; j++)
-      level1[j] = quarter_pick(leaf[2*j], leaf[2*j+1]);
     for (int j = 0; j < 4; j++)
-      level2[j] = quarter_pick(level1[2*j], level1[2*j+1]);
-    for (int j = 0; j < 2; j++)
-      level3[j] = quarter_pick(level2[2*j], level2[2*j+1]);
-    new_best = quarter_pick(level3[0], level3[1]);
+      level1[j] = quarter_pick4(leaf[4*j +: 4]);
   end
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      part_valid <= 1'b0;
+    else
+      part_valid <= word_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    part         <= level1;
+    part_core    <= word_core;
+    part_quarter <= word_quarter;
+  end
+
+  assign new_best = quarter_pick4(part);
 
   // --------------------------------------------------------------------------
   // Mask of the new quarter best
@@ -67,26 +85,32 @@ module irqd_slice_quarter
   logic        issue_new_names;
   logic        stage1_names;
   logic        stage2_names;
+  logic        stage3_names;
   logic        grant_names;
   logic        new_masked;
 
-  assign new_id = {word_quarter, new_best.position};
+  assign new_id = {part_quarter, new_best.position};
 
-  assign issue_new_names = update_issue && update_slot.core == word_core
+  assign issue_new_names = update_issue && update_slot.core == part_core
                         && ((update_slot.mask_first && update_slot.first_id == new_id)
                          || (update_slot.mask_second && update_slot.second_id == new_id));
 
-  assign stage1_names = stage1.valid && stage1.core == word_core
+  assign stage1_names = stage1.valid && stage1.core == part_core
                      && ((stage1.mask_first && stage1.first_id == new_id)
                       || (stage1.mask_second && stage1.second_id == new_id));
 
-  assign stage2_names = stage2.valid && stage2.core == word_core
+  assign stage2_names = stage2.valid && stage2.core == part_core
                      && ((stage2.mask_first && stage2.first_id == new_id)
                       || (stage2.mask_second && stage2.second_id == new_id));
 
-  assign grant_names = grant_shared && grant_core == word_core && grant_id == new_id;
+  assign stage3_names = stage3.valid && stage3.core == part_core
+                     && ((stage3.mask_first && stage3.first_id == new_id)
+                      || (stage3.mask_second && stage3.second_id == new_id));
 
-  assign new_masked = new_best.valid && (issue_new_names || stage1_names || stage2_names || grant_names);
+  assign grant_names = (grant_shared && grant_core == part_core && grant_id == new_id)
+                    || (pending_take && pending_take_core == part_core && pending_take_id == new_id);
+
+  assign new_masked = new_best.valid && (issue_new_names || stage1_names || stage2_names || stage3_names || grant_names);
 
   // --------------------------------------------------------------------------
   // Mask of an update at issue
@@ -115,7 +139,7 @@ module irqd_slice_quarter
     logic                         bank_clk;
     quarter_best_t [QUARTERS-1:0] bank;
 
-    assign bank_enable = clear || (word_valid && word_core == 4'(c));
+    assign bank_enable = clear || (part_valid && part_core == 4'(c));
 
     irqd_clock_gate u_bank_gate (
       .clk       (clk),
@@ -128,7 +152,7 @@ module irqd_slice_quarter
       if (clear)
         bank <= '0;
       else
-        bank[word_quarter] <= new_best;
+        bank[part_quarter] <= new_best;
     end
 
     assign quarter_best[c] = bank;
@@ -138,7 +162,7 @@ module irqd_slice_quarter
       logic granted;
       logic named;
 
-      assign written = word_valid && word_core == 4'(c) && word_quarter == 2'(q);
+      assign written = part_valid && part_core == 4'(c) && part_quarter == 2'(q);
       assign granted = grant_shared && grant_core == 4'(c) && grant_id[10:9] == 2'(q);
       assign named   = issue_names && update_slot.core == 4'(c) && update_slot.group[5:4] == 2'(q);
 

@@ -73,15 +73,14 @@ module irqd_slice_receive
   // --------------------------------------------------------------------------
   // Buffer: stored flits, then the port register
   // --------------------------------------------------------------------------
-  // Each flit is applied (queue entry freed, running priority written) as soon
-  // as it is the oldest one not yet applied, and finished (notification or
-  // private event) in order at the head. A full notify path therefore never
-  // holds back a running priority.
+  // Each flit is applied (queue entry freed, running priority written) in the
+  // cycle after the port register, and finished (notification or private
+  // event) in order at the head. A full notify path therefore never holds back
+  // a running priority.
   flit_t [BUFFER_DEPTH-1:0] entry;
   logic [2:0]               count;
   flit_t [BUFFER_DEPTH:0]   line;
   flit_t [BUFFER_DEPTH:0]   marked;
-  logic [BUFFER_DEPTH:0]    apply_select;
   flit_t                    target;
   flit_t                    head;
   logic                     pop;
@@ -97,42 +96,50 @@ module irqd_slice_receive
     end
   end
 
-  // Oldest flit not yet applied
-  always_comb begin
-    apply_select = '0;
-    for (int i = BUFFER_DEPTH; i >= 0; i--) begin
-      if (line[i].valid && !line[i].applied) begin
-        apply_select    = '0;
-        apply_select[i] = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    target = '0;
-    for (int i = 0; i <= BUFFER_DEPTH; i++)
-      if (apply_select[i])
-        target = line[i];
-  end
 
   // --------------------------------------------------------------------------
   // Apply
   // --------------------------------------------------------------------------
-  logic is_acknowledge;
-  logic is_end;
-  logic is_private_pend;
-  logic matched;
-  logic apply;
+  // The delivery queues are searched while a flit sits in the port register,
+  // and the flit is applied in the next cycle from its registered copy. It is
+  // then the newest stored flit.
+  flit_t            applied_flit;
+  logic [CORES-1:0] match_held;
+  logic             is_acknowledge;
+  logic             is_end;
+  logic             is_private_pend;
+  logic             matched;
+  logic             apply;
+  logic [2:0]       newest;
 
+  assign acknowledge_private = port.is_private;
+  assign acknowledge_id      = port.is_private ? {6'd0, port.id[4:0]} : port.id;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      applied_flit.valid <= 1'b0;
+    else
+      applied_flit.valid <= port.valid;
+  end
+
+  always_ff @(posedge clk) begin
+    applied_flit.applied    <= 1'b0;
+    applied_flit.finish     <= 1'b0;
+    applied_flit.kind       <= port.kind;
+    applied_flit.core       <= port.core;
+    applied_flit.is_private <= port.is_private;
+    applied_flit.id         <= port.id;
+    applied_flit.level      <= port.level;
+    match_held              <= acknowledge_match;
+  end
+
+  assign target          = applied_flit;
   assign is_acknowledge  = target.kind == CLUSTER_ACKNOWLEDGE;
   assign is_end          = target.kind == CLUSTER_END;
   assign is_private_pend = target.kind == CLUSTER_PRIVATE_SET || target.kind == CLUSTER_PRIVATE_CLEAR;
-
-  assign acknowledge_private = target.is_private;
-  assign acknowledge_id      = target.is_private ? {6'd0, target.id[4:0]} : target.id;
-  assign matched             = acknowledge_match[target.core];
-
-  assign apply = target.valid && !clear;
+  assign matched         = match_held[target.core];
+  assign apply           = target.valid && !clear;
+  assign newest          = count - 3'd1;
 
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
@@ -149,7 +156,7 @@ module irqd_slice_receive
     for (int i = 0; i <= BUFFER_DEPTH; i++) begin
       flit_t value;
       value = line[i];
-      if (apply_select[i]) begin
+      if (target.valid && i == int'(newest)) begin
         value.applied = 1'b1;
         value.finish  = apply && ((is_acknowledge && matched) || is_end || is_private_pend);
       end

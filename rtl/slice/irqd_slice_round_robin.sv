@@ -1,5 +1,5 @@
 // ============================================================================
-// irqd_slice_round_robin.sv : round-robin arbiter
+// irqd_slice_round_robin.sv : round-robin arbiter with one-hot grant
 // ============================================================================
 
 module irqd_slice_round_robin #(
@@ -11,53 +11,51 @@ module irqd_slice_round_robin #(
   input  logic [WIDTH-1:0]      request,
   input  logic                  advance,
   output logic                  grant_valid,
+  output logic [WIDTH-1:0]      grant,
   output logic [INDEX_BITS-1:0] grant_index
 );
 
-  logic [INDEX_BITS-1:0] pointer;
-  logic [WIDTH-1:0]      upper_request;
-  logic                  upper_found;
-  logic [INDEX_BITS-1:0] upper_index;
-  logic                  lower_found;
-  logic [INDEX_BITS-1:0] lower_index;
+  // Requests at and above the last grant's successor go first. The pointer is
+  // kept as a thermometer mask, so no decoder sits in front of the search.
+  logic [WIDTH-1:0] upper_mask;
+  logic [WIDTH-1:0] upper_request;
+  logic [WIDTH-1:0] upper_grant;
+  logic [WIDTH-1:0] lower_grant;
+  logic [WIDTH-1:0] grant_above;
 
-  // Requests at or above the pointer go first
+  // Bit i is set when any bit below i is set
+  function automatic logic [WIDTH-1:0] any_below(logic [WIDTH-1:0] value);
+    logic [WIDTH-1:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < WIDTH; i++)
+      below[i] = below[i-1] || value[i-1];
+    return below;
+  endfunction
+
+  function automatic logic [WIDTH-1:0] lowest(logic [WIDTH-1:0] value);
+    return value & ~any_below(value);
+  endfunction
+
+  assign upper_request = request & upper_mask;
+  assign upper_grant   = lowest(upper_request);
+  assign lower_grant   = lowest(request);
+  assign grant         = (upper_request != '0) ? upper_grant : lower_grant;
+  assign grant_valid   = request != '0;
+
   always_comb begin
+    grant_index = '0;
     for (int i = 0; i < WIDTH; i++)
-      upper_request[i] = request[i] && (i >= int'(pointer));
+      if (grant[i])
+        grant_index = INDEX_BITS'(i);
   end
 
-  always_comb begin
-    upper_found = 1'b0;
-    upper_index = '0;
-    for (int i = WIDTH - 1; i >= 0; i--) begin
-      if (upper_request[i]) begin
-        upper_found = 1'b1;
-        upper_index = INDEX_BITS'(i);
-      end
-    end
-  end
+  assign grant_above = any_below(grant);
 
-  always_comb begin
-    lower_found = 1'b0;
-    lower_index = '0;
-    for (int i = WIDTH - 1; i >= 0; i--) begin
-      if (request[i]) begin
-        lower_found = 1'b1;
-        lower_index = INDEX_BITS'(i);
-      end
-    end
-  end
-
-  assign grant_valid = upper_found || lower_found;
-  assign grant_index = upper_found ? upper_index : lower_index;
-
-  // Pointer moves past the last grant
   always_ff @(posedge clk) begin
     if (clear)
-      pointer <= '0;
+      upper_mask <= '1;
     else if (advance && grant_valid)
-      pointer <= (int'(grant_index) == WIDTH - 1) ? '0 : grant_index + 1'b1;
+      upper_mask <= (grant_above == '0) ? '1 : grant_above;
   end
 
 endmodule
