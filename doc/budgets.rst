@@ -53,20 +53,20 @@ included, over the core area outside the macros, and its target at freeze is
      - Value
      - Source
    * - standard cells after synthesis
-     - AREA_SYNTH um2
-     - synthesis report, 46,281 cells
+     - 5,769.7 um2
+     - synthesis report, 50,952 cells
    * - standard cells after placement and repair
-     - AREA_PLACED um2
-     - placed database, taps and scan flops included
+     - 6,785.6 um2
+     - placed on a trial core of 183.98 um, 56,310 instances with taps, scan flops and repair buffers
    * - macros
      - 4,877.9 um2
      - 16.72 x 84.0 + 2 x 33.25 x 46.8 + 16.72 x 21.6
    * - core area outside the macros at 54%
-     - AREA_FREE um2
+     - 12,566 um2
      - placed cell area / 0.54
    * - core width at 88.02 um
-     - WIDTH um
-     - (free area + macro area) / 88.02, rounded up to the 0.054 um site
+     - 198.23 um
+     - (12,566 + 4,877.9) / 88.02 = 198.18, rounded up to 3,671 sites of 0.054 um
 
 The die adds 1.08 um (four rows) on every side, for the pins and the top's
 joins. Table 2.2 compares the result with the first plan.
@@ -79,18 +79,21 @@ joins. Table 2.2 compares the result with the first plan.
      - Derived
    * - core (um)
      - 140 x 88
-     - WIDTH x 88.02
+     - 198.234 x 88.02
    * - die (um)
      - about 140.5 x 92
-     - DIE_WIDTH x 90.18
+     - 200.394 x 90.18
    * - utilization at placement
      - 54%
-     - UTIL_PLACED
+     - 53.7% (6,752.0 um2 of 12,571 um2)
 
 The core is wider than the first plan because the synthesized slice has about
-1.9 times the estimated 25,000 cells. The width goes to the two logic
-columns. The loop column between u_pending and u_mirror is LOOP um wide, and
-the summary column east of u_summary takes the rest (SUMMARY um). u_mirror
+twice the estimated 25,000 cells. The width costs timing, since the per-core
+state that the issue logic selects is spread over the whole width: the same
+netlist placed on the 183.98 um trial core (60% utilized) had a worst setup
+slack of -102 ps at the slow corner, and -206 ps on the derived core. The width goes to the two logic
+columns. The loop column between u_pending and u_mirror is 48.0 um wide, and
+the summary column east of u_summary takes the rest (63.0 um). u_mirror
 and u_summary stand flush with the north edge, 4 um apart, and u_private
 stands 4 um under u_mirror. A 4 um gap equals two row halos, so no row too
 short for its taps is left between macros.
@@ -263,7 +266,7 @@ The budgets hold only while the top keeps its side of them:
 
 * the mean arrival at the slice's registers within 30 ps of the top's mean,
 * a capture register for each band port within one repeater of the slice pin,
-* scan chains of the slices registered in the band in functional and BIST
-  mode, or the scan outputs left untimed there by the top's own constraints,
+* in functional and BIST mode, the band budgets on the scan ports, which
+  needs a register of the top's test wiring in the band above each slice,
 * a port buffer at each cluster port and no other logic between it and the
   slice pin.

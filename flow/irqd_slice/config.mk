@@ -41,7 +41,12 @@ export DIE_AREA  := $(shell python3 -c "m=$(IRQD_CORE_MARGIN); print(0, 0, 2 * m
 export MACRO_PLACEMENT_TCL = $(IRQD_BLOCK)/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 2.0
 export MACRO_ROWS_HALO_Y   = 2.0
+
+# ORFS runs its macro placer after floorplan.tcl. It leaves fixed macros be,
+# but first stops on any macro that does not fit the core with this halo, and
+# u_pending stands over the full height.
 export MACRO_PLACE_HALO    = 0 0
+
 export IO_CONSTRAINTS      = $(IRQD_BLOCK)/pins.tcl
 export PDN_TCL             = $(IRQD_BLOCK)/pdn.tcl
 export MIN_ROUTING_LAYER   = M2
@@ -51,3 +56,11 @@ export MAX_ROUTING_LAYER   = M6
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY = 0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(IRQD_BLOCK)/clock.tcl
+export POST_CTS_TCL           = $(IRQD_LIB)/post_cts.tcl
+export IRQD_FLOW_SDC          = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1

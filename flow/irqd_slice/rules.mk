@@ -69,7 +69,8 @@ slice-place: slice-gpl
 	@$(SLICE_STAGE) $(SLICE_BUILD)/place.stamp $(SLICE_BUILD)/3_place.odb $(SLICE_PLACE_IN) -- \
 	  bash -c "$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 	             do-3_6_place_repair_timing && \
-	           cp $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_BUILD)/3_place.odb"
+	           cp $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_RESULTS)/3_place.odb && \
+	           cp $(SLICE_RESULTS)/3_place.odb $(SLICE_BUILD)/3_place.odb"
 
 # ----------------------------------------------------------------------------
 # Floorplan targets and Vt share, after global placement by default
