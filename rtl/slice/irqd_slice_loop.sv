@@ -172,7 +172,7 @@ module irqd_slice_loop
       leaf[k]         = value;
     end
     for (int k = 0; k < 8; k++)
-      next_partial[k] = summary_pick4(leaf[4*k +: 4]);
+      next_partial[k] = summary_pick4({leaf[4*k+3], leaf[4*k+2], leaf[4*k+1], leaf[4*k]});
   end
 
   // --------------------------------------------------------------------------

@@ -59,7 +59,7 @@ module irqd_slice_quarter
       leaf[j]         = value;
     end
     for (int j = 0; j < 4; j++)
-      level1[j] = quarter_pick4(leaf[4*j +: 4]);
+      level1[j] = quarter_pick4({leaf[4*j+3], leaf[4*j+2], leaf[4*j+1], leaf[4*j]});
   end
 
   always_ff @(posedge clk) begin
