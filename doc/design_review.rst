@@ -96,3 +96,40 @@ No  Failing case                                     Severity Fix, or the reason
                                                               slice's constraints and sign-off configuration,
                                                               derived in *Port budgets*.
 === ================================================ ======== ================================================ ================================ ============
+
+2 Results so far
+================
+
+The result column above reads "not yet run" for every row. Table 2.1 gives
+what has been run since, on the RTL of this revision. Runs not named here
+(gate-level BIST run, flat timing, slice sign-off, placed timing after the
+planned RTL fixes) have not been made.
+
+=== ===================================================================================
+No  Result
+=== ===================================================================================
+1   slice bench directed CLEAR of a set bit passes on the whole-word models; the
+    gate-level BIST run is not yet made
+2   slice bench stream to one core with a pending winner passes (``+test=directed``)
+3   protocol and pipeline models find no error; their counterexamples are in the
+    specification, and four of five are not yet directed bench tests
+4   slice bench ``+test=merge`` passes both the one-group and the two-group cases
+5   top bench ``+test=storm`` passes, with the PENDING read ending in 57 cycles
+6   slice workload gives 500 updates per 1,000 cycles; ``+test=saturate`` gives 574
+7   top bench reset runs and ``make test-xprop`` pass
+8   top bench ``+test=retarget`` passes
+9   top bench ``+test=config_race`` passes
+10  slice bench ``+test=private`` passes, with a private latency of 8 cycles
+11  placed slow-corner WNS of the slice is -205.7 ps (run P3), so the cycle 1 and 2
+    paths still miss; the planned RTL fixes are in the run record
+12  top bench ``+test=retarget`` (retarget to another slice) passes
+13  top bench ``+test=wired`` passes
+14  still open: ``+test=saturate`` measures 574 updates per 1,000 cycles with every
+    core busy in its samples; the backlogged case with new SETs losing to every
+    winner is not yet a separate run
+15  pipeline model shows the counterexample with a TAKE between the slots and no
+    error with the follow-on directly after; slice bench ``+test=collide`` passes
+16  slice bench ``+test=bist`` and top bench ``+test=bist`` pass
+17  budgets are in the slice constraints and configuration; slice sign-off and flat
+    timing are not yet run
+=== ===================================================================================
