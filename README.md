@@ -13,7 +13,7 @@ deliver it over a credit link to the core cluster. ASAP7, 850 MHz main clock
 
 The slice after detailed placement: u_pending at the west edge, u_mirror and
 u_private beside the loop column, u_summary in the north-east, logic in the
-south strip (picture from `make slice-image`, run P2 in `runs/`). The top's
+south strip (picture drawn by `make slice-image` from run P3 in `runs/`). The top's
 placed picture, still with a placeholder slice abstract, is
 `doc/images/irqd_placed.png` (`make top-picture`, run T1).
 
@@ -21,9 +21,12 @@ placed picture, still with a placeholder slice abstract, is
 
 The design is **not signed off**. The whole RTL exists at full size and passes
 both testbenches; both levels are placed on their designed floorplans. Clock
-trees, routing, GDS and a full sign-off run are the next work. Figures below
-come from the runs named in `runs/index.rst`, made on the RTL of commit
-`c1e4d52` (slice) and `de4cae7` (top) unless a row says otherwise.
+trees, routing, GDS and a full sign-off run are the next work. Bench, latency and
+four-state figures below come from runs on the RTL of commit `d4a3dfc`.
+The placement figures come from the runs named in `runs/index.rst` (P3 for the
+slice, T1 for the top), which ran on working-tree RTL of the same afternoon and
+are not yet repeated on this commit; T1 rests on a placeholder slice
+abstract, so its figures are estimates.
 
 Table 1 gives the targets against the measured results.
 
@@ -40,10 +43,10 @@ Table 1 gives the targets against the measured results.
 | Slice placed setup WNS, slow corner | within about 60 ps | -205.7 ps | P3 (not met) |
 | Top placed setup WNS, slow corner | within about 60 ps | -112.7 ps, test port only | T1, placeholder slice (not met) |
 | Placed hold WNS, fast corner | at least 0 | slice +3.8 ps, top +9.8 ps | P3, T1 |
-| Utilization at freeze (slice) | 54% | not yet measured at freeze | |
+| Utilization (slice, not yet at freeze) | 54% | 53.7% | P3 |
 | Channels between slices | at most 12 um | 10.368 um | T1 |
-| SLVT share | at most 35% | not yet measured | |
-| Scan chains | 40, at most 1,000 flops | top 8 chains, longest 497 (T1); slice stitched at placement | T1, P3 |
+| SLVT share (slice) | at most 35% | 15.6% | P3 |
+| Scan chains | 40, at most 1,000 flops | top 8, longest 497; slice 8 of 679 to 680 flops | T1, P3 |
 | IR drop, timing with parasitics, DRC, LVS | specification's | not yet run | |
 
 ## Open items
@@ -52,7 +55,8 @@ Table 1 gives the targets against the measured results.
   reads the RTL with Yosys and simulates Yosys's Verilog in Verilator, which
   reads Yosys's negative-base part-selects of variable-index writes as zeros.
   The top's RTL is rewritten into constant-index loops and passes that way;
-  parts of the slice are not yet. Listed in `tb/pending`.
+  parts of the slice are not yet. Listed in `signoff/pending` with a 'tool:'
+  reason, and the plain-RTL benches stand in (record Y1).
 - The slice is more than twice its cell estimate at DELIVERY_DEPTH 4. The
   parameter has not yet been set within 2 to 8 against the estimate.
 - Slice placed timing misses by 205.7 ps on the SRAM loop paths (pending
@@ -64,6 +68,11 @@ Table 1 gives the targets against the measured results.
   SRAMs with whole-word writes, stated in the specification (section 9.2).
 - The top's early check finds 39 output bits of each cluster_tx_data that the
   slice drives with constants, and so have no timing arc (`signoff/pending`).
+- The early check notes that the hold false paths into the synchronizers'
+  first stages (`constraints/irqd.func.sdc` and `irqd.bist.sdc`, lines 123 and
+  125) also cover some paths inside one clock, which still need a proof or a
+  narrower target list.
+- The slice's clock-tree hooks are written and not yet run.
 - Cases found by the protocol models are in the specification; four of the
   five counterexamples are not yet directed bench tests.
 - Coverage, the clock trees, routing, GDS, the hand-off views and a full
