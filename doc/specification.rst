@@ -624,26 +624,35 @@ top, fabric_clk                    1        about 800      about 800
 The fabric_clk chain is the closest to the limit. It holds the FIFO storage
 (512 flops), the skid buffer and the AHB-Lite slave.
 
+Each slice chain passes two registers of the top at either end: one beside
+the west test port and one in the band above its slice. A slice chain is
+therefore four flops longer at the test port than in the slice. The test port
+and the slice port then each see a short path in every mode, and the wire
+across the band has a main_clk cycle of its own. These 128 registers have no
+reset and are not part of the top's chains.
+
 11.2 BIST
 ---------
 
 The BIST controller at the top runs March C- (10 operations a word) at speed
-on main_clk, on all 19 macros one after the other in the order of the
-BIST_RESULT index. One macro at a time keeps the BIST power to that of one
-macro. The three top macros have local collars. Each slice is reached through
-its narrow BIST port (*Ports and registers* 9.4): the controller sends each
-march element with its data background, and the slice's collars step the
-addresses and compare locally. The controller knows the slice's fixed return
-latency and records the first failing address of each macro as a macro
-address, so word k of a descending element is address depth - 1 - k. A slice
-whose bist_last is missing or early is recorded as failing at the word where
-it was expected. A run takes
-about 46,700 cycles (4,608 words at 10 cycles each, plus the element starts),
-and with the sweep that follows about 57 us.
+on main_clk, on all 19 macros. The three top macros have local collars and
+run together on one address sequence. Each slice is reached through its narrow
+BIST port (*Ports and registers* 9.4) and tests its four macros one at a time
+in the order of the BIST_RESULT index, while the four slices and the top
+macros run side by side. The controller sends each march element with its data
+background, and the slice's collars step the addresses and compare locally.
+The controller knows the slice's fixed return latency and records the first
+failing address of each macro as a macro address, so word k of a descending
+element is address depth - 1 - k. A slice whose bist_last is missing or early
+is recorded as failing at the word where it was expected. The 2,048 words of
+u_config set the length of a run, about 20,700 cycles (24.3 us), and the sweep
+that follows adds about 2.5 us. At most seven macros are active at once.
 
 Results are kept per macro (done, fail, first failing address) and are read
 over AHB-Lite (BIST_RESULT) and on the test port (test_bist_select,
-test_bist_fail, test_bist_address). A gate-level simulation of a full run shows
+test_bist_fail, test_bist_address). test_bist_select is registered at the
+port, so test_bist_fail and test_bist_address show a new selection two
+main_clk cycles after it is driven. A gate-level simulation of a full run shows
 the result of every macro.
 
 11.3 Hold-off and initialization after BIST
