@@ -40,3 +40,34 @@ test-latency:
 
 test-xprop:
 	bash tests/xprop/run.sh
+
+# ----------------------------------------------------------------------------
+# Scan and BIST on netlists, run outside CI
+# ----------------------------------------------------------------------------
+# Each takes its netlists from the build folder's final results by default.
+# Give SLICE_NETLIST, TOP_NETLIST (Verilog) or SLICE_ODB, TOP_ODB (database)
+# to run on another stage.
+.PHONY: test-scan test-scan-slice test-scan-top test-bist test-bist-rtl test-bist-netlist
+
+SCAN_SLICE_ARGS = $(if $(SLICE_NETLIST),--slice-netlist $(SLICE_NETLIST)) $(if $(SLICE_ODB),--slice-odb $(SLICE_ODB))
+SCAN_TOP_ARGS   = $(if $(TOP_NETLIST),--top-netlist $(TOP_NETLIST)) $(if $(TOP_ODB),--top-odb $(TOP_ODB))
+BIST_FAULT     ?= 13:37:100:0
+
+test-scan: test-scan-slice test-scan-top
+
+test-scan-slice:
+	BUILD_DIR=$(BUILD)/scan/slice bash tests/scan/run.sh --level slice $(SCAN_SLICE_ARGS)
+
+test-scan-top:
+	BUILD_DIR=$(BUILD)/scan/top bash tests/scan/run.sh --level top $(SCAN_SLICE_ARGS) $(SCAN_TOP_ARGS)
+
+test-bist: test-bist-rtl test-bist-netlist
+
+test-bist-rtl:
+	BUILD_DIR=$(BUILD)/bist/rtl bash tests/bist/run.sh
+	BUILD_DIR=$(BUILD)/bist/rtl.fault bash tests/bist/run.sh --fault $(BIST_FAULT) --start register
+
+test-bist-netlist:
+	BUILD_DIR=$(BUILD)/bist/netlist bash tests/bist/run.sh --final $(SCAN_SLICE_ARGS) $(SCAN_TOP_ARGS)
+	BUILD_DIR=$(BUILD)/bist/netlist.fault bash tests/bist/run.sh --final $(SCAN_SLICE_ARGS) $(SCAN_TOP_ARGS) \
+	  --fault $(BIST_FAULT) --start register

@@ -105,7 +105,8 @@ at the cores before a run. Messages offered during a run wait in the FIFO and
 are then looked up in the invalid translation tables, which reject them.
 Wired-line changes during a run are sent after the sweep against the swept
 entries and pend at core 0 until software programs them. A run takes about
-57 us at 850 MHz, the sweep that follows it included.
+27 us at 850 MHz, the sweep that follows it included, and up to seven macros
+are active at once (*Specification*, section 11.2).
 
 4.2 From software
 -----------------
