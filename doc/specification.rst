@@ -36,8 +36,11 @@ slice  irqd_slice  25,000 each          50,000      4 each  M1 to M6
 
 M8 and M9 carry power only. The block holds about 115,000 placed cells and 19
 SRAMs. The per-core delivery queue depth ``DELIVERY_DEPTH`` (planned 4,
-accepted 2 to 8) is the sizing parameter. It is set after the first synthesis
-to the value that brings the slice nearest 25,000 placed cells.
+accepted 2 to 8) is the sizing parameter, set after the first synthesis to the
+value that brings the slice nearest 25,000 placed cells. It is 2. Each step of
+depth adds 336 flops to a slice, and synthesis gave 40,819 cells at depth 2,
+41,960 at 3 and 45,219 at 4, so the slice stays above its estimate at every
+accepted depth. The workload figures are the same at all three depths.
 
 2 Clocks and modes
 ==================
@@ -681,63 +684,58 @@ the u_config sweep ends. The results of the run are kept.
 
 The die is a rectangle of about 2.2:1. The four slices sit in a row along the
 south edge, all in R0, with a 20 um test strip at the west end and channels of
-10 um between them, within the limit of 12 um. The top logic and its SRAMs
-fill a band along the north. A 25 x 25 um keep-out at the north-east corner is
-left for the cluster's process and thermal monitor. It holds no cells and no
-routing on M1 to M6.
+about 10 um between them, within the limit of 12 um. The top logic and its
+SRAMs fill a band along the north. A 25 x 25 um keep-out at the north-east
+corner is left for the cluster's process and thermal monitor. It holds no
+cells and no routing on M1 to M6.
 
-Table 12.1 derives the main sizes. These are first numbers. They rest on an
-average placed cell area of 0.16 um2 (one cell in four a scan flop of
-0.36 um2, the rest about 0.09 um2) and are derived again from the measured cell
-area at RTL freeze.
+The die follows from the slice outline, which is fixed at 170.640 x 90.180 um
+(*Slice outline and budgets*, section 2). Table 12.1 derives it. Slice origins
+lie on a grid of 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows
+and M4 tracks), so that slice and SRAM pins land on the top's tracks.
 
 ====================== ================================================================ ==============
 Item                   Derivation                                                       Value
 ====================== ================================================================ ==============
-slice macro area       1,404 (u_pending) + 2 x 1,556 (u_mirror, u_summary) + 361        4,878 um2
-                       (u_private)
-slice cell area        25,000 cells x 0.16 um2                                          4,000 um2
-slice area             4,878 + 4,000 / 0.54                                             12,285 um2
-slice height           u_pending 84.0 + 2 x 2 margin                                    88 um
-slice width            12,285 / 88, rounded up                                          140 um
-die width              1 + 20 test strip + 4 x 140 + 3 x 10 channel + 1                 612 um
-die height             612 / 2.2                                                        278 um
-band height needed     u_config 166.6 + 2 x 2 halo + 10.8 fan-out strip                 181.4 um
-band height            278 - 1 - 2.2 port strip - 88 slice - 1                          about 186 um
+die to core margin     two rows of 0.27 um                                              0.540 um
+first slice origin     0.540 + 20 test strip, up to the 0.432 um grid                   20.736 um
+slice pitch            170.640 + 10, up to the 0.432 um grid                            181.008 um
+channel                181.008 - 170.640                                                10.368 um
+core east edge         20.736 + 3 x 181.008 + 170.640                                   734.400 um
+die width              734.400 + 0.540                                                  734.940 um
+die height             734.940 / 2.2, in whole rows (1,237)                             333.990 um
+slice row              0.540 + 2.160 port strip, up to 2.700 + 90.180                   2.700 to 92.880 um
+u_config               foot 92.880 + 10.8 fan-out strip, on the 2.16 um grid, + 166.6   103.680 to 270.280 um
+space above u_config   333.450 core top - 270.280                                       63.170 um
 ====================== ================================================================ ==============
 
-The 1 um terms are the margin between die and core. The band leaves about
-4.4 um above u_config for the north pin row. Utilization is the placed
-standard-cell area, taps and buffers included, over the core area outside the
-macros, and is 54% in the slice at freeze. The band's height is set by
-u_config and the ratio, not by the top's logic. It holds about 2,400 um2 of
-cells and 4,089 um2 of macros in about 113,000 um2, so the top has no
-utilization target and its spare area is given to filler and decap.
-Utilization, channel widths and the share of SLVT cells are measured by the
-project's own scripts.
+The die measures 734.940 x 333.990 um (245,460 um2) and the keep-out covers
+x 709.940 to 734.940 um and y 308.990 to 333.990 um. The band's height is set
+by the ratio, not by the top's logic or by u_config. It holds about 3,700 um2
+of cells and 4,089 um2 of SRAM in about 177,000 um2, so the top has no
+utilization target and its spare area is given to filler.
 
-The port strip, about 2.2 um (eight rows) between the slice row and the south
-edge, holds the top's buffers on the cluster link ports. Every top port must
-have a buffer, and a slice flush with the edge would leave no room for one.
+The port strip, 2.16 um (eight rows) between the slice row and the south edge,
+holds the top's buffers on the cluster link ports. Every top port must have a
+buffer, and a slice flush with the edge would leave no room for one.
 
 12.2 Pins and layers
 --------------------
 
 Table 12.2 gives the pin edges. Pins on the north and south edges are on the
-vertical layers M5 and M7, and those on the west edge on the horizontal layers
-M4 and M6. Even the densest edge leaves about 1 um per pin, far above the
-track pitch.
+vertical layer M5, and those on the west edge on the horizontal layer M4. The
+densest edge leaves about 1.5 um per pin, far above the track pitch.
 
 ====== ====== ========================================================== =========== ============== ========
 Edge   Level  Ports, west to east                                        Pins        Length (um)    Layers
 ====== ====== ========================================================== =========== ============== ========
-north  top    AHB-Lite and messages, clocks and resets in the middle,    418         586            M5, M7
+north  top    AHB-Lite and messages, clocks and resets in the middle,    418         647            M5
               wired lines up to the keep-out
-south  top    cluster links of slice S under slice S                     4 x 132     4 x 140        M5
-west   top    test port                                                  101         276            M4, M6
+south  top    cluster links of slice S under slice S                     4 x 132     4 x 170.6      M5
+west   top    test port, above the slice row                             101         237            M4
 east   top    none                                                       0           ..             ..
-north  slice  clock, reset, update, notify, BIST, scan                   101         140            M5
-south  slice  cluster link                                               132         140            M5
+north  slice  clock, reset, update, notify, BIST, scan                   101         170.6          M5
+south  slice  cluster link                                               132         170.6          M5
 ====== ====== ========================================================== =========== ============== ========
 
 12.3 Slice arrangement

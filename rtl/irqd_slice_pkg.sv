@@ -7,7 +7,9 @@ package irqd_slice_pkg;
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
-  localparam int DELIVERY_DEPTH  = 4;
+  // The smallest accepted depth, since the slice is above its cell estimate
+  // at every depth
+  localparam int DELIVERY_DEPTH  = 2;
   localparam int CORES           = 16;
   localparam int QUARTERS        = 4;
   localparam int GROUP_SIZE      = 32;
@@ -187,6 +189,7 @@ package irqd_slice_pkg;
   // --------------------------------------------------------------------------
   // Selection order
   // --------------------------------------------------------------------------
+  // A SET candidate against a summary entry of the same group
   function automatic logic summary_beats(summary_entry_t challenger, summary_entry_t holder);
     logic result;
     if (!challenger.valid)
@@ -200,40 +203,11 @@ package irqd_slice_pkg;
     return result;
   endfunction
 
-  // Tree nodes. The right input lies later in ID order, so it wins only with a
-  // strictly lower level.
-  function automatic summary_entry_t summary_pick(summary_entry_t left, summary_entry_t right);
-    summary_entry_t result;
-    if (right.valid && (!left.valid || right.level < left.level))
-      result = right;
-    else
-      result = left;
-    return result;
-  endfunction
-
-  function automatic quarter_best_t quarter_pick(quarter_best_t left, quarter_best_t right);
-    quarter_best_t result;
-    if (right.valid && (!left.valid || right.level < left.level))
-      result = right;
-    else
-      result = left;
-    return result;
-  endfunction
-
-  function automatic candidate_t candidate_pick(candidate_t left, candidate_t right);
-    candidate_t result;
-    if (right.valid && (!left.valid || right.level < left.level))
-      result = right;
-    else
-      result = left;
-    return result;
-  endfunction
-
   // Four-way node: all six comparisons run side by side. Inputs are in ID
-  // order, so a later one wins only with a strictly lower level.
-  function automatic logic [1:0] pick4(logic [3:0] valid, logic [3:0][6:0] level);
+  // order, so a later one wins only with a strictly lower level. The result
+  // is one-hot, or zero when no input is valid.
+  function automatic logic [3:0] pick4(logic [3:0] valid, logic [3:0][6:0] level);
     logic [3:0] wins;
-    logic [1:0] result;
     for (int i = 0; i < 4; i++) begin
       wins[i] = valid[i];
       for (int j = 0; j < 4; j++) begin
@@ -243,10 +217,40 @@ package irqd_slice_pkg;
           wins[i] = 1'b0;
       end
     end
-    result = 2'd0;
-    for (int i = 3; i >= 0; i--)
-      if (wins[i])
-        result = 2'(i);
+    return wins;
+  endfunction
+
+  // Eight-way node for the last tree level, built the same way
+  function automatic logic [7:0] pick8(logic [7:0] valid, logic [7:0][6:0] level);
+    logic [7:0] wins;
+    for (int i = 0; i < 8; i++) begin
+      wins[i] = valid[i];
+      for (int j = 0; j < 8; j++) begin
+        if (j < i && valid[j] && !(level[i] < level[j]))
+          wins[i] = 1'b0;
+        if (j > i && valid[j] && level[j] < level[i])
+          wins[i] = 1'b0;
+      end
+    end
+    return wins;
+  endfunction
+
+  // One-hot multiplexers for the node results
+  function automatic summary_entry_t summary_select4(summary_entry_t [3:0] item, logic [3:0] choice);
+    summary_entry_t result;
+    result = '0;
+    for (int i = 0; i < 4; i++)
+      if (choice[i])
+        result = result | item[i];
+    return result;
+  endfunction
+
+  function automatic quarter_best_t quarter_select4(quarter_best_t [3:0] item, logic [3:0] choice);
+    quarter_best_t result;
+    result = '0;
+    for (int i = 0; i < 4; i++)
+      if (choice[i])
+        result = result | item[i];
     return result;
   endfunction
 
@@ -257,7 +261,7 @@ package irqd_slice_pkg;
       valid[i] = item[i].valid;
       level[i] = item[i].level;
     end
-    return item[pick4(valid, level)];
+    return summary_select4(item, pick4(valid, level));
   endfunction
 
   function automatic quarter_best_t quarter_pick4(quarter_best_t [3:0] item);
@@ -267,7 +271,7 @@ package irqd_slice_pkg;
       valid[i] = item[i].valid;
       level[i] = item[i].level;
     end
-    return item[pick4(valid, level)];
+    return quarter_select4(item, pick4(valid, level));
   endfunction
 
 endpackage

@@ -3,34 +3,34 @@
 // ============================================================================
 
 module irqd_sram_mirror (
-  input  logic           clk,
-  input  logic           reset_n,
+  input  logic         clk,
+  input  logic         reset_n,
 
   // Functional port
-  input  logic           ce,
-  input  logic           write,
-  input  logic [5:0]     address,
-  input  logic [255:0]   write_data,
-  output logic [255:0]   read_data,
+  input  logic         ce,
+  input  logic         write,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data,
 
   // Collar
-  input  logic           bist_mode,
-  input  logic           bist_ce,
-  input  logic           bist_write,
-  input  logic [5:0]     bist_address,
-  input  logic           bist_data,
-  input  logic           bist_compare,
-  input  logic           bist_expect,
-  output logic           bist_fail
+  input  logic         bist_mode,
+  input  logic         bist_ce,
+  input  logic         bist_write,
+  input  logic [5:0]   bist_address,
+  input  logic         bist_data,
+  input  logic         bist_compare,
+  input  logic         bist_expect,
+  output logic         bist_fail
 );
 
   // --------------------------------------------------------------------------
   // Input multiplexer
   // --------------------------------------------------------------------------
-  logic           macro_ce;
-  logic           macro_write;
-  logic [5:0]     macro_address;
-  logic [255:0]   macro_write_data;
+  logic         macro_ce;
+  logic         macro_write;
+  logic [5:0]   macro_address;
+  logic [255:0] macro_write_data;
 
   assign macro_ce         = bist_mode ? bist_ce : ce;
   assign macro_write      = bist_mode ? bist_write : write;

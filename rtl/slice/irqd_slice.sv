@@ -136,92 +136,119 @@ module irqd_slice
   // --------------------------------------------------------------------------
   // Issue
   // --------------------------------------------------------------------------
-  candidate_t [CORES-1:0]           winner;
-  logic [CORES-1:0]                 winner_request;
-  logic [CORES-1:0]                 queue_added;
-  logic [CORES-1:0]                 recent_added;
-  logic [CORES-1:0][6:0]            threshold;
-  logic [CORES-1:0]                 direct_room;
-  logic                             direct_free;
+  candidate_t [CORES-1:0]                  winner;
+  logic [CORES-1:0]                        winner_request;
+  logic [CORES-1:0]                        queue_added;
+  logic [CORES-1:0]                        recent_added;
+  logic [CORES-1:0][6:0]                   threshold;
+  logic [CORES-1:0]                        direct_room;
+  logic                                    direct_free;
   quarter_best_t [CORES-1:0][QUARTERS-1:0] quarter_best;
-  logic [CORES-1:0][QUARTERS-1:0]   quarter_mask;
-  private_best_t [CORES-1:0]        private_best;
-  logic [CORES-1:0]                 private_mask;
-  logic [CORES-1:0]                 private_block;
-  logic [4:0]                       flight_valid;
-  logic [4:0]                       flight_block;
-  logic [4:0][3:0]                  flight_core;
-  logic [4:0][6:0]                  flight_level;
-  logic                             direct_allocate;
-  logic [3:0]                       direct_core;
-  candidate_t                       direct_entry;
-  logic                             take_issue;
-  logic                             take_open;
-  logic                             pending_take;
-  logic [3:0]                       pending_take_core;
-  logic [10:0]                      pending_take_id;
-  logic [2:0]                       notify_credits;
-  logic [1:0]                       notify_reserve;
-  logic                             private_update_ready;
-  private_event_t                   private_update;
-  slot_t                            issue_slot;
-  logic                             read_pending;
-  logic                             read_mirror;
-  logic [7:0]                       read_pending_address;
-  logic [5:0]                       read_mirror_address;
-  slot_t                            update_slot;
-  logic                             issue_update;
-  logic                             grant_valid;
-  logic [CORES-1:0]                 grant_winner;
-  logic                             direct_new;
-  logic [3:0]                       direct_new_core;
-  candidate_t                       direct_new_entry;
-  logic [3:0]                       grant_core;
-  logic                             grant_direct;
-  candidate_t                       grant_entry;
+  logic [CORES-1:0][QUARTERS-1:0]          quarter_mask;
+  private_best_t [CORES-1:0]               private_best;
+  logic [CORES-1:0]                        private_mask;
+  logic [CORES-1:0]                        private_block;
+  logic [4:0]                              flight_valid;
+  logic [4:0]                              flight_block;
+  logic [4:0][3:0]                         flight_core;
+  logic [4:0][6:0]                         flight_level;
+  logic                                    direct_allocate;
+  logic [3:0]                              direct_core;
+  candidate_t                              direct_entry;
+  logic                                    take_issue;
+  logic                                    take_open;
+  logic                                    pending_take;
+  logic [3:0]                              pending_take_core;
+  logic [10:0]                             pending_take_id;
+  logic [2:0]                              notify_credits;
+  logic [1:0]                              notify_reserve;
+  logic                                    private_update_ready;
+  private_event_t                          private_update;
+  slot_t                                   issue_slot;
+  logic                                    read_pending;
+  logic                                    read_mirror;
+  logic [7:0]                              read_pending_address;
+  logic [5:0]                              read_mirror_address;
+  slot_t                                   update_slot;
+  logic                                    issue_update;
+  logic                                    grant_valid;
+  logic [CORES-1:0]                        grant_winner;
+  logic                                    direct_new;
+  logic [3:0]                              direct_new_core;
+  candidate_t                              direct_new_entry;
+  logic [3:0]                              grant_core;
+  logic                                    grant_direct;
+  candidate_t                              grant_entry;
 
   assign take_issue = grant_valid && !grant_direct && !grant_entry.is_private;
 
+  // A winner's grant takes effect in the delivery queue, the quarter masks and
+  // the private engine one cycle later, from these registers; its ACTIVATE
+  // and TAKE do not wait for them.
+  logic [CORES-1:0] granted;
+  logic             granted_shared;
+  logic             granted_private;
+  logic [3:0]       granted_core;
+  candidate_t       granted_entry;
+
+  always_ff @(posedge main_clk) begin
+    if (clear) begin
+      granted         <= '0;
+      granted_shared  <= 1'b0;
+      granted_private <= 1'b0;
+    end else begin
+      granted         <= grant_winner;
+      granted_shared  <= take_issue;
+      granted_private <= grant_valid && !grant_direct && grant_entry.is_private;
+    end
+  end
+
+  always_ff @(posedge main_clk) begin
+    granted_core  <= grant_core;
+    granted_entry <= grant_entry;
+  end
+
   irqd_slice_issue u_issue (
-    .clk             (main_clk),
-    .clear           (clear),
-    .merge_first     (merge_first),
-    .merge_second    (merge_second),
-    .merge_consume   (merge_consume),
-    .winner          (winner),
-    .threshold       (threshold),
-    .direct_room     (direct_room),
-    .queue_added     (queue_added),
-    .direct_free     (direct_free),
-    .direct_new      (direct_new),
-    .direct_new_core (direct_new_core),
-    .quarter_mask    (quarter_mask),
-    .private_block   (private_block),
-    .flight_valid    (flight_valid),
-    .flight_block    (flight_block),
-    .flight_core     (flight_core),
-    .flight_level    (flight_level),
-    .direct_allocate (direct_allocate),
-    .direct_core     (direct_core),
-    .direct_entry    (direct_entry),
-    .take_open       (take_open),
-    .take_grant      (take_issue),
-    .pending_take      (pending_take),
-    .pending_take_core (pending_take_core),
-    .pending_take_id   (pending_take_id),
-    .take_core       (grant_core),
-    .take_id         (grant_entry.id),
-    .notify_credits  (notify_credits),
-    .notify_reserve  (notify_reserve),
-    .private_ready   (private_update_ready),
-    .private_update  (private_update),
-    .issue_slot      (issue_slot),
-    .read_pending    (read_pending),
-    .read_mirror     (read_mirror),
+    .clk                  (main_clk),
+    .clear                (clear),
+    .merge_first          (merge_first),
+    .merge_second         (merge_second),
+    .merge_consume        (merge_consume),
+    .winner               (winner),
+    .threshold            (threshold),
+    .direct_room          (direct_room),
+    .queue_added          (queue_added),
+    .direct_free          (direct_free),
+    .direct_new           (direct_new),
+    .direct_new_core      (direct_new_core),
+    .granted              (granted),
+    .quarter_mask         (quarter_mask),
+    .private_block        (private_block),
+    .flight_valid         (flight_valid),
+    .flight_block         (flight_block),
+    .flight_core          (flight_core),
+    .flight_level         (flight_level),
+    .direct_allocate      (direct_allocate),
+    .direct_core          (direct_core),
+    .direct_entry         (direct_entry),
+    .take_open            (take_open),
+    .take_grant           (take_issue),
+    .pending_take         (pending_take),
+    .pending_take_core    (pending_take_core),
+    .pending_take_id      (pending_take_id),
+    .take_core            (grant_core),
+    .take_id              (grant_entry.id),
+    .notify_credits       (notify_credits),
+    .notify_reserve       (notify_reserve),
+    .private_ready        (private_update_ready),
+    .private_update       (private_update),
+    .issue_slot           (issue_slot),
+    .read_pending         (read_pending),
+    .read_mirror          (read_mirror),
     .read_pending_address (read_pending_address),
     .read_mirror_address  (read_mirror_address),
-    .update_slot     (update_slot),
-    .issue_update    (issue_update)
+    .update_slot          (update_slot),
+    .issue_update         (issue_update)
   );
 
   // --------------------------------------------------------------------------
@@ -252,77 +279,77 @@ module irqd_slice
   notify_t                              slot_notify;
 
   irqd_slice_loop u_loop (
-    .clk                (main_clk),
-    .clear              (clear),
-    .issue_slot         (issue_slot),
-    .read_pending       (read_pending),
-    .read_mirror        (read_mirror),
+    .clk                  (main_clk),
+    .clear                (clear),
+    .issue_slot           (issue_slot),
+    .read_pending         (read_pending),
+    .read_mirror          (read_mirror),
     .read_pending_address (read_pending_address),
     .read_mirror_address  (read_mirror_address),
-    .pending_ce         (loop_pending_ce),
-    .pending_write      (loop_pending_write),
-    .pending_address    (loop_pending_address),
-    .pending_write_data (loop_pending_write_data),
-    .pending_read_data  (pending_read_data),
-    .mirror_ce          (loop_mirror_ce),
-    .mirror_write       (loop_mirror_write),
-    .mirror_address     (loop_mirror_address),
-    .mirror_write_data  (loop_mirror_write_data),
-    .mirror_read_data   (mirror_read_data),
-    .summary_ce         (loop_summary_ce),
-    .summary_write      (loop_summary_write),
-    .summary_address    (loop_summary_address),
-    .summary_write_data (loop_summary_write_data),
-    .summary_read_data  (summary_read_data),
-    .stage1             (stage1),
-    .stage2             (stage2),
-    .stage3             (stage3),
-    .word_valid         (word_valid),
-    .word_core          (word_core),
-    .word_quarter       (word_quarter),
-    .word_entry         (word_entry),
-    .flight_valid       (flight_valid),
-    .flight_block       (flight_block),
-    .flight_core        (flight_core),
-    .flight_level       (flight_level),
-    .notify_push        (slot_notify)
+    .pending_ce           (loop_pending_ce),
+    .pending_write        (loop_pending_write),
+    .pending_address      (loop_pending_address),
+    .pending_write_data   (loop_pending_write_data),
+    .pending_read_data    (pending_read_data),
+    .mirror_ce            (loop_mirror_ce),
+    .mirror_write         (loop_mirror_write),
+    .mirror_address       (loop_mirror_address),
+    .mirror_write_data    (loop_mirror_write_data),
+    .mirror_read_data     (mirror_read_data),
+    .summary_ce           (loop_summary_ce),
+    .summary_write        (loop_summary_write),
+    .summary_address      (loop_summary_address),
+    .summary_write_data   (loop_summary_write_data),
+    .summary_read_data    (summary_read_data),
+    .stage1               (stage1),
+    .stage2               (stage2),
+    .stage3               (stage3),
+    .word_valid           (word_valid),
+    .word_core            (word_core),
+    .word_quarter         (word_quarter),
+    .word_entry           (word_entry),
+    .flight_valid         (flight_valid),
+    .flight_block         (flight_block),
+    .flight_core          (flight_core),
+    .flight_level         (flight_level),
+    .notify_push          (slot_notify)
   );
 
   // --------------------------------------------------------------------------
-  // Quarter bests: slot cycle 3
+  // Quarter bests: slot cycles 3 and 4
   // --------------------------------------------------------------------------
   irqd_slice_quarter u_quarter (
-    .clk          (main_clk),
-    .clear        (clear),
-    .test_mode    (test_mode),
-    .word_valid   (word_valid),
-    .word_core    (word_core),
-    .word_quarter (word_quarter),
-    .word_entry   (word_entry),
-    .update_issue (issue_update),
-    .update_slot  (update_slot),
-    .stage1       (stage1),
-    .stage2       (stage2),
-    .stage3       (stage3),
-    .grant_shared (take_issue),
+    .clk               (main_clk),
+    .clear             (clear),
+    .test_mode         (test_mode),
+    .word_valid        (word_valid),
+    .word_core         (word_core),
+    .word_quarter      (word_quarter),
+    .word_entry        (word_entry),
+    .update_issue      (issue_update),
+    .update_slot       (update_slot),
+    .stage1            (stage1),
+    .stage2            (stage2),
+    .stage3            (stage3),
+    .grant_shared      (granted_shared),
     .pending_take      (pending_take),
     .pending_take_core (pending_take_core),
     .pending_take_id   (pending_take_id),
-    .grant_core   (grant_core),
-    .grant_id     (grant_entry.id),
-    .quarter_best (quarter_best),
-    .quarter_mask (quarter_mask)
+    .grant_core        (granted_core),
+    .grant_id          (granted_entry.id),
+    .quarter_best      (quarter_best),
+    .quarter_mask      (quarter_mask)
   );
 
   // --------------------------------------------------------------------------
-  // Cores: winner in slot cycle 4, running priority, delivery queue
+  // Cores: winner in slot cycle 5, running priority, delivery queue
   // --------------------------------------------------------------------------
-  logic                 acknowledge_private;
-  logic [10:0]          acknowledge_id;
-  logic [CORES-1:0]     acknowledge_match;
-  logic [CORES-1:0]     acknowledge_commit;
-  logic [CORES-1:0]     running_write;
-  logic [6:0]           running_level;
+  logic             acknowledge_private;
+  logic [10:0]      acknowledge_id;
+  logic [CORES-1:0] acknowledge_match;
+  logic [CORES-1:0] acknowledge_commit;
+  logic [CORES-1:0] running_write;
+  logic [6:0]       running_level;
 
   for (genvar c = 0; c < CORES; c++) begin : g_core
     irqd_slice_core u_core (
@@ -333,8 +360,8 @@ module irqd_slice
       .quarter_mask        (quarter_mask[c]),
       .private_best        (private_best[c]),
       .private_mask        (private_mask[c]),
-      .grant_allocate      (grant_winner[c]),
-      .grant_entry         (grant_entry),
+      .grant_allocate      (granted[c]),
+      .grant_entry         (granted_entry),
       .direct_allocate     (direct_new && direct_new_core == 4'(c)),
       .direct_entry        (direct_new_entry),
       .acknowledge_private (acknowledge_private),
@@ -353,7 +380,7 @@ module irqd_slice
   end
 
   // --------------------------------------------------------------------------
-  // Transmit: slot cycles 5 and 6
+  // Transmit: slot cycles 6 and 7
   // --------------------------------------------------------------------------
   irqd_slice_transmit u_transmit (
     .clk               (main_clk),
@@ -373,6 +400,7 @@ module irqd_slice
     .quarter_mask      (quarter_mask),
     .grant_valid       (grant_valid),
     .grant_winner      (grant_winner),
+    .granted           (granted),
     .grant_core        (grant_core),
     .grant_direct      (grant_direct),
     .grant_entry       (grant_entry),
@@ -384,11 +412,11 @@ module irqd_slice
   // --------------------------------------------------------------------------
   // Receive
   // --------------------------------------------------------------------------
-  notify_t        receive_notify;
-  logic           receive_notify_ready;
+  notify_t              receive_notify;
+  logic                 receive_notify_ready;
   private_event_t       receive_event;
   private_event_t [4:0] receive_waiting;
-  logic           receive_event_ready;
+  logic                 receive_event_ready;
 
   irqd_slice_receive u_receive (
     .clk                 (main_clk),
@@ -430,9 +458,9 @@ module irqd_slice
     .receive_event      (receive_event),
     .receive_ready      (receive_event_ready),
     .receive_waiting    (receive_waiting),
-    .take_request       (grant_valid && !grant_direct && grant_entry.is_private),
-    .take_core          (grant_core),
-    .take_id            (grant_entry.id[4:0]),
+    .take_request       (granted_private),
+    .take_core          (granted_core),
+    .take_id            (granted_entry.id[4:0]),
     .private_ce         (engine_private_ce),
     .private_write      (engine_private_write),
     .private_address    (engine_private_address),

@@ -4,7 +4,9 @@
 
 module irqd_slice_core
   import irqd_slice_pkg::*;
-(
+#(
+  parameter int BOUNDS = DELIVERY_DEPTH + 1
+) (
   input  logic                         clk,
   input  logic                         clear,
   input  logic                         test_mode,
@@ -56,10 +58,28 @@ module irqd_slice_core
   // --------------------------------------------------------------------------
   // Delivery queue
   // --------------------------------------------------------------------------
+  function automatic logic [6:0] minimum(logic [BOUNDS-1:0][6:0] value);
+    logic [BOUNDS-1:0][6:0] layer;
+    layer = value;
+    for (int stage = 0; stage < 4; stage++) begin
+      int width;
+      width = (BOUNDS + (1 << stage) - 1) >> stage;
+      for (int i = 0; i < (BOUNDS + 1) / 2; i++) begin
+        if (2 * i + 1 < width)
+          layer[i] = (layer[2*i+1] < layer[2*i]) ? layer[2*i+1] : layer[2*i];
+        else if (2 * i < width)
+          layer[i] = layer[2*i];
+      end
+    end
+    return layer[0];
+  endfunction
+
   delivery_entry_t [DELIVERY_DEPTH-1:0] entry;
   logic [6:0]                           running;
   logic [DELIVERY_DEPTH-1:0]            entry_match;
   logic [DELIVERY_DEPTH-1:0]            free_slot;
+  logic [DELIVERY_DEPTH-1:0]            second_free_slot;
+  logic [DELIVERY_DEPTH-1:0]            direct_slot;
   logic [$clog2(DELIVERY_DEPTH+1)-1:0]  entry_count;
   logic                                 queue_room;
   logic [6:0]                           queue_minimum;
@@ -79,7 +99,7 @@ module irqd_slice_core
   always_ff @(posedge clk)
     entry_match_held <= entry_match;
 
-  // First free entry
+  // First and second free entries
   always_comb begin
     free_slot = '0;
     for (int i = DELIVERY_DEPTH - 1; i >= 0; i--) begin
@@ -90,8 +110,18 @@ module irqd_slice_core
     end
   end
 
-  // A core takes at most one new entry a cycle: a grant never meets the
-  // entry of a direct delivery for the same core.
+  always_comb begin
+    second_free_slot = '0;
+    for (int i = DELIVERY_DEPTH - 1; i >= 0; i--) begin
+      if (!entry[i].valid && !free_slot[i]) begin
+        second_free_slot    = '0;
+        second_free_slot[i] = 1'b1;
+      end
+    end
+  end
+
+  // A direct delivery takes the second free entry when a grant takes the first
+  assign direct_slot = grant_allocate ? second_free_slot : free_slot;
 
   always_comb begin
     entry_count = '0;
@@ -101,12 +131,16 @@ module irqd_slice_core
 
   assign queue_room = int'(entry_count) < DELIVERY_DEPTH;
 
+  // Minimum over the running priority and the entries, as a tree
+  logic [DELIVERY_DEPTH:0][6:0] bound;
+
   always_comb begin
-    queue_minimum = running;
     for (int i = 0; i < DELIVERY_DEPTH; i++)
-      if (entry[i].valid && entry[i].level < queue_minimum)
-        queue_minimum = entry[i].level;
+      bound[i] = entry[i].valid ? entry[i].level : irqd_pkg::PRIORITY_IDLE;
+    bound[DELIVERY_DEPTH] = running;
   end
+
+  assign queue_minimum = minimum(bound);
 
   // The threshold is registered, so it lags a new entry by one cycle; the
   // requests of the next two cycles and a direct delivery in the next cycle
@@ -135,9 +169,17 @@ module irqd_slice_core
         value.valid = 1'b0;
       else if (grant_allocate && free_slot[i])
         value = {1'b1, grant_entry.is_private, grant_entry.id, grant_entry.level};
-      else if (direct_allocate && free_slot[i])
+      else if (direct_allocate && direct_slot[i])
         value = {1'b1, 1'b0, direct_entry.id, direct_entry.level};
       next_entry[i] = value;
+    end
+  end
+
+  // Room was checked when the grant or direct delivery was decided
+  always_ff @(posedge clk) begin
+    if (!clear) begin
+      assert (!grant_allocate || free_slot != '0);
+      assert (!direct_allocate || direct_slot != '0);
     end
   end
 
@@ -158,16 +200,16 @@ module irqd_slice_core
   // --------------------------------------------------------------------------
   // Winner
   // --------------------------------------------------------------------------
-  candidate_t [QUARTERS:0] candidate;
-  logic [QUARTERS:0]       eligible;
-  logic [QUARTERS-1:0]     quarter_valid;
+  candidate_t [QUARTERS:0]  candidate;
+  logic [QUARTERS:0]        eligible;
+  logic [QUARTERS-1:0]      quarter_valid;
   logic [QUARTERS-1:0][6:0] quarter_level;
-  logic [1:0]              shared_index;
-  candidate_t              shared_best;
-  logic                    shared_eligible;
-  logic                    take_shared;
-  candidate_t              best;
-  logic                    best_eligible;
+  logic [QUARTERS-1:0]      shared_choice;
+  candidate_t               shared_best;
+  logic                     shared_eligible;
+  logic                     take_shared;
+  candidate_t               best;
+  logic                     best_eligible;
 
   // Order of the ID tie-break: private, then quarters 0 to 3. A masked
   // entry still takes part and holds back every candidate below it, since the
@@ -202,10 +244,25 @@ module irqd_slice_core
     end
   end
 
-  assign shared_index    = pick4(quarter_valid, quarter_level);
-  assign shared_best     = candidate[shared_index + 3'd1];
-  assign shared_eligible = eligible[shared_index + 3'd1];
-  assign take_shared     = shared_best.valid && (!candidate[0].valid || shared_best.level < candidate[0].level);
+  // A quarter beats the private best only with a strictly lower level; the
+  // four comparisons run beside the quarter node.
+  logic [QUARTERS-1:0] beats_private;
+
+  always_comb begin
+    for (int q = 0; q < QUARTERS; q++)
+      beats_private[q] = quarter_valid[q] && (!candidate[0].valid || quarter_level[q] < candidate[0].level);
+  end
+
+  assign shared_choice   = pick4(quarter_valid, quarter_level);
+  assign shared_eligible = |(shared_choice & eligible[QUARTERS:1]);
+  assign take_shared     = |(shared_choice & beats_private);
+
+  always_comb begin
+    shared_best = '0;
+    for (int q = 0; q < QUARTERS; q++)
+      if (shared_choice[q])
+        shared_best = shared_best | candidate[q+1];
+  end
   assign best            = take_shared ? shared_best : candidate[0];
   assign best_eligible   = take_shared ? shared_eligible : eligible[0];
 

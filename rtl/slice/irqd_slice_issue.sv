@@ -6,59 +6,60 @@ module irqd_slice_issue
   import irqd_pkg::*;
   import irqd_slice_pkg::*;
 (
-  input  logic                               clk,
-  input  logic                               clear,
+  input  logic                           clk,
+  input  logic                           clear,
 
   // Merge register
-  input  update_t                            merge_first,
-  input  update_t                            merge_second,
-  output logic                               merge_consume,
+  input  update_t                        merge_first,
+  input  update_t                        merge_second,
+  output logic                           merge_consume,
 
   // Core state for direct delivery
-  input  candidate_t [CORES-1:0]             winner,
-  input  logic [CORES-1:0][6:0]              threshold,
-  input  logic [CORES-1:0]                   direct_room,
-  input  logic [CORES-1:0]                   queue_added,
-  input  logic                               direct_free,
-  input  logic                               direct_new,
-  input  logic [3:0]                         direct_new_core,
-  input  logic [CORES-1:0][QUARTERS-1:0]     quarter_mask,
-  input  logic [CORES-1:0]                   private_block,
-  input  logic [4:0]                         flight_valid,
-  input  logic [4:0]                         flight_block,
-  input  logic [4:0][3:0]                    flight_core,
-  input  logic [4:0][6:0]                    flight_level,
+  input  candidate_t [CORES-1:0]         winner,
+  input  logic [CORES-1:0][6:0]          threshold,
+  input  logic [CORES-1:0]               direct_room,
+  input  logic [CORES-1:0]               queue_added,
+  input  logic                           direct_free,
+  input  logic                           direct_new,
+  input  logic [3:0]                     direct_new_core,
+  input  logic [CORES-1:0]               granted,
+  input  logic [CORES-1:0][QUARTERS-1:0] quarter_mask,
+  input  logic [CORES-1:0]               private_block,
+  input  logic [4:0]                     flight_valid,
+  input  logic [4:0]                     flight_block,
+  input  logic [4:0][3:0]                flight_core,
+  input  logic [4:0][6:0]                flight_level,
 
   // Direct delivery
-  output logic                               direct_allocate,
-  output logic [3:0]                         direct_core,
-  output candidate_t                         direct_entry,
+  output logic                           direct_allocate,
+  output logic [3:0]                     direct_core,
+  output candidate_t                     direct_entry,
 
   // TAKE of a shared winner, granted in transmit arbitration
-  output logic                               take_open,
-  input  logic                               take_grant,
-  input  logic [3:0]                         take_core,
-  input  logic [10:0]                        take_id,
-  output logic                               pending_take,
-  output logic [3:0]                         pending_take_core,
-  output logic [10:0]                        pending_take_id,
+  output logic                           take_open,
+  input  logic                           take_grant,
+  input  logic [3:0]                     take_core,
+  input  logic [10:0]                    take_id,
+  output logic                           pending_take,
+  output logic [3:0]                     pending_take_core,
+  output logic [10:0]                    pending_take_id,
 
   // Notify entries reserved for READ_DATA and CLEARED
-  input  logic [2:0]                         notify_credits,
-  output logic [1:0]                         notify_reserve,
+  input  logic [2:0]                     notify_credits,
+  output logic [1:0]                     notify_reserve,
 
   // Private engine
-  input  logic                               private_ready,
-  output private_event_t                     private_update,
+  input  logic                           private_ready,
+  output private_event_t                 private_update,
 
   // Slot in cycle 0, and the update slot with its issue
-  output slot_t                              issue_slot,
-  output logic                               read_pending,
-  output logic                               read_mirror,
-  output logic [7:0]                         read_pending_address,
-  output logic [5:0]                         read_mirror_address,
-  output slot_t                              update_slot,
-  output logic                               issue_update
+  output slot_t                          issue_slot,
+  output logic                           read_pending,
+  output logic                           read_mirror,
+  output logic [7:0]                     read_pending_address,
+  output logic [5:0]                     read_mirror_address,
+  output slot_t                          update_slot,
+  output logic                           issue_update
 );
 
   // --------------------------------------------------------------------------
@@ -77,24 +78,38 @@ module irqd_slice_issue
   // --------------------------------------------------------------------------
   // Direct delivery check
   // --------------------------------------------------------------------------
-  logic [3:0]  set_core;
-  logic [6:0]  set_level;
-  logic [10:0] set_id;
-  candidate_t  core_winner;
-  logic [QUARTERS-1:0] core_mask;
-  logic        beats_winner;
-  logic        beats_flight;
-  logic        direct_ok;
+  logic [3:0]       set_core;
+  logic [6:0]       set_level;
+  logic [10:0]      set_id;
+  logic [CORES-1:0] core_ok;
+  logic             beats_flight;
+  logic             direct_ok;
 
-  assign set_core    = merge_first.core;
-  assign set_level   = merge_first.data[6:0];
-  assign set_id      = merge_first.id;
-  assign core_winner = winner[set_core];
-  assign core_mask   = quarter_mask[set_core];
+  assign set_core  = merge_first.core;
+  assign set_level = merge_first.data[6:0];
+  assign set_id    = merge_first.id;
 
-  // Strictly lower level: the winner may be granted in this same cycle, and
-  // the SET must then still be below it in the delivery queue.
-  assign beats_winner = !core_winner.valid || set_level < core_winner.level;
+  // Every core is checked side by side and the SET's core then selects one
+  // bit, so the core number does not steer the wide per-core state. The
+  // level must be strictly lower than the winner's: the winner may be
+  // granted in this same cycle, and the SET must then still be below it in
+  // the delivery queue.
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      candidate_t          holder;
+      logic [QUARTERS-1:0] mask_row;
+      holder     = winner[c];
+      mask_row   = quarter_mask[c];
+      core_ok[c] = (!holder.valid || set_level < holder.level)
+                && set_level < threshold[c]
+                && direct_room[c]
+                && !queue_added[c]
+                && !granted[c]
+                && !private_block[c]
+                && !mask_row[set_id[10:9]]
+                && !(direct_new && direct_new_core == 4'(c));
+    end
+  end
 
   // A CLEAR or PRIORITY in flight may uncover a better entry behind the one
   // it masks, so it holds off direct delivery to its core until its winner
@@ -110,15 +125,9 @@ module irqd_slice_issue
   end
 
   assign direct_ok = merge_first.valid && is_lone_set
-                  && beats_winner
                   && beats_flight
-                  && set_level < threshold[set_core]
-                  && direct_room[set_core]
-                  && !queue_added[set_core]
                   && direct_free
-                  && !(direct_new && direct_new_core == set_core)
-                  && !core_mask[set_id[10:9]]
-                  && !private_block[set_core];
+                  && core_ok[set_core];
 
   // --------------------------------------------------------------------------
   // Update slot
@@ -380,11 +389,8 @@ module irqd_slice_issue
   assign update_waits      = merge_first.valid && is_slot_update;
   assign update_wants_slot = update_waits && !direct_ok && {1'b0, notify_need} <= notify_credits;
 
-  logic update_ready;
-
-  assign update_ready = update_waits && {1'b0, notify_need} <= notify_credits;
   assign take_open    = !clear && !follow_slot.valid && !take_held
-                     && (slot_issued ? (prefer_take || !update_ready) : !update_ready);
+                     && (slot_issued ? (prefer_take || !update_waits) : !update_waits);
   assign issue_follow = slot_open && follow_slot.valid;
   assign issue_take   = slot_open && take_held;
   assign issue_update = slot_open && !follow_slot.valid && !take_held && update_wants_slot;

@@ -5,76 +5,76 @@
 module irqd_slice_loop
   import irqd_slice_pkg::*;
 (
-  input  logic                                  clk,
-  input  logic                                  clear,
+  input  logic                                 clk,
+  input  logic                                 clear,
 
   // Slot in cycle 0
-  input  slot_t                                 issue_slot,
-  input  logic                                  read_pending,
-  input  logic                                  read_mirror,
-  input  logic [7:0]                            read_pending_address,
-  input  logic [5:0]                            read_mirror_address,
+  input  slot_t                                issue_slot,
+  input  logic                                 read_pending,
+  input  logic                                 read_mirror,
+  input  logic [7:0]                           read_pending_address,
+  input  logic [5:0]                           read_mirror_address,
 
   // u_pending
-  output logic                                  pending_ce,
-  output logic                                  pending_write,
-  output logic [7:0]                            pending_address,
-  output logic [PENDING_WIDTH-1:0]              pending_write_data,
-  input  logic [PENDING_WIDTH-1:0]              pending_read_data,
+  output logic                                 pending_ce,
+  output logic                                 pending_write,
+  output logic [7:0]                           pending_address,
+  output logic [PENDING_WIDTH-1:0]             pending_write_data,
+  input  logic [PENDING_WIDTH-1:0]             pending_read_data,
 
   // u_mirror
-  output logic                                  mirror_ce,
-  output logic                                  mirror_write,
-  output logic [5:0]                            mirror_address,
-  output logic [MIRROR_WIDTH-1:0]               mirror_write_data,
-  input  logic [MIRROR_WIDTH-1:0]               mirror_read_data,
+  output logic                                 mirror_ce,
+  output logic                                 mirror_write,
+  output logic [5:0]                           mirror_address,
+  output logic [MIRROR_WIDTH-1:0]              mirror_write_data,
+  input  logic [MIRROR_WIDTH-1:0]              mirror_read_data,
 
   // u_summary
-  output logic                                  summary_ce,
-  output logic                                  summary_write,
-  output logic [5:0]                            summary_address,
-  output logic [SUMMARY_WIDTH-1:0]              summary_write_data,
-  input  logic [SUMMARY_WIDTH-1:0]              summary_read_data,
+  output logic                                 summary_ce,
+  output logic                                 summary_write,
+  output logic [5:0]                           summary_address,
+  output logic [SUMMARY_WIDTH-1:0]             summary_write_data,
+  input  logic [SUMMARY_WIDTH-1:0]             summary_read_data,
 
   // Pipeline state
-  output slot_t                                 stage1,
-  output slot_t                                 stage2,
-  output slot_t                                 stage3,
-  output logic                                  word_valid,
-  output logic [3:0]                            word_core,
-  output logic [1:0]                            word_quarter,
-  output summary_entry_t [SUMMARY_ENTRIES-1:0]  word_entry,
+  output slot_t                                stage1,
+  output slot_t                                stage2,
+  output slot_t                                stage3,
+  output logic                                 word_valid,
+  output logic [3:0]                           word_core,
+  output logic [1:0]                           word_quarter,
+  output summary_entry_t [SUMMARY_ENTRIES-1:0] word_entry,
 
   // Levels brought in by operations in cycles 1 to 5
-  output logic [4:0]                            flight_valid,
-  output logic [4:0]                            flight_block,
-  output logic [4:0][3:0]                       flight_core,
-  output logic [4:0][6:0]                       flight_level,
+  output logic [4:0]                           flight_valid,
+  output logic [4:0]                           flight_block,
+  output logic [4:0][3:0]                      flight_core,
+  output logic [4:0][6:0]                      flight_level,
 
   // READ_DATA and CLEARED
-  output notify_t                               notify_push
+  output notify_t                              notify_push
 );
 
   // --------------------------------------------------------------------------
   // Stage registers
   // --------------------------------------------------------------------------
-  summary_entry_t [7:0] partial;
-  summary_entry_t [7:0] next_partial;
-  logic                 second_old;
-  logic                 next_second_old;
-  logic [31:0]          follow_word;
-  logic                 stage3_brings;
-  logic                 stage3_block;
-  logic                 stage4_block;
-  logic                 stage5_block;
-  logic                 stage5_brings;
-  logic [3:0]           stage5_core;
-  logic [6:0]           stage5_level;
-  logic [3:0]           stage3_core;
-  logic [6:0]           stage3_level;
-  logic                 stage4_brings;
-  logic [3:0]           stage4_core;
-  logic [6:0]           stage4_level;
+  summary_entry_t [7:0]                 partial;
+  summary_entry_t [7:0]                 next_partial;
+  logic                                 second_old;
+  logic                                 next_second_old;
+  logic [31:0]                          follow_word;
+  logic                                 stage3_brings;
+  logic                                 stage3_block;
+  logic                                 stage4_block;
+  logic                                 stage5_block;
+  logic                                 stage5_brings;
+  logic [3:0]                           stage5_core;
+  logic [6:0]                           stage5_level;
+  logic [3:0]                           stage3_core;
+  logic [6:0]                           stage3_level;
+  logic                                 stage4_brings;
+  logic [3:0]                           stage4_core;
+  logic [6:0]                           stage4_level;
   summary_entry_t [SUMMARY_ENTRIES-1:0] new_word;
 
   always_ff @(posedge clk) begin
@@ -124,12 +124,14 @@ module irqd_slice_loop
   logic                     first_old;
 
   always_comb begin
-    after_first = pending_read_data;
-    if (stage1.first_valid)
-      after_first[stage1.first_bit] = stage1.first_set;
-    merged_word = after_first;
-    if (stage1.second_valid)
-      merged_word[stage1.second_bit] = stage1.second_set;
+    for (int k = 0; k < PENDING_WIDTH; k++) begin
+      after_first[k] = pending_read_data[k];
+      if (stage1.first_valid && stage1.first_bit == 7'(k))
+        after_first[k] = stage1.first_set;
+      merged_word[k] = after_first[k];
+      if (stage1.second_valid && stage1.second_bit == 7'(k))
+        merged_word[k] = stage1.second_set;
+    end
   end
 
   assign first_old       = pending_read_data[stage1.first_bit];
@@ -144,11 +146,13 @@ module irqd_slice_loop
   // Cycle 1: mirror entry write
   // --------------------------------------------------------------------------
   always_comb begin
-    new_mirror = mirror_read_data;
-    if (stage1.first_mirror)
-      new_mirror[8*stage1.first_id[4:0] +: 8] = stage1.first_value;
-    if (stage1.second_mirror)
-      new_mirror[8*stage1.second_id[4:0] +: 8] = stage1.second_value;
+    for (int k = 0; k < GROUP_SIZE; k++) begin
+      new_mirror[8*k +: 8] = mirror_read_data[8*k +: 8];
+      if (stage1.first_mirror && stage1.first_id[4:0] == 5'(k))
+        new_mirror[8*k +: 8] = stage1.first_value;
+      if (stage1.second_mirror && stage1.second_id[4:0] == 5'(k))
+        new_mirror[8*k +: 8] = stage1.second_value;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -157,7 +161,38 @@ module irqd_slice_loop
   logic [31:0]           group_bits;
   summary_entry_t [31:0] leaf;
 
-  assign group_bits = stage1.from_register ? follow_word : merged_word[32*stage1.group[1:0] +: 32];
+  // The tree applies the bit operations to the group's 32 bits itself, so its
+  // path from the macro does not pass the 128-bit merge.
+  logic [31:0] old_group;
+  logic [31:0] first_mask;
+  logic [31:0] second_mask;
+  logic [31:0] merged_group;
+
+  // The bit masks are decoded in cycle 0 and registered with the slot
+  logic [31:0] exclude_mask;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < GROUP_SIZE; k++) begin
+      first_mask[k]   <= issue_slot.first_valid && issue_slot.first_bit == {issue_slot.group[1:0], 5'(k)};
+      second_mask[k]  <= issue_slot.second_valid && issue_slot.second_bit == {issue_slot.group[1:0], 5'(k)};
+      exclude_mask[k] <= issue_slot.exclude_valid && issue_slot.exclude_index == 5'(k);
+    end
+  end
+
+  assign old_group = pending_read_data[32*stage1.group[1:0] +: 32];
+
+  always_comb begin
+    for (int k = 0; k < GROUP_SIZE; k++) begin
+      if (second_mask[k])
+        merged_group[k] = stage1.second_set;
+      else if (first_mask[k])
+        merged_group[k] = stage1.first_set;
+      else
+        merged_group[k] = old_group[k];
+    end
+  end
+
+  assign group_bits = stage1.from_register ? follow_word : merged_group;
 
   always_comb begin
     for (int k = 0; k < GROUP_SIZE; k++) begin
@@ -165,7 +200,7 @@ module irqd_slice_loop
       summary_entry_t value;
       entry           = new_mirror[8*k +: 8];
       value.spare     = 2'd0;
-      value.valid     = group_bits[k] && !(stage1.exclude_valid && stage1.exclude_index == 5'(k));
+      value.valid     = group_bits[k] && !exclude_mask[k];
       value.group_bit = entry.group_bit;
       value.level     = entry.level;
       value.index     = 5'(k);
@@ -181,10 +216,6 @@ module irqd_slice_loop
   // Each old entry is compared with the SET candidates side by side, so the
   // replace adds no multiplexer in front of the comparison.
   summary_entry_t [SUMMARY_ENTRIES-1:0] old_word;
-  summary_entry_t [1:0]                 half;
-  logic                                 take_right;
-  logic                                 beats_left;
-  logic                                 beats_right;
   summary_entry_t                       tree_value;
   logic [SUMMARY_ENTRIES-1:0]           first_hit;
   logic [SUMMARY_ENTRIES-1:0]           other_hit;
@@ -193,18 +224,34 @@ module irqd_slice_loop
 
   assign old_word = summary_read_data;
 
-  assign half[0]     = summary_pick4(partial[3:0]);
-  assign half[1]     = summary_pick4(partial[7:4]);
-  assign take_right  = half[1].valid && (!half[0].valid || half[1].level < half[0].level);
-  assign beats_left  = summary_beats(stage2.candidate, half[0]);
-  assign beats_right = summary_beats(stage2.candidate, half[1]);
+  // Eight-way node, with the SET candidate compared against every input
+  // beside it
+  logic [7:0]      partial_valid;
+  logic [7:0][6:0] partial_level;
+  logic [7:0]      candidate_beats;
+  logic [7:0]      tree_choice;
+  summary_entry_t  tree_best;
+  logic            tree_beaten;
 
   always_comb begin
-    if (take_right)
-      tree_value = beats_right ? stage2.candidate : half[1];
-    else
-      tree_value = beats_left ? stage2.candidate : half[0];
+    for (int k = 0; k < 8; k++) begin
+      partial_valid[k]   = partial[k].valid;
+      partial_level[k]   = partial[k].level;
+      candidate_beats[k] = summary_beats(stage2.candidate, partial[k]);
+    end
   end
+
+  assign tree_choice = pick8(partial_valid, partial_level);
+  assign tree_beaten = |(tree_choice & candidate_beats) || (tree_choice == '0 && stage2.candidate.valid);
+
+  always_comb begin
+    tree_best = '0;
+    for (int k = 0; k < 8; k++)
+      if (tree_choice[k])
+        tree_best = tree_best | partial[k];
+  end
+
+  assign tree_value = tree_beaten ? stage2.candidate : tree_best;
 
   always_comb begin
     for (int j = 0; j < SUMMARY_ENTRIES; j++) begin

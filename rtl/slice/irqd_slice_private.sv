@@ -39,10 +39,10 @@ module irqd_slice_private
   // --------------------------------------------------------------------------
   // Event holding registers
   // --------------------------------------------------------------------------
-  logic [CORES-1:0] private_mask;
-  private_event_t   update_hold;
-  private_event_t   receive_hold;
-  logic [CORES-1:0] take_pending;
+  logic [CORES-1:0]      private_mask;
+  private_event_t        update_hold;
+  private_event_t        receive_hold;
+  logic [CORES-1:0]      take_pending;
   logic [CORES-1:0][4:0] take_pending_id;
 
   assign update_ready  = !update_hold.valid;
@@ -57,13 +57,13 @@ module irqd_slice_private
     STATE_REBUILD
   } state_t;
 
-  state_t          state;
-  private_event_t  current;
-  logic            rebuild_done;
-  logic            data_valid;
-  logic            data_last;
-  logic [2:0]      data_word;
-  private_best_t   accumulator;
+  state_t         state;
+  private_event_t current;
+  logic           rebuild_done;
+  logic           data_valid;
+  logic           data_last;
+  logic [2:0]     data_word;
+  private_best_t  accumulator;
 
   // --------------------------------------------------------------------------
   // Event choice: TAKEs first, then the cluster and the top in turn
@@ -146,18 +146,19 @@ module irqd_slice_private
   end
 
   always_ff @(posedge clk) begin
-    if (take_request)
-      take_pending_id[take_core] <= take_id;
+    for (int c = 0; c < CORES; c++)
+      if (take_request && take_core == 4'(c))
+        take_pending_id[c] <= take_id;
   end
 
   // --------------------------------------------------------------------------
   // Read-modify-write of one word
   // --------------------------------------------------------------------------
-  logic                                   rebuild;
-  logic [PRIVATE_WIDTH-1:0]               modified_word;
-  private_entry_t                         old_entry;
-  private_entry_t                         new_entry;
-  private_best_t                          set_candidate;
+  logic                     rebuild;
+  logic [PRIVATE_WIDTH-1:0] modified_word;
+  private_entry_t           old_entry;
+  private_entry_t           new_entry;
+  private_best_t            set_candidate;
 
   private_best_t current_best;
   logic          names_best;
@@ -195,8 +196,8 @@ module irqd_slice_private
   end
 
   always_comb begin
-    modified_word = private_read_data;
-    modified_word[16*current.id[1:0] +: 16] = new_entry;
+    for (int e = 0; e < 4; e++)
+      modified_word[16*e +: 16] = (current.id[1:0] == 2'(e)) ? new_entry : private_read_data[16*e +: 16];
   end
 
   // A disabled interrupt competes at level 127, so it is never delivered
@@ -225,14 +226,18 @@ module irqd_slice_private
     for (int e = 0; e < 4; e++)
       modified_pending = modified_pending || modified_word[16*e + 9];
     pending_words = word_pending[current.core];
-    pending_words[current.id[4:2]] = modified_pending;
+    for (int w = 0; w < PRIVATE_WORDS; w++)
+      if (current.id[4:2] == 3'(w))
+        pending_words[w] = modified_pending;
   end
 
   always_ff @(posedge clk) begin
     if (clear)
       word_pending <= '0;
     else if (state == STATE_MODIFY)
-      word_pending[current.core] <= pending_words;
+      for (int c = 0; c < CORES; c++)
+        if (current.core == 4'(c))
+          word_pending[c] <= pending_words;
   end
 
   // --------------------------------------------------------------------------
@@ -250,8 +255,8 @@ module irqd_slice_private
     for (int w = PRIVATE_WORDS - 1; w >= 0; w--)
       if (scan[w])
         scan_word = 3'(w);
-    scan_rest            = scan;
-    scan_rest[scan_word] = 1'b0;
+    for (int w = 0; w < PRIVATE_WORDS; w++)
+      scan_rest[w] = scan[w] && scan_word != 3'(w);
   end
 
   assign scan_read = state == STATE_REBUILD && scan != 0;
@@ -259,6 +264,7 @@ module irqd_slice_private
   // The best of a word is registered and joins the running best a cycle later
   logic [3:0]      entry_valid;
   logic [3:0][6:0] entry_level;
+  logic [3:0]      word_choice;
   private_best_t   word_pick;
   private_best_t   word_held;
   logic            word_held_valid;
@@ -270,7 +276,11 @@ module irqd_slice_private
       entry_valid[e]    = word_candidate[e].valid;
       entry_level[e]    = word_candidate[e].level;
     end
-    word_pick = word_candidate[pick4(entry_valid, entry_level)];
+    word_choice = pick4(entry_valid, entry_level);
+    word_pick   = '0;
+    for (int e = 0; e < 4; e++)
+      if (word_choice[e])
+        word_pick = word_pick | word_candidate[e];
   end
 
   always_ff @(posedge clk) begin
@@ -374,12 +384,14 @@ module irqd_slice_private
       offer_valid <= state == STATE_MODIFY && compare && set_candidate.valid;
   end
 
+  // The holder is taken at the write; no other event of the engine can change
+  // that core's best in between.
   always_ff @(posedge clk) begin
-    offer_core <= current.core;
-    offer      <= set_candidate;
+    offer_core   <= current.core;
+    offer        <= set_candidate;
+    offer_holder <= current_best;
   end
 
-  assign offer_holder = private_best[offer_core];
   assign offer_wins   = !offer_holder.valid
                      || offer.level < offer_holder.level
                      || (offer.level == offer_holder.level && offer.id < offer_holder.id);

@@ -5,35 +5,35 @@
 module irqd_slice_quarter
   import irqd_slice_pkg::*;
 (
-  input  logic                                        clk,
-  input  logic                                        clear,
-  input  logic                                        test_mode,
+  input  logic                                    clk,
+  input  logic                                    clear,
+  input  logic                                    test_mode,
 
   // Summary word written in slot cycle 2
-  input  logic                                        word_valid,
-  input  logic [3:0]                                  word_core,
-  input  logic [1:0]                                  word_quarter,
-  input  summary_entry_t [SUMMARY_ENTRIES-1:0]        word_entry,
+  input  logic                                    word_valid,
+  input  logic [3:0]                              word_core,
+  input  logic [1:0]                              word_quarter,
+  input  summary_entry_t [SUMMARY_ENTRIES-1:0]    word_entry,
 
   // Younger operations in flight
-  input  logic                                        update_issue,
-  input  slot_t                                       update_slot,
-  input  slot_t                                       stage1,
-  input  slot_t                                       stage2,
-  input  slot_t                                       stage3,
+  input  logic                                    update_issue,
+  input  slot_t                                   update_slot,
+  input  slot_t                                   stage1,
+  input  slot_t                                   stage2,
+  input  slot_t                                   stage3,
 
   // TAKE granted in the last cycle, issuing now
-  input  logic                                        pending_take,
-  input  logic [3:0]                                  pending_take_core,
-  input  logic [10:0]                                 pending_take_id,
+  input  logic                                    pending_take,
+  input  logic [3:0]                              pending_take_core,
+  input  logic [10:0]                             pending_take_id,
 
   // Activation granted this cycle
-  input  logic                                        grant_shared,
-  input  logic [3:0]                                  grant_core,
-  input  logic [10:0]                                 grant_id,
+  input  logic                                    grant_shared,
+  input  logic [3:0]                              grant_core,
+  input  logic [10:0]                             grant_id,
 
-  output quarter_best_t [CORES-1:0][QUARTERS-1:0]     quarter_best,
-  output logic [CORES-1:0][QUARTERS-1:0]              quarter_mask
+  output quarter_best_t [CORES-1:0][QUARTERS-1:0] quarter_best,
+  output logic [CORES-1:0][QUARTERS-1:0]          quarter_mask
 );
 
   // --------------------------------------------------------------------------
@@ -115,21 +115,25 @@ module irqd_slice_quarter
   // --------------------------------------------------------------------------
   // Mask of an update at issue
   // --------------------------------------------------------------------------
-  // The mask is set at issue, so the winner of the next cycle already leaves
-  // the ID out. A TAKE can issue two cycles later at the earliest, so no ID
-  // that an earlier CLEAR found set is ever activated.
-  quarter_best_t [QUARTERS-1:0] current_core;
-  quarter_best_t                current_best;
-  logic [10:0]                  current_id;
-  logic                         issue_names;
+  // The mask is set at issue, and a grant checks the mask of its own cycle, so
+  // an ID that a CLEAR found set is never activated after it. Every core's
+  // best in the slot's quarter is compared side by side, so the slot's core
+  // only enables the mask bits.
+  logic [CORES-1:0] core_names;
 
-  assign current_core = quarter_best[update_slot.core];
-  assign current_best = current_core[update_slot.group[5:4]];
-  assign current_id   = {update_slot.group[5:4], current_best.position};
-
-  assign issue_names = update_issue && current_best.valid
-                    && ((update_slot.mask_first && update_slot.first_id == current_id)
-                     || (update_slot.mask_second && update_slot.second_id == current_id));
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      quarter_best_t [QUARTERS-1:0] row;
+      quarter_best_t                best;
+      logic [10:0]                  id;
+      row           = quarter_best[c];
+      best          = row[update_slot.group[5:4]];
+      id            = {update_slot.group[5:4], best.position};
+      core_names[c] = best.valid
+                   && ((update_slot.mask_first && update_slot.first_id == id)
+                    || (update_slot.mask_second && update_slot.second_id == id));
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Quarter best banks, one clock gate per core
@@ -152,7 +156,9 @@ module irqd_slice_quarter
       if (clear)
         bank <= '0;
       else
-        bank[part_quarter] <= new_best;
+        for (int q = 0; q < QUARTERS; q++)
+          if (part_quarter == 2'(q))
+            bank[q] <= new_best;
     end
 
     assign quarter_best[c] = bank;
@@ -164,7 +170,7 @@ module irqd_slice_quarter
 
       assign written = part_valid && part_core == 4'(c) && part_quarter == 2'(q);
       assign granted = grant_shared && grant_core == 4'(c) && grant_id[10:9] == 2'(q);
-      assign named   = issue_names && update_slot.core == 4'(c) && update_slot.group[5:4] == 2'(q);
+      assign named   = update_issue && core_names[c] && update_slot.core == 4'(c) && update_slot.group[5:4] == 2'(q);
 
       always_ff @(posedge clk) begin
         if (clear)

@@ -8,32 +8,32 @@ module irqd_slice_receive
 #(
   parameter int BUFFER_DEPTH = CLUSTER_RX_DEPTH
 ) (
-  input  logic                   clk,
-  input  logic                   reset_n,
-  input  logic                   clear,
-  input  logic                   first_credits,
+  input  logic                            clk,
+  input  logic                            reset_n,
+  input  logic                            clear,
+  input  logic                            first_credits,
 
   // Cluster receive port
-  input  logic                   cluster_rx_valid,
-  input  logic [63:0]            cluster_rx_data,
-  output logic                   cluster_rx_credit,
+  input  logic                            cluster_rx_valid,
+  input  logic [63:0]                     cluster_rx_data,
+  output logic                            cluster_rx_credit,
 
   // Acknowledge match against the delivery queues
-  output logic                   acknowledge_private,
-  output logic [10:0]            acknowledge_id,
-  input  logic [CORES-1:0]       acknowledge_match,
-  output logic [CORES-1:0]       acknowledge_commit,
-  output logic [CORES-1:0]       running_write,
-  output logic [6:0]             running_level,
+  output logic                            acknowledge_private,
+  output logic [10:0]                     acknowledge_id,
+  input  logic [CORES-1:0]                acknowledge_match,
+  output logic [CORES-1:0]                acknowledge_commit,
+  output logic [CORES-1:0]                running_write,
+  output logic [6:0]                      running_level,
 
   // ACTIVATED and ENDED
-  output notify_t                notify_push,
-  input  logic                   notify_ready,
+  output notify_t                         notify_push,
+  input  logic                            notify_ready,
 
   // Private events
-  output private_event_t         private_event,
+  output private_event_t                  private_event,
   output private_event_t [BUFFER_DEPTH:0] private_waiting,
-  input  logic                   private_ready
+  input  logic                            private_ready
 );
 
 

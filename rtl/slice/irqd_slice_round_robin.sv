@@ -23,12 +23,12 @@ module irqd_slice_round_robin #(
   logic [WIDTH-1:0] lower_grant;
   logic [WIDTH-1:0] grant_above;
 
-  // Bit i is set when any bit below i is set
+  // Bit i is set when any bit below i is set; a prefix OR of log depth
   function automatic logic [WIDTH-1:0] any_below(logic [WIDTH-1:0] value);
     logic [WIDTH-1:0] below;
-    below[0] = 1'b0;
-    for (int i = 1; i < WIDTH; i++)
-      below[i] = below[i-1] || value[i-1];
+    below = value << 1;
+    for (int span = 1; span < WIDTH; span = span * 2)
+      below = below | (below << span);
     return below;
   endfunction
 

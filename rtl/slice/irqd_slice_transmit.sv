@@ -6,37 +6,38 @@ module irqd_slice_transmit
   import irqd_pkg::*;
   import irqd_slice_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   reset_n,
-  input  logic                   clear,
+  input  logic                           clk,
+  input  logic                           reset_n,
+  input  logic                           clear,
 
   // Direct delivery from issue
-  input  logic                   direct_allocate,
-  input  logic [3:0]             direct_core,
-  input  candidate_t             direct_entry,
-  output logic                   direct_free,
-  output logic                   direct_new,
-  output logic [3:0]             direct_new_core,
-  output candidate_t             direct_new_entry,
+  input  logic                           direct_allocate,
+  input  logic [3:0]                     direct_core,
+  input  candidate_t                     direct_entry,
+  output logic                           direct_free,
+  output logic                           direct_new,
+  output logic [3:0]                     direct_new_core,
+  output candidate_t                     direct_new_entry,
 
   // Per-core requests
-  input  candidate_t [CORES-1:0] winner,
-  input  logic [CORES-1:0]       winner_request,
-  input  logic [CORES-1:0]       recent_added,
-  input  logic                   take_open,
+  input  candidate_t [CORES-1:0]         winner,
+  input  logic [CORES-1:0]               winner_request,
+  input  logic [CORES-1:0]               recent_added,
+  input  logic                           take_open,
   input  logic [CORES-1:0][QUARTERS-1:0] quarter_mask,
 
   // Grant
-  output logic                   grant_valid,
-  output logic [CORES-1:0]       grant_winner,
-  output logic [3:0]             grant_core,
-  output logic                   grant_direct,
-  output candidate_t             grant_entry,
+  output logic                           grant_valid,
+  output logic [CORES-1:0]               grant_winner,
+  input  logic [CORES-1:0]               granted,
+  output logic [3:0]                     grant_core,
+  output logic                           grant_direct,
+  output candidate_t                     grant_entry,
 
   // Cluster transmit port
-  output logic                   cluster_tx_valid,
-  output logic [63:0]            cluster_tx_data,
-  input  logic                   cluster_tx_credit
+  output logic                           cluster_tx_valid,
+  output logic [63:0]                    cluster_tx_data,
+  input  logic                           cluster_tx_credit
 );
 
   // --------------------------------------------------------------------------
@@ -100,8 +101,9 @@ module irqd_slice_transmit
   // Round robin over the cores
   // --------------------------------------------------------------------------
   // A winner computed before the core's last new queue entry is stale, so it
-  // waits two cycles, and it waits while a direct delivery writes its entry. A shared winner whose quarter was masked after the
-  // winner was computed waits as well, since a CLEAR of it may have issued.
+  // waits two cycles, and it waits while its own last grant writes an entry.
+  // A shared winner whose quarter was masked after the winner was computed
+  // waits as well, since a CLEAR of it may have issued.
   logic [CORES-1:0] request;
   logic             arbiter_valid;
   logic [CORES-1:0] arbiter_grant;
@@ -115,7 +117,7 @@ module irqd_slice_transmit
       mask_row    = quarter_mask[c];
       core_winner = winner[c];
       request[c]  = winner_request[c] && !recent_added[c]
-                 && !(direct_new && direct_held_core == 4'(c))
+                 && !granted[c]
                  && (core_winner.is_private || (take_open && !mask_row[core_winner.id[10:9]]));
     end
   end
