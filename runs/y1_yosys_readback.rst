@@ -23,3 +23,32 @@ indices with a compare. The top's writes are rewritten, and the top bench
 then passed all its runs on the read-back with a corrected copy of the slice.
 Parts of the slice are still to be rewritten, so both mutant checks stay open
 with a 'tool:' reason, and the plain-RTL bench stands in.
+
+Outcome
+=======
+
+The remaining writes of the slice (the pending merge, the mirror entry write,
+the quarter best banks and five in the private engine) were rewritten the same
+way. Yosys's Verilog of the slice then holds no negative-base part-select, and
+the mutant baseline passes at both levels. Table 1 gives the mutant verdicts
+on the frozen slice RTL, from ``signoff run ... --only
+lock,design,bench,mutants`` at four threads.
+
+.. list-table:: Table 1 Mutant verdicts after the rewrite
+   :header-rows: 1
+
+   * - Level
+     - Over all modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Time
+   * - irqd_slice
+     - 27
+     - 19
+     - 195 s
+   * - irqd
+     - 20
+     - 14
+     - 1,452 s
+
+Both 'tool:' rows are gone from ``signoff/pending``. The top's row stays, as
+a miss of its bench, until its survivors are caught.

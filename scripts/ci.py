@@ -23,12 +23,14 @@ LANES = [
         ("model-unit", ["python3", "-m", "pytest", "-q", "tests/model"], 300),
         ("latency", ["make", "test-latency"], 900),
         ("xprop", ["make", "test-xprop"], 900),
-        ("slice-function", ["signoff", "run", "signoff/irqd_slice.toml", "-j", "4",
+        ("slice-function", ["signoff", "run", "signoff/irqd_slice.toml", "-j", "3",
                             "--out", "build/signoff/irqd_slice.function",
-                            "--only", "lock,design,bench,mutants"], 5400),
-        ("top-function", ["signoff", "run", "signoff/irqd.toml", "-j", "4",
+                            "--only", "lock,design,bench,mutants,coverage"], 5400),
+    ],
+    [
+        ("top-function", ["signoff", "run", "signoff/irqd.toml", "-j", "6",
                           "--out", "build/signoff/irqd.function",
-                          "--only", "lock,design,bench,mutants"], 5400),
+                          "--only", "lock,design,bench,mutants,coverage"], 7200),
     ],
     [
         ("slice-gpl", ["make", "slice-gpl"], 5400),
