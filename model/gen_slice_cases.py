@@ -385,19 +385,36 @@ MARCH_EXTRA = [
 ]
 
 
+def march_row(select, macro, op, background):
+    name, words, _ = m.SLICE_MACROS[select]
+    results = m.bist_element(macro, op, background)
+    fails = {item.fail for item in results}
+    if len(fails) != 1:
+        raise m.ContractError("an element must pass or fail on every word")
+    steps = (op & 1) + ((op >> 1) & 1)
+    return (select, op, background, words, steps, fails.pop(), results[-1].cycle, name)
+
+
 def march_table():
     rows = []
+    macros = {}
     for select, (name, words, bits) in m.SLICE_MACROS.items():
         # contents before BIST are unknown, so the first element writes
-        macro = m.MacroModel(words, bits)
+        macros[select] = m.MacroModel(words, bits)
         for op, background in m.MARCH_C_MINUS + MARCH_EXTRA:
-            results = m.bist_element(macro, op, background)
-            fails = {item.fail for item in results}
-            if len(fails) != 1:
-                raise m.ContractError("an element must pass or fail on every word")
-            steps = (op & 1) + ((op >> 1) & 1)
-            rows.append((select, op, background, words, steps, fails.pop(),
-                         results[-1].cycle, name))
+            rows.append(march_row(select, macros[select], op, background))
+
+    # Every macro is cleared, then each in turn is written with ones while
+    # every other macro must still read what it held, so a collar that
+    # writes outside its own element fails.
+    for select in macros:
+        rows.append(march_row(select, macros[select], m.BIST_WRITE, 0))
+    for select in macros:
+        rows.append(march_row(select, macros[select], m.BIST_WRITE, 1))
+        for other in macros:
+            if other != select:
+                held = int(macros[other].read(0) != 0)
+                rows.append(march_row(other, macros[other], m.BIST_READ, held))
     return rows
 
 

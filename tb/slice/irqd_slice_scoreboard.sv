@@ -326,6 +326,27 @@ module irqd_slice_scoreboard
     return cycle - attribute_touch[key] >= SETTLE;
   endfunction
 
+  // An ID whose priority was only raised in the window is still passed over
+  // by nothing that its worst recent priority beats.
+  function automatic bit attribute_lowered(int key);
+    attribute_prune(key);
+    for (int i = 0; i < attribute_count[key]; i++) begin
+      int after = (i + 1 < attribute_count[key]) ? attribute_old[key][i + 1] : attribute[key];
+      if ((after & 127) < (attribute_old[key][i] & 127))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic int attribute_worst(int key);
+    int worst = attribute[key] & 127;
+    attribute_prune(key);
+    for (int i = 0; i < attribute_count[key]; i++)
+      if ((attribute_old[key][i] & 127) > worst)
+        worst = attribute_old[key][i] & 127;
+    return worst;
+  endfunction
+
   function automatic bit better(int priority_a, bit private_a, int number_a,
                                 int priority_b, bit private_b, int number_b);
     if (priority_a != priority_b)
@@ -625,11 +646,11 @@ module irqd_slice_scoreboard
       int other_key;
       pair_identity(other, other_private, other_number);
       other_key = key_of(core, other_private, other_number);
-      if (other != pair && definitely_pending(other) && attribute_settled(other_key))
-        if (better(attribute[other_key] & 127, other_private, other_number, level, private_id, number))
+      if (other != pair && definitely_pending(other) && !attribute_lowered(other_key))
+        if (better(attribute_worst(other_key), other_private, other_number, level, private_id, number))
           error($sformatf("ACTIVATE of %s at priority %0d passes over %s at priority %0d",
                           name, level, name_of(other_private, core, other_number),
-                          attribute[other_key] & 127));
+                          attribute_worst(other_key)));
     end
 
     queue_prune(core);
@@ -849,6 +870,17 @@ module irqd_slice_scoreboard
   // --------------------------------------------------------------------------
   // Cluster receive
   // --------------------------------------------------------------------------
+  // The receive port has no order against the update port, so a private flit
+  // accepted while a PRIVATE_READ of its ID waits may or may not show in the
+  // READ_DATA. The bits that the flit can change are left open.
+  function automatic void release_private_reads(int core, int number, int bits);
+    foreach (reads[i])
+      if (reads[i].private_id && reads[i].core == core && reads[i].number == number) begin
+        reads[i].must_one &= ~bits;
+        reads[i].must_zero &= ~bits;
+      end
+  endfunction
+
   function automatic void on_receive(logic [63:0] flit);
     int kind = flit[63:60];
     int core = flit[59:56];
@@ -883,6 +915,7 @@ module irqd_slice_scoreboard
           if (private_id) begin
             private_active[index] = 1;
             private_active_time[index] = cycle;
+            release_private_reads(core, number & 31, 1 << 10);
           end else
             expected_notes.push_back('{NOTIFY_ACTIVATED, core << 11 | number, cycle});
         end
@@ -892,6 +925,7 @@ module irqd_slice_scoreboard
         if (private_id) begin
           private_active[index] = 0;
           private_active_time[index] = cycle;
+          release_private_reads(core, number & 31, 1 << 10);
         end else
           expected_notes.push_back('{NOTIFY_ENDED, core << 11 | number, cycle});
       end
@@ -902,9 +936,11 @@ module irqd_slice_scoreboard
           error("bench: PRIVATE_SET without the private bit");
         open_sample = quiet_for_sample(core, pair, key);
         append(pair, 1);
+        release_private_reads(core, number & 31, 1 << 9);
       end
       CLUSTER_PRIVATE_CLEAR: begin
         append(pair_of(core, 1, number & 31), 0);
+        release_private_reads(core, number & 31, 1 << 9);
       end
       default: ;
     endcase

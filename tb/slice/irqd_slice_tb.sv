@@ -14,7 +14,7 @@ module irqd_slice_tb;
   localparam int STEP_WORDS   = 4;
   localparam int SCRIPT_STEPS = 2048;
   localparam int MARCH_FIELDS = 7;
-  localparam int MARCH_ROWS   = 64;
+  localparam int MARCH_ROWS   = 72;
 
   // --------------------------------------------------------------------------
   // Ports
@@ -319,6 +319,26 @@ module irqd_slice_tb;
   function automatic void unblock(int core);
     finish_interrupt(core, 1, 31, PRIORITY_IDLE);
   endfunction
+
+  // Acknowledges every open activation of a core at idle priority, then
+  // ends each one.
+  task automatic release_queue(int core);
+    int numbers [$];
+    bit privates [$];
+    for (int round = 0; round < 4 * DEPTH && u_scoreboard.open_activations(core) > 0; round++) begin
+      foreach (u_scoreboard.queue[core][i])
+        if (u_scoreboard.queue[core][i].acknowledged < 0) begin
+          acknowledge(core, u_scoreboard.queue[core][i].private_id, u_scoreboard.queue[core][i].number,
+                      PRIORITY_IDLE);
+          numbers.push_back(u_scoreboard.queue[core][i].number);
+          privates.push_back(u_scoreboard.queue[core][i].private_id);
+        end
+      settle(24);
+    end
+    foreach (numbers[i])
+      finish_interrupt(core, privates[i], numbers[i], PRIORITY_IDLE);
+    settle(24);
+  endtask
 
   function automatic void mirror_reset();
     for (int number = 0; number < SHARED_IDS; number++) begin
@@ -735,7 +755,8 @@ module irqd_slice_tb;
     require(u_scoreboard.activations_of(3, 0, 40) == 0 && u_scoreboard.activations_of(3, 0, 5) == 0,
             "cleared interrupt delivered");
 
-    // IDs 1, 33 and 34 in one word, the TAKE of 34 against two merged CLEARs
+    // TAKE between a merged pair's slots (protocol models 4.1): IDs 1, 33
+    // and 34 in one word, the TAKE of 34 against two merged CLEARs
     program_priority(10, 1, 30, 0);
     program_priority(10, 33, 20, 0);
     program_priority(10, 34, 5, 1);
@@ -765,6 +786,59 @@ module irqd_slice_tb;
     read_group(10, 0);
     read_group(10, 32);
     wait_idle();
+
+    // A merged pair in two groups of one block, SET and SET or CLEAR and
+    // SET, where the SET ties on priority with the entry already in its
+    // group, or beats it by one at a higher ID. The better one must become
+    // the group's best, whichever of the pair comes first. Core c works in
+    // group c, so every summary entry of a quarter is tried.
+    for (int variant = 0; variant < 10; variant++) begin
+      int resident [SLICE_CORES];
+      int tied [SLICE_CORES];
+      int other [SLICE_CORES];
+      int previous [SLICE_CORES];
+      bit clear = variant >= 4 && variant < 8;
+      int resident_level = (variant >= 8) ? 51 : 50;
+      for (int core = 0; core < SLICE_CORES; core++) begin
+        resident[core] = 32 * core + 12;
+        tied[core] = 32 * core + ((variant % 4 < 2 && variant < 8) ? 2 : 22);
+        other[core] = 32 * (4 * (core / 4) + (core + 1) % 4) + 24 + variant;
+        previous[core] = u_scoreboard.activations_of(core, 0, tied[core]);
+        program_priority(core, resident[core], resident_level, 0);
+        program_priority(core, tied[core], 50, 0);
+        program_priority(core, other[core], 70, 1);
+        block(core);
+      end
+      settle(16);
+      for (int core = 0; core < SLICE_CORES; core++) begin
+        set_pending(core, resident[core]);
+        if (clear)
+          set_pending(core, other[core]);
+      end
+      settle();
+      for (int core = 0; core < SLICE_CORES; core++)
+        if (variant % 2 == 0) begin
+          push_update(clear ? UPDATE_CLEAR : UPDATE_SET, core, other[core], clear ? 0 : 70 | 1 << 7);
+          set_pending(core, tied[core]);
+        end else begin
+          set_pending(core, tied[core]);
+          push_update(clear ? UPDATE_CLEAR : UPDATE_SET, core, other[core], clear ? 0 : 70 | 1 << 7);
+        end
+      settle();
+      for (int core = 0; core < SLICE_CORES; core++) begin
+        read_group(core, resident[core]);
+        unblock(core);
+      end
+      wait_idle();
+      for (int core = 0; core < SLICE_CORES; core++)
+        require(u_scoreboard.activations_of(core, 0, tied[core]) == previous[core] + 1
+                && u_scoreboard.activations_of(core, 0, other[core]) == int'(!clear),
+                $sformatf("core %0d: merged pair %0d and %0d not delivered as set", core, other[core],
+                          tied[core]));
+    end
+    for (int core = 0; core < SLICE_CORES; core++)
+      require(u_scoreboard.activations_of(core, 0, 32 * core + 12) == 10,
+              $sformatf("ID %0d not delivered once in each variant", 32 * core + 12));
 
     // update rate with and without merging
     block(12);
@@ -867,6 +941,156 @@ module irqd_slice_tb;
         clear_pending(8, 500);
         settle();
       end
+
+    // Direct SET against an emptied winner (protocol models 4.2). A PRIORITY
+    // that raises ID 1 masks it from the winner while ID 33 is pending
+    // behind it, and a second SET 33 follows. ID 1 beats 33 at either of its
+    // priorities, and the long END puts the first ACTIVATE of 33 more than 32
+    // cycles after its second SET, so each ID must be delivered exactly once.
+    // With a gap, READs of core 12 keep the PRIORITY and the SET apart.
+    u_cluster.end_delay = 60;
+    for (int gap = 0; gap < 3; gap++)
+      for (int offset = -4; offset <= 8; offset++) begin
+        int first = u_scoreboard.activations_of(11, 0, 1);
+        int second = u_scoreboard.activations_of(11, 0, 33);
+        program_priority(11, 1, 10, 0);
+        program_priority(11, 33, 20, 1);
+        block(11);
+        settle(16);
+        set_pending(11, 1);
+        set_pending(11, 33);
+        settle();
+        if (offset < 0) begin
+          unblock(11);
+          tick(-offset);
+        end
+        program_priority(11, 1, 15, 0);
+        for (int k = 0; k < gap; k++)
+          read_group(12, 64 * k);
+        set_pending(11, 33);
+        if (offset >= 0) begin
+          tick(offset);
+          unblock(11);
+        end
+        wait_idle();
+        require(u_scoreboard.activations_of(11, 0, 1) == first + 1
+                && u_scoreboard.activations_of(11, 0, 33) == second + 1,
+                $sformatf("gap %0d offset %0d: IDs 1 and 33 delivered %0d and %0d times", gap, offset,
+                          u_scoreboard.activations_of(11, 0, 1) - first,
+                          u_scoreboard.activations_of(11, 0, 33) - second));
+      end
+    u_cluster.end_delay = 16;
+    read_group(11, 0);
+    read_group(11, 32);
+    wait_idle();
+
+    // A lone SET while a CLEAR of the winner is in flight. ID 1040 is the
+    // winner and 1041 waits behind it in its group, and the core opens as
+    // the CLEAR of 1040 goes in. The SET of 1552, in another block, must not
+    // pass over 1041, which was pending and settled throughout.
+    program_priority(13, 1040, 10, 0);
+    program_priority(13, 1041, 20, 0);
+    program_priority(13, 1552, 30, 1);
+    for (int spacing = 1; spacing <= 7; spacing++)
+      for (int offset = -6; offset <= 6; offset++) begin
+        int uncovered = u_scoreboard.activations_of(13, 0, 1041);
+        int lone = u_scoreboard.activations_of(13, 0, 1552);
+        block(13);
+        settle(16);
+        set_pending(13, 1040);
+        set_pending(13, 1041);
+        settle();
+        if (offset < 0) begin
+          unblock(13);
+          tick(-offset);
+        end
+        clear_pending(13, 1040);
+        tick(spacing);
+        set_pending(13, 1552);
+        if (offset >= 0) begin
+          tick(offset);
+          unblock(13);
+        end
+        wait_idle();
+        require(u_scoreboard.activations_of(13, 0, 1041) == uncovered + 1
+                && u_scoreboard.activations_of(13, 0, 1552) == lone + 1,
+                $sformatf("spacing %0d offset %0d: IDs 1041 and 1552 not delivered once each", spacing, offset));
+      end
+
+    // A lone SET to a core whose winner has just become deliverable while
+    // READs of core 15 keep the issue stage busy, so the TAKE of the winner
+    // waits for its turn. ID 1060 must still go first.
+    program_priority(14, 1060, 10, 0);
+    program_priority(14, 1700, 30, 1);
+    for (int position = 0; position < 4; position += 2)
+      for (int offset = -2; offset <= 8; offset++) begin
+        int winner = u_scoreboard.activations_of(14, 0, 1060);
+        int lone = u_scoreboard.activations_of(14, 0, 1700);
+        block(14);
+        settle(16);
+        set_pending(14, 1060);
+        settle();
+        if (offset < 0) begin
+          unblock(14);
+          tick(-offset);
+        end
+        for (int k = 0; k < 6; k++) begin
+          if (k == position)
+            set_pending(14, 1700);
+          read_group(15, 128 * k);
+        end
+        if (offset >= 0) begin
+          tick(offset);
+          unblock(14);
+        end
+        wait_idle();
+        require(u_scoreboard.activations_of(14, 0, 1060) == winner + 1
+                && u_scoreboard.activations_of(14, 0, 1700) == lone + 1,
+                $sformatf("position %0d offset %0d: IDs 1060 and 1700 not delivered once each", position, offset));
+      end
+
+    // A TAKE and a direct SET entering one core's delivery queue in the
+    // same cycle, with 0 to DEPTH - 2 entries already held. IDs 1400 and 1401
+    // wait behind a running priority of 45 until an END lifts it, and the SET
+    // of 1401 is sent at an offset to that END.
+    u_cluster.auto_reply = 0;
+    for (int core = 12; core <= 13; core++)
+      for (int fill = 0; fill <= DEPTH - 2; fill++)
+        for (int offset = -6; offset <= 12; offset++) begin
+          int held = u_scoreboard.activations_of(core, 0, 1400);
+          int direct = u_scoreboard.activations_of(core, 0, 1401);
+          for (int k = 0; k < fill; k++)
+            program_priority(core, 1410 + k, 100 - 10 * k, k & 1);
+          program_priority(core, 1400, 50, 0);
+          program_priority(core, 1401, 47, 1);
+          settle(16);
+          for (int k = 0; k < fill; k++) begin
+            set_pending(core, 1410 + k);
+            settle(16);
+          end
+          finish_interrupt(core, 1, 31, 45);
+          settle(16);
+          set_pending(core, 1400);
+          settle();
+          if (offset < 0) begin
+            set_pending(core, 1401);
+            tick(-offset);
+            finish_interrupt(core, 1, 31, PRIORITY_IDLE);
+          end else begin
+            finish_interrupt(core, 1, 31, PRIORITY_IDLE);
+            tick(offset / 2);
+            if (offset % 2 == 1)
+              read_group(7, 0);
+            set_pending(core, 1401);
+          end
+          settle();
+          release_queue(core);
+          wait_idle();
+          require(u_scoreboard.activations_of(core, 0, 1400) == held + 1
+                  && u_scoreboard.activations_of(core, 0, 1401) == direct + 1,
+                  $sformatf("core %0d fill %0d offset %0d: IDs 1400 and 1401 not delivered once each", core,
+                            fill, offset));
+        end
 
     // CLEAR of an activated, unacknowledged ID
     u_cluster.auto_reply = 0;
@@ -1033,6 +1257,7 @@ module irqd_slice_tb;
   // Private interrupts
   // --------------------------------------------------------------------------
   task automatic test_private();
+    int delivered;
     reset_slice();
     u_cluster.auto_reply = 1;
 
@@ -1048,8 +1273,44 @@ module irqd_slice_tb;
     require(u_scoreboard.private_latency_samples >= 12, "too few private latency samples");
     require(u_scoreboard.private_latency_max <= 10, "private set-pending latency over 10 cycles");
 
+    // A rebuild after the private best is cleared finds a pending private
+    // in each of the eight words, at every core.
+    for (int word = 0; word < PRIVATE_IDS / 4; word++) begin
+      int kept [SLICE_CORES];
+      int cleared [SLICE_CORES];
+      int previous [SLICE_CORES];
+      for (int core = 0; core < SLICE_CORES; core++) begin
+        kept[core] = 4 * word + core % 3;
+        cleared[core] = (kept[core] + 4) % PRIVATE_IDS;
+        previous[core] = u_scoreboard.activations_of(core, 1, kept[core]);
+        private_write(core, kept[core], 60, 0, 1);
+        private_write(core, cleared[core], 30, 1, 1);
+        block(core);
+      end
+      settle(16);
+      for (int core = 0; core < SLICE_CORES; core++) begin
+        receive(CLUSTER_PRIVATE_SET, core, 1, kept[core], 0);
+        receive(CLUSTER_PRIVATE_SET, core, 1, cleared[core], 0);
+      end
+      settle();
+      for (int core = 0; core < SLICE_CORES; core++)
+        receive(CLUSTER_PRIVATE_CLEAR, core, 1, cleared[core], 0);
+      settle();
+      for (int core = 0; core < SLICE_CORES; core++)
+        unblock(core);
+      wait_idle();
+      for (int core = 0; core < SLICE_CORES; core++) begin
+        require(u_scoreboard.activations_of(core, 1, kept[core]) == previous[core] + 1,
+                $sformatf("private %0d of core %0d lost in the rebuild", kept[core], core));
+        private_write(core, kept[core], PRIORITY_IDLE, 0, 0);
+        private_write(core, cleared[core], PRIORITY_IDLE, 0, 0);
+      end
+      wait_idle();
+    end
+
     // acknowledges during private rebuilds
     u_cluster.auto_reply = 0;
+    delivered = u_scoreboard.private_activations;
     program_priority(5, 950, 20, 0);
     program_priority(6, 951, 22, 0);
     for (int number = 1; number <= 6; number++)
@@ -1061,7 +1322,7 @@ module irqd_slice_tb;
     for (int number = 1; number <= 6; number++)
       receive(CLUSTER_PRIVATE_SET, 5, 1, number, 0);
     settle();
-    require(u_scoreboard.private_activations == SLICE_CORES, "private delivered while blocked by the queue");
+    require(u_scoreboard.private_activations == delivered, "private delivered while blocked by the queue");
     // The running priorities of the acknowledges keep the privates back until
     // the rebuilds have settled.
     receive(CLUSTER_PRIVATE_CLEAR, 5, 1, 1, 0);
@@ -1178,12 +1439,12 @@ module irqd_slice_tb;
   // --------------------------------------------------------------------------
   // Reset
   // --------------------------------------------------------------------------
-  task automatic pend_before_reset();
+  task automatic pend_before_reset(int first_core = 0);
     random_targets();
     for (int number = 0; number < 256; number++)
       program_priority(target[number], number, random_below(100), random_below(2));
     u_cluster.auto_reply = 1;
-    for (int core = 0; core < 8; core++)
+    for (int core = first_core; core < first_core + 8; core++)
       block(core);
     settle(16);
     for (int number = 0; number < 256; number++)
@@ -1233,7 +1494,7 @@ module irqd_slice_tb;
     require(u_cluster.sent_flits > 0, "no receive traffic");
 
     // minimum length from a random state
-    pend_before_reset();
+    pend_before_reset(8);
     stop = cycle + 100 + random_below(600);
     while (cycle < stop) begin
       if (offers.size() < 2)
@@ -1256,13 +1517,37 @@ module irqd_slice_tb;
     first_access_after_reset(7);
 
     // during the sweep
-    pend_before_reset();
+    pend_before_reset(8);
     settle();
     reset_slice(RESET_CYCLES, 0);
     tick(10 + random_below(100));
     reset_slice(RESET_CYCLES, 0);
     first_access_after_reset(11);
     require(u_scoreboard.activations > 20, "too few activations");
+
+    // Every delivery queue is full when the reset comes, and must take DEPTH
+    // activations again afterwards.
+    u_cluster.auto_reply = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int core = 0; core < SLICE_CORES; core++)
+        for (int k = 0; k < DEPTH; k++)
+          program_priority(core, 1024 + 8 * core + k, 100 - 10 * k, k & 1);
+      settle(16);
+      for (int k = 0; k < DEPTH; k++) begin
+        for (int core = 0; core < SLICE_CORES; core++)
+          set_pending(core, 1024 + 8 * core + k);
+        settle();
+      end
+      for (int core = 0; core < SLICE_CORES; core++)
+        require(u_scoreboard.open_activations(core) == DEPTH,
+                $sformatf("round %0d: core %0d holds %0d activations, expected %0d", round, core,
+                          u_scoreboard.open_activations(core), DEPTH));
+      if (round == 0)
+        reset_slice();
+    end
+    for (int core = 0; core < SLICE_CORES; core++)
+      release_queue(core);
+    u_cluster.auto_reply = 1;
   endtask
 
   // --------------------------------------------------------------------------

@@ -446,6 +446,16 @@ module irqd_tb;
     endcase
   endfunction
 
+  function automatic int private_activations_of(input int core, input int number, input int since);
+    int count;
+    count = 0;
+    foreach (u_scoreboard.activation_log[k])
+      if (u_scoreboard.activation_log[k].is_private && u_scoreboard.activation_log[k].core == core &&
+          u_scoreboard.activation_log[k].id == number && u_scoreboard.activation_log[k].cycle >= since)
+        count = count + 1;
+    return count;
+  endfunction
+
   // Every link must get its receive credits back once the clusters are idle
   task automatic check_links();
     if (u_cluster0.rx_credits != CLUSTER_RX_DEPTH || u_cluster1.rx_credits != CLUSTER_RX_DEPTH ||
@@ -520,12 +530,13 @@ module irqd_tb;
   endfunction
 
   // spread: 0 the hot cores, 1 any core, 2 slice 0 alone, whose update
-  // queue then holds back the message FIFO
+  // queue then holds back the message FIFO, 3 slice 3 alone
   function automatic int pick_core(input int spread);
     case (spread)
       0:       return hot_core($urandom_range(15, 0));
       1:       return $urandom_range(63, 0);
-      default: return $urandom_range(15, 0);
+      2:       return $urandom_range(15, 0);
+      default: return $urandom_range(63, 48);
     endcase
   endfunction
 
@@ -868,7 +879,16 @@ module irqd_tb;
     worst   = 0;
     for (int round = 0; round < rounds; round++) begin
       int id;
-      main_cycles(150);
+      int pause;
+
+      // PENDING reads back to back in the pause, so that READ_DATA meets the
+      // ACTIVATED and ENDED traffic in slice 0's notify arbiter
+      pause = u_scoreboard.cycle + 150;
+      while (u_scoreboard.cycle < pause) begin
+        id = message_ids[$urandom_range(message_ids.size() - 1, 0)];
+        read_register(pending_address(config_target(u_scoreboard.config_now[id]), id), data);
+      end
+
       id          = message_ids[$urandom_range(message_ids.size() - 1, 0)];
       begin_cycle = u_scoreboard.cycle;
       read_register(pending_address(config_target(u_scoreboard.config_now[id]), id), data);
@@ -932,6 +952,40 @@ module irqd_tb;
     if (u_scoreboard.activations - delivered != u_source.accepted - accepted)
       report($sformatf("%0d messages accepted, %0d interrupts delivered", u_source.accepted - accepted,
                        u_scoreboard.activations - delivered));
+
+    // every ACTIVATED and ENDED reached u_config: no active bit is left set
+    foreach (message_ids[k]) begin
+      logic [31:0] data;
+      read_register(REG_CONFIG + 18'(4 * message_ids[k]), data);
+      if (data[16])
+        report($sformatf("CONFIG[%0d] still active after the storm drained", message_ids[k]));
+    end
+
+    // a shorter storm on slice 3, whose update and receive queues stay
+    // shallow in the first one
+    program_message_set(96, 3, 320);
+    start     = u_scoreboard.cycle;
+    delivered = u_scoreboard.activations;
+    accepted  = u_source.accepted;
+    next      = 0;
+    while (u_scoreboard.cycle - start < length / 2) begin
+      int tries;
+      tries = 0;
+      while (u_source.waiting() < 3 && tries < message_ids.size()) begin
+        logic [63:0] data;
+        data = message_data(message_index[next], translation_tag[message_index[next]]);
+        if (u_scoreboard.shared_unset(message_ids[next]) && !u_source.holds(data))
+          offer(next);
+        next  = (next + 1) % message_ids.size();
+        tries = tries + 1;
+      end
+      fabric_cycles(1);
+      off_edge();
+    end
+    drain(20000);
+    if (u_scoreboard.activations - delivered != u_source.accepted - accepted)
+      report($sformatf("slice 3: %0d messages accepted, %0d interrupts delivered", u_source.accepted - accepted,
+                       u_scoreboard.activations - delivered));
   endtask
 
   // ==========================================================================
@@ -951,9 +1005,10 @@ module irqd_tb;
 
   task automatic run_retarget();
     int      mark;
+    int      nested;
     record_t record;
     record_t other;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 80000;
     start_up();
     program_blocker(3);
     program_blocker(40);
@@ -1022,7 +1077,102 @@ module irqd_tb;
     if (other.cycle > record.cycle)
       report("shared 101 was delivered after 100");
     drain(4000);
+
+    // Lookup during a retarget (protocol models 4.3). Shared 1700 is retargeted
+    // from core 3 to core 40 with one message just before the CONFIG write and
+    // one at an offset into it. Both cores are busy throughout, so the ID must
+    // end pending at core 40 alone and be delivered there exactly once.
+    program_translation(400, 1700);
+    for (int offset = 0; offset < 16; offset += 2) begin
+      program_config(1700, 40, 0, 1, 0, 3);
+      make_busy(3);
+      make_busy(40);
+      main_cycles(100);
+      send_message(400);
+      fork
+        program_config(1700, 40, 0, 1, 0, 40);
+        begin
+          fabric_cycles(offset);
+          send_message(400);
+        end
+      join
+      main_cycles(300);
+      expect_pending(3, 1700, 0);
+      expect_pending(40, 1700, 1);
+      mark = u_scoreboard.cycle;
+      hold_end(3, 0);
+      hold_end(40, 0);
+      wait_activation(1700, mark, 1000);
+      main_cycles(300);
+      record = u_scoreboard.last_activation(1700);
+      if (u_scoreboard.activations_of(1700, mark) != 1 || record.core != 40)
+        report($sformatf("offset %0d: shared 1700 delivered %0d times, last at core %0d, expected once at core 40",
+                         offset, u_scoreboard.activations_of(1700, mark), record.core));
+      drain(4000);
+    end
+
+    // Every core fills its delivery queue with one shared ID from each
+    // quarter, nested by priority, while its acknowledges are held. A pending
+    // private best is then cleared, and the private behind it must follow
+    // once the queue drains.
+    nested = irqd_slice_pkg::DELIVERY_DEPTH < 4 ? irqd_slice_pkg::DELIVERY_DEPTH : 4;
+    mark   = u_scoreboard.cycle;
+    for (int core = 0; core < 64; core++) begin
+      hold_acknowledge(core, 1);
+      for (int quarter = 0; quarter < 4; quarter++)
+        program_config(quarter_id(core, quarter), 80 - 20 * quarter, quarter % 2, 1, 0, core);
+      program_private(core, 5, 30, 0, 1);
+      program_private(core, 9, 35, 1, 1);
+    end
+    for (int quarter = 0; quarter < 4; quarter++)
+      for (int core = 0; core < 64; core++)
+        set_pending(quarter_id(core, quarter));
+    main_cycles(100);
+    for (int core = 0; core < 64; core++) begin
+      if (u_scoreboard.activations_at(core, mark) != nested)
+        report($sformatf("core %0d: %0d activations with acknowledges held, expected %0d", core,
+                         u_scoreboard.activations_at(core, mark), nested));
+      cluster_send(core, make_flit(FLIT_PRIVATE_SET, core % 16, 1, 5, 0));
+      cluster_send(core, make_flit(FLIT_PRIVATE_SET, core % 16, 1, 9, 0));
+    end
+    main_cycles(100);
+    for (int core = 0; core < 64; core++)
+      cluster_send(core, make_flit(FLIT_PRIVATE_CLEAR, core % 16, 1, 5, 0));
+    main_cycles(100);
+    drain(8000);
+    for (int core = 0; core < 64; core++) begin
+      for (int quarter = 0; quarter < 4; quarter++)
+        if (u_scoreboard.activations_of(quarter_id(core, quarter), mark) != 1)
+          report($sformatf("core %0d: shared %0d delivered %0d times", core, quarter_id(core, quarter),
+                           u_scoreboard.activations_of(quarter_id(core, quarter), mark)));
+      if (private_activations_of(core, 9, mark) != 1 || private_activations_of(core, 5, mark) != 0)
+        report($sformatf("core %0d: privates 5 and 9 delivered %0d and %0d times, expected 0 and 1", core,
+                         private_activations_of(core, 5, mark), private_activations_of(core, 9, mark)));
+    end
+
+    // The same four IDs pend behind a busy core and are delivered by TAKEs
+    // through each quarter best.
+    for (int core = 0; core < 64; core++) begin
+      program_blocker(core);
+      make_busy(core);
+    end
+    main_cycles(100);
+    mark = u_scoreboard.cycle;
+    for (int quarter = 0; quarter < 4; quarter++)
+      for (int core = 0; core < 64; core++)
+        set_pending(quarter_id(core, quarter));
+    main_cycles(100);
+    drain(8000);
+    for (int core = 0; core < 64; core++)
+      for (int quarter = 0; quarter < 4; quarter++)
+        if (u_scoreboard.activations_of(quarter_id(core, quarter), mark) != 1)
+          report($sformatf("core %0d: shared %0d delivered %0d times after the busy core was released", core,
+                           quarter_id(core, quarter), u_scoreboard.activations_of(quarter_id(core, quarter), mark)));
   endtask
+
+  function automatic int quarter_id(input int core, input int quarter);
+    return quarter == 0 ? 300 + core : 512 * quarter + 300 + core;
+  endfunction
 
   // ==========================================================================
   // Run: CONFIG write against active-state write-back
@@ -1140,6 +1290,39 @@ module irqd_tb;
       hold_acknowledge(core, 0);
     end
     drain(6000);
+
+    // Lookup between a CONFIG write and its PRIORITY (protocol models 4.4).
+    // Shared 1701 is pending and disabled at an idle core, and a message
+    // meets the write that enables it at priority 1. Every ACTIVATE must
+    // carry the new entry. A second delivery is allowed only because the
+    // message's SET may land after the first one.
+    program_translation(401, 1701);
+    for (int offset = 0; offset < 16; offset += 2) begin
+      int core;
+      core = (offset * 5 + 9) % 64;
+      program_config(1701, 1, 0, 0, 0, core);
+      set_pending(1701);
+      main_cycles(100);
+      expect_pending(core, 1701, 1);
+      mark = u_scoreboard.cycle;
+      fork
+        program_config(1701, 1, 0, 1, 0, core);
+        begin
+          fabric_cycles(offset);
+          send_message(401);
+        end
+      join
+      wait_activation(1701, mark, 1000);
+      main_cycles(400);
+      if (u_scoreboard.activations_of(1701, mark) > 2)
+        report($sformatf("offset %0d: shared 1701 delivered %0d times for two SETs", offset,
+                         u_scoreboard.activations_of(1701, mark)));
+      record = u_scoreboard.last_activation(1701);
+      if (record.priority_value != 1 || record.core != core)
+        report($sformatf("offset %0d: shared 1701 delivered at core %0d priority %0d, expected core %0d priority 1",
+                         offset, record.core, record.priority_value, core));
+      drain(4000);
+    end
   endtask
 
   // ==========================================================================
@@ -1466,8 +1649,9 @@ module irqd_tb;
     if (from_port) begin
       @(posedge main_clk);
       off_edge();
+      // a rise held for one cycle is enough to start a run
       test_bist_start = 1'b1;
-      main_cycles(8);
+      main_cycles(1);
       off_edge();
       test_bist_start = 1'b0;
     end
@@ -1571,6 +1755,27 @@ module irqd_tb;
     if (u_scoreboard.activations_of(300, mark) != 0)
       report("disabled shared 300 delivered after BIST");
     expect_pending(0, 300, 1);
+
+    // A disabled interrupt beside a delivered one in its group, at every
+    // slice. The CLEAR that follows rebuilds the group from u_mirror, which
+    // the sweep after BIST must have set to priority 127.
+    mark = u_scoreboard.cycle;
+    for (int slice = 0; slice < 4; slice++) begin
+      program_config(1600 + 4 * slice, 40, 0, 0, 0, 16 * slice + 1);
+      program_config(1601 + 4 * slice, 50, 0, 1, 0, 16 * slice + 1);
+      set_pending(1600 + 4 * slice);
+      set_pending(1601 + 4 * slice);
+      main_cycles(60);
+      clear_pending(1601 + 4 * slice);
+    end
+    main_cycles(800);
+    for (int slice = 0; slice < 4; slice++) begin
+      if (u_scoreboard.activations_of(1600 + 4 * slice, mark) != 0)
+        report($sformatf("disabled shared %0d delivered at slice %0d after BIST", 1600 + 4 * slice, slice));
+      if (u_scoreboard.activations_of(1601 + 4 * slice, mark) != 1)
+        report($sformatf("shared %0d not delivered at slice %0d after BIST", 1601 + 4 * slice, slice));
+      clear_pending(1600 + 4 * slice);
+    end
 
     // normal traffic after reprogramming
     program_reset_set();
