@@ -352,6 +352,8 @@ Active-state write-back against a CONFIG write  each read-modify-write holds the
 BIST start against traffic                      the run starts once the update and notify paths are idle;
                                                 messages wait in the FIFO (msg_ready falls when it fills)
 Cluster flits during BIST                       dropped, and their credits returned
+PRIVATE_READ on the update port against a       order free between the two ports: READ_DATA may or may not
+cluster flit of the same private ID             show the flit's change to the pending or active bit
 =============================================== ===========================================================
 
 8.4 BIST and the SRAM contents
