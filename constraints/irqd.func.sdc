@@ -111,18 +111,27 @@ set_false_path -hold -from [get_ports {main_rst_n fabric_rst_n}]
 # ----------------------------------------------------------------------------
 # Crossings between main_clk and fabric_clk
 # ----------------------------------------------------------------------------
-set first_stages [get_pins *stage1*/D]
+# First stages of the synchronizers, by the clock that samples them. The
+# reset synchronizers' first stages take a constant, and the crossing reset's
+# state synchronizer samples a fabric_clk flop, so none of them is listed and
+# every path inside one clock keeps its setup and hold checks.
+set main_first_stages [get_pins {u_msg_fifo.u_write_pointer_sync.stage1*/D
+                                 u_register_handshake.u_request_sync.stage1*/D}]
+set fabric_first_stages [get_pins {u_msg_fifo.u_read_pointer_sync.stage1*/D
+                                   u_register_handshake.u_acknowledge_sync.stage1*/D
+                                   u_main_state_sync.stage1*/D}]
 
 # Gray pointers of the message FIFO and toggles of the register handshake
 # enter two-stage synchronizers. Bound each to one main_clk period, so that
 # no two pointer bits arrive a cycle apart.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks fabric_clk] -to $first_stages
-# Same synchronizers, main_clk to fabric_clk.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks main_clk] -to $first_stages
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks fabric_clk] -to $main_first_stages
+# Same synchronizers, main_clk to fabric_clk, with the main-domain status
+# levels that STATUS reads.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks main_clk] -to $fabric_first_stages
 # Same synchronizers: the second stage resolves the sample, so hold is moot.
-set_false_path -hold -from [get_clocks fabric_clk] -to $first_stages
+set_false_path -hold -from [get_clocks fabric_clk] -to $main_first_stages
 # Same synchronizers, main_clk to fabric_clk.
-set_false_path -hold -from [get_clocks main_clk] -to $first_stages
+set_false_path -hold -from [get_clocks main_clk] -to $fabric_first_stages
 
 # Message FIFO entries are written in fabric_clk and read in main_clk only
 # after the Gray write pointer has passed its synchronizer, so the entry is

@@ -42,9 +42,12 @@ therefore 84.0 + 2 x 2.0 = 88.0 um, rounded up to 326 rows of 0.27 um
 2.2 Width
 ---------
 
-Utilization is the placed standard-cell area, taps and repair buffers
-included, over the core area outside the macros, and its target at freeze is
-54%. Table 2.1 gives the figures from which the width is set.
+Utilization is the placed standard-cell area, taps, scan flops, clock tree
+and repair buffers included, over the core area outside the macros. Its
+target at freeze is 54%, measured on the routed slice. The width is set from
+the placed area at ``DELIVERY_DEPTH`` 2 and the growth from placement to
+routing that the depth-4 netlist showed when routed on the previous outline.
+Table 2.1 gives the figures.
 
 .. list-table:: Table 2.1 Area of the slice
    :header-rows: 1
@@ -52,51 +55,74 @@ included, over the core area outside the macros, and its target at freeze is
    * - Item
      - Value
      - Source
-   * - standard cells after synthesis
-     - 5,769.7 um2
-     - synthesis report, 50,952 cells
-   * - standard cells after placement and repair
-     - 6,785.6 um2
-     - placed on a trial core of 183.98 um, 56,310 instances with taps, scan flops and repair buffers
+   * - standard cells after synthesis, depth 2
+     - 4,923.8 um2
+     - synthesis report, 40,819 cells
+   * - standard cells after placement and repair, depth 2
+     - 5,102.7 um2
+     - 39,705 instances with taps and scan flops, placed on the previous outline
+   * - growth from placement to routing
+     - 1.044
+     - depth 4 routed on the previous outline: 5,740 um2 placed, 5,992 um2 routed
+   * - standard cells expected after routing
+     - 5,327 um2
+     - 5,102.7 x 1.044
    * - macros
      - 4,877.9 um2
      - 16.72 x 84.0 + 2 x 33.25 x 46.8 + 16.72 x 21.6
    * - core area outside the macros at 54%
-     - 12,566 um2
-     - placed cell area / 0.54
-   * - core width at 88.02 um
-     - 198.23 um
-     - (12,566 + 4,877.9) / 88.02 = 198.18, rounded up to 3,671 sites of 0.054 um
+     - 9,865 um2
+     - 5,327 / 0.54
+   * - least core width at 88.02 um
+     - 167.508 um
+     - (9,865 + 4,877.9) / 88.02 = 167.49, rounded up to 3,102 sites of 0.054 um
+   * - core width
+     - 168.48 um
+     - 3,120 sites
 
-The die adds 1.08 um (four rows) on every side, for the pins and the top's
-joins. Table 2.2 compares the result with the first plan.
+The 18 sites above the least width hold 47 um2 (0.9%) of cells more at 54%,
+which covers RTL changes up to freeze. The expected utilization is then
+53.5% (5,327 of 9,952 um2). The die adds 1.08 um (four rows) on every side
+for the pins and the top's joins. Table 2.2 compares the outline with the
+earlier ones.
 
 .. list-table:: Table 2.2 Slice outline
    :header-rows: 1
 
    * - Item
      - First plan
-     - Derived
+     - Previous, depth 4
+     - Derived, depth 2
    * - core (um)
      - 140 x 88
      - 198.234 x 88.02
+     - 168.48 x 88.02
    * - die (um)
      - about 140.5 x 92
      - 200.394 x 90.18
-   * - utilization at placement
-     - 54%
-     - 53.7% (6,752.0 um2 of 12,571 um2)
+     - 170.64 x 90.18
+   * - loop column, summary column (um)
+     - about 22, about 22
+     - 48.0, 63.0
+     - 35.0, 46.3
 
-The core is wider than the first plan because the synthesized slice has about
-twice the estimated 25,000 cells. The width costs timing, since the per-core
-state that the issue logic selects is spread over the whole width: the same
-netlist placed on the 183.98 um trial core (60% utilized) had a worst setup
-slack of -102 ps at the slow corner, and -206 ps on the derived core. The width goes to the two logic
-columns. The loop column between u_pending and u_mirror is 48.0 um wide, and
-the summary column east of u_summary takes the rest (63.0 um). u_mirror
-and u_summary stand flush with the north edge, 4 um apart, and u_private
-stands 4 um under u_mirror. A 4 um gap equals two row halos, so no row too
-short for its taps is left between macros.
+The core is wider than the first plan because the synthesized slice has
+about 1.6 times the estimated 25,000 cells even at the smallest accepted
+depth. The width goes to the two logic columns in the previous proportion.
+The loop column between u_pending and u_mirror is 35.0 um wide, and the
+summary column east of u_summary takes the rest. u_mirror and u_summary
+stand flush with the north edge, 4 um apart, and u_private stands 4 um under
+u_mirror. A 4 um gap equals two row halos, so no row too short for its taps
+is left between macros.
+
+2.3 Pins
+--------
+
+Pins keep their edges: clock, reset, update, notify, BIST and scan on the
+north edge and the cluster link on the south edge, all on M5. Their places
+come from one placement on the derived outline and are then held fixed,
+because the top's floorplan is drawn against them. They stand in
+``flow/irqd_slice/pin_places.tcl``.
 
 3 Port budgets
 ==============

@@ -4,13 +4,21 @@
 include = "signoff/irqd.limits.toml"
 design  = "designs/irqd.json"
 
+# The top's layout, four slices and 19 SRAMs, takes several times a block's
+# tool time
+patience = 4
+
+# Build folders, by default the project's own. A run elsewhere names its
+# folders with -D top_build=... -D slice_views=... -D slice_report=...
 [vars]
-slice_views = "build/irqd_slice/views"
+top_build    = "build/irqd"
+slice_views  = "build/irqd_slice/views"
+slice_report = "build/signoff/irqd_slice/report.json"
 
 [files]
-synth = "build/irqd/1_2_yosys.v"
-odb   = "build/irqd/6_final.odb"
-gds   = "build/irqd/6_final.gds"
+synth = "$top_build/1_2_yosys.v"
+odb   = "$top_build/6_final.odb"
+gds   = "$top_build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -37,10 +45,11 @@ name  = "fakeram7_128x64"
 model = ["models/sram/fakeram7_128x64.v"]
 
 [[macro]]
-name = "irqd_slice"
-lef  = "$slice_views/irqd_slice.lef"
-gds  = "$slice_views/irqd_slice.gds"
-lib  = { slow = "$slice_views/irqd_slice_slow.lib", typical = "$slice_views/irqd_slice_typical.lib", fast = "$slice_views/irqd_slice_fast.lib" }
+name   = "irqd_slice"
+lef    = "$slice_views/irqd_slice.lef"
+gds    = "$slice_views/irqd_slice.gds"
+lib    = { slow = "$slice_views/irqd_slice_slow.lib", typical = "$slice_views/irqd_slice_typical.lib", fast = "$slice_views/irqd_slice_fast.lib" }
+report = "$slice_report"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -236,18 +245,6 @@ VDD = [
   ["M9", 678.24, 184.0], ["M9", 678.24, 189.0], ["M9", 678.24, 194.0], ["M9", 667.44, 184.0], ["M9", 667.44, 189.0], ["M9", 667.44, 194.0],
   ["M9", 678.24, 238.0], ["M9", 678.24, 243.0], ["M9", 678.24, 248.0], ["M9", 667.44, 238.0], ["M9", 667.44, 243.0], ["M9", 667.44, 248.0],
   ["M9", 678.24, 292.0], ["M9", 678.24, 297.0], ["M9", 678.24, 302.0], ["M9", 667.44, 292.0], ["M9", 667.44, 297.0], ["M9", 667.44, 302.0],
-  ["M9", 732.24, 22.0], ["M9", 732.24, 27.0], ["M9", 732.24, 32.0], ["M9", 721.44, 22.0], ["M9", 721.44, 27.0], ["M9", 721.44, 32.0],
-  ["M9", 732.24, 76.0], ["M9", 732.24, 81.0], ["M9", 732.24, 86.0], ["M9", 721.44, 76.0], ["M9", 721.44, 81.0], ["M9", 721.44, 86.0],
-  ["M9", 732.24, 130.0], ["M9", 732.24, 135.0], ["M9", 732.24, 140.0], ["M9", 721.44, 130.0], ["M9", 721.44, 135.0], ["M9", 721.44, 140.0],
-  ["M9", 732.24, 184.0], ["M9", 732.24, 189.0], ["M9", 732.24, 194.0], ["M9", 721.44, 184.0], ["M9", 721.44, 189.0], ["M9", 721.44, 194.0],
-  ["M9", 732.24, 238.0], ["M9", 732.24, 243.0], ["M9", 732.24, 248.0], ["M9", 721.44, 238.0], ["M9", 721.44, 243.0], ["M9", 721.44, 248.0],
-  ["M9", 732.24, 292.0], ["M9", 732.24, 297.0], ["M9", 732.24, 302.0], ["M9", 721.44, 292.0], ["M9", 721.44, 297.0], ["M9", 721.44, 302.0],
-  ["M9", 786.24, 22.0], ["M9", 786.24, 27.0], ["M9", 786.24, 32.0], ["M9", 775.44, 22.0], ["M9", 775.44, 27.0], ["M9", 775.44, 32.0],
-  ["M9", 786.24, 76.0], ["M9", 786.24, 81.0], ["M9", 786.24, 86.0], ["M9", 775.44, 76.0], ["M9", 775.44, 81.0], ["M9", 775.44, 86.0],
-  ["M9", 786.24, 130.0], ["M9", 786.24, 135.0], ["M9", 786.24, 140.0], ["M9", 775.44, 130.0], ["M9", 775.44, 135.0], ["M9", 775.44, 140.0],
-  ["M9", 786.24, 184.0], ["M9", 786.24, 189.0], ["M9", 786.24, 194.0], ["M9", 775.44, 184.0], ["M9", 775.44, 189.0], ["M9", 775.44, 194.0],
-  ["M9", 786.24, 238.0], ["M9", 786.24, 243.0], ["M9", 786.24, 248.0], ["M9", 775.44, 238.0], ["M9", 775.44, 243.0], ["M9", 775.44, 248.0],
-  ["M9", 786.24, 292.0], ["M9", 786.24, 297.0], ["M9", 786.24, 302.0], ["M9", 775.44, 292.0], ["M9", 775.44, 297.0], ["M9", 775.44, 302.0],
 ]
 VSS = [
   ["M9", 57.24, 49.0], ["M9", 57.24, 54.0], ["M9", 57.24, 59.0], ["M9", 46.44, 49.0], ["M9", 46.44, 54.0], ["M9", 46.44, 59.0],
@@ -255,83 +252,64 @@ VSS = [
   ["M9", 57.24, 157.0], ["M9", 57.24, 162.0], ["M9", 57.24, 167.0], ["M9", 46.44, 157.0], ["M9", 46.44, 162.0], ["M9", 46.44, 167.0],
   ["M9", 57.24, 211.0], ["M9", 57.24, 216.0], ["M9", 57.24, 221.0], ["M9", 46.44, 211.0], ["M9", 46.44, 216.0], ["M9", 46.44, 221.0],
   ["M9", 57.24, 265.0], ["M9", 57.24, 270.0], ["M9", 57.24, 275.0], ["M9", 46.44, 265.0], ["M9", 46.44, 270.0], ["M9", 46.44, 275.0],
-  ["M9", 57.24, 319.0], ["M9", 57.24, 324.0], ["M9", 57.24, 329.0], ["M9", 46.44, 319.0], ["M9", 46.44, 324.0], ["M9", 46.44, 329.0],
   ["M9", 111.24, 49.0], ["M9", 111.24, 54.0], ["M9", 111.24, 59.0], ["M9", 100.44, 49.0], ["M9", 100.44, 54.0], ["M9", 100.44, 59.0],
   ["M9", 111.24, 103.0], ["M9", 111.24, 108.0], ["M9", 111.24, 113.0], ["M9", 100.44, 103.0], ["M9", 100.44, 108.0], ["M9", 100.44, 113.0],
   ["M9", 111.24, 157.0], ["M9", 111.24, 162.0], ["M9", 111.24, 167.0], ["M9", 100.44, 157.0], ["M9", 100.44, 162.0], ["M9", 100.44, 167.0],
   ["M9", 111.24, 211.0], ["M9", 111.24, 216.0], ["M9", 111.24, 221.0], ["M9", 100.44, 211.0], ["M9", 100.44, 216.0], ["M9", 100.44, 221.0],
   ["M9", 111.24, 265.0], ["M9", 111.24, 270.0], ["M9", 111.24, 275.0], ["M9", 100.44, 265.0], ["M9", 100.44, 270.0], ["M9", 100.44, 275.0],
-  ["M9", 111.24, 319.0], ["M9", 111.24, 324.0], ["M9", 111.24, 329.0], ["M9", 100.44, 319.0], ["M9", 100.44, 324.0], ["M9", 100.44, 329.0],
   ["M9", 165.24, 49.0], ["M9", 165.24, 54.0], ["M9", 165.24, 59.0], ["M9", 154.44, 49.0], ["M9", 154.44, 54.0], ["M9", 154.44, 59.0],
   ["M9", 165.24, 103.0], ["M9", 165.24, 108.0], ["M9", 165.24, 113.0], ["M9", 154.44, 103.0], ["M9", 154.44, 108.0], ["M9", 154.44, 113.0],
   ["M9", 165.24, 157.0], ["M9", 165.24, 162.0], ["M9", 165.24, 167.0], ["M9", 154.44, 157.0], ["M9", 154.44, 162.0], ["M9", 154.44, 167.0],
   ["M9", 165.24, 211.0], ["M9", 165.24, 216.0], ["M9", 165.24, 221.0], ["M9", 154.44, 211.0], ["M9", 154.44, 216.0], ["M9", 154.44, 221.0],
   ["M9", 165.24, 265.0], ["M9", 165.24, 270.0], ["M9", 165.24, 275.0], ["M9", 154.44, 265.0], ["M9", 154.44, 270.0], ["M9", 154.44, 275.0],
-  ["M9", 165.24, 319.0], ["M9", 165.24, 324.0], ["M9", 165.24, 329.0], ["M9", 154.44, 319.0], ["M9", 154.44, 324.0], ["M9", 154.44, 329.0],
   ["M9", 219.24, 49.0], ["M9", 219.24, 54.0], ["M9", 219.24, 59.0], ["M9", 208.44, 49.0], ["M9", 208.44, 54.0], ["M9", 208.44, 59.0],
   ["M9", 219.24, 103.0], ["M9", 219.24, 108.0], ["M9", 219.24, 113.0], ["M9", 208.44, 103.0], ["M9", 208.44, 108.0], ["M9", 208.44, 113.0],
   ["M9", 219.24, 157.0], ["M9", 219.24, 162.0], ["M9", 219.24, 167.0], ["M9", 208.44, 157.0], ["M9", 208.44, 162.0], ["M9", 208.44, 167.0],
   ["M9", 219.24, 211.0], ["M9", 219.24, 216.0], ["M9", 219.24, 221.0], ["M9", 208.44, 211.0], ["M9", 208.44, 216.0], ["M9", 208.44, 221.0],
   ["M9", 219.24, 265.0], ["M9", 219.24, 270.0], ["M9", 219.24, 275.0], ["M9", 208.44, 265.0], ["M9", 208.44, 270.0], ["M9", 208.44, 275.0],
-  ["M9", 219.24, 319.0], ["M9", 219.24, 324.0], ["M9", 219.24, 329.0], ["M9", 208.44, 319.0], ["M9", 208.44, 324.0], ["M9", 208.44, 329.0],
   ["M9", 273.24, 49.0], ["M9", 273.24, 54.0], ["M9", 273.24, 59.0], ["M9", 262.44, 49.0], ["M9", 262.44, 54.0], ["M9", 262.44, 59.0],
   ["M9", 273.24, 103.0], ["M9", 273.24, 108.0], ["M9", 273.24, 113.0], ["M9", 262.44, 103.0], ["M9", 262.44, 108.0], ["M9", 262.44, 113.0],
   ["M9", 273.24, 157.0], ["M9", 273.24, 162.0], ["M9", 273.24, 167.0], ["M9", 262.44, 157.0], ["M9", 262.44, 162.0], ["M9", 262.44, 167.0],
   ["M9", 273.24, 211.0], ["M9", 273.24, 216.0], ["M9", 273.24, 221.0], ["M9", 262.44, 211.0], ["M9", 262.44, 216.0], ["M9", 262.44, 221.0],
   ["M9", 273.24, 265.0], ["M9", 273.24, 270.0], ["M9", 273.24, 275.0], ["M9", 262.44, 265.0], ["M9", 262.44, 270.0], ["M9", 262.44, 275.0],
-  ["M9", 273.24, 319.0], ["M9", 273.24, 324.0], ["M9", 273.24, 329.0], ["M9", 262.44, 319.0], ["M9", 262.44, 324.0], ["M9", 262.44, 329.0],
   ["M9", 327.24, 49.0], ["M9", 327.24, 54.0], ["M9", 327.24, 59.0], ["M9", 316.44, 49.0], ["M9", 316.44, 54.0], ["M9", 316.44, 59.0],
   ["M9", 327.24, 103.0], ["M9", 327.24, 108.0], ["M9", 327.24, 113.0], ["M9", 316.44, 103.0], ["M9", 316.44, 108.0], ["M9", 316.44, 113.0],
   ["M9", 327.24, 157.0], ["M9", 327.24, 162.0], ["M9", 327.24, 167.0], ["M9", 316.44, 157.0], ["M9", 316.44, 162.0], ["M9", 316.44, 167.0],
   ["M9", 327.24, 211.0], ["M9", 327.24, 216.0], ["M9", 327.24, 221.0], ["M9", 316.44, 211.0], ["M9", 316.44, 216.0], ["M9", 316.44, 221.0],
   ["M9", 327.24, 265.0], ["M9", 327.24, 270.0], ["M9", 327.24, 275.0], ["M9", 316.44, 265.0], ["M9", 316.44, 270.0], ["M9", 316.44, 275.0],
-  ["M9", 327.24, 319.0], ["M9", 327.24, 324.0], ["M9", 327.24, 329.0], ["M9", 316.44, 319.0], ["M9", 316.44, 324.0], ["M9", 316.44, 329.0],
   ["M9", 381.24, 49.0], ["M9", 381.24, 54.0], ["M9", 381.24, 59.0], ["M9", 370.44, 49.0], ["M9", 370.44, 54.0], ["M9", 370.44, 59.0],
   ["M9", 381.24, 103.0], ["M9", 381.24, 108.0], ["M9", 381.24, 113.0], ["M9", 370.44, 103.0], ["M9", 370.44, 108.0], ["M9", 370.44, 113.0],
   ["M9", 381.24, 157.0], ["M9", 381.24, 162.0], ["M9", 381.24, 167.0], ["M9", 370.44, 157.0], ["M9", 370.44, 162.0], ["M9", 370.44, 167.0],
   ["M9", 381.24, 211.0], ["M9", 381.24, 216.0], ["M9", 381.24, 221.0], ["M9", 370.44, 211.0], ["M9", 370.44, 216.0], ["M9", 370.44, 221.0],
   ["M9", 381.24, 265.0], ["M9", 381.24, 270.0], ["M9", 381.24, 275.0], ["M9", 370.44, 265.0], ["M9", 370.44, 270.0], ["M9", 370.44, 275.0],
-  ["M9", 381.24, 319.0], ["M9", 381.24, 324.0], ["M9", 381.24, 329.0], ["M9", 370.44, 319.0], ["M9", 370.44, 324.0], ["M9", 370.44, 329.0],
   ["M9", 435.24, 49.0], ["M9", 435.24, 54.0], ["M9", 435.24, 59.0], ["M9", 424.44, 49.0], ["M9", 424.44, 54.0], ["M9", 424.44, 59.0],
   ["M9", 435.24, 103.0], ["M9", 435.24, 108.0], ["M9", 435.24, 113.0], ["M9", 424.44, 103.0], ["M9", 424.44, 108.0], ["M9", 424.44, 113.0],
   ["M9", 435.24, 157.0], ["M9", 435.24, 162.0], ["M9", 435.24, 167.0], ["M9", 424.44, 157.0], ["M9", 424.44, 162.0], ["M9", 424.44, 167.0],
   ["M9", 435.24, 211.0], ["M9", 435.24, 216.0], ["M9", 435.24, 221.0], ["M9", 424.44, 211.0], ["M9", 424.44, 216.0], ["M9", 424.44, 221.0],
   ["M9", 435.24, 265.0], ["M9", 435.24, 270.0], ["M9", 435.24, 275.0], ["M9", 424.44, 265.0], ["M9", 424.44, 270.0], ["M9", 424.44, 275.0],
-  ["M9", 435.24, 319.0], ["M9", 435.24, 324.0], ["M9", 435.24, 329.0], ["M9", 424.44, 319.0], ["M9", 424.44, 324.0], ["M9", 424.44, 329.0],
   ["M9", 489.24, 49.0], ["M9", 489.24, 54.0], ["M9", 489.24, 59.0], ["M9", 478.44, 49.0], ["M9", 478.44, 54.0], ["M9", 478.44, 59.0],
   ["M9", 489.24, 103.0], ["M9", 489.24, 108.0], ["M9", 489.24, 113.0], ["M9", 478.44, 103.0], ["M9", 478.44, 108.0], ["M9", 478.44, 113.0],
   ["M9", 489.24, 157.0], ["M9", 489.24, 162.0], ["M9", 489.24, 167.0], ["M9", 478.44, 157.0], ["M9", 478.44, 162.0], ["M9", 478.44, 167.0],
   ["M9", 489.24, 211.0], ["M9", 489.24, 216.0], ["M9", 489.24, 221.0], ["M9", 478.44, 211.0], ["M9", 478.44, 216.0], ["M9", 478.44, 221.0],
   ["M9", 489.24, 265.0], ["M9", 489.24, 270.0], ["M9", 489.24, 275.0], ["M9", 478.44, 265.0], ["M9", 478.44, 270.0], ["M9", 478.44, 275.0],
-  ["M9", 489.24, 319.0], ["M9", 489.24, 324.0], ["M9", 489.24, 329.0], ["M9", 478.44, 319.0], ["M9", 478.44, 324.0], ["M9", 478.44, 329.0],
   ["M9", 543.24, 49.0], ["M9", 543.24, 54.0], ["M9", 543.24, 59.0], ["M9", 532.44, 49.0], ["M9", 532.44, 54.0], ["M9", 532.44, 59.0],
   ["M9", 543.24, 103.0], ["M9", 543.24, 108.0], ["M9", 543.24, 113.0], ["M9", 532.44, 103.0], ["M9", 532.44, 108.0], ["M9", 532.44, 113.0],
   ["M9", 543.24, 157.0], ["M9", 543.24, 162.0], ["M9", 543.24, 167.0], ["M9", 532.44, 157.0], ["M9", 532.44, 162.0], ["M9", 532.44, 167.0],
   ["M9", 543.24, 211.0], ["M9", 543.24, 216.0], ["M9", 543.24, 221.0], ["M9", 532.44, 211.0], ["M9", 532.44, 216.0], ["M9", 532.44, 221.0],
   ["M9", 543.24, 265.0], ["M9", 543.24, 270.0], ["M9", 543.24, 275.0], ["M9", 532.44, 265.0], ["M9", 532.44, 270.0], ["M9", 532.44, 275.0],
-  ["M9", 543.24, 319.0], ["M9", 543.24, 324.0], ["M9", 543.24, 329.0], ["M9", 532.44, 319.0], ["M9", 532.44, 324.0], ["M9", 532.44, 329.0],
   ["M9", 597.24, 49.0], ["M9", 597.24, 54.0], ["M9", 597.24, 59.0], ["M9", 586.44, 49.0], ["M9", 586.44, 54.0], ["M9", 586.44, 59.0],
   ["M9", 597.24, 103.0], ["M9", 597.24, 108.0], ["M9", 597.24, 113.0], ["M9", 586.44, 103.0], ["M9", 586.44, 108.0], ["M9", 586.44, 113.0],
   ["M9", 597.24, 157.0], ["M9", 597.24, 162.0], ["M9", 597.24, 167.0], ["M9", 586.44, 157.0], ["M9", 586.44, 162.0], ["M9", 586.44, 167.0],
   ["M9", 597.24, 211.0], ["M9", 597.24, 216.0], ["M9", 597.24, 221.0], ["M9", 586.44, 211.0], ["M9", 586.44, 216.0], ["M9", 586.44, 221.0],
   ["M9", 597.24, 265.0], ["M9", 597.24, 270.0], ["M9", 597.24, 275.0], ["M9", 586.44, 265.0], ["M9", 586.44, 270.0], ["M9", 586.44, 275.0],
-  ["M9", 597.24, 319.0], ["M9", 597.24, 324.0], ["M9", 597.24, 329.0], ["M9", 586.44, 319.0], ["M9", 586.44, 324.0], ["M9", 586.44, 329.0],
   ["M9", 651.24, 49.0], ["M9", 651.24, 54.0], ["M9", 651.24, 59.0], ["M9", 640.44, 49.0], ["M9", 640.44, 54.0], ["M9", 640.44, 59.0],
   ["M9", 651.24, 103.0], ["M9", 651.24, 108.0], ["M9", 651.24, 113.0], ["M9", 640.44, 103.0], ["M9", 640.44, 108.0], ["M9", 640.44, 113.0],
   ["M9", 651.24, 157.0], ["M9", 651.24, 162.0], ["M9", 651.24, 167.0], ["M9", 640.44, 157.0], ["M9", 640.44, 162.0], ["M9", 640.44, 167.0],
   ["M9", 651.24, 211.0], ["M9", 651.24, 216.0], ["M9", 651.24, 221.0], ["M9", 640.44, 211.0], ["M9", 640.44, 216.0], ["M9", 640.44, 221.0],
   ["M9", 651.24, 265.0], ["M9", 651.24, 270.0], ["M9", 651.24, 275.0], ["M9", 640.44, 265.0], ["M9", 640.44, 270.0], ["M9", 640.44, 275.0],
-  ["M9", 651.24, 319.0], ["M9", 651.24, 324.0], ["M9", 651.24, 329.0], ["M9", 640.44, 319.0], ["M9", 640.44, 324.0], ["M9", 640.44, 329.0],
   ["M9", 705.24, 49.0], ["M9", 705.24, 54.0], ["M9", 705.24, 59.0], ["M9", 694.44, 49.0], ["M9", 694.44, 54.0], ["M9", 694.44, 59.0],
   ["M9", 705.24, 103.0], ["M9", 705.24, 108.0], ["M9", 705.24, 113.0], ["M9", 694.44, 103.0], ["M9", 694.44, 108.0], ["M9", 694.44, 113.0],
   ["M9", 705.24, 157.0], ["M9", 705.24, 162.0], ["M9", 705.24, 167.0], ["M9", 694.44, 157.0], ["M9", 694.44, 162.0], ["M9", 694.44, 167.0],
   ["M9", 705.24, 211.0], ["M9", 705.24, 216.0], ["M9", 705.24, 221.0], ["M9", 694.44, 211.0], ["M9", 694.44, 216.0], ["M9", 694.44, 221.0],
   ["M9", 705.24, 265.0], ["M9", 705.24, 270.0], ["M9", 705.24, 275.0], ["M9", 694.44, 265.0], ["M9", 694.44, 270.0], ["M9", 694.44, 275.0],
-  ["M9", 705.24, 319.0], ["M9", 705.24, 324.0], ["M9", 705.24, 329.0], ["M9", 694.44, 319.0], ["M9", 694.44, 324.0], ["M9", 694.44, 329.0],
-  ["M9", 759.24, 49.0], ["M9", 759.24, 54.0], ["M9", 759.24, 59.0], ["M9", 748.44, 49.0], ["M9", 748.44, 54.0], ["M9", 748.44, 59.0],
-  ["M9", 759.24, 103.0], ["M9", 759.24, 108.0], ["M9", 759.24, 113.0], ["M9", 748.44, 103.0], ["M9", 748.44, 108.0], ["M9", 748.44, 113.0],
-  ["M9", 759.24, 157.0], ["M9", 759.24, 162.0], ["M9", 759.24, 167.0], ["M9", 748.44, 157.0], ["M9", 748.44, 162.0], ["M9", 748.44, 167.0],
-  ["M9", 759.24, 211.0], ["M9", 759.24, 216.0], ["M9", 759.24, 221.0], ["M9", 748.44, 211.0], ["M9", 748.44, 216.0], ["M9", 748.44, 221.0],
-  ["M9", 759.24, 265.0], ["M9", 759.24, 270.0], ["M9", 759.24, 275.0], ["M9", 748.44, 265.0], ["M9", 748.44, 270.0], ["M9", 748.44, 275.0],
-  ["M9", 759.24, 319.0], ["M9", 759.24, 324.0], ["M9", 759.24, 329.0], ["M9", 748.44, 319.0], ["M9", 748.44, 324.0], ["M9", 748.44, 329.0],
 ]

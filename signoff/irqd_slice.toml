@@ -5,10 +5,14 @@
 include = "signoff/irqd_slice.limits.toml"
 design  = "designs/irqd_slice.json"
 
+# The build folder can be moved with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/irqd_slice/1_2_yosys.v"
-odb   = "build/irqd_slice/3_place.odb"
-gds   = "build/irqd_slice/6_final.gds"
+synth = "$build/irqd_slice/1_2_yosys.v"
+odb   = "$build/irqd_slice/6_final.odb"
+gds   = "$build/irqd_slice/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # SRAMs, with the project's whole-word models
@@ -124,3 +128,40 @@ hold   = { scan_enable = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop for a scan flop after synthesis and stitches the chains after global placement"
+
+# ----------------------------------------------------------------------------
+# Flit bits that the cluster link leaves unused
+# ----------------------------------------------------------------------------
+# Ports and registers, section 7: unused flit bits are 0 when sent and ignored
+# when received. A sent flit is an ACTIVATE (type 1) or all zero when idle.
+[[allow]]
+what   = "constant_output"
+names  = [
+  "cluster_tx_data[0]", "cluster_tx_data[1]", "cluster_tx_data[2]", "cluster_tx_data[3]",
+  "cluster_tx_data[4]", "cluster_tx_data[5]", "cluster_tx_data[6]", "cluster_tx_data[7]",
+  "cluster_tx_data[8]", "cluster_tx_data[9]", "cluster_tx_data[10]", "cluster_tx_data[11]",
+  "cluster_tx_data[12]", "cluster_tx_data[13]", "cluster_tx_data[14]", "cluster_tx_data[15]",
+  "cluster_tx_data[16]", "cluster_tx_data[17]", "cluster_tx_data[18]", "cluster_tx_data[19]",
+  "cluster_tx_data[20]", "cluster_tx_data[21]", "cluster_tx_data[22]", "cluster_tx_data[23]",
+  "cluster_tx_data[24]", "cluster_tx_data[25]", "cluster_tx_data[26]", "cluster_tx_data[27]",
+  "cluster_tx_data[28]", "cluster_tx_data[29]", "cluster_tx_data[30]", "cluster_tx_data[31]",
+  "cluster_tx_data[32]", "cluster_tx_data[33]", "cluster_tx_data[34]", "cluster_tx_data[35]",
+  "cluster_tx_data[61]", "cluster_tx_data[62]", "cluster_tx_data[63]"
+]
+reason = "bits [35:0] of a sent flit are unused and sent as 0, and type bits [63:61] are 0 for ACTIVATE and when idle (Ports and registers, section 7)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "cluster_rx_data[0]", "cluster_rx_data[1]", "cluster_rx_data[2]", "cluster_rx_data[3]",
+  "cluster_rx_data[4]", "cluster_rx_data[5]", "cluster_rx_data[6]", "cluster_rx_data[7]",
+  "cluster_rx_data[8]", "cluster_rx_data[9]", "cluster_rx_data[10]", "cluster_rx_data[11]",
+  "cluster_rx_data[12]", "cluster_rx_data[13]", "cluster_rx_data[14]", "cluster_rx_data[15]",
+  "cluster_rx_data[16]", "cluster_rx_data[17]", "cluster_rx_data[18]", "cluster_rx_data[19]",
+  "cluster_rx_data[20]", "cluster_rx_data[21]", "cluster_rx_data[22]", "cluster_rx_data[23]",
+  "cluster_rx_data[24]", "cluster_rx_data[25]", "cluster_rx_data[26]", "cluster_rx_data[27]",
+  "cluster_rx_data[28]", "cluster_rx_data[29]", "cluster_rx_data[30]", "cluster_rx_data[31]",
+  "cluster_rx_data[32]", "cluster_rx_data[33]", "cluster_rx_data[34]", "cluster_rx_data[35]",
+  "cluster_rx_data[36]"
+]
+reason = "bits [36:0] of a received flit are unused and ignored (Ports and registers, section 7); bit 36 carries the group of a sent ACTIVATE only"

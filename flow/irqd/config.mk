@@ -28,6 +28,11 @@ export ADDITIONAL_LEFS = $(foreach ram,$(KIT_RAMS),$(PLATFORM_DIR)/lef/$(ram).le
                          $(SLICE_VIEWS)/irqd_slice.lef
 export ADDITIONAL_LIBS = $(foreach ram,$(KIT_RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib) \
                          $(SLICE_VIEWS)/irqd_slice_slow.lib
+export ADDITIONAL_GDS  = $(wildcard $(SLICE_VIEWS)/irqd_slice.gds)
+
+# The kit SRAMs have no layout. Views from a placed slice have none either,
+# and the merge then leaves the slice empty.
+export GDS_ALLOW_EMPTY = fakeram.*$(if $(ADDITIONAL_GDS),,|irqd_slice)
 
 # The slice has a view for each corner; the kit SRAMs have a typical one only.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach ram,$(KIT_RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib) \
@@ -38,12 +43,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach ram,$(KIT_RAMS),$(PLATFOR
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Outline from the slice row: 0.54 um margin, 20 um test strip, four slices
-# of 186.192 um with 10.368 um channels, and a height of width / 2.2. The
-# slices stand on eight rows that hold the cluster ports' buffers. Rows are
-# 0.27 um and sites 0.054 um; setup.tcl checks the fit.
-export DIE_AREA           = 0 0 797.148 362.340
-export CORE_AREA          = 0.540 0.540 796.608 361.800
+# Outline from the slice LEF: a 20 um test strip, four slices with channels
+# of about 10 um, 0.54 um from die to core, and a height of width / 2.2 in
+# whole rows. setup.tcl checks the fit.
+export DIE_AREA          := $(shell python3 $(IRQD_BLOCK)/outline.py $(SLICE_VIEWS)/irqd_slice.lef die)
+export CORE_AREA         := $(shell python3 $(IRQD_BLOCK)/outline.py $(SLICE_VIEWS)/irqd_slice.lef core)
 export FOOTPRINT_TCL      = $(IRQD_BLOCK)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(IRQD_BLOCK)/post_floorplan.tcl
 export PDN_TCL            = $(IRQD_BLOCK)/pdn.tcl
@@ -51,15 +55,17 @@ export POST_PDN_TCL       = $(IRQD_BLOCK)/bumps.tcl
 export MACRO_ROWS_HALO_X  = 1.08
 export MACRO_ROWS_HALO_Y  = 0.54
 
-# Scan flops by the shared swap; synchronizer first stages stay plain
+# Scan flops by the shared swap. Synchronizer first stages and the slice
+# chains' own registers stay plain. Synthesis names the last of those after
+# the port that it drives.
 export SCAN_ENABLE_PORT = test_scan_enable
-export SCAN_SKIP        = *stage1*
+export SCAN_SKIP        = *stage1* slice_scan_* test_scan_out*
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY                 = 0.55
-export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(IRQD_BLOCK)/scan_path.tcl
 export POST_GLOBAL_PLACE_TCL         = $(IRQD_BLOCK)/place.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(IRQD_BLOCK)/post_place.tcl
 
@@ -67,3 +73,40 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(IRQD_BLOCK)/post_place.tcl
 # GCells at the slices' pin edges, which no move of cells clears, so the
 # routability mode only costs time.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# ----------------------------------------------------------------------------
+# CTS
+# ----------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(IRQD_BLOCK)/clock.tcl
+export POST_CTS_TCL           = $(IRQD_BLOCK)/post_cts.tcl
+export IRQD_FLOW_SDC          = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# M8 and M9 carry the bump mesh alone.
+export MIN_ROUTING_LAYER            = M2
+export MAX_ROUTING_LAYER            = M7
+export POST_GLOBAL_ROUTE_TCL        = $(IRQD_BLOCK)/post_grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(foreach ram,$(KIT_RAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib) \
+                               $(SLICE_VIEWS)/irqd_slice_typical.lib
+export POST_FINAL_REPORT_TCL = $(IRQD_BLOCK)/report_final.tcl
+
+# Static drop is judged at sign-off from the bump sites. The stock report
+# would feed the grid over all its top straps, and it stops on M8 and M9,
+# which the platform gives no resistance (PSM-0021).
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 5

@@ -31,22 +31,21 @@ proc spread {names edge from to} {
 # ----------------------------------------------------------------------------
 # South edge: cluster links
 # ----------------------------------------------------------------------------
-# Each cluster port stands directly under the slice pin that it feeds, on the
-# same M5 track, so the link is one straight wire.
+# Each cluster port stands directly under the slice pin of the same name, on
+# the same M5 track, so the link is one straight wire. Flit bits that the top
+# ties low leave their slice pins open, and their ports keep the same places.
 set index 0
 foreach slice $slices {
   foreach iterm [$slice getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {![string match cluster_* $pin]} continue
-    set net [$iterm getNet]
-    set bterms {}
-    if {$net ne "NULL"} { set bterms [$net getBTerms] }
-    if {[llength $bterms] != 1 || ![string match cluster${index}_* [[lindex $bterms 0] getName]]} {
-      error "[$slice getName]/$pin does not reach a cluster$index port"
+    set port [string map [list cluster_ cluster${index}_] $pin]
+    if {[$block findBTerm $port] eq "NULL"} {
+      error "[$slice getName]/$pin has no port $port"
     }
     set box [$iterm getBBox]
     set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    place_pin -pin_name [[lindex $bterms 0] getName] -layer M5 -location [list $x 0] \
+    place_pin -pin_name $port -layer M5 -location [list $x 0] \
       -pin_size {0.024 0.192} -force_to_die_boundary
   }
   incr index

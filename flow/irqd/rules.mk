@@ -2,7 +2,8 @@
 # rules.mk : flow targets of the top level irqd
 # ============================================================================
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-picture top-early
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-fill top-final
+.PHONY: top-picture top-image top-early top-flat
 
 FLOW_HOME   ?= /opt/orfs/flow
 TOP_BUILD    = $(abspath $(BUILD))/irqd
@@ -17,30 +18,48 @@ TOP_VIEWS    = $(abspath $(SLICE_VIEWS))
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
 # line. DFFHQx4 goes because it has no scan twin.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) SLICE_VIEWS=$(TOP_VIEWS) \
   IRQD_REPORT_DIR=$(TOP_BUILD) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
+# A stage alone, without the stages before it: make top-route TOP_STAGE_ONLY=1
+top_after = $(if $(TOP_STAGE_ONLY),,$(1))
+
 # ----------------------------------------------------------------------------
 # Inputs by stage
 # ----------------------------------------------------------------------------
-TOP_SETTINGS = flow/lib/common.mk flow/irqd/config.mk
+COMMON_MK    = flow/lib/common.mk
+TOP_MK       = flow/irqd/config.mk
+TOP_SETTINGS = $(COMMON_MK)@Machine $(COMMON_MK)@Corners $(COMMON_MK)@Repair $(TOP_MK)@Sources $(TOP_MK)@Macros
+TOP_SLICE    = $(TOP_VIEWS)/irqd_slice_slow.lib $(TOP_VIEWS)/irqd_slice_fast.lib
 TOP_SDC      = flow/irqd/flow.sdc constraints/irqd.func.sdc
 TOP_RTL      = designs/irqd.json \
                $(filter-out rtl/slice/% rtl/irqd_slice_pkg.sv models/%, \
                  $(shell python3 -c "import json; print(' '.join(json.load(open('designs/irqd.json'))['files']))"))
-TOP_SYNTH_IN = $(TOP_SETTINGS) $(TOP_SDC) $(TOP_RTL) flow/lib/synth.tcl \
-               $(TOP_VIEWS)/irqd_slice_slow.lib
-TOP_FLOOR_IN = $(TOP_SETTINGS) $(TOP_BUILD)/1_synth.odb flow/lib/scan_swap.tcl flow/irqd/post_floorplan.tcl \
-               flow/irqd/setup.tcl flow/irqd/floorplan.tcl flow/irqd/pins.tcl flow/irqd/pdn.tcl flow/irqd/bumps.tcl \
-               $(TOP_VIEWS)/irqd_slice.lef
-TOP_GPL_IN   = $(TOP_SETTINGS) $(TOP_BUILD)/2_floorplan.odb flow/irqd/scan_stitch.tcl \
-               flow/irqd/place.tcl flow/lib/global_connect.tcl flow/lib/check_gpl.tcl \
-               $(TOP_VIEWS)/irqd_slice_fast.lib
-TOP_PLACE_IN = $(TOP_SETTINGS) $(TOP_BUILD)/3_3_place_gp.odb flow/lib/global_connect.tcl \
-               flow/irqd/post_place.tcl flow/lib/report_sram_paths.tcl
+TOP_SYNTH_IN = $(TOP_SETTINGS) $(COMMON_MK)@Sources $(COMMON_MK)@Synthesis $(TOP_SDC) $(TOP_RTL) \
+               flow/lib/synth.tcl $(TOP_SLICE)
+TOP_FLOOR_IN = $(TOP_SETTINGS) $(COMMON_MK)@Floorplan $(TOP_MK)@Floorplan $(TOP_BUILD)/1_synth.odb \
+               $(TOP_VIEWS)/irqd_slice.lef flow/irqd/outline.py flow/lib/scan_swap.tcl flow/irqd/post_floorplan.tcl \
+               flow/irqd/setup.tcl flow/irqd/floorplan.tcl flow/irqd/pins.tcl flow/irqd/pdn.tcl flow/irqd/bumps.tcl
+TOP_GPL_IN   = $(TOP_SETTINGS) $(COMMON_MK)@Placement $(TOP_MK)@Placement $(TOP_BUILD)/2_floorplan.odb \
+               flow/irqd/scan_stitch.tcl flow/irqd/scan_path.tcl flow/irqd/place.tcl flow/irqd/setup.tcl flow/lib/global_connect.tcl \
+               flow/lib/check_gpl.tcl
+TOP_PLACE_IN = $(TOP_SETTINGS) $(COMMON_MK)@Placement $(TOP_MK)@Placement $(TOP_BUILD)/3_3_place_gp.odb \
+               flow/lib/global_connect.tcl flow/irqd/post_place.tcl flow/lib/report_sram_paths.tcl
+TOP_CTS_IN   = $(TOP_SETTINGS) $(TOP_MK)@CTS $(TOP_BUILD)/3_place.odb flow/irqd/clock.tcl \
+               flow/lib/macro_clocks.tcl flow/irqd/post_cts.tcl flow/irqd/reports.tcl flow/irqd/setup.tcl \
+               flow/lib/report_sram_paths.tcl
+TOP_GRT_IN   = $(TOP_SETTINGS) $(TOP_MK)@Routing $(TOP_BUILD)/4_cts.odb flow/irqd/post_grt.tcl \
+               flow/irqd/reports.tcl
+TOP_ROUTE_IN = $(TOP_SETTINGS) $(TOP_MK)@Routing $(TOP_BUILD)/5_1_grt.odb
+TOP_ECO_IN   = $(TOP_SETTINGS) $(TOP_MK)@ECO $(TOP_BUILD)/5_2_route.odb flow/lib/extract.tcl flow/lib/eco.tcl
+TOP_FILL_IN  = $(TOP_SETTINGS) $(TOP_BUILD)/5_2_eco.odb
+TOP_FINAL_IN = $(TOP_SETTINGS) $(TOP_MK)@Finish $(TOP_BUILD)/5_route.odb flow/irqd/report_final.tcl \
+               flow/irqd/reports.tcl flow/lib/report_sram_paths.tcl \
+               $(wildcard $(TOP_VIEWS)/irqd_slice.gds)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -51,31 +70,88 @@ top-synth:
 	  bash -c "$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
 	           cp $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/"
 
-top-floorplan: top-synth
+top-floorplan: $(call top_after,top-synth)
 	@$(TOP_STAGE) $(TOP_BUILD)/floorplan.stamp $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOOR_IN) -- \
 	  bash -c "$(TOP_ORFS) do-floorplan && cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/"
 
-top-gpl: top-floorplan
+top-gpl: $(call top_after,top-floorplan)
 	@$(TOP_STAGE) $(TOP_BUILD)/gpl.stamp $(TOP_BUILD)/3_3_place_gp.odb $(TOP_GPL_IN) -- \
 	  bash -c "$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 	           $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/check_gpl.tcl) RUN_LOG_NAME_STEM=3_3_check \
 	             CHECK_ODB=$(TOP_RESULTS)/3_3_place_gp.odb && \
 	           cp $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_BUILD)/"
 
-top-place: top-gpl
+# The clock tree reads 3_place.odb, which ORFS copies from before the repair
+top-place: $(call top_after,top-gpl)
 	@$(TOP_STAGE) $(TOP_BUILD)/place.stamp $(TOP_BUILD)/3_place.odb $(TOP_PLACE_IN) -- \
 	  bash -c "$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc \
 	             do-3_6_place_repair_timing && \
-	           cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/3_place.odb"
+	           cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb && \
+	           cp $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/3_place.odb"
 
+top-cts: $(call top_after,top-place)
+	@$(TOP_STAGE) $(TOP_BUILD)/cts.stamp $(TOP_BUILD)/4_cts.odb $(TOP_CTS_IN) -- \
+	  bash -c "$(TOP_ORFS) do-cts && cp $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/"
+
+top-grt: $(call top_after,top-cts)
+	@$(TOP_STAGE) $(TOP_BUILD)/grt.stamp $(TOP_BUILD)/5_1_grt.odb $(TOP_GRT_IN) -- \
+	  bash -c "$(TOP_ORFS) do-5_1_grt && cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/"
+
+# Detailed route with antenna repair
+top-route: $(call top_after,top-grt)
+	@$(TOP_STAGE) $(TOP_BUILD)/route.stamp $(TOP_BUILD)/5_2_route.odb $(TOP_ROUTE_IN) -- \
+	  bash -c "$(TOP_ORFS) do-5_2_route && cp $(TOP_RESULTS)/5_2_route.odb $(TOP_BUILD)/"
+
+# Scripted repair of the routed database, on parasitics extracted in a
+# session of their own. With nothing to repair the database passes through
+# unchanged.
+top-eco: $(call top_after,top-route)
+	@$(TOP_STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/5_2_eco.odb $(TOP_ECO_IN) -- \
+	  bash -c "$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/extract.tcl) RUN_LOG_NAME_STEM=5_2_extract \
+	             EXTRACT_ODB=$(TOP_BUILD)/5_2_route.odb EXTRACT_SPEF=$(TOP_BUILD)/5_2_route.spef && \
+	           $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco \
+	             ECO_ODB=$(TOP_BUILD)/5_2_route.odb ECO_SPEF=$(TOP_BUILD)/5_2_route.spef \
+	             ECO_OUT=$(TOP_BUILD)/5_2_eco.odb"
+
+# ORFS fills 5_2_route.odb, which the repaired database replaces first
+top-fill: $(call top_after,top-eco)
+	@$(TOP_STAGE) $(TOP_BUILD)/fill.stamp $(TOP_BUILD)/5_route.odb $(TOP_FILL_IN) -- \
+	  bash -c "cp $(TOP_BUILD)/5_2_eco.odb $(TOP_RESULTS)/5_2_route.odb && \
+	           $(TOP_ORFS) FILL_CELLS='$(TOP_FILL_CELLS)' do-5_3_fillcell do-5_route do-5_route.sdc && \
+	           cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/"
+
+# Final report and GDS, with the slice layout merged
+top-final: $(call top_after,top-fill)
+	@$(TOP_STAGE) $(TOP_BUILD)/final.stamp $(TOP_BUILD)/6_final.gds $(TOP_FINAL_IN) -- \
+	  bash -c "$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && $(TOP_ORFS) do-gds && \
+	           cp $(addprefix $(TOP_RESULTS)/6_final.,odb sdc v def spef gds) $(TOP_BUILD)/"
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
 top-picture: top-place
 	openroad -python -exit flow/irqd/picture.py $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/top_placed.png
+
+top-image:
+	klayout -b -r flow/irqd/routed_image.py -rd gds=$(TOP_BUILD)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(TOP_BUILD)/irqd_routed.png
+
+# ----------------------------------------------------------------------------
+# Flat timing of both levels, from their sign-off runs
+# ----------------------------------------------------------------------------
+FLAT_TOP   ?= $(abspath $(BUILD))/signoff/irqd
+FLAT_SLICE ?= $(abspath $(BUILD))/signoff/irqd_slice
+
+top-flat:
+	FLAT_TOP=$(FLAT_TOP) FLAT_SLICE=$(FLAT_SLICE) FLAT_OUT=$(TOP_BUILD)/flat \
+	  sta -no_splash -exit scripts/flat_timing.tcl
 
 # ----------------------------------------------------------------------------
 # Constraints and taps of the placed top, as CI runs them
 # ----------------------------------------------------------------------------
 top-early: top-gpl
-	signoff run signoff/irqd.toml --early $(TOP_BUILD)/3_3_place_gp.odb -D slice_views=$(TOP_VIEWS)
+	signoff run signoff/irqd.toml --early $(TOP_BUILD)/3_3_place_gp.odb -D slice_views=$(TOP_VIEWS) \
+	  -D top_build=$(TOP_BUILD)
 
 # ----------------------------------------------------------------------------
 # Early check on the synthesized netlist, for CI

@@ -13,6 +13,10 @@ proc to_um {value} { return [expr {double($value) / [[ord::get_db_block] getDbUn
 proc snap_up {value grid} { return [expr {int(ceil(double($value) / [um $grid])) * [um $grid]}] }
 proc snap_down {value grid} { return [expr {int(floor(double($value) / [um $grid])) * [um $grid]}] }
 
+proc pin_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc masters_named {name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -1,5 +1,5 @@
 # ============================================================================
-# pins.tcl : pin sides of the redistributor slice
+# pin_sides.tcl : pin sides of the redistributor slice
 # ============================================================================
 
 # Clock, reset, top interfaces and test on the north edge

@@ -1,0 +1,119 @@
+# ============================================================================
+# eco.tcl : timing repair on a routed database
+# ============================================================================
+# Run through ORFS's run target with ECO_ODB, ECO_SPEF and ECO_OUT. A
+# database that meets setup at the slow corner, hold at the fast one and every
+# slew and capacitance limit is copied unchanged.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+read_sdc $::env(IRQD_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set report_dir $::env(IRQD_REPORT_DIR)
+
+# ----------------------------------------------------------------------------
+# Parasitics of the routed wires, read for each corner
+# ----------------------------------------------------------------------------
+# One SPEF read without a corner serves only one of them, which left the fast
+# corner's hold a few ps off.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+set setup_slack [sta::worst_slack -corner slow -max]
+set hold_slack  [sta::worst_slack -corner fast -min]
+set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set summary [open $report_dir/eco_routed.rpt w]
+puts $summary [format "%-24s %12.1f" "setup WNS ps" $setup_slack]
+puts $summary [format "%-24s %12.1f" "setup TNS ps" [sta::total_negative_slack -corner slow -max]]
+puts $summary [format "%-24s %12.1f" "hold WNS ps, fast" $hold_slack]
+puts $summary [format "%-24s %12.1f" "hold TNS ps, fast" [sta::total_negative_slack -corner fast -min]]
+puts $summary [format "%-24s %12d" "slew and cap misses" $electrical]
+close $summary
+utl::info FLW 940 [format "eco: routed setup WNS %.1f ps, hold WNS %.1f ps, %d slew and cap misses" \
+  $setup_slack $hold_slack $electrical]
+
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+  file copy -force $::env(ECO_ODB) $::env(ECO_OUT)
+  utl::info FLW 941 "eco: nothing to repair"
+  exit
+}
+
+report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -format end > $report_dir/eco_setup_endpoints.rpt
+report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -format end > $report_dir/eco_hold_endpoints.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Pin swaps, clones and removed buffers move loads between nets that keep
+# their cells, so their old wires would stay. Only resizing and new buffers
+# are allowed here, which the wire clean-up below can follow. repair_design
+# warns that the parasitics are not its own estimate (EST-0027) and works.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Cells that repair left alone are locked, so only new and resized ones move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets on new, resized or moved cells lose their wires and are routed again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 942 "eco: [dict size $changed] nets to route again"
+global_route -end_incremental
+
+source $::env(IRQD_LIB)/global_connect.tcl
+detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1
+check_placement
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+write_db $::env(ECO_OUT)
