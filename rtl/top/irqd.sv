@@ -745,6 +745,43 @@ module irqd
   // ==========================================================================
   // Slices
   // ==========================================================================
+  // Flit bits that no tx flit uses are driven here as zeros. The slice ties
+  // them too, so its timing view has no arc to them.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] slice0_tx_data;
+  logic [63:0] slice1_tx_data;
+  logic [63:0] slice2_tx_data;
+  logic [63:0] slice3_tx_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign cluster0_tx_data = slice0_tx_data & FLIT_TX_USED;
+  assign cluster1_tx_data = slice1_tx_data & FLIT_TX_USED;
+  assign cluster2_tx_data = slice2_tx_data & FLIT_TX_USED;
+  assign cluster3_tx_data = slice3_tx_data & FLIT_TX_USED;
+
+  // --------------------------------------------------------------------------
+  // Slice scan paths
+  // --------------------------------------------------------------------------
+  // Each slice chain passes two registers of the top at either end, one
+  // beside the west test port and one in the band above its slice. The port
+  // and the slice then both see a short path in every mode, and the wire
+  // across the band has a cycle of its own. These registers are left out of
+  // the top's chains.
+  logic [31:0] slice_scan_in_west;
+  logic [31:0] slice_scan_in_band;
+  logic [31:0] slice_scan_out;
+  logic [31:0] slice_scan_out_band;
+  logic [31:0] slice_scan_out_west;
+
+  always_ff @(posedge main_clk) begin
+    slice_scan_in_west  <= test_scan_in[31:0];
+    slice_scan_in_band  <= slice_scan_in_west;
+    slice_scan_out_band <= slice_scan_out;
+    slice_scan_out_west <= slice_scan_out_band;
+  end
+
+  assign test_scan_out[31:0] = slice_scan_out_west;
+
 
   irqd_slice u_slice0 (
     .main_clk          (main_clk),
@@ -765,12 +802,12 @@ module irqd
     .bist_background   (slice_bist_background),
     .bist_fail         (slice_bist_fail[0]),
     .bist_last         (slice_bist_last[0]),
-    .scan_in           (test_scan_in[7:0]),
-    .scan_out          (test_scan_out[7:0]),
+    .scan_in           (slice_scan_in_band[7:0]),
+    .scan_out          (slice_scan_out[7:0]),
     .scan_enable       (test_scan_enable),
     .test_mode         (test_mode),
     .cluster_tx_valid  (cluster0_tx_valid),
-    .cluster_tx_data   (cluster0_tx_data),
+    .cluster_tx_data   (slice0_tx_data),
     .cluster_tx_credit (cluster0_tx_credit),
     .cluster_rx_valid  (cluster0_rx_valid),
     .cluster_rx_data   (cluster0_rx_data),
@@ -796,12 +833,12 @@ module irqd
     .bist_background   (slice_bist_background),
     .bist_fail         (slice_bist_fail[1]),
     .bist_last         (slice_bist_last[1]),
-    .scan_in           (test_scan_in[15:8]),
-    .scan_out          (test_scan_out[15:8]),
+    .scan_in           (slice_scan_in_band[15:8]),
+    .scan_out          (slice_scan_out[15:8]),
     .scan_enable       (test_scan_enable),
     .test_mode         (test_mode),
     .cluster_tx_valid  (cluster1_tx_valid),
-    .cluster_tx_data   (cluster1_tx_data),
+    .cluster_tx_data   (slice1_tx_data),
     .cluster_tx_credit (cluster1_tx_credit),
     .cluster_rx_valid  (cluster1_rx_valid),
     .cluster_rx_data   (cluster1_rx_data),
@@ -827,12 +864,12 @@ module irqd
     .bist_background   (slice_bist_background),
     .bist_fail         (slice_bist_fail[2]),
     .bist_last         (slice_bist_last[2]),
-    .scan_in           (test_scan_in[23:16]),
-    .scan_out          (test_scan_out[23:16]),
+    .scan_in           (slice_scan_in_band[23:16]),
+    .scan_out          (slice_scan_out[23:16]),
     .scan_enable       (test_scan_enable),
     .test_mode         (test_mode),
     .cluster_tx_valid  (cluster2_tx_valid),
-    .cluster_tx_data   (cluster2_tx_data),
+    .cluster_tx_data   (slice2_tx_data),
     .cluster_tx_credit (cluster2_tx_credit),
     .cluster_rx_valid  (cluster2_rx_valid),
     .cluster_rx_data   (cluster2_rx_data),
@@ -858,12 +895,12 @@ module irqd
     .bist_background   (slice_bist_background),
     .bist_fail         (slice_bist_fail[3]),
     .bist_last         (slice_bist_last[3]),
-    .scan_in           (test_scan_in[31:24]),
-    .scan_out          (test_scan_out[31:24]),
+    .scan_in           (slice_scan_in_band[31:24]),
+    .scan_out          (slice_scan_out[31:24]),
     .scan_enable       (test_scan_enable),
     .test_mode         (test_mode),
     .cluster_tx_valid  (cluster3_tx_valid),
-    .cluster_tx_data   (cluster3_tx_data),
+    .cluster_tx_data   (slice3_tx_data),
     .cluster_tx_credit (cluster3_tx_credit),
     .cluster_rx_valid  (cluster3_rx_valid),
     .cluster_rx_data   (cluster3_rx_data),

@@ -408,18 +408,24 @@ module irqd_bist
     end
   end
 
+  // The select is registered at the test port, so that its decode over all
+  // results has a cycle of its own.
+  logic [4:0] test_select_q;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      test_done    <= 1'b0;
-      test_fail    <= 1'b0;
-      test_address <= '0;
+      test_select_q <= '0;
+      test_done     <= 1'b0;
+      test_fail     <= 1'b0;
+      test_address  <= '0;
     end else begin
-      test_done    <= run_done;
-      test_fail    <= 1'b0;
-      test_address <= '0;
-      if (test_select < 5'(MACROS)) begin
-        test_fail    <= result_fail[test_select];
-        test_address <= result_address[test_select];
+      test_select_q <= test_select;
+      test_done     <= run_done;
+      test_fail     <= 1'b0;
+      test_address  <= '0;
+      if (test_select_q < 5'(MACROS)) begin
+        test_fail    <= result_fail[test_select_q];
+        test_address <= result_address[test_select_q];
       end
     end
   end

@@ -133,6 +133,13 @@ package irqd_top_pkg;
   localparam logic [38:0] CONFIG_SWEEP_WORD = secded_encode(32'h0000_007F);
 
   // --------------------------------------------------------------------------
+  // Cluster link
+  // --------------------------------------------------------------------------
+  // Bits that a tx flit can set: the low type bit (ACTIVATE is the only tx
+  // type) down to the group bit
+  localparam logic [63:0] FLIT_TX_USED = (64'd1 << (FLIT_TYPE_LSB + 1)) - (64'd1 << FLIT_GROUP_BIT);
+
+  // --------------------------------------------------------------------------
   // BIST
   // --------------------------------------------------------------------------
   localparam int BIST_TOP_MACROS = 3;
