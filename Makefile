@@ -71,3 +71,23 @@ test-bist-netlist:
 	BUILD_DIR=$(BUILD)/bist/netlist bash tests/bist/run.sh --final $(SCAN_SLICE_ARGS) $(SCAN_TOP_ARGS)
 	BUILD_DIR=$(BUILD)/bist/netlist.fault bash tests/bist/run.sh --final $(SCAN_SLICE_ARGS) $(SCAN_TOP_ARGS) \
 	  --fault $(BIST_FAULT) --start register
+
+# ----------------------------------------------------------------------------
+# Full rebuild and sign-off of both levels, run outside CI
+# ----------------------------------------------------------------------------
+# The slice comes first, since the top reads its views and its sign-off
+# report. Use make -k to go on to the top after a failing slice check.
+.PHONY: signoff signoff-slice signoff-top signoff-scripts
+
+signoff: signoff-slice signoff-top signoff-scripts
+
+signoff-slice:
+	$(MAKE) slice-views slice-clock slice-sram-paths
+	signoff run signoff/irqd_slice.toml --out $(BUILD)/signoff/irqd_slice
+
+signoff-top: signoff-slice
+	$(MAKE) top-final
+	signoff run signoff/irqd.toml --out $(BUILD)/signoff/irqd
+
+signoff-scripts: signoff-top
+	$(MAKE) top-flat test-scan test-bist test-xprop test-latency
