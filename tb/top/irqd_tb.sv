@@ -906,28 +906,12 @@ module irqd_tb;
     threads = threads - 1;
   endtask
 
-  task automatic run_storm();
-    int length;
+  // Offers every ID of the message set as soon as it is free, for length cycles
+  task automatic flood(input int length);
     int start;
-    int delivered;
     int next;
-    int accepted;
-    length          = 4000;
-    watchdog_cycles = 60000;
-    start_up();
-    program_message_set(192, 2, 64);
-
-    u_scoreboard.latency_message = 480;
-    u_scoreboard.active_margin   = 400;
-    u_source.gap_min = 0;
-    u_source.gap_max = 0;
-    start     = u_scoreboard.cycle;
-    delivered = u_scoreboard.activations;
-    accepted  = u_source.accepted;
-    next      = 0;
-    fork
-      storm_reader(length / 300);
-    join_none
+    start = u_scoreboard.cycle;
+    next  = 0;
     while (u_scoreboard.cycle - start < length) begin
       int tries;
       tries = 0;
@@ -942,6 +926,29 @@ module irqd_tb;
       fabric_cycles(1);
       off_edge();
     end
+  endtask
+
+  task automatic run_storm();
+    int length;
+    int start;
+    int delivered;
+    int accepted;
+    length          = 4000;
+    watchdog_cycles = 60000;
+    start_up();
+    program_message_set(192, 2, 64);
+
+    u_scoreboard.latency_message = 480;
+    u_scoreboard.active_margin   = 400;
+    u_source.gap_min = 0;
+    u_source.gap_max = 0;
+    start     = u_scoreboard.cycle;
+    delivered = u_scoreboard.activations;
+    accepted  = u_source.accepted;
+    fork
+      storm_reader(length / 300);
+    join_none
+    flood(length);
     $display("FIGURE storm_interrupts_per_kcycle %0d",
              (u_scoreboard.activations - delivered) * 1000 / (u_scoreboard.cycle - start));
     $display("FIGURE storm_ready_low_cycles %0d", u_scoreboard.ready_low_offered);
@@ -964,24 +971,9 @@ module irqd_tb;
     // a shorter storm on slice 3, whose update and receive queues stay
     // shallow in the first one
     program_message_set(96, 3, 320);
-    start     = u_scoreboard.cycle;
     delivered = u_scoreboard.activations;
     accepted  = u_source.accepted;
-    next      = 0;
-    while (u_scoreboard.cycle - start < length / 2) begin
-      int tries;
-      tries = 0;
-      while (u_source.waiting() < 3 && tries < message_ids.size()) begin
-        logic [63:0] data;
-        data = message_data(message_index[next], translation_tag[message_index[next]]);
-        if (u_scoreboard.shared_unset(message_ids[next]) && !u_source.holds(data))
-          offer(next);
-        next  = (next + 1) % message_ids.size();
-        tries = tries + 1;
-      end
-      fabric_cycles(1);
-      off_edge();
-    end
+    flood(length / 2);
     drain(20000);
     if (u_scoreboard.activations - delivered != u_source.accepted - accepted)
       report($sformatf("slice 3: %0d messages accepted, %0d interrupts delivered", u_source.accepted - accepted,
@@ -1636,6 +1628,329 @@ module irqd_tb;
   endtask
 
   // ==========================================================================
+  // Run: every core of every slice
+  // ==========================================================================
+  // All 64 cores wait behind their blockers with one shared ID each in quarter
+  // 0 of the ID space, and are then released one at a time or all at once.
+  task automatic wait_all(input int first_id, input int since);
+    int start;
+    start = u_scoreboard.cycle;
+    for (int core = 0; core < 64; core++)
+      while (u_scoreboard.activations_of(first_id + 4 * core, since) == 0) begin
+        main_cycles(8);
+        if (u_scoreboard.cycle - start > 4000) begin
+          report($sformatf("shared %0d at core %0d was not delivered", first_id + 4 * core, core));
+          return;
+        end
+      end
+  endtask
+
+  task automatic hold_all(input int first_id);
+    for (int core = 0; core < 64; core++)
+      make_busy(core);
+    main_cycles(400);
+    for (int core = 0; core < 64; core++) begin
+      program_config(first_id + 4 * core, 8 + (core * 37) % 110, core % 2, 1, 0, core);
+      set_pending(first_id + 4 * core);
+    end
+    main_cycles(200);
+  endtask
+
+  task automatic run_cores();
+    int mark;
+    watchdog_cycles = 80000;
+    start_up();
+
+    // group rebuild from an unwritten mirror entry at every slice
+    mark = u_scoreboard.cycle;
+    for (int slice = 0; slice < 4; slice++) begin
+      program_config(1600 + 4 * slice, 40, 0, 0, 0, 16 * slice + 5);
+      program_config(1601 + 4 * slice, 50, 0, 1, 0, 16 * slice + 5);
+      set_pending(1600 + 4 * slice);
+      set_pending(1601 + 4 * slice);
+      main_cycles(60);
+      clear_pending(1601 + 4 * slice);
+    end
+    main_cycles(800);
+    for (int slice = 0; slice < 4; slice++) begin
+      if (u_scoreboard.activations_of(1600 + 4 * slice, mark) != 0)
+        report($sformatf("disabled shared %0d delivered at slice %0d", 1600 + 4 * slice, slice));
+      clear_pending(1600 + 4 * slice);
+    end
+    drain(4000);
+
+    for (int core = 0; core < 64; core++) begin
+      set_end_delay(core, 16);
+      program_blocker(core);
+    end
+
+    // released from core 63 down
+    hold_all(256);
+    mark = u_scoreboard.cycle;
+    for (int core = 63; core >= 0; core--) begin
+      hold_end(core, 0);
+      main_cycles(24);
+    end
+    wait_all(256, mark);
+    drain(4000);
+
+    // released from core 0 up
+    hold_all(257);
+    mark = u_scoreboard.cycle;
+    for (int core = 0; core < 64; core++) begin
+      hold_end(core, 0);
+      main_cycles(24);
+    end
+    wait_all(257, mark);
+    drain(4000);
+
+    // released together, with a private ID waiting at every core
+    for (int core = 0; core < 64; core++)
+      program_private(core, 9 + core % 16, 8 + (core * 53) % 110, core % 3 == 0, 1);
+    hold_all(258);
+    for (int core = 0; core < 64; core++) begin
+      cluster_send(core, make_flit(FLIT_PRIVATE_SET, core % 16, 1, 9 + core % 16, 0));
+      main_cycles(2);
+    end
+    main_cycles(200);
+    mark = u_scoreboard.cycle;
+    for (int core = 0; core < 64; core++)
+      hold_end(core, 0);
+    wait_all(258, mark);
+    drain(6000);
+    for (int core = 0; core < 64; core++)
+      if (private_activations_of(core, 9 + core % 16, mark) != 1)
+        report($sformatf("private %0d of core %0d delivered %0d times", 9 + core % 16, core,
+                         private_activations_of(core, 9 + core % 16, mark)));
+
+    // messages to slice 3 while its cores end together
+    program_message_set(96, 3, 320);
+    for (int core = 48; core < 64; core++)
+      make_busy(core);
+    u_source.gap_min = 0;
+    u_source.gap_max = 0;
+    fork
+      flood(3000);
+      begin
+        main_cycles(1500);
+        for (int core = 48; core < 64; core++)
+          hold_end(core, 0);
+      end
+    join
+    drain(20000);
+
+    // blockers at priority 100, running and then unacknowledged, each with a
+    // less urgent ID waiting behind them
+    for (int core = 0; core < 64; core++)
+      program_config(blocker(core), 100, 0, 1, 0, core);
+    hold_low(259, 0);
+    hold_low(512, 1);
+  endtask
+
+  task automatic hold_low(input int first_id, input bit unacknowledged);
+    int mark;
+    for (int core = 0; core < 64; core++) begin
+      if (unacknowledged)
+        hold_acknowledge(core, 1);
+      else
+        hold_end(core, 1);
+      set_pending(blocker(core));
+    end
+    main_cycles(400);
+    mark = u_scoreboard.cycle;
+    for (int core = 0; core < 64; core++) begin
+      program_config(first_id + 4 * core, 101 + core % 26, 0, 1, 0, core);
+      set_pending(first_id + 4 * core);
+    end
+    main_cycles(200);
+    for (int core = 0; core < 64; core++)
+      if (u_scoreboard.activations_of(first_id + 4 * core, mark) != 0)
+        report($sformatf("shared %0d at priority %0d passed the blocker of core %0d", first_id + 4 * core,
+                         101 + core % 26, core));
+    mark = u_scoreboard.cycle;
+    for (int core = 0; core < 64; core++) begin
+      hold_acknowledge(core, 0);
+      hold_end(core, 0);
+    end
+    wait_all(first_id, mark);
+    drain(4000);
+  endtask
+
+
+  // ==========================================================================
+  // Stuck SRAM bits
+  // ==========================================================================
+  // The SRAM models stick a read bit for each plusarg
+  // sram_faultN=INSTANCE:ADDRESS:BIT:VALUE. March C- meets a stuck 1 in its
+  // first ascending r0 and a stuck 0 in its first ascending r1, so the first
+  // failing address of a macro is its lowest stuck 1, else its lowest stuck 0.
+  logic [BIST_MACROS-1:0] faulty_macros = '0;
+  int                     first_fail [BIST_MACROS];
+  int                     config_faults [$];
+
+  function automatic int bist_index(input string instance_name);
+    string unit [4] = '{"u_pending", "u_mirror", "u_summary", "u_private"};
+    case (instance_name)
+      "u_msi_table0": return 0;
+      "u_msi_table1": return 1;
+      "u_config":     return 2;
+      default: ;
+    endcase
+    for (int slice = 0; slice < 4; slice++)
+      for (int macro = 0; macro < 4; macro++)
+        if (instance_name == $sformatf("u_slice%0d.%s", slice, unit[macro]))
+          return 3 + 4 * slice + macro;
+    return -1;
+  endfunction
+
+  task automatic read_fault_list();
+    int stuck_one [BIST_MACROS];
+    int stuck_zero [BIST_MACROS];
+    for (int macro = 0; macro < BIST_MACROS; macro++) begin
+      first_fail[macro] = 0;
+      stuck_one[macro]  = NEVER;
+      stuck_zero[macro] = NEVER;
+    end
+
+    for (int number = 0; number < 8; number++) begin
+      string spec;
+      string field [4];
+      int    count;
+      int    start;
+      int    macro;
+      if (!$value$plusargs($sformatf("sram_fault%0d=%%s", number), spec))
+        continue;
+      count = 0;
+      start = 0;
+      for (int k = 0; k <= spec.len(); k++)
+        if (k == spec.len() || spec[k] == ":") begin
+          if (count < 4)
+            field[count] = spec.substr(start, k - 1);
+          count = count + 1;
+          start = k + 1;
+        end
+      macro = bist_index(field[0]);
+      if (count != 4 || macro < 0) begin
+        report($sformatf("sram_fault%0d=%s names no BIST macro", number, spec));
+        continue;
+      end
+      faulty_macros[macro] = 1'b1;
+      if (field[3].atoi() != 0)
+        stuck_one[macro] = field[1].atoi() < stuck_one[macro] ? field[1].atoi() : stuck_one[macro];
+      else
+        stuck_zero[macro] = field[1].atoi() < stuck_zero[macro] ? field[1].atoi() : stuck_zero[macro];
+      if (macro == 2)
+        config_faults.push_back(field[1].atoi());
+    end
+
+    for (int macro = 0; macro < BIST_MACROS; macro++)
+      if (faulty_macros[macro])
+        first_fail[macro] = stuck_one[macro] != NEVER ? stuck_one[macro] : stuck_zero[macro];
+  endtask
+
+  initial
+    read_fault_list();
+
+  // Expects the stuck bits sram_fault0=u_config:181:9:1,
+  // sram_fault1=u_config:200:9:1 and sram_fault2=u_config:200:3:1, with
+  // stuck bits in other macros for the BIST run at the end.
+  task automatic run_faults();
+    logic [31:0] data;
+    int          mark;
+    watchdog_cycles = 80000;
+    start_up();
+    if (config_faults.size() != 3 || config_faults[0] != 181 || config_faults[1] != 200 ||
+        config_faults[2] != 200)
+      report("faults run without its u_config stuck bits");
+
+    // results read zero before any BIST run
+    for (int macro = 0; macro < BIST_MACROS; macro++) begin
+      read_register(REG_BIST_RESULT + 18'(4 * macro), data);
+      if (data != 0)
+        report($sformatf("BIST_RESULT[%0d] reads %08h after reset, expected 0", macro, data));
+      @(posedge main_clk);
+      off_edge();
+      test_bist_select = 5'(macro);
+      main_cycles(6);
+      if (test_bist_done || test_bist_fail || test_bist_address != 0)
+        report($sformatf("test port shows macro %0d done %0d fail %0d address %0d after reset", macro,
+                         test_bist_done, test_bist_fail, test_bist_address));
+    end
+    off_edge();
+    test_bist_select = '0;
+
+    // single error: trigger bit of shared 181 read as 1 and corrected
+    program_config(181, 36, 1, 1, 0, 21);
+    read_register(REG_CONFIG + 18'(4 * 181), data);
+    if (data != {16'h0, config_word(36, 1, 1, 0, 21)})
+      report($sformatf("CONFIG[181] reads %08h with one stuck bit, expected %08h", data,
+                       {16'h0, config_word(36, 1, 1, 0, 21)}));
+    mark = u_scoreboard.cycle;
+    hold_end(21, 1);
+    set_pending(181);
+    wait_activation(181, mark, 1000);
+    main_cycles(100);
+    read_register(REG_CONFIG + 18'(4 * 181), data);
+    if (data != {15'h0, 1'b1, config_word(36, 1, 1, 0, 21)})
+      report($sformatf("CONFIG[181] reads %08h while active, expected %08h", data,
+                       {15'h0, 1'b1, config_word(36, 1, 1, 0, 21)}));
+    hold_end(21, 0);
+    main_cycles(300);
+    read_register(REG_CONFIG + 18'(4 * 181), data);
+    if (data != {16'h0, config_word(36, 1, 1, 0, 21)})
+      report($sformatf("CONFIG[181] reads %08h after END, expected %08h", data,
+                       {16'h0, config_word(36, 1, 1, 0, 21)}));
+
+    // Double error: trigger and priority bit 3 of shared 200 read as 1. The
+    // ID is left pending at core 22, and a write that moves it to core 23
+    // must not retarget it, since the old target is not known.
+    program_blocker(22);
+    make_busy(22);
+    program_config(200, 8, 0, 1, 1, 22);
+    set_pending(200);
+    main_cycles(200);
+    program_config(200, 68, 0, 1, 0, 22);
+    u_scoreboard.config_uncorrectable[200] = 1;
+    u_scoreboard.main_error_expected = 1;
+    expect_error(0, REG_CONFIG + 18'(4 * 200), 3'b010);
+    u_scoreboard.main_error_expected = 0;
+    program_config(200, 76, 0, 0, 0, 23);
+    main_cycles(300);
+    expect_pending(22, 200, 1);
+    expect_pending(23, 200, 0);
+
+    // the fresh word has one error left, which is corrected
+    read_register(REG_CONFIG + 18'(4 * 200), data);
+    if (data != {16'h0, config_word(76, 0, 0, 0, 23)})
+      report($sformatf("CONFIG[200] reads %08h after a fresh write, expected %08h", data,
+                       {16'h0, config_word(76, 0, 0, 0, 23)}));
+    program_config(200, 76, 0, 0, 0, 22);
+    clear_pending(200);
+    main_cycles(300);
+    expect_pending(22, 200, 0);
+    hold_end(22, 0);
+    program_config(200, 76, 0, 1, 0, 22);
+    mark = u_scoreboard.cycle;
+    set_pending(200);
+    wait_activation(200, mark, 1000);
+    drain(4000);
+
+    // BIST finds every stuck bit
+    program_reset_set();
+    bist_run(0);
+    program_reset_set();
+    mark = u_scoreboard.activations;
+    fork
+      message_thread(4, 0);
+    join_none
+    main_cycles(600);
+    stop_threads();
+    drain(4000);
+    if (u_scoreboard.activations - mark < 10)
+      report($sformatf("only %0d interrupts delivered after BIST", u_scoreboard.activations - mark));
+  endtask
+
+  // ==========================================================================
   // Run: memory BIST
   // ==========================================================================
   task automatic bist_run(input bit from_port);
@@ -1701,8 +2016,8 @@ module irqd_tb;
       end
     end
     $display("FIGURE bist_cycles %0d", u_scoreboard.cycle - start);
-    if (data[3])
-      report("STATUS bist_fail set");
+    if (data[3] != (faulty_macros != 0))
+      report($sformatf("STATUS bist_fail reads %0d, expected %0d", data[3], faulty_macros != 0));
     if (!test_bist_done)
       report("test_bist_done low after the run");
     u_scoreboard.bist_end();
@@ -1712,16 +2027,20 @@ module irqd_tb;
     main_cycles(300);
 
     for (int macro = 0; macro < BIST_MACROS; macro++) begin
+      logic [31:0] expected;
+      expected = {5'd0, 11'(first_fail[macro]), 14'd0, faulty_macros[macro], 1'b1};
       read_register(REG_BIST_RESULT + 18'(4 * macro), data);
-      if (data != 32'h1)
-        report($sformatf("BIST_RESULT[%0d] reads %08h, expected done and pass", macro, data));
+      if (data != expected)
+        report($sformatf("BIST_RESULT[%0d] reads %08h, expected %08h", macro, data, expected));
       @(posedge main_clk);
       off_edge();
       test_bist_select = 5'(macro);
       main_cycles(6);
-      if (test_bist_fail || test_bist_address != 0)
-        report($sformatf("test port shows macro %0d fail %0d address %0d", macro, test_bist_fail,
-                         test_bist_address));
+      if (!test_bist_done || test_bist_fail != faulty_macros[macro] ||
+          test_bist_address != 11'(first_fail[macro]))
+        report($sformatf("test port shows macro %0d done %0d fail %0d address %0d, expected fail %0d address %0d",
+                         macro, test_bist_done, test_bist_fail, test_bist_address,
+                         faulty_macros[macro], first_fail[macro]));
     end
     off_edge();
     test_bist_select = '0;
@@ -1824,6 +2143,8 @@ module irqd_tb;
       "reset_alone": run_reset_alone();
       "reset_sweep": run_reset_sweep();
       "bist":        run_bist();
+      "faults":      run_faults();
+      "cores":       run_cores();
       default:       report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -102,6 +102,7 @@ module irqd_tb_scoreboard (
   logic [15:0] config_now [2048];
   logic [15:0] config_previous [2048];
   int          config_settle [2048];
+  bit          config_uncorrectable [2048];
   int          config_write_end [2048];
   logic [31:0] translation_now [TRANSLATION_ENTRIES];
   logic [31:0] translation_previous [TRANSLATION_ENTRIES];
@@ -724,7 +725,8 @@ module irqd_tb_scoreboard (
         config_previous[id] = config_now[id];
         config_now[id]      = access_wdata[15:0];
         config_settle[id]   = NEVER;
-        if (config_target(config_previous[id]) != config_target(config_now[id])) begin
+        if (config_target(config_previous[id]) != config_target(config_now[id]) &&
+            !config_uncorrectable[id]) begin
           foreach (shared_events[id][k]) begin
             shared_events[id][k].alt_core  = shared_events[id][k].core;
             shared_events[id][k].core      = config_target(config_now[id]);
@@ -732,7 +734,8 @@ module irqd_tb_scoreboard (
           end
           note_core(config_target(config_now[id]), id);
         end
-        last_change[id] = cycle;
+        config_uncorrectable[id] = 0;
+        last_change[id]          = cycle;
       end
 
       REGION_PRIVATE: begin
