@@ -613,19 +613,20 @@ on fabric_clk in shift mode, the other bits on main_clk. No chain mixes clocks,
 and none ends on the first stage of a synchronizer. The four reset
 synchronizers are not scanned.
 
-Table 11.1 gives the expected chain lengths. They are estimates at one flop in
-four cells and are checked at scan insertion.
+Table 11.1 gives the chain lengths. The first estimates assumed one flop in
+four cells; the measured lengths are counted through the netlists by
+``make test-scan`` (slice on the frozen RTL, top on run T3).
 
 ================================== ======== ============== ====================
-Chains                             Count    Flops          Flops a chain
+Chains                             Count    Estimate       Measured, flops
 ================================== ======== ============== ====================
-slice, main_clk                    8        about 6,200    about 780
-top, main_clk                      7        about 2,900    about 420
-top, fabric_clk                    1        about 800      about 800
+slice, main_clk                    8        about 780      584
+top, main_clk                      7        about 420      496 to 497
+top, fabric_clk                    1        about 800      463
 ================================== ======== ============== ====================
 
-The fabric_clk chain is the closest to the limit. It holds the FIFO storage
-(512 flops), the skid buffer and the AHB-Lite slave.
+Every chain stays well below the limit of 1,000 flops. The fabric_clk chain
+holds the FIFO storage, the skid buffer and the AHB-Lite slave.
 
 Each slice chain passes two registers of the top at either end: one beside
 the west test port and one in the band above its slice. A slice chain is
