@@ -101,35 +101,39 @@ No  Failing case                                     Severity Fix, or the reason
 ================
 
 The result column above reads "not yet run" for every row. Table 2.1 gives
-what has been run since, on the RTL of this revision. Runs not named here
-(gate-level BIST run, flat timing, slice sign-off, placed timing after the
-planned RTL fixes) have not been made.
+what has been run since, on the frozen RTL unless a row says otherwise. The
+runs are named in the run table of ``runs/``.
 
 === ===================================================================================
 No  Result
 === ===================================================================================
-1   slice bench directed CLEAR of a set bit passes on the whole-word models; the
-    gate-level BIST run is not yet made
+1   slice bench directed CLEAR of a set bit passes on the whole-word models;
+    ``make test-bist`` passes on the RTL and on the routed netlists of R1 and T3
+    (older RTL), and finds a stuck bit put into one macro model at its address
 2   slice bench stream to one core with a pending winner passes (``+test=directed``)
-3   protocol and pipeline models find no error; their counterexamples are in the
-    specification, and four of five are not yet directed bench tests
+3   protocol and pipeline models find no error; their four counterexamples are
+    directed tests (slice ``+test=merge`` and ``+test=collide``, top
+    ``+test=retarget`` and ``+test=config_race``), and all pass; the 4.2 and 4.4
+    cases can only be judged within the settling windows at the ports
 4   slice bench ``+test=merge`` passes both the one-group and the two-group cases
-5   top bench ``+test=storm`` passes, with the PENDING read ending in 57 cycles
-6   slice workload gives 500 updates per 1,000 cycles; ``+test=saturate`` gives 574
+5   top bench ``+test=storm`` passes, with the PENDING read ending in 58 cycles
+6   slice workload gives 500 updates per 1,000 cycles; ``+test=saturate`` gives 570
 7   top bench reset runs and ``make test-xprop`` pass
 8   top bench ``+test=retarget`` passes
 9   top bench ``+test=config_race`` passes
 10  slice bench ``+test=private`` passes, with a private latency of 8 cycles
-11  placed slow-corner WNS of the slice is -205.7 ps (run P3), so the cycle 1 and 2
-    paths still miss; the planned RTL fixes are in the run record
+11  met at placement: slice slow-corner WNS +43.0 ps (run P6) and +53.2 ps on the
+    derived outline (R3); routed WNS +21.0 ps on the earlier netlist (R1). The
+    SRAM paths with their collars all have positive slack (record R1)
 12  top bench ``+test=retarget`` (retarget to another slice) passes
 13  top bench ``+test=wired`` passes
-14  still open: ``+test=saturate`` measures 574 updates per 1,000 cycles with every
+14  still open: ``+test=saturate`` measures 570 updates per 1,000 cycles with every
     core busy in its samples; the backlogged case with new SETs losing to every
     winner is not yet a separate run
 15  pipeline model shows the counterexample with a TAKE between the slots and no
-    error with the follow-on directly after; slice bench ``+test=collide`` passes
+    error with the follow-on directly after; slice bench ``+test=merge`` passes
 16  slice bench ``+test=bist`` and top bench ``+test=bist`` pass
-17  budgets are in the slice constraints and configuration; slice sign-off and flat
-    timing are not yet run
+17  budgets are in the slice constraints and configuration, and the slice's
+    sign-off run R1 passes its slack, clock and constraint checks with them;
+    flat timing across both levels is not yet run on final databases
 === ===================================================================================

@@ -9,22 +9,38 @@ otterburn-irqd: run table
 1 Runs
 ======
 
-Every run below was made with 4 threads on this project's flow. Placement
-figures are at the slow corner (setup) and the fast corner (hold), with ideal
-clocks, placement parasitics, 5% OCV, 10% on the SRAMs and the specification's
-uncertainty. Routing has not been run, so overflow and DRC counts do not exist
-yet. Table 1.1 lists the runs.
+Every run below was made with 4 threads on this project's flow. Setup figures
+are at the slow corner and hold figures at the fast corner, with 5% OCV, 10% on
+the SRAMs and the specification's uncertainty. Placement figures use ideal
+clocks and placement parasitics, routed figures extracted parasitics. Table 1.1
+lists the runs.
 
-===== ============ ================= ========== ============ ========== ========== ========== ============ ==========================
-Run   Level        Stage reached     WNS (ps)   TNS (ns)     Hold (ps)  Overflow   DRC        Area (um2)   Record
-===== ============ ================= ========== ============ ========== ========== ========== ============ ==========================
-P1    irqd_slice   detailed place    -30.7      -9.3         +3.4       not run    not run    6,010        p1_p3_slice_placement.rst
-P2    irqd_slice   detailed place    -101.8     ..           ..         not run    not run    ..           p1_p3_slice_placement.rst
-P3    irqd_slice   detailed place    -205.7     -337.7       +3.8       not run    not run    6,752        p1_p3_slice_placement.rst
-T1    irqd         detailed place    -112.7     -1.2         +9.8       not run    not run    3,417        t1_top_placement.rst
-Y1    both         mutant read-back  ..         ..           ..         ..         ..         ..           y1_yosys_readback.rst
-===== ============ ================= ========== ============ ========== ========== ========== ============ ==========================
+===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
+Run   Level        Stage reached      WNS (ps)   TNS (ns)     Hold (ps)  Overflow   DRC        Area (um2)   Record
+===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
+P1    irqd_slice   detailed place     -30.7      -9.3         +3.4       not run    not run    6,010        p1_p3_slice_placement.rst
+P2    irqd_slice   detailed place     -101.8     ..           ..         not run    not run    ..           p1_p3_slice_placement.rst
+P3    irqd_slice   detailed place     -205.7     -337.7       +3.8       not run    not run    6,752        p1_p3_slice_placement.rst
+T1    irqd         detailed place     -112.7     -1.2         +9.8       not run    not run    3,417        t1_top_placement.rst
+Y1    both         mutant read-back   ..         ..           ..         ..         ..         ..           y1_yosys_readback.rst
+P4    irqd_slice   detailed place     +63.7      0.0          +0.2       not run    not run    5,162        p4_p6_slice_rtl_timing.rst
+P5    irqd_slice   detailed place     +69.5      0.0          +1.5       not run    not run    5,103        p4_p6_slice_rtl_timing.rst
+P6    irqd_slice   detailed place     +43.0      0.0          +4.7       not run    not run    5,103        p4_p6_slice_rtl_timing.rst
+R1    irqd_slice   GDS, sign-off      +21.0      0.0          +5.4       0          53         5,993        r1_slice_first_route.rst
+T2    irqd         detailed place     -69.5      -0.2         -33.3      not run    not run    3,647        this table
+T3    irqd         detailed route     +3.1 grt   0.0          +4.9 grt   0          9,727 it0  3,715        this table
+R3    irqd_slice   GDS, sign-off      +12.2      0.0          +7.3       0          0          5,286        r3_slice_final.rst
+T4    irqd         routed, ECO        -45.6      -2.6         -51.9      0          ..         3,698 grt    this table
+===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
 T1's TNS is with the sign-off SDC, which holds the static test inputs
-constant. P2 was a trial outline and only its WNS was kept.
+constant. P2 was a trial outline and only its WNS was kept. R1 ran on the
+slice RTL before the freeze (delivery queue depth 4) on the previous outline;
+R3 is the frozen RTL on the derived outline. DRC counts are of the sign-off
+deck at the slice and of the router's own check at T3. T2 to T4 ran on slice
+views of earlier slice runs: T2 on views of a global placement, T3 on those of
+a global route and T4 on the routed views of R1 with the derived outline's
+LEF. T2 moved the test port's scan registers; T3 stopped in detailed routing
+when the slice outline changed; T4's routed slack is before its ECO stage and
+before the views of R3.

@@ -3,7 +3,7 @@
 # ============================================================================
 # Run from the project root as: sta -no_splash -exit scripts/flat_timing.tcl
 # FLAT_TOP and FLAT_SLICE name the sign-off run folders of the two levels,
-# whose layout/final.v and parasitics/CORNER.spef are read. FLAT_MODES
+# whose layout/final.v and parasitics/SS.spef and FF.spef are read. FLAT_MODES
 # (default "func shift bist") picks the modes, and reports go to FLAT_OUT
 # (default build/flat_timing). Each mode is timed in an sta
 # session of its own, and the script fails when a file is missing, a SPEF
@@ -78,10 +78,11 @@ read_verilog [need $slice/layout/final.v]
 read_verilog [need $top/layout/final.v]
 link_design irqd
 
-foreach corner $corners {
-  read_spef -corner $corner [need $top/parasitics/$corner.spef]
+# Sign-off names each SPEF after the kit's corner
+foreach {corner kit_corner} {slow SS fast FF} {
+  read_spef -corner $corner [need $top/parasitics/$kit_corner.spef]
   foreach instance $slices {
-    read_spef -corner $corner -path $instance [need $slice/parasitics/$corner.spef]
+    read_spef -corner $corner -path $instance [need $slice/parasitics/$kit_corner.spef]
   }
 }
 

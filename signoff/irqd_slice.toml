@@ -130,7 +130,7 @@ stage  = "layout"
 reason = "the flow swaps every flop for a scan flop after synthesis and stitches the chains after global placement"
 
 # ----------------------------------------------------------------------------
-# Flit bits that the cluster link leaves unused
+# Port bits that no operation uses
 # ----------------------------------------------------------------------------
 # Ports and registers, section 7: unused flit bits are 0 when sent and ignored
 # when received. A sent flit is an ACTIVATE (type 1) or all zero when idle.
@@ -165,3 +165,9 @@ names  = [
   "cluster_rx_data[36]"
 ]
 reason = "bits [36:0] of a received flit are unused and ignored (Ports and registers, section 7); bit 36 carries the group of a sent ACTIVATE only"
+
+[[allow]]
+what   = "unread_input"
+names  = ["update_data[10]", "update_data[11]", "update_data[12]", "update_data[13]", "update_data[14]",
+          "update_data[15]"]
+reason = "no update operation uses update_data[15:10] (Ports and registers, section 9.2, Table 9.2)"

@@ -161,3 +161,14 @@ top-early: top-gpl
 top-early-synth: top-synth
 	signoff run signoff/irqd.toml --early $(TOP_BUILD)/1_2_yosys.v -D slice_views=$(TOP_VIEWS) \
 	  --out $(abspath $(BUILD))/signoff/irqd.early
+
+# ----------------------------------------------------------------------------
+# Cells of the final database, for the README and the documents
+# ----------------------------------------------------------------------------
+.PHONY: top-image-final
+
+top-image-final:
+	openroad -python -no_init -no_splash -exit flow/lib/placement_boxes.py \
+	  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/top_final.boxes
+	klayout -b -r flow/lib/save_image.py -rd boxes=$(TOP_BUILD)/top_final.boxes \
+	  -rd image=$(TOP_BUILD)/top_final.png

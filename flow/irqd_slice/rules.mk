@@ -140,6 +140,7 @@ slice-final: $(call slice_after,slice-fill)
 SLICE_REPORT_ODB  ?= $(SLICE_BUILD)/6_final.odb
 SLICE_REPORT_SPEF ?= $(if $(filter %6_final.odb,$(SLICE_REPORT_ODB)),$(SLICE_BUILD)/6_final.spef)
 SLICE_CHECK_RUN    = $(SLICE_ORFS) run REPORT_ODB=$(SLICE_REPORT_ODB) REPORT_SPEF=$(SLICE_REPORT_SPEF)
+SLICE_SRAM_SDC    ?= constraints/irqd_slice.func.sdc
 
 slice-clock:
 	status=0; \
@@ -150,7 +151,8 @@ slice-clock:
 	exit $$status
 
 slice-sram-paths:
-	$(SLICE_CHECK_RUN) RUN_SCRIPT=$(abspath flow/lib/check_sram_paths.tcl) RUN_LOG_NAME_STEM=check_sram_paths
+	$(SLICE_CHECK_RUN) RUN_SCRIPT=$(abspath flow/lib/check_sram_paths.tcl) RUN_LOG_NAME_STEM=check_sram_paths \
+	  REPORT_SDC=$(abspath $(SLICE_SRAM_SDC))
 
 # ----------------------------------------------------------------------------
 # Floorplan targets and Vt share, after global placement by default
@@ -188,6 +190,13 @@ slice-image: slice-place
 	  $(SLICE_BUILD)/3_place.odb $(SLICE_BUILD)/slice_placed.boxes
 	klayout -b -r flow/lib/save_image.py -rd boxes=$(SLICE_BUILD)/slice_placed.boxes \
 	  -rd image=$(SLICE_BUILD)/slice_placed.png
+
+# Cells of the final database, for the README and the documents
+slice-image-final: $(call slice_after,slice-final)
+	openroad -python -no_init -no_splash -exit flow/lib/placement_boxes.py \
+	  $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/slice_final.boxes
+	klayout -b -r flow/lib/save_image.py -rd boxes=$(SLICE_BUILD)/slice_final.boxes \
+	  -rd image=$(SLICE_BUILD)/slice_final.png
 
 # ----------------------------------------------------------------------------
 # Constraints and taps before routing

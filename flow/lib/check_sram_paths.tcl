@@ -1,9 +1,10 @@
 # ============================================================================
 # check_sram_paths.tcl : SRAM paths with their collars against zero slack
 # ============================================================================
-# Run through ORFS's run target with REPORT_ODB, and REPORT_SPEF for a routed
-# database. The functional constraints are read, since the collar paths must
-# meet timing with no exception. Fails on a negative or unconstrained path.
+# Run through ORFS's run target with REPORT_ODB, REPORT_SDC (the functional
+# constraints, since the collar paths must meet timing with no exception) and,
+# for a routed database, REPORT_SPEF. Fails on a negative or unconstrained
+# path.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -13,7 +14,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # CTS names its buffers clkbuf_*, so their presence tells a built tree.
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
-read_sdc $::env(IRQD_ROOT)/constraints/irqd_slice.func.sdc
+read_sdc $::env(REPORT_SDC)
 if {[env_var_exists_and_non_empty REPORT_SPEF]} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(REPORT_SPEF)

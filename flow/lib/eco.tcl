@@ -66,10 +66,22 @@ foreach inst [$block getInsts] {
 # warns that the parasitics are not its own estimate (EST-0027) and works.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Vt swaps first, since they move nothing. Their nets are still routed again
+# below: swapMaster on a routed database left 15 nets open at the swapped
+# cells' pins, although the flavours share footprint and pins.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap -verbose
+
+if {$electrical > 0} {
+  repair_design -verbose
+}
+if {[sta::worst_slack -corner slow -max] < 0} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+}
+if {$hold_slack < 0} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 
 # Cells that repair left alone are locked, so only new and resized ones move.
 set locked {}

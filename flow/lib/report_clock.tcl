@@ -60,7 +60,7 @@ foreach pin [all_registers -clock_pins] {
     incr ideal
     continue
   }
-  dict set arrivals [get_full_name [$pin instance]] $arrival
+  dict set arrivals [string map {\\ {}} [get_full_name [$pin instance]]] $arrival
 }
 
 set misses 0
@@ -114,24 +114,61 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Registers on port paths
 # ----------------------------------------------------------------------------
 # Static and clock ports are left out, since scan_enable and test_mode reach
-# every flop.
-set static [get_ports {main_clk scan_enable test_mode}]
-set inputs {}
-foreach port [all_inputs] {
-  if {$port ni $static} {
-    lappend inputs $port
+# every flop. The netlist is walked through logic up to the first register
+# from each input and back to the last one from each output.
+proc is_register {inst} {
+  return [regexp {^S?DF} [[$inst getMaster] getName]]
+}
+
+proc walk {nets forward} {
+  set found {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$forward == [$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[is_register $inst]} {
+        lappend found [string map {\\ {}} [$inst getName]]
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {$forward == [$other isOutputSignal] && [$other getNet] ne "NULL"
+            && [[$other getNet] getSigType] ni {POWER GROUND CLOCK}} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
   }
+  return $found
 }
-set port_registers {}
-foreach pin [all_fanout -from $inputs -endpoints_only] {
-  lappend port_registers [get_full_name [$pin instance]]
-}
-foreach pin [all_fanin -to [all_outputs] -startpoints_only] {
-  if {[get_property $pin is_port]} {
+
+set block [ord::get_db_block]
+set inputs {}
+set outputs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {main_clk scan_enable test_mode}
+      || [$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  lappend port_registers [get_full_name [$pin instance]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend inputs $net
+  } else {
+    lappend outputs $net
+  }
 }
+set port_registers [concat [walk $inputs 1] [walk $outputs 0]]
 set port_registers [lsort -unique $port_registers]
 
 set worst 0.0

@@ -9,24 +9,22 @@ state of 16 cores, select each core's winner against its running priority and
 deliver it over a credit link to the core cluster. ASAP7, 850 MHz main clock
 (SS, 0.63 V, 100 C), 500 MHz fabric clock, 19 SRAMs, memory BIST and scan.
 
-![Placed slice](doc/images/irqd_slice_placed.png)
+![Routed slice](doc/images/irqd_slice_final.png)
 
-The slice after detailed placement: u_pending at the west edge, u_mirror and
-u_private beside the loop column, u_summary in the north-east, logic in the
-south strip (picture drawn by `make slice-image` from run P3 in `runs/`). The top's
-placed picture, still with a placeholder slice abstract, is
-`doc/images/irqd_placed.png` (`make top-picture`, run T1).
+The routed slice (run R3): u_pending at the west edge, u_mirror and u_summary
+in the north, u_private below u_mirror, logic in the loop column and the south
+strip. Orange cells are flops, blue are logic, green are buffers (drawn by
+`make slice-image-final`). The top's placed picture is
+`doc/images/irqd_placed.png` (run T1, before the slice outline was derived
+again).
 
 ## Status
 
-The design is **not signed off**. The whole RTL exists at full size and passes
-both testbenches; both levels are placed on their designed floorplans. Clock
-trees, routing, GDS and a full sign-off run are the next work. Bench, latency and
-four-state figures below come from runs on the RTL of commit `d4a3dfc`.
-The placement figures come from the runs named in `runs/index.rst` (P3 for the
-slice, T1 for the top), which ran on working-tree RTL of the same afternoon and
-are not yet repeated on this commit; T1 rests on a placeholder slice
-abstract, so its figures are estimates.
+The design is **not signed off**. The RTL of both levels is frozen at commit
+`48ca597` (slice) and `f377daa` (top). Both levels have been taken to GDS by
+`make`, the slice has a full sign-off run, and the top has been routed. The
+figures below name the run that gave each one; runs are listed in
+`runs/index.rst`. Bench, mutant and coverage figures come from the frozen RTL.
 
 Table 1 gives the targets against the measured results.
 
@@ -35,48 +33,52 @@ Table 1 gives the targets against the measured results.
 | Slice updates per 1,000 cycles (workload) | at least 500 | 500 | slice bench, `+test=workload` |
 | Set-pending to ACTIVATE, uncontended | at most 10 cycles | 5 | slice bench, `+test=workload` |
 | Private set to ACTIVATE, uncontended | at most 10 cycles | 8 | slice bench, `+test=private` |
-| Updates per 1,000 cycles, every core busy | stated limit | 575 | slice bench, `+test=saturate` |
+| Updates per 1,000 cycles, every core busy | stated limit | 570 | slice bench, `+test=saturate` |
 | Message to slice port | at most 8 cycles | 7 | `make test-latency` |
-| Control outputs known after reset | no X | none in 2,826 cycles | `make test-xprop` |
-| Slice placed cells | estimate 25,000 | 56,166 | P3 (not met, see open items) |
-| Top cells of its own | estimate 15,000 | 24,029 placed | T1 (not met, see open items) |
-| Slice placed setup WNS, slow corner | within about 60 ps | -205.7 ps | P3 (not met) |
-| Top placed setup WNS, slow corner | within about 60 ps | -112.7 ps, test port only | T1, placeholder slice (not met) |
-| Placed hold WNS, fast corner | at least 0 | slice +3.8 ps, top +9.8 ps | P3, T1 |
-| Utilization (slice, not yet at freeze) | 54% | 53.7% | P3 |
-| Channels between slices | at most 12 um | 10.368 um | T1 |
-| SLVT share (slice) | at most 35% | 15.6% | P3 |
-| Scan chains | 40, at most 1,000 flops | top 8, longest 497; slice 8 of 679 to 680 flops | T1, P3 |
-| IR drop, timing with parasitics, DRC, LVS | specification's | not yet run | |
+| Control outputs known after reset | no X | none | `make test-xprop` |
+| Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 | `signoff --only mutants` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 20, 16 (not met) | `signoff --only mutants` |
+| Coverage, lines and branches | 90% | slice 99.9%, 99.8%; top 96.1%, 95.5% | `signoff --only coverage` |
+| BIST on all 19 macros, netlist | pass, first failing address | pass; stuck bit found at its address | `make test-bist`, R1 and T3 netlists |
+| Scan chains | 40, at most 1,000 flops | slice 8 of 584; top 7 of 496 to 497 and 1 of 463 | `make test-scan` (P6 and T3 netlists) |
+| Slice placed cells | estimate 25,000 | 39,171 routed (depth 2) | R3 |
+| Top cells of its own | estimate 15,000 | 27,460 after global route | T4 |
+| Slice setup WNS, slow corner | at least 0 | -45.0 ps routed (+12.2 ps after a Vt-swap ECO that opened 15 nets, undone) | R3 |
+| Slice hold WNS, fast corner | at least 0 | +5.7 ps routed | R3 |
+| Top setup and hold WNS | at least 0 | -9.0 ps and -69.4 ps routed, after its ECO | T4 |
+| Utilization (slice) | 54% | 53.1% routed | R3 |
+| Channels between slices | at most 12 um | see runs | T4 |
+| SLVT share (slice) | at most 35% | 15.9% | R3 |
+| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top not yet run | R3 |
+| DRC, LVS | the kit's rules | slice 0 DRC markers; LVS clean but for the 15 nets that the ECO opened | R3 |
 
 ## Open items
 
-- Mutants and gate-level simulation cannot run yet. Sign-off's mutant flow
-  reads the RTL with Yosys and simulates Yosys's Verilog in Verilator, which
-  reads Yosys's negative-base part-selects of variable-index writes as zeros.
-  The top's RTL is rewritten into constant-index loops and passes that way;
-  parts of the slice are not yet. Listed in `signoff/pending` with a 'tool:'
-  reason, and the plain-RTL benches stand in (record Y1).
-- The slice is more than twice its cell estimate at DELIVERY_DEPTH 4. The
-  parameter has not yet been set within 2 to 8 against the estimate.
-- Slice placed timing misses by 205.7 ps on the SRAM loop paths (pending
-  merge, mirror entry write, summary replace); the top misses by 112.7 ps on
-  test-port scan paths crossing the die, which need a register per chain in the
-  west test strip. Both are RTL fixes still to make.
+- The top's mutant check catches 20 of 30 mutants over all modules (bar 26).
+  Survivors lie in SECDED correction, BIST addresses with a failing macro and
+  slice logic that the top bench reaches only through a few cores
+  (`signoff/pending`).
+- The slice is above its cell estimate at every accepted delivery queue depth
+  (40,819 cells after synthesis at depth 2), and the top's own cells are above
+  theirs; about half of the top is the 256 wired-line synchronizers with
+  change detect.
 - With all 16 cores backlogged, updates and TAKEs share the slot, so the update
   rate falls below one every two cycles. This is a limit of 19 single-port
-  SRAMs with whole-word writes, stated in the specification (section 9.2).
-- The top's early check finds 39 output bits of each cluster_tx_data that the
-  slice drives with constants, and so have no timing arc (`signoff/pending`).
-- The early check notes that the hold false paths into the synchronizers'
-  first stages (`constraints/irqd.func.sdc` and `irqd.bist.sdc`, lines 123 and
-  125) also cover some paths inside one clock, which still need a proof or a
-  narrower target list.
-- The slice's clock-tree hooks are written and not yet run.
-- Cases found by the protocol models are in the specification; four of the
-  five counterexamples are not yet directed bench tests.
-- Coverage, the clock trees, routing, GDS, the hand-off views and a full
-  sign-off run have not been done.
+  SRAMs with whole-word writes, stated in the specification (section 9.2). The
+  backlogged case is not yet a run of its own.
+- Flat timing across both levels and the top's full sign-off run are not yet
+  made on final databases.
+- The slice misses setup by 45.0 ps after routing (R3): the extracted tree
+  brings the capture clock of the direct-delivery entries 43 ps earlier than
+  global route estimated. A Vt-swap ECO met it (+12.2 ps) but opened the 15
+  nets on the swapped cells, so it was undone; the ECO stage now routes those
+  nets again, which has not yet been run (record R3).
+- The top misses hold by 69.4 ps at the fast corner after routing (T4); the
+  slices' registers see the clock about 150 ps after the top's mean, because
+  the tree reaches the slice clock pins no earlier than about 620 ps.
+- The slice's sign-off run on R1 failed IR drop, DRC (V1.S.3 at the grid's via
+  stacks), slew on one net and the reserved link bits (record R1); R3 passes
+  all four.
 
 ## Use
 
@@ -86,10 +88,12 @@ Icarus Verilog, KLayout, Python 3 with pytest, and rumur for `make model`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, model tests, both benches with mutants, latency, four-state test, slice flow through global placement, floorplan check, early sign-off of both levels |
-| `make slice-place`, `make top-place` | each level through detailed placement |
+| `make ci` | the test command: lock, model tests, both benches with mutants and coverage, latency, four-state test, slice flow through global placement, floorplan check, early sign-off of both levels |
+| `make slice-final`, `make top-final` | each level to GDS, a database after each stage |
+| `make slice-views` | the slice's LEF, GDS and Liberty per corner for the top |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, flat timing, scan, BIST and four-state tests (hours) |
+| `make test-scan`, `make test-bist` | scan shift through every chain, and the full BIST run, on netlists |
 | `make model` | the Murphi protocol and pipeline models (outside CI) |
-| `signoff run signoff/irqd_slice.toml` | sign-off of a level |
 
 `build/` holds every result; make it a link to a folder outside the checkout.
 
@@ -97,4 +101,5 @@ Icarus Verilog, KLayout, Python 3 with pytest, and rumur for `make model`.
 
 `doc/specification.rst` (the specification with floorplan and clocking),
 `doc/interface.rst` (ports, messages and registers), `doc/budgets.rst`,
-`doc/design_review.rst`, `doc/protocol_models.rst`, `doc/integration.rst`.
+`doc/design_review.rst`, `doc/protocol_models.rst`, `doc/integration.rst`,
+`doc/test_integration.rst` (scan and BIST port map).
