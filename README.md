@@ -14,9 +14,10 @@ deliver it over a credit link to the core cluster. ASAP7, 850 MHz main clock
 The routed slice (run R3): u_pending at the west edge, u_mirror and u_summary
 in the north, u_private below u_mirror, logic in the loop column and the south
 strip. Orange cells are flops, blue are logic, green are buffers (drawn by
-`make slice-image-final`). The top's placed picture is
-`doc/images/irqd_placed.png` (run T1, before the slice outline was derived
-again).
+`make slice-image-final`). The routed top (run T4, `make top-image-final`) is
+`doc/images/irqd_final.png`: the four slices along the south edge, u_config
+upright near the middle of the band, the translation tables beside the message
+logic and the line synchronizers along the north edge.
 
 ## Status
 
