@@ -27,10 +27,10 @@ P4    irqd_slice   detailed place     +63.7      0.0          +0.2       not run
 P5    irqd_slice   detailed place     +69.5      0.0          +1.5       not run    not run    5,103        p4_p6_slice_rtl_timing.rst
 P6    irqd_slice   detailed place     +43.0      0.0          +4.7       not run    not run    5,103        p4_p6_slice_rtl_timing.rst
 R1    irqd_slice   GDS, sign-off      +21.0      0.0          +5.4       0          53         5,993        r1_slice_first_route.rst
-T2    irqd         detailed place     -69.5      -0.2         -33.3      not run    not run    3,647        this table
-T3    irqd         detailed route     +3.1 grt   0.0          +4.9 grt   0          9,727 it0  3,715        this table
-R3    irqd_slice   GDS, sign-off      +12.2      0.0          +7.3       0          0          5,286        r3_slice_final.rst
-T4    irqd         routed, ECO        -45.6      -2.6         -51.9      0          ..         3,698 grt    this table
+T2    irqd         detailed place     -69.5      -0.2         -33.3      not run    not run    3,647        t2_t4_top_route.rst
+T3    irqd         detailed route     +3.1 grt   0.0          +4.9 grt   0          9,727 it0  3,715        t2_t4_top_route.rst
+R3    irqd_slice   GDS, sign-off      -45.0      ..           +5.7       0          0          5,286        r3_slice_final.rst
+T4    irqd         GDS                -9.0       -0.02        -69.4      0          1 router   3,698 grt    t2_t4_top_route.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -40,7 +40,9 @@ slice RTL before the freeze (delivery queue depth 4) on the previous outline;
 R3 is the frozen RTL on the derived outline. DRC counts are of the sign-off
 deck at the slice and of the router's own check at T3. T2 to T4 ran on slice
 views of earlier slice runs: T2 on views of a global placement, T3 on those of
-a global route and T4 on the routed views of R1 with the derived outline's
-LEF. T2 moved the test port's scan registers; T3 stopped in detailed routing
-when the slice outline changed; T4's routed slack is before its ECO stage and
-before the views of R3.
+a global route, and T4 on the routed views of R1 with the derived outline's LEF
+up to routing and on those of R3 in its final report. T2 moved the test port's
+scan registers, and T3 stopped in detailed routing when the slice outline
+changed. T4's routed slack is on the route without its ECO, which did not
+finish. R3's slack is on the route without its Vt-swap ECO, which was undone
+(record R3).

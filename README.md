@@ -46,7 +46,7 @@ Table 1 gives the targets against the measured results.
 | Top cells of its own | estimate 15,000 | 27,460 after global route | T4 |
 | Slice setup WNS, slow corner | at least 0 | -45.0 ps routed (+12.2 ps after a Vt-swap ECO that opened 15 nets, undone) | R3 |
 | Slice hold WNS, fast corner | at least 0 | +5.7 ps routed | R3 |
-| Top setup and hold WNS | at least 0 | -9.0 ps and -69.4 ps routed, after its ECO | T4 |
+| Top setup and hold WNS | at least 0 | -9.0 ps and -69.4 ps routed; its ECO did not finish | T4 |
 | Utilization (slice) | 54% | 53.1% routed | R3 |
 | Channels between slices | at most 12 um | see runs | T4 |
 | SLVT share (slice) | at most 35% | 15.9% | R3 |
