@@ -105,3 +105,18 @@ update_data bits are unused by every update operation (*Ports and registers*,
 table 9.2) and are now listed under ``[[allow]]``. The record row is written
 with ``--record`` once the run passes. Gate-level simulation and equivalence
 with the RTL passed on R3's netlists.
+
+3 Sign-off of the routed database
+=================================
+
+The full run on the database without the ECO passes 27 checks, among them
+routing, LVS, parasitics, DRC, IR drop, gate-level simulation, equivalence and
+structure, and fails two::
+
+    slack   setup/func/SS -0.045017 ns (31 of 10,115 endpoints, 0.741 ns in all),
+            the same in bist mode; hold +7.5 ps
+    record  runs/signoff.csv has no row for irqd_slice
+
+Both are listed in ``signoff/pending``. The run ended at 04:00, after the last
+change of the flow; the ECO stage's new rerouting of swapped cells has not been
+run.

@@ -21,9 +21,12 @@ logic and the line synchronizers along the north edge.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is frozen at commit
-`48ca597` (slice) and `f377daa` (top). Both levels have been taken to GDS by
-`make`, the slice has a full sign-off run, and the top has been routed. The
+The design is **not signed off**. The RTL is frozen at commit `f377daa` (the
+slice's RTL last changed in `48ca597`); from there on an RTL change needs a
+reason from a report, a review or a failing test. Both levels have been taken to
+GDS by `make`. The slice's full sign-off run on R3 passes 27 checks and fails
+slack (setup -45.0 ps) and record; the top has been routed (T4) and its full
+sign-off run has not ended in time to be reported. The
 figures below name the run that gave each one; runs are listed in
 `runs/index.rst`. Bench, mutant and coverage figures come from the frozen RTL.
 
@@ -90,13 +93,17 @@ Icarus Verilog, KLayout, Python 3 with pytest, and rumur for `make model`.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: lock, model tests, both benches with mutants and coverage, latency, four-state test, slice flow through global placement, floorplan check, early sign-off of both levels |
-| `make slice-final`, `make top-final` | each level to GDS, a database after each stage |
+| `make slice-final`, `make top-final` | each level to GDS, a database and content-hash stamp after each stage (`slice-cts`, `-grt`, `-route`, `-eco`, `-fill`, and the same for `top-`) |
+| `make slice-clock`, `make slice-sram-paths` | clock skew and insertion check, SRAM path check with the collars, on the routed slice |
 | `make slice-views` | the slice's LEF, GDS and Liberty per corner for the top |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, flat timing, scan, BIST and four-state tests (hours) |
 | `make test-scan`, `make test-bist` | scan shift through every chain, and the full BIST run, on netlists |
 | `make model` | the Murphi protocol and pipeline models (outside CI) |
 
 `build/` holds every result; make it a link to a folder outside the checkout.
+Each stage checks the stages before it; `SLICE_STAGE_ONLY=1` runs one slice
+stage on the databases already built. A build folder elsewhere is signed off
+with `signoff run signoff/irqd_slice.toml -D build=FOLDER`.
 
 ## Documents
 
