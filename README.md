@@ -51,7 +51,7 @@ Table 1 gives the targets against the measured results.
 | Slice hold WNS, fast corner | at least 0 | +5.7 ps routed | R3 |
 | Top setup and hold WNS | at least 0 | -9.0 ps and -69.4 ps routed; its ECO did not finish | T4 |
 | Utilization (slice) | 54% | 53.1% routed | R3 |
-| Channels between slices | at most 12 um | see runs | T4 |
+| Channels between slices | at most 12 um | 10.37 um | T4 |
 | SLVT share (slice) | at most 35% | 15.9% | R3 |
 | IR drop | 0.5% slice, 2.0% top | slice 0.30%; top not yet run | R3 |
 | DRC, LVS | the kit's rules | slice 0 DRC markers; LVS clean but for the 15 nets that the ECO opened | R3 |
