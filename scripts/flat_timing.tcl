@@ -80,24 +80,44 @@ link_design irqd
 
 # Sign-off names each SPEF after the kit's corner
 foreach {corner kit_corner} {slow SS fast FF} {
-  read_spef -corner $corner [need $top/parasitics/$kit_corner.spef]
+  read_spef -name $corner -corner $corner [need $top/parasitics/$kit_corner.spef]
   foreach instance $slices {
-    read_spef -corner $corner -path $instance [need $slice/parasitics/$kit_corner.spef]
+    read_spef -name $corner -corner $corner -path $instance [need $slice/parasitics/$kit_corner.spef]
   }
 }
 
-sta::with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  puts $annotation
-  puts "flat_timing: annotation report not understood"
-  exit 1
-}
-if {$unannotated || $partial} {
-  sta::with_output_to_variable detail { report_parasitic_annotation -report_unannotated }
-  puts [join [lrange [split $detail "\n"] 0 40] "\n"]
-  puts "flat_timing: $mode: $unannotated unannotated and $partial partially annotated drivers"
-  exit 1
+# Parasitics are kept by name, one set for each corner
+foreach corner $corners {
+  sta::with_output_to_variable annotation "report_parasitic_annotation -name $corner"
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    puts $annotation
+    puts "flat_timing: annotation report not understood"
+    exit 1
+  }
+  # A driver whose net reaches no load (the tree builder's dummy loads, an
+  # unread input) has nothing to annotate and is not counted.
+  set missing 0
+  if {$unannotated || $partial} {
+    sta::with_output_to_variable detail "report_parasitic_annotation -name $corner -report_unannotated"
+    foreach line [split $detail "\n"] {
+      set name [string trim $line]
+      if {$name eq "" || [string match Found* $name]} continue
+      set nets [get_nets -quiet -of_objects [get_pins -quiet $name]]
+      if {$nets eq ""} { set nets [get_nets -quiet $name] }
+      set loads 0
+      foreach net $nets {
+        incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+      }
+      if {$loads} {
+        incr missing
+        if {$missing <= 20} { puts "flat_timing: no parasitics on $name" }
+      }
+    }
+  }
+  puts "flat_timing: $mode $corner: $missing loaded drivers without parasitics ($unannotated unannotated, $partial partial)"
+  if {$missing} { exit 1 }
 }
 
 # ----------------------------------------------------------------------------

@@ -118,8 +118,8 @@ reason = "in test the reset synchronizers are bypassed and the pins drive the lo
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_msg_fifo.u_write_pointer_sync.data_in*", "u_msg_fifo.read_gray*"]
-reason = "Gray pointers of the message FIFO"
+from   = ["u_msg_fifo.u_write_pointer_sync.data_in*", "u_msg_fifo.read_gray*", "u_msg_fifo.read_binary[3]"]
+reason = "Gray pointers of the message FIFO; synthesis merges the read pointer's Gray MSB with the equal binary MSB"
 
 [[crossing]]
 scheme = "qualified"
@@ -141,10 +141,18 @@ scheme = "synchroniser"
 from   = ["ingress_open*", "main_ready*", "bist_any_fail*", "bist_run_done*", "bist_marching*", "init_done*"]
 reason = "main-domain status levels read by the fabric-domain STATUS register"
 
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_crossing_fabric_reset_sync.stage2*"]
-reason = "the crossing reset's fabric-side state, sampled by the AHB-Lite slave"
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["cluster*_tx_data*"]
+reason = "tx flit bits [63:61] and [35:0] are unused by every tx flit type and sent as zeros"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "AHB-Lite: only htrans[1] tells an active transfer (NONSEQ or SEQ) from IDLE or BUSY"
 
 # ----------------------------------------------------------------------------
 # Scan
