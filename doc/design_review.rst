@@ -133,7 +133,8 @@ No  Result
 15  pipeline model shows the counterexample with a TAKE between the slots and no
     error with the follow-on directly after; slice bench ``+test=merge`` passes
 16  slice bench ``+test=bist`` and top bench ``+test=bist`` pass
-17  budgets are in the slice constraints and configuration, and the slice's
-    sign-off run R1 passes its slack, clock and constraint checks with them;
-    flat timing across both levels is not yet run on final databases
+17  budgets are in the slice constraints and configuration; the slice's
+    sign-off runs R1 and R3 pass their clock and constraint checks with them,
+    and R3 misses setup by 45.0 ps inside the slice; flat timing across both
+    levels has no result yet (``make top-flat`` stopped on missing parasitics)
 === ===================================================================================

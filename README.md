@@ -70,8 +70,14 @@ Table 1 gives the targets against the measured results.
   rate falls below one every two cycles. This is a limit of 19 single-port
   SRAMs with whole-word writes, stated in the specification (section 9.2). The
   backlogged case is not yet a run of its own.
-- Flat timing across both levels and the top's full sign-off run are not yet
-  made on final databases.
+- Flat timing across both levels has no result yet: `make top-flat` stops
+  because 15 nets a slice copy had no parasitics in the SPEF of the slice's
+  ECO database, whose ECO was then undone. The top's full sign-off run on T4
+  was started and had not ended; its finished checks failed structure and
+  crossings (since fixed in the configuration, not rerun) and gate-level
+  simulation, where a slice assertion fires from the random start state before
+  reset (`signoff/pending`).
+- The top's own cells (27,460) are above their estimate of 15,000.
 - The slice misses setup by 45.0 ps after routing (R3): the extracted tree
   brings the capture clock of the direct-delivery entries 43 ps earlier than
   global route estimated. A Vt-swap ECO met it (+12.2 ps) but opened the 15
