@@ -77,7 +77,6 @@ Table 1 gives the targets against the measured results.
   crossings (since fixed in the configuration, not rerun) and gate-level
   simulation, where a slice assertion fires from the random start state before
   reset (`signoff/pending`).
-- The top's own cells (27,460) are above their estimate of 15,000.
 - The slice misses setup by 45.0 ps after routing (R3): the extracted tree
   brings the capture clock of the direct-delivery entries 43 ps earlier than
   global route estimated. A Vt-swap ECO met it (+12.2 ps) but opened the 15
