@@ -41,8 +41,8 @@ Table 1 gives the targets against the measured results.
 | Message to slice port | at most 8 cycles | 7 | `make test-latency` |
 | Control outputs known after reset | no X | none | `make test-xprop` |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 | `signoff --only mutants` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 20, 16 (not met) | `signoff --only mutants` |
-| Coverage, lines and branches | 90% | slice 99.9%, 99.8%; top 96.1%, 95.5% | `signoff --only coverage` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 25 (not met), 19 | `signoff --only mutants` |
+| Coverage, lines and branches | 90% | slice 99.9%, 99.8%; top 96.1%, 95.5% (before its cores and faults runs) | `signoff --only coverage` |
 | BIST on all 19 macros, netlist | pass, first failing address | pass; stuck bit found at its address | `make test-bist`, R1 and T3 netlists |
 | Scan chains | 40, at most 1,000 flops | slice 8 of 584; top 7 of 496 to 497 and 1 of 463 | `make test-scan` (P6 and T3 netlists) |
 | Slice placed cells | estimate 25,000 | 39,171 routed (depth 2) | R3 |
@@ -54,14 +54,14 @@ Table 1 gives the targets against the measured results.
 | Channels between slices | at most 12 um | 10.37 um | T4 |
 | SLVT share (slice) | at most 35% | 15.9% | R3 |
 | IR drop | 0.5% slice, 2.0% top | slice 0.30%; top not yet run | R3 |
-| DRC, LVS | the kit's rules | slice 0 DRC markers; LVS clean but for the 15 nets that the ECO opened | R3 |
+| DRC, LVS | the kit's rules | slice 0 DRC markers, LVS passes; top not yet judged | R3 |
 
 ## Open items
 
-- The top's mutant check catches 20 of 30 mutants over all modules (bar 26).
-  Survivors lie in SECDED correction, BIST addresses with a failing macro and
-  slice logic that the top bench reaches only through a few cores
-  (`signoff/pending`).
+- The top's mutant check catches 25 of 30 mutants over all modules (bar 26).
+  The survivors need four updates stored in one slice's queue or two queued
+  slot notifications, showed no effect at the ports, or change only
+  write-back timing (`signoff/pending`).
 - The slice is above its cell estimate at every accepted delivery queue depth
   (40,819 cells after synthesis at depth 2), and the top's own cells are above
   theirs; about half of the top is the 256 wired-line synchronizers with
