@@ -42,7 +42,7 @@ Table 1 gives the targets against the measured results.
 | Control outputs known after reset | no X | none | `make test-xprop` |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 | `signoff --only mutants` |
 | Mutants caught, top | 26 of 30, 14 of 20 | 25 (not met), 19 | `signoff --only mutants` |
-| Coverage, lines and branches | 90% | slice 99.9%, 99.8%; top 96.1%, 95.5% (before its cores and faults runs) | `signoff --only coverage` |
+| Coverage, lines and branches | 90% | slice 99.9%, 99.8%; top 96.3%, 95.7% | `signoff --only coverage` |
 | BIST on all 19 macros, netlist | pass, first failing address | pass; stuck bit found at its address | `make test-bist`, R1 and T3 netlists |
 | Scan chains | 40, at most 1,000 flops | slice 8 of 584; top 7 of 496 to 497 and 1 of 463 | `make test-scan` (P6 and T3 netlists) |
 | Slice placed cells | estimate 25,000 | 39,171 routed (depth 2) | R3 |
