@@ -118,7 +118,7 @@ slice-eco: $(call slice_after,slice-route)
 	             EXTRACT_ODB=$(SLICE_BUILD)/5_2_route.odb EXTRACT_SPEF=$(SLICE_BUILD)/5_2_route.spef && \
 	           $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco \
 	             ECO_ODB=$(SLICE_BUILD)/5_2_route.odb ECO_SPEF=$(SLICE_BUILD)/5_2_route.spef \
-	             ECO_OUT=$(SLICE_BUILD)/5_2_eco.odb"
+	             ECO_OUT=$(SLICE_BUILD)/5_2_eco.odb ECO_LOG=$(SLICE_WORK)/logs/asap7/irqd_slice/base/5_2_eco.log"
 
 # ORFS fills 5_2_route.odb, which the repaired database replaces first.
 slice-fill: $(call slice_after,slice-eco)

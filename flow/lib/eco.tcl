@@ -53,25 +53,55 @@ report_checks -scenes fast -path_delay min -group_path_count 20 -endpoint_path_c
 report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_electrical.rpt
 
 # ----------------------------------------------------------------------------
-# Repair
+# Vt swaps
 # ----------------------------------------------------------------------------
+# The kit's flavours differ only in their implant layers, so a swapped cell
+# keeps its wires. In this session the incremental global route, which the
+# resizer needs open (without it swapMaster crashed in the router's
+# callback), takes the wires off every net on a changed cell. Swaps that
+# meet timing alone are therefore made again on a copy of the routed
+# database read apart from the tools, and that copy is the result.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap -verbose
+
+set swaps {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[lindex [dict get $before $name] 0] ne $master} { lappend swaps $name $master }
+}
+set setup_slack [sta::worst_slack -corner slow -max]
+set hold_slack  [sta::worst_slack -corner fast -min]
+utl::info FLW 946 [format "eco: %d Vt swaps, setup WNS %.1f ps, hold WNS %.1f ps" \
+  [expr {[llength $swaps] / 2}] $setup_slack $hold_slack]
+
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+  set swap_list [open $report_dir/eco_swaps.rpt w]
+  set copy [odb::dbDatabase_create]
+  odb::read_db $copy $::env(ECO_ODB)
+  set copy_block [[$copy getChip] getBlock]
+  foreach {name master} $swaps {
+    [$copy_block findInst $name] swapMaster [$copy findMaster $master]
+    puts $swap_list [format "%-60s %s" $name $master]
+  }
+  close $swap_list
+  odb::write_db $copy $::env(ECO_OUT)
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 # Pin swaps, clones and removed buffers move loads between nets that keep
 # their cells, so their old wires would stay. Only resizing and new buffers
 # are allowed here, which the wire clean-up below can follow. repair_design
 # warns that the parasitics are not its own estimate (EST-0027) and works.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
-# Vt swaps first, since they move nothing. Their nets are still routed again
-# below: swapMaster on a routed database left 15 nets open at the swapped
-# cells' pins, although the flavours share footprint and pins.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap -verbose
-
 if {$electrical > 0} {
   repair_design -verbose
 }
@@ -122,7 +152,31 @@ utl::info FLW 942 "eco: [dict size $changed] nets to route again"
 global_route -end_incremental
 
 source $::env(IRQD_LIB)/global_connect.tcl
-detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that repair did not touch. That net's wires are taken off too and the route
+# run again.
+for {set attempt 1} {1} {incr attempt} {
+  set log_start [file size $::env(ECO_LOG)]
+  if {![catch {detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1} message]} break
+  set log [open $::env(ECO_LOG)]
+  seek $log $log_start
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  if {$attempt == 4 || ![llength $pins]} {
+    utl::error FLW 943 "eco: detailed route stopped: $message"
+  }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 944 "eco: no net on the pin $pin that the router named"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    utl::info FLW 945 "eco: wires of [[$iterm getNet] getName] taken off, route again"
+  }
+}
 check_placement
 
 # ----------------------------------------------------------------------------
