@@ -81,6 +81,7 @@ export PRE_CTS_TCL            = $(IRQD_BLOCK)/clock.tcl
 export POST_CTS_TCL           = $(IRQD_BLOCK)/post_cts.tcl
 export IRQD_FLOW_SDC          = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+export IRQD_SLICE_LATENCY     = $(SLICE_VIEWS)/irqd_slice_latency.txt
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------

@@ -48,6 +48,8 @@ add_pdn_connect -grid rams -layers {M4 M5}
 # Slices
 # ----------------------------------------------------------------------------
 # A slice routes up to M6 and has its supply pins on M6. The core grid's M7
-# straps run over it and are joined to those pins.
-define_pdn_grid -name slices -macro -cells irqd_slice -voltage_domains CORE -halo {0 0 0 0}
+# straps run over it and are joined to those pins. The halo keeps the M5
+# straps' ends off the slice pins at its edges, which the router could not
+# reach beside a strap foot in T4.
+define_pdn_grid -name slices -macro -cells irqd_slice -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}

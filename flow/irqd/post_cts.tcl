@@ -56,6 +56,44 @@ dict for {name arrival} [slice_clock_arrivals] {
 }
 
 # ----------------------------------------------------------------------------
+# Register tree delay
+# ----------------------------------------------------------------------------
+# The slices' registers see the edge at their clock pin plus the slice's own
+# insertion delay. Buffers go in series at the root of the top's register
+# tree until the registers' mean lies there too. In T4 the register tree came
+# 111 ps earlier with extracted wires than this estimate gave, and the slice
+# trunk 50 ps earlier, so the target lies later by the difference.
+set register_root_net    main_clk_regs
+set register_delay_cell  BUFx4_ASAP7_75t_R
+set extraction_allowance 60.0
+set register_window      10.0
+
+set root_net [$block findNet $register_root_net]
+if {$root_net eq "NULL"} {
+  utl::error FLW 945 "post_cts: no net $register_root_net from the tree builder"
+}
+set root_buffer [lindex [lmap iterm [$root_net getITerms] {
+  if {![$iterm isOutputSignal]} continue
+  $iterm getInst
+}] 0]
+set root_input [get_pins [$root_buffer getName]/A]
+set root_place [$root_buffer getLocation]
+
+set pin_mean [mean_of [dict values [slice_clock_arrivals]]]
+set register_target [expr {$pin_mean + [slice_latency slow] + $extraction_allowance}]
+for {set round 0} {$round < 40} {incr round} {
+  set gap [expr {$register_target - [mean_of [register_arrivals slow main_clk]]}]
+  if {$gap < $register_window} break
+  insert_buffer -buffer_cell $register_delay_cell -net [get_nets -of_objects $root_input] -load_pins $root_input \
+    -location [list [to_um [lindex $root_place 0]] [to_um [lindex $root_place 1]]] \
+    -buffer_name register_tree_delay -net_name register_tree_delay
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+utl::info FLW 946 [format "post_cts: %d delay buffers at the register tree root, registers at %.1f ps, target %.1f ps" \
+  $round [mean_of [register_arrivals slow main_clk]] $register_target]
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 repair_timing_helper

@@ -90,21 +90,47 @@ proc corner_arrival {pin corner clock} {
   return $arrival
 }
 
-# Spread of each clock at the top's own registers, clock gates left out, and
-# the arrival at every macro clock pin against the main_clk mean
+# Arrivals of a clock at the top's own registers, clock gates, SRAMs and
+# slices left out
+proc register_arrivals {corner clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set cell [[[$pin instance] cell] name]
+    if {[string match ICG* $cell] || [string match fakeram* $cell] || $cell eq "irqd_slice"} continue
+    set arrival [corner_arrival $pin $corner $clock]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  return $arrivals
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Insertion delay of the slice's own tree per corner, from its views
+proc slice_latency {corner} {
+  set file [open $::env(IRQD_SLICE_LATENCY)]
+  set latency ""
+  foreach line [split [read $file] \n] {
+    if {[lindex $line 0] eq "main_clk" && [lindex $line 1] eq $corner} { set latency [lindex $line 2] }
+  }
+  close $file
+  if {$latency eq ""} {
+    utl::error FLW 944 "no main_clk latency for corner $corner in $::env(IRQD_SLICE_LATENCY)"
+  }
+  return $latency
+}
+
+# Spread of each clock at the top's own registers, the arrival at every
+# macro clock pin against the main_clk mean, and where the slices' registers
+# see the edge
 proc top_clock_report {stage} {
   sta::worst_slack_cmd max
   foreach corner $::env(CORNERS) {
     set out [open $::env(IRQD_REPORT_DIR)/${stage}_clock_$corner.rpt w]
     puts $out "Clock arrival (ps), corner $corner"
     foreach clock {main_clk fabric_clk} {
-      set arrivals {}
-      foreach pin [all_registers -clock_pins -clock $clock] {
-        set cell [[[$pin instance] cell] name]
-        if {[string match ICG* $cell] || [string match fakeram* $cell] || $cell eq "irqd_slice"} continue
-        set arrival [corner_arrival $pin $corner $clock]
-        if {$arrival ne ""} { lappend arrivals $arrival }
-      }
+      set arrivals [register_arrivals $corner $clock]
       set early [tcl::mathfunc::min {*}$arrivals]
       set late  [tcl::mathfunc::max {*}$arrivals]
       set mean($clock) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -124,6 +150,14 @@ proc top_clock_report {stage} {
       } else {
         puts $out [format "%-32s %10.1f %10.1f" [get_full_name $pin] $arrival [expr {$arrival - $mean(main_clk)}]]
       }
+    }
+    set latency [slice_latency $corner]
+    puts $out ""
+    puts $out [format "%-32s %10.1f" "slice insertion delay" $latency]
+    puts $out [format "%-32s %10s %10s" "Slice registers" Arrival "From mean"]
+    foreach pin [get_pins u_slice*/main_clk] {
+      set arrival [expr {[corner_arrival $pin $corner main_clk] + $latency}]
+      puts $out [format "%-32s %10.1f %10.1f" [get_full_name [$pin instance]] $arrival [expr {$arrival - $mean(main_clk)}]]
     }
     close $out
   }

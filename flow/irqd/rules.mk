@@ -34,7 +34,7 @@ top_after = $(if $(TOP_STAGE_ONLY),,$(1))
 COMMON_MK    = flow/lib/common.mk
 TOP_MK       = flow/irqd/config.mk
 TOP_SETTINGS = $(COMMON_MK)@Machine $(COMMON_MK)@Corners $(COMMON_MK)@Repair $(TOP_MK)@Sources $(TOP_MK)@Macros
-TOP_SLICE    = $(TOP_VIEWS)/irqd_slice_slow.lib $(TOP_VIEWS)/irqd_slice_fast.lib
+TOP_SLICE    = $(TOP_VIEWS)/irqd_slice_slow.lib $(TOP_VIEWS)/irqd_slice_fast.lib $(TOP_VIEWS)/irqd_slice_latency.txt
 TOP_SDC      = flow/irqd/flow.sdc constraints/irqd.func.sdc
 TOP_RTL      = designs/irqd.json \
                $(filter-out rtl/slice/% rtl/irqd_slice_pkg.sv models/%, \
@@ -49,7 +49,7 @@ TOP_GPL_IN   = $(TOP_SETTINGS) $(COMMON_MK)@Placement $(TOP_MK)@Placement $(TOP_
                flow/lib/check_gpl.tcl
 TOP_PLACE_IN = $(TOP_SETTINGS) $(COMMON_MK)@Placement $(TOP_MK)@Placement $(TOP_BUILD)/3_3_place_gp.odb \
                flow/lib/global_connect.tcl flow/irqd/post_place.tcl flow/lib/report_sram_paths.tcl
-TOP_CTS_IN   = $(TOP_SETTINGS) $(TOP_MK)@CTS $(TOP_BUILD)/3_place.odb flow/irqd/clock.tcl \
+TOP_CTS_IN   = $(TOP_SETTINGS) $(TOP_MK)@CTS $(TOP_BUILD)/3_place.odb $(TOP_SLICE) flow/irqd/clock.tcl \
                flow/lib/macro_clocks.tcl flow/irqd/post_cts.tcl flow/irqd/reports.tcl flow/irqd/setup.tcl \
                flow/lib/report_sram_paths.tcl
 TOP_GRT_IN   = $(TOP_SETTINGS) $(TOP_MK)@Routing $(TOP_BUILD)/4_cts.odb flow/irqd/post_grt.tcl \
@@ -111,7 +111,7 @@ top-eco: $(call top_after,top-route)
 	             EXTRACT_ODB=$(TOP_BUILD)/5_2_route.odb EXTRACT_SPEF=$(TOP_BUILD)/5_2_route.spef && \
 	           $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco \
 	             ECO_ODB=$(TOP_BUILD)/5_2_route.odb ECO_SPEF=$(TOP_BUILD)/5_2_route.spef \
-	             ECO_OUT=$(TOP_BUILD)/5_2_eco.odb"
+	             ECO_OUT=$(TOP_BUILD)/5_2_eco.odb ECO_LOG=$(TOP_WORK)/logs/asap7/irqd/base/5_2_eco.log"
 
 # ORFS fills 5_2_route.odb, which the repaired database replaces first
 top-fill: $(call top_after,top-eco)
@@ -137,14 +137,18 @@ top-image:
 	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$(TOP_BUILD)/irqd_routed.png
 
 # ----------------------------------------------------------------------------
-# Flat timing of both levels, from their sign-off runs
+# Flat timing of both levels
 # ----------------------------------------------------------------------------
-FLAT_TOP   ?= $(abspath $(BUILD))/signoff/irqd
-FLAT_SLICE ?= $(abspath $(BUILD))/signoff/irqd_slice
+# FLAT_TOP and FLAT_SLICE each name a sign-off run folder or a flow build
+# folder with 6_final.v and 6_final.spef.
+FLAT_TOP     ?= $(abspath $(BUILD))/signoff/irqd
+FLAT_SLICE   ?= $(abspath $(BUILD))/signoff/irqd_slice
+FLAT_OUT     ?= $(TOP_BUILD)/flat
+FLAT_THREADS ?= 2
 
 top-flat:
-	FLAT_TOP=$(FLAT_TOP) FLAT_SLICE=$(FLAT_SLICE) FLAT_OUT=$(TOP_BUILD)/flat \
-	  sta -no_splash -exit scripts/flat_timing.tcl
+	FLAT_TOP=$(abspath $(FLAT_TOP)) FLAT_SLICE=$(abspath $(FLAT_SLICE)) FLAT_OUT=$(abspath $(FLAT_OUT)) \
+	  FLAT_THREADS=$(FLAT_THREADS) sta -no_splash -exit scripts/flat_timing.tcl
 
 # ----------------------------------------------------------------------------
 # Constraints and taps of the placed top, as CI runs them
