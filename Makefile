@@ -47,13 +47,14 @@ test-xprop:
 # Each takes its netlists from the build folder's final results by default.
 # Give SLICE_NETLIST, TOP_NETLIST (Verilog) or SLICE_ODB, TOP_ODB (database)
 # to run on another stage.
-.PHONY: test-scan test-scan-slice test-scan-top test-bist test-bist-rtl test-bist-netlist
+.PHONY: test-scan test-scan-slice test-scan-top test-scan-case test-bist test-bist-rtl test-bist-netlist \
+        test-bist-case
 
 SCAN_SLICE_ARGS = $(if $(SLICE_NETLIST),--slice-netlist $(SLICE_NETLIST)) $(if $(SLICE_ODB),--slice-odb $(SLICE_ODB))
 SCAN_TOP_ARGS   = $(if $(TOP_NETLIST),--top-netlist $(TOP_NETLIST)) $(if $(TOP_ODB),--top-odb $(TOP_ODB))
 BIST_FAULT     ?= 13:37:100:0
 
-test-scan: test-scan-slice test-scan-top
+test-scan: test-scan-slice test-scan-top test-scan-case
 
 test-scan-slice:
 	BUILD_DIR=$(BUILD)/scan/slice bash tests/scan/run.sh --level slice $(SCAN_SLICE_ARGS)
@@ -61,16 +62,25 @@ test-scan-slice:
 test-scan-top:
 	BUILD_DIR=$(BUILD)/scan/top bash tests/scan/run.sh --level top $(SCAN_SLICE_ARGS) $(SCAN_TOP_ARGS)
 
-test-bist: test-bist-rtl test-bist-netlist
+test-bist: test-bist-rtl test-bist-netlist test-bist-case
 
 test-bist-rtl:
 	BUILD_DIR=$(BUILD)/bist/rtl bash tests/bist/run.sh
-	BUILD_DIR=$(BUILD)/bist/rtl.fault bash tests/bist/run.sh --fault $(BIST_FAULT) --start register
+	BUILD_DIR=$(BUILD)/bist/rtl.fault bash tests/bist/run.sh --fault $(BIST_FAULT) --start register \
+	  --reuse $(BUILD)/bist/rtl
 
 test-bist-netlist:
 	BUILD_DIR=$(BUILD)/bist/netlist bash tests/bist/run.sh --final $(SCAN_SLICE_ARGS) $(SCAN_TOP_ARGS)
 	BUILD_DIR=$(BUILD)/bist/netlist.fault bash tests/bist/run.sh --final $(SCAN_SLICE_ARGS) $(SCAN_TOP_ARGS) \
-	  --fault $(BIST_FAULT) --start register
+	  --fault $(BIST_FAULT) --start register --reuse $(BUILD)/bist/netlist
+
+# Bad inputs, which must fail: a slice netlist copy with one scan input tied
+# low, and an RTL run with a stuck bit that the bench is not told about
+test-scan-case:
+	BUILD_DIR=$(BUILD)/cases/scan bash tests/cases/scan/run.sh $(SCAN_SLICE_ARGS)
+
+test-bist-case:
+	BUILD_DIR=$(BUILD)/cases/bist bash tests/cases/bist/run.sh --reuse $(BUILD)/bist/rtl
 
 # ----------------------------------------------------------------------------
 # Full rebuild and sign-off of both levels, run outside CI

@@ -10,13 +10,13 @@ import sys
 
 FAULT = """
   // Stuck bit, armed by plusargs when the instance path ends in +fault_instance
-  string              fault_instance;
-  reg                 fault_armed = 1'b0;
-  reg   [{high}:0]    fault_mask  = '0;
-  integer             fault_address;
-  integer             fault_bit;
-  integer             fault_value;
-  string              fault_here;
+  string              stuck_instance;
+  reg                 stuck_armed = 1'b0;
+  reg   [{high}:0]    stuck_mask  = '0;
+  integer             stuck_address;
+  integer             stuck_bit;
+  integer             stuck_value;
+  string              stuck_here;
 
   function automatic string plain_path(input string path);
     string result;
@@ -28,22 +28,26 @@ FAULT = """
   endfunction
 
   initial begin
-    fault_here = plain_path($sformatf("%m"));
-    if ($value$plusargs("fault_instance=%s", fault_instance)
-        && fault_here.len() >= fault_instance.len()
-        && fault_here.substr(fault_here.len() - fault_instance.len(), fault_here.len() - 1) == fault_instance) begin
-      if (!$value$plusargs("fault_address=%d", fault_address)) fault_address = 0;
-      if (!$value$plusargs("fault_bit=%d", fault_bit)) fault_bit = 0;
-      if (!$value$plusargs("fault_value=%d", fault_value)) fault_value = 0;
-      fault_mask[fault_bit] = 1'b1;
-      fault_armed = 1'b1;
-      $display("fault armed: %s address %0d bit %0d stuck at %0d", fault_here, fault_address, fault_bit,
-               fault_value);
+    stuck_here = plain_path($sformatf("%m"));
+    if ($value$plusargs("fault_instance=%s", stuck_instance)
+        && stuck_here.len() >= stuck_instance.len()
+        && stuck_here.substr(stuck_here.len() - stuck_instance.len(), stuck_here.len() - 1) == stuck_instance) begin
+      if (!$value$plusargs("fault_address=%d", stuck_address)) stuck_address = 0;
+      if (!$value$plusargs("fault_bit=%d", stuck_bit)) stuck_bit = 0;
+      if (!$value$plusargs("fault_value=%d", stuck_value)) stuck_value = 0;
+      stuck_mask[stuck_bit] = 1'b1;
+      stuck_armed = 1'b1;
+      $display("fault armed: %s address %0d bit %0d stuck at %0d", stuck_here, stuck_address, stuck_bit,
+               stuck_value);
     end
   end
 """
 
-READ = "rd_out <= (fault_armed && addr_in == fault_address) ? ((mem[addr_in] & ~fault_mask) | (fault_value[0] ? fault_mask : '0)) : mem[addr_in];"
+# The read is either the plain array or the model's own read_word(), which
+# applies the stuck bits of +sram_faultN. The copy's fault goes on top of it.
+READ = re.compile(r"rd_out <= (mem\[addr_in\]|read_word\(addr_in\));")
+FAULTY_READ = ("rd_out <= (stuck_armed && addr_in == stuck_address) ? "
+               "(({word} & ~stuck_mask) | (stuck_value[0] ? stuck_mask : '0)) : {word};")
 
 
 def main():
@@ -57,11 +61,12 @@ def main():
         with open(path) as handle:
             text = handle.read()
         memory = re.search(r"^\s*reg\s*\[(\d+):0\]\s*mem\s*\[[^\]]*\]\s*;\s*$", text, re.M)
-        if not memory or text.count("rd_out <= mem[addr_in];") != 1:
+        reads = READ.findall(text)
+        if not memory or len(reads) != 1:
             print(f"fault models: {path} does not have the expected memory and read")
             return 1
         text = text[:memory.end()] + "\n" + FAULT.format(high=memory.group(1)) + text[memory.end():]
-        text = text.replace("rd_out <= mem[addr_in];", READ)
+        text = READ.sub(lambda match: FAULTY_READ.format(word=match.group(1)), text)
         with open(os.path.join(args.out, os.path.basename(path)), "w") as handle:
             handle.write(text)
     print(f"fault models: {len(args.models)} copies in {args.out}")

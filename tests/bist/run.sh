@@ -18,6 +18,7 @@ expect=""
 start=port
 sim=verilator
 build=${BUILD_DIR:-}
+reuse=""
 limit=1800
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 jobs=${JOBS:-2}
@@ -35,6 +36,7 @@ while [ $# -gt 0 ]; do
     --start)         start=$2; shift 2 ;;
     --sim)           sim=$2; shift 2 ;;
     --build)         build=$2; shift 2 ;;
+    --reuse)         reuse=$2; shift 2 ;;
     --time-limit)    limit=$2; shift 2 ;;
     *) echo "bist: unknown option $1"; echo "BIST FAIL"; exit 2 ;;
   esac
@@ -53,6 +55,7 @@ slice_netlist=$(absolute "$slice_netlist")
 slice_odb=$(absolute "$slice_odb")
 build=$(absolute "$build")
 [ -n "$build" ] || build=$root/build/bist
+reuse=$(absolute "$reuse")
 
 fail() {
   echo "bist: $1"
@@ -70,10 +73,9 @@ build=$(cd "$build" && pwd)
 from_odb() {
   local written=$build/$1.$(basename "$2" .odb).v
   [ -f "$2" ] || fail "no database $2"
-  echo "read_db $2
-write_verilog $written" > "$build/$1.write.tcl"
-  if ! timeout 600 openroad -no_init -no_splash -threads 1 -exit "$build/$1.write.tcl" \
-       > "$build/$1.write.log" 2>&1 || [ ! -s "$written" ]; then
+  rm -f "$written"
+  if ! NETLIST_ODB=$2 NETLIST_VERILOG=$written timeout 600 openroad -no_init -no_splash -threads 1 \
+       -exit tests/scan/write_netlist.tcl > "$build/$1.write.log" 2>&1 || [ ! -s "$written" ]; then
     fail "could not write the netlist of $2, see $build/$1.write.log"
   fi
   echo "$written"
@@ -152,27 +154,45 @@ if [ -n "$fault" ]; then
   [ -z "$expect" ] && expect=$index:$address
   echo "bist: macro $index ($instance), address $address, bit $bit stuck at $value"
 fi
-if [ -n "$expect" ]; then
-  plusargs="$plusargs +expect_index=${expect%%:*} +expect_address=${expect##*:}"
-fi
+# --expect none holds every macro to a pass, also with a fault
+case "$expect" in
+  ""|none) ;;
+  *:*) plusargs="$plusargs +expect_index=${expect%%:*} +expect_address=${expect##*:}" ;;
+  *) fail "--expect takes INDEX:ADDRESS or none" ;;
+esac
 
 # ----------------------------------------------------------------------------
 # Build and run
 # ----------------------------------------------------------------------------
 sources="$sources $build/models/*.v tests/bist/irqd_bist_tb.sv"
-if [ "$sim" = verilator ]; then
+
+# The fault copies are armed by plusargs, so a clean and a faulty run of one
+# design share a simulator. --reuse takes it from another build folder when
+# the checksums of every source match, and builds anew otherwise.
+stamp=$({ echo "$sim"; md5sum $sources | cut -d' ' -f1; } | md5sum | cut -d' ' -f1)
+rm -f "$build/build.stamp"
+if [ -n "$reuse" ] && [ "$(cat "$reuse/build.stamp" 2>/dev/null)" = "$stamp" ]; then
+  echo "bist: simulator of $reuse, built from the same sources"
+  if [ "$sim" = verilator ]; then
+    command="$reuse/obj/bist"
+  else
+    command="vvp -n $reuse/bist.vvp"
+  fi
+elif [ "$sim" = verilator ]; then
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "$jobs" \
        --top-module irqd_bist_tb --Mdir "$build/obj" -o bist $sources > "$build/build.log" 2>&1; then
     grep -m5 "%Error" "$build/build.log"
     fail "build failed, see $build/build.log"
   fi
   command="$build/obj/bist"
+  echo "$stamp" > "$build/build.stamp"
 elif [ "$sim" = icarus ]; then
   if ! iverilog -g2012 -o "$build/bist.vvp" -s irqd_bist_tb $sources > "$build/build.log" 2>&1; then
     grep -m5 -i error "$build/build.log"
     fail "build failed, see $build/build.log"
   fi
   command="vvp -n $build/bist.vvp"
+  echo "$stamp" > "$build/build.stamp"
 else
   fail "simulator must be verilator or icarus"
 fi
@@ -204,10 +224,13 @@ echo "BIST PASS"
 #                                                       in build/
 #   A netlist is written from its database when only --top-odb or
 #   --slice-odb is given. --start register starts the run by BIST_CONTROL.
+#   --reuse DIR runs the simulator built in DIR when its sources match.
 #
 #   The SRAM models are copied into the build folder, each with a stuck bit
 #   that plusargs arm in exactly one instance. A run with a fault passes only
 #   when that macro, and no other, reports a failure at the stated address.
-#   Seen to fail on bad input: --fault 13:37:100:0 with the expectation
-#   moved to another macro (--expect 12:37) fails at both macros, and
-#   --time-limit 0.3 stops the run with "simulation stopped".
+#   Seen to fail on bad input: --fault 13:37:100:0 --expect none fails at
+#   macro 13 and on STATUS bist_fail (tests/cases/bist/run.sh), the same
+#   fault with the expectation moved to another macro (--expect 12:37)
+#   fails at both macros, and --time-limit 0.3 stops the run with
+#   "simulation stopped".

@@ -95,10 +95,9 @@ netlist() {
   fi
   [ -f "$odb" ] || fail "no netlist or database for $name ($odb)"
   local written=$build/$name.$(basename "$odb" .odb).v
-  echo "read_db $odb
-write_verilog $written" > "$build/$name.write.tcl"
-  if ! timeout 600 openroad -no_init -no_splash -threads 1 -exit "$build/$name.write.tcl" \
-       > "$build/$name.write.log" 2>&1 || [ ! -s "$written" ]; then
+  rm -f "$written"
+  if ! NETLIST_ODB=$odb NETLIST_VERILOG=$written timeout 600 openroad -no_init -no_splash -threads 1 \
+       -exit tests/scan/write_netlist.tcl > "$build/$name.write.log" 2>&1 || [ ! -s "$written" ]; then
     fail "could not write the netlist of $odb, see $build/$name.write.log"
   fi
   echo "$written"
@@ -210,14 +209,16 @@ echo "SCAN PASS"
 # ----------------------------------------------------------------------------
 #   tests/scan/run.sh --level slice --slice-odb DIR/3_place.odb
 #   tests/scan/run.sh --level top --slice-netlist S.v --top-netlist T.v
-#   A netlist is written from its database when only the database is given.
+#   A netlist is written from its database when only the database is given,
+#   without fill, tap and decap cells (tests/scan/write_netlist.tcl).
 #   --sim verilator builds with Verilator instead of Icarus.
 #
 #   Seen to fail on bad input:
 #   - one scan net cut in a copy of the slice netlist (the SI pin of the
-#     100th flop of chain 3 tied to 1'b0): the trace stops with "chain from
-#     scan_in[3] breaks", and the simulation against the good netlist's
-#     chain table (--expect FILE) fails chain 3 with "no length fits";
+#     100th flop of chain 3 tied to 1'b0, tests/cases/scan/run.sh): the
+#     trace stops with "chain from scan_in[3] breaks", and the simulation
+#     against the good netlist's chain table (--expect FILE) fails chain 3
+#     with "no length fits";
 #   - a wrong length (--length-offset 1): every chain fails with
 #     "shifts as N flops";
 #   - --time-limit 5: "simulation stopped after 5 s";
