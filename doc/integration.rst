@@ -15,24 +15,27 @@ which are specified in *Ports and registers*, section 2. The slice views are
 handed over as well, because the chip's test integration and its flat timing
 need them.
 
-Table 1.1 lists the hand-off views. None of them has been built yet. Each is
-to be built by make from a clean checkout once its level has been routed.
+Table 1.1 lists the hand-off views. Those built by make come from a clean
+checkout with the targets named. The routed runs behind them are listed in
+the run table.
 
-============================ =========== ================================================== ==============
+============================ =========== ================================================== ==========================
 View                         Level       Form                                               State
-============================ =========== ================================================== ==============
-abstract                     irqd_slice  LEF, obstructing M1 to M6 over the outline         not built
-timing model                 irqd_slice  Liberty, one file for each corner (slow, fast,     not built
-                                         typical)
-port budgets                 irqd_slice  *Port budgets*, and the slice's SDC for each mode  not built
-assembled layout             irqd        GDS with the four slices merged                    not built
+============================ =========== ================================================== ==========================
+abstract                     irqd_slice  LEF, obstructing M1 to M6 over the outline         ``make slice-views``
+timing model                 irqd_slice  Liberty, one file for each corner (slow, fast,     ``make slice-views``, one
+                                         typical), and the insertion delay at each corner   session a corner
+port budgets                 irqd_slice  *Port budgets*, and the slice's SDC for each mode  in the repository
+assembled layout             irqd        GDS with the four slices merged                    ``make top-final``
 abstract and timing model    irqd        LEF, and Liberty for each corner                   not built
-BIST and scan port map       irqd        test port signals, chain numbers and clocks, macro not built
+BIST and scan port map       irqd        test port signals, chain numbers and clocks, macro *Test integration*
                                          indices
-netlist                      both        Verilog                                            not built
-parasitics                   both        SPEF for each corner                               not built
-constraints                  both        SDC for func, shift and bist                       not built
-============================ =========== ================================================== ==============
+netlist                      both        Verilog                                            ``make slice-final``,
+                                                                                            ``make top-final``
+parasitics                   both        SPEF, one extraction that serves every corner      ``make slice-final``,
+                                                                                            ``make top-final``
+constraints                  both        SDC for func, shift and bist                       in the repository
+============================ =========== ================================================== ==========================
 
 Every figure that rests on the SRAMs' Liberty, which has a typical view only,
 is an estimate, and so is every view timed with it.

@@ -102,8 +102,10 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
 # their cells, so their old wires would stay. Only resizing and new buffers
 # are allowed here, which the wire clean-up below can follow. repair_design
 # warns that the parasitics are not its own estimate (EST-0027) and works.
-if {$electrical > 0} {
-  repair_design -verbose
+# On the top, repair_design stopped on a net whose global route it could not
+# rebuild (RSZ-0074). The misses it leaves are reported by the final stage.
+if {$electrical > 0 && [catch {repair_design -verbose} message]} {
+  utl::warn FLW 947 "eco: repair_design stopped, slew and capacitance left as they are: $message"
 }
 if {[sta::worst_slack -corner slow -max] < 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \

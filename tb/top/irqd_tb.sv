@@ -24,6 +24,11 @@ module irqd_tb;
     forever #(main_period / 2.0 * 1ns) main_clk = ~main_clk;
   end
 
+  // Assertions in the design stay off until reset has acted. A gate-level run
+  // starts from random flop values, which can break them in the first cycles.
+  initial
+    $assertoff;
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     fabric_phase = 0.05 + 0.1 * (seed % 19);
@@ -494,6 +499,7 @@ module irqd_tb;
     fabric_rst_n = 1'b0;
     #(25.0ns);
     u_scoreboard.checking = 1;
+    $asserton;
     #((5.0 + 0.37 * (seed % 7)) * 1ns);
     main_rst_n = 1'b1;
     #((0.9 + 0.23 * (seed % 5)) * 1ns);
@@ -540,8 +546,16 @@ module irqd_tb;
     endcase
   endfunction
 
-  // Random IDs above the wired lines, each behind its own translation entry
-  task automatic program_message_set(input int count, input int spread, input int first_index);
+  function automatic int message_level(input int level, input bit bit_one_clear);
+    if (bit_one_clear)
+      return level == 2 ? 1 : level & ~2;
+    return level;
+  endfunction
+
+  // Random IDs above the wired lines, each behind its own translation entry.
+  // With bit_one_clear, every priority has bit 1 at zero.
+  task automatic program_message_set(input int count, input int spread, input int first_index,
+                                     input bit bit_one_clear = 0);
     int id;
     int used [2048];
     message_ids.delete();
@@ -555,7 +569,8 @@ module irqd_tb;
       used[id] = 1;
       message_ids.push_back(id);
       message_index.push_back((first_index + k * 5) % TRANSLATION_ENTRIES);
-      program_config(id, $urandom_range(120, 1), $urandom_range(1, 0), 1, 0, pick_core(spread));
+      program_config(id, message_level($urandom_range(120, 1), bit_one_clear), $urandom_range(1, 0), 1, 0,
+                     pick_core(spread));
       program_translation(message_index[k], id);
     end
   endtask
@@ -1723,8 +1738,9 @@ module irqd_tb;
         report($sformatf("private %0d of core %0d delivered %0d times", 9 + core % 16, core,
                          private_activations_of(core, 9 + core % 16, mark)));
 
-    // messages to slice 3 while its cores end together
-    program_message_set(96, 3, 320);
+    // messages to slice 3 while its cores end together, with bit 1 of every
+    // priority at zero so that a queue bit stuck at one shows in the ACTIVATE
+    program_message_set(96, 3, 320, 1);
     for (int core = 48; core < 64; core++)
       make_busy(core);
     u_source.gap_min = 0;
@@ -1739,12 +1755,68 @@ module irqd_tb;
     join
     drain(20000);
 
+    private_burst();
+
     // blockers at priority 100, running and then unacknowledged, each with a
     // less urgent ID waiting behind them
     for (int core = 0; core < 64; core++)
       program_config(blocker(core), 100, 0, 1, 0, core);
     hold_low(259, 0);
     hold_low(512, 1);
+  endtask
+
+  // Slice 3's private engine serves TAKEs ahead of the top's private updates.
+  // Once released, the slice's cores take four waiting private IDs each with
+  // short ENDs, so the second PRIVATE write from the top holds the update
+  // queue while the messages behind it fill the queue.
+  task automatic private_burst();
+    int mark;
+    for (int core = 48; core < 64; core++) begin
+      make_busy(core);
+      for (int word = 0; word < 4; word++)
+        program_private(core, 4 * word + 2, 3 + word, 0, 1);
+    end
+    for (int core = 48; core < 64; core++)
+      for (int word = 0; word < 4; word++) begin
+        cluster_send(core, make_flit(FLIT_PRIVATE_SET, core % 16, 1, 4 * word + 2, 0));
+        main_cycles(2);
+      end
+    main_cycles(100);
+
+    mark = u_scoreboard.cycle;
+    fork
+      flood(600);
+      // release
+      begin
+        main_cycles(100);
+        for (int core = 48; core < 64; core++) begin
+          set_end_delay(core, 2);
+          hold_end(core, 0);
+        end
+      end
+      // private accesses, the first started just before the release
+      begin
+        logic [31:0] data;
+        main_cycles(90);
+        program_private(52, 29, 40, 1, 1);
+        program_private(53, 29, 44, 0, 1);
+        read_register(REG_PRIVATE + 18'(4 * (54 * 32 + 29)), data);
+        program_private(55, 29, 48, 1, 0);
+      end
+    join
+    drain(20000);
+    for (int core = 48; core < 64; core++)
+      set_end_delay(core, 16);
+
+    for (int core = 48; core < 64; core++)
+      for (int word = 0; word < 4; word++)
+        if (private_activations_of(core, 4 * word + 2, mark) != 1)
+          report($sformatf("private %0d of core %0d delivered %0d times in the burst", 4 * word + 2, core,
+                           private_activations_of(core, 4 * word + 2, mark)));
+    for (int core = 52; core < 56; core++) begin
+      logic [31:0] data;
+      read_register(REG_PRIVATE + 18'(4 * (core * 32 + 29)), data);
+    end
   endtask
 
   task automatic hold_low(input int first_id, input bit unacknowledged);
