@@ -109,20 +109,19 @@ k below 32 belongs to slice ``k / 8`` (instance ``u_slice0`` to
 ======== ============== ============= ========== ============ ======= =========
 Chain    Level          Slice port    Clock      Flops        Inverts Limit
 ======== ============== ============= ========== ============ ======= =========
-0 to 7   u_slice0       0 to 7        main_clk   2 + 668 + 2  no      1,000
-8 to 15  u_slice1       0 to 7        main_clk   2 + 668 + 2  no      1,000
-16 to 23 u_slice2       0 to 7        main_clk   2 + 668 + 2  no      1,000
-24 to 31 u_slice3       0 to 7        main_clk   2 + 668 + 2  no      1,000
+0 to 7   u_slice0       0 to 7        main_clk   2 + 584 + 2  no      1,000
+8 to 15  u_slice1       0 to 7        main_clk   2 + 584 + 2  no      1,000
+16 to 23 u_slice2       0 to 7        main_clk   2 + 584 + 2  no      1,000
+24 to 31 u_slice3       0 to 7        main_clk   2 + 584 + 2  no      1,000
 32       top            ..            main_clk   496          no      1,000
 33 to 38 top            ..            main_clk   497          yes     1,000
 39       top            ..            fabric_clk 463          yes     1,000
 ======== ============== ============= ========== ============ ======= =========
 
 The counts were traced by ``tests/scan/run.sh`` in the routed netlists
-(``6_final``) of both levels. The slice holds 5,344 scan flops in 8 chains of
-668, and the top 3,941 scan flops in its own 8 chains. The counts follow the
-RTL until it is frozen (placed netlists of later sources gave slice chains of
-584), and the script gives them again for any netlist.
+(``6_final``) of both levels, slice run R4 and top run T5. The slice holds
+4,672 scan flops in 8 chains of 584, and the top holds 3,941 scan flops in its
+own 8 chains. The script gives the counts again for any netlist.
 
 3 Memory BIST
 =============
@@ -236,30 +235,20 @@ results.
 ============================================= ============================== ===========================
 Run                                           Netlists                       Result
 ============================================= ============================== ===========================
-scan shift, slice, 8 chains                   slice 6_final                  8 chains of 668, SCAN PASS
-scan shift, top, 40 chains                    top 6_final, slice 6_final     40 chains, SCAN PASS
-scan shift, slice, 8 chains                   slice 3_place (later sources)  8 chains of 584, SCAN PASS
-scan shift, top, 40 chains                    top 3_place, slice 3_place     40 chains, SCAN PASS
-                                              (later sources)
-scan shift, top, 40 chains                    top 4_cts, slice 5_1_grt       40 chains, SCAN PASS
+scan shift, slice, 8 chains                   slice 6_final (R4)             8 chains of 584, SCAN PASS
+scan shift, top, 40 chains                    top 6_final (T5), slice        40 chains, SCAN PASS
+                                              6_final (R4)
+scan shift, slice copy with the SI pin of     slice 6_final (R4), one pin    chain 3 breaks, SCAN FAIL
+flop 100 of chain 3 tied low                  tied low
 BIST, started on test_bist_start              RTL                            19 of 19 pass
 BIST, stuck bit in index 13 at address 37,    RTL                            index 13 fails at 37, the
 started by BIST_CONTROL                                                      rest pass
-BIST, started on test_bist_start              top and slice 1_2_yosys        19 of 19 pass
-BIST, started on test_bist_start              top 3_place, slice 3_place     19 of 19 pass
-BIST, stuck bit in index 13 at address 37,    top 3_place, slice 3_place     index 13 fails at 37, the
-started by BIST_CONTROL                                                      rest pass
-BIST, stuck-at-1 bit in index 2 at address    top 3_place, slice 3_place     index 2 fails at 1,234, the
-1,234                                                                        rest pass
-BIST, started on test_bist_start              top 3_place, slice RTL         19 of 19 pass
-BIST, started on test_bist_start              top 4_cts, slice 5_1_grt       19 of 19 pass
-BIST, stuck bit in index 18 at address 100,   top 4_cts, slice 5_1_grt       index 18 fails at 100, the
-started by BIST_CONTROL                                                      rest pass
-BIST, stuck bit in index 1 at address 200     top 4_cts, slice 5_1_grt       index 1 fails at 200, the
-                                                                             rest pass
-BIST, started on test_bist_start              top 6_final, slice 6_final     19 of 19 pass
-BIST, stuck bit in index 13 at address 37,    top 6_final, slice 6_final     index 13 fails at 37, the
-started by BIST_CONTROL                                                      rest pass
+BIST, started on test_bist_start              top 6_final (T5), slice        19 of 19 pass
+                                              6_final (R4)
+BIST, stuck bit in index 13 at address 37,    top 6_final (T5), slice        index 13 fails at 37, the
+started by BIST_CONTROL                       6_final (R4)                   rest pass
+BIST, stuck bit in index 13 at address 37,    RTL                            index 13 fails at 37,
+every macro expected to pass                                                 BIST FAIL
 ============================================= ============================== ===========================
 
 Each scan run shifts a random pattern 200 bits longer than the longest chain
@@ -267,3 +256,11 @@ through all chains at once and compares every bit that comes out after the
 chain's length. The BIST runs read every result both on the test port and in
 BIST_RESULT. A run with a stuck bit passes only when that macro alone fails,
 at the address of the fault.
+
+Each check is also run on a bad input, which it must fail. ``make
+test-scan-case`` ties one scan input of a copy of the slice netlist low, and
+``make test-bist-case`` runs BIST with a stuck bit that the testbench is not
+told about. Both are part of ``make test-scan`` and ``make test-bist``, which
+took 14 minutes together on the routed netlists of R4 and T5. BIST takes
+20,679 main_clk cycles (24.32 us) from start to test_bist_done on RTL and on
+the netlists alike. Scan capture and ATPG have not been run.

@@ -60,6 +60,46 @@ Hold WNS, fast (ps)         +8.4       +8.4
 Cell area (um2)             5,285.8    5,285.8
 =========================== ========== ==========
 
-The sign-off run on R4 is given in the run table. The in-session retry after
-DRT-1231 stays in the ECO script for stages that need new cells, but it has
+The first full sign-off run on R4 (with ``--record``) failed only because the
+three pending rows of the R3 misses (setup in the func and bist modes, and
+the record) had nothing left under them. With the rows removed, the second
+full run ended as follows, with setup +13.1 ps and hold +7.5 ps::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  grid         7 of 7 items passed, 35 s
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  structure    7 of 7 items passed, 42 s
+    PASS  design       14 of 14 items passed, 66 s
+    PASS  lvs          7 of 7 items passed, 129 s
+    PASS  equiv        6 of 6 items passed, 221 s
+    PASS  crossings    4 of 4 items passed, 318 s
+    PASS  power        3 of 3 items passed, 501 s
+    PASS  parasitics   3 of 3 items passed, 525 s
+    PASS  electrical   19 of 19 items passed, 526 s
+    PASS  slack        54 of 54 items passed, 526 s
+    PASS  corners      14 of 14 items passed, 526 s
+    PASS  coverage     3 of 3 items passed, 555 s
+    PASS  routing      5 of 5 items passed, 598 s
+    PASS  ir           2 of 2 items passed, 662 s
+    PASS  macros       15 of 15 items passed, 664 s
+    PASS  bench        14 of 14 items passed, 670 s
+    PASS  exceptions   3 of 3 items passed, 765 s
+    PASS  constrained  26 of 26 items passed, 765 s
+    PASS  clocks       15 of 15 items passed, 765 s
+    PASS  sdc          29 of 29 items passed, 765 s
+    PASS  gatesim      22 of 22 items passed, 798 s
+    PASS  rtl          6 of 6 items passed, 834 s
+    PASS  drc          3 of 3 items passed, 838 s
+    PASS  mutants      2 of 2 items passed, 960 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS irqd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The in-session retry after DRT-1231 stays in the ECO script for stages that need new cells, but it has
 only been seen to end with the 131 violations above.
