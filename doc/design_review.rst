@@ -108,8 +108,8 @@ runs are named in the run table of ``runs/``.
 No  Result
 === ===================================================================================
 1   slice bench directed CLEAR of a set bit passes on the whole-word models;
-    ``make test-bist`` passes on the RTL and on the routed netlists of R1 and T3
-    (older RTL), and finds a stuck bit put into one macro model at its address
+    ``make test-bist`` passes on the RTL and on the routed netlists of R4 and
+    T5, and finds a stuck bit put into one macro model at its address
 2   slice bench stream to one core with a pending winner passes (``+test=directed``)
 3   protocol and pipeline models find no error; their four counterexamples are
     directed tests (slice ``+test=merge`` and ``+test=collide``, top
@@ -123,8 +123,8 @@ No  Result
 9   top bench ``+test=config_race`` passes
 10  slice bench ``+test=private`` passes, with a private latency of 8 cycles
 11  met at placement: slice slow-corner WNS +43.0 ps (run P6) and +53.2 ps on the
-    derived outline (R3); routed WNS +21.0 ps on the earlier netlist (R1). The
-    SRAM paths with their collars all have positive slack (record R1)
+    derived outline (R3); routed and signed off at +13.1 ps (R4). The SRAM
+    paths with their collars all have positive slack (``make slice-sram-paths``)
 12  top bench ``+test=retarget`` (retarget to another slice) passes
 13  top bench ``+test=wired`` passes
 14  still open: ``+test=saturate`` measures 570 updates per 1,000 cycles with every
@@ -133,8 +133,10 @@ No  Result
 15  pipeline model shows the counterexample with a TAKE between the slots and no
     error with the follow-on directly after; slice bench ``+test=merge`` passes
 16  slice bench ``+test=bist`` and top bench ``+test=bist`` pass
-17  budgets are in the slice constraints and configuration; the slice's
-    sign-off runs R1 and R3 pass their clock and constraint checks with them,
-    and R3 misses setup by 45.0 ps inside the slice; flat timing across both
-    levels has no result yet (``make top-flat`` stopped on missing parasitics)
+17  budgets are in the slice constraints and configuration, and the slice
+    signs off with them (R4). Flat timing of T5 with R4 (``make top-flat``)
+    gives setup +15.0 ps and hold -3.7 ps at the slow corner, and hold -38.0 ps
+    at the fast corner, all on paths across the slice boundary; flat timing counts the
+    slices' registers in the port budgets' reference, which the top's own
+    timing with the slice views does not
 === ===================================================================================

@@ -31,6 +31,10 @@ T2    irqd         detailed place     -69.5      -0.2         -33.3      not run
 T3    irqd         detailed route     +3.1 grt   0.0          +4.9 grt   0          9,727 it0  3,715        t2_t4_top_route.rst
 R3    irqd_slice   GDS, sign-off      -45.0      ..           +5.7       0          0          5,286        r3_slice_final.rst
 T4    irqd         GDS                -9.0       -0.02        -69.4      0          1 router   3,698 grt    t2_t4_top_route.rst
+R4    irqd_slice   GDS, SIGNOFF PASS  +13.1      0.0          +7.5       0          0          5,286        r4_slice_eco.rst
+T5    irqd         GDS, sign-off      +82.6      0.0          -59.6      0          0 router   3,571 grt    t5_top_clock_balance.rst
+F1    both         flat timing        -45.0      -3.07        -80.9      ..         ..         ..           f1_flat_timing.rst
+F2    both         flat timing        +15.0      0.0          -38.0      ..         ..         ..           f1_flat_timing.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -45,4 +49,8 @@ up to routing and on those of R3 in its final report. T2 moved the test port's
 scan registers, and T3 stopped in detailed routing when the slice outline
 changed. T4's routed slack is on the route without its ECO, which did not
 finish. R3's slack is on the route without its Vt-swap ECO, which was undone
-(record R3).
+(record R3). R4 is R3's route with seven Vt swaps, and its slack and hold are
+the sign-off figures. T5 ran from the floorplan on views that are identical
+to R4's apart from the GDS, and its figures are the flow's final report
+without an ECO. F1 timed T4 with R3 and F2 timed T5 with R4, flat; their hold
+column is the fast corner.
