@@ -74,3 +74,28 @@ requirement of 102.7 ps. Slice 3 sits 53 ps after the top's mean at the fast
 corner, and the early and late derates on about 450 ps of unshared tree take
 another 45 ps. The paths need hold buffers after routing. The ECO stage found
 136 such endpoints and 23 slew misses on nets into u_slice3's update pins.
+
+4 ECO, stopped
+==============
+
+The ECO stage on the routed T5 could not run repair_design, which stopped on
+a net whose global route it could not rebuild::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place4911/Y' and net 'net4910'
+
+The stage now goes on without it. Hold repair put in 378 buffers for 136
+endpoints, and 612 nets lost their wires. The detailed router stopped on
+DRT-1231 at ``u_line_sync.level_q[137]/D``, an untouched pin, and ran again
+with that net's wires taken off. After about 50 minutes it was still at 95
+to 97 violations in its second iteration, holding 24.6 GB, and it was stopped
+so that the top's sign-off run could have the memory. The first sign-off run
+on T5 had been ended by the kernel's out-of-memory killer while the ECO ran.
+T5 is therefore signed off as routed, with the hold misses above.
+
+5 Not done
+==========
+
+The top's hold misses want buffers that the routed database can take without
+a new detailed route of the whole block, or a hold margin on the cluster 3
+inputs before routing. Neither was run. The 23 slew misses on nets into
+u_slice3's update pins were not analysed further.

@@ -34,7 +34,7 @@ top_after = $(if $(TOP_STAGE_ONLY),,$(1))
 COMMON_MK    = flow/lib/common.mk
 TOP_MK       = flow/irqd/config.mk
 TOP_SETTINGS = $(COMMON_MK)@Machine $(COMMON_MK)@Corners $(COMMON_MK)@Repair $(TOP_MK)@Sources $(TOP_MK)@Macros
-TOP_SLICE    = $(TOP_VIEWS)/irqd_slice_slow.lib $(TOP_VIEWS)/irqd_slice_fast.lib $(TOP_VIEWS)/irqd_slice_latency.txt
+TOP_SLICE    = $(TOP_VIEWS)/irqd_slice_slow.lib $(TOP_VIEWS)/irqd_slice_fast.lib
 TOP_SDC      = flow/irqd/flow.sdc constraints/irqd.func.sdc
 TOP_RTL      = designs/irqd.json \
                $(filter-out rtl/slice/% rtl/irqd_slice_pkg.sv models/%, \
@@ -49,7 +49,8 @@ TOP_GPL_IN   = $(TOP_SETTINGS) $(COMMON_MK)@Placement $(TOP_MK)@Placement $(TOP_
                flow/lib/check_gpl.tcl
 TOP_PLACE_IN = $(TOP_SETTINGS) $(COMMON_MK)@Placement $(TOP_MK)@Placement $(TOP_BUILD)/3_3_place_gp.odb \
                flow/lib/global_connect.tcl flow/irqd/post_place.tcl flow/lib/report_sram_paths.tcl
-TOP_CTS_IN   = $(TOP_SETTINGS) $(TOP_MK)@CTS $(TOP_BUILD)/3_place.odb $(TOP_SLICE) flow/irqd/clock.tcl \
+TOP_CTS_IN   = $(TOP_SETTINGS) $(TOP_MK)@CTS $(TOP_BUILD)/3_place.odb $(TOP_SLICE) $(TOP_VIEWS)/irqd_slice_latency.txt \
+               flow/irqd/clock.tcl \
                flow/lib/macro_clocks.tcl flow/irqd/post_cts.tcl flow/irqd/reports.tcl flow/irqd/setup.tcl \
                flow/lib/report_sram_paths.tcl
 TOP_GRT_IN   = $(TOP_SETTINGS) $(TOP_MK)@Routing $(TOP_BUILD)/4_cts.odb flow/irqd/post_grt.tcl \
