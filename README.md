@@ -11,83 +11,98 @@ deliver it over a credit link to the core cluster. ASAP7, 850 MHz main clock
 
 ![Routed slice](doc/images/irqd_slice_final.png)
 
-The routed slice (run R3): u_pending at the west edge, u_mirror and u_summary
+The routed slice (run R4): u_pending at the west edge, u_mirror and u_summary
 in the north, u_private below u_mirror, logic in the loop column and the south
 strip. Orange cells are flops, blue are logic, green are buffers (drawn by
-`make slice-image-final`). The routed top (run T4, `make top-image-final`) is
+`make slice-image-final`). The routed top (run T5, `make top-image-final`) is
 `doc/images/irqd_final.png`: the four slices along the south edge, u_config
 upright near the middle of the band, the translation tables beside the message
 logic and the line synchronizers along the north edge.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `f377daa` (the
-slice's RTL last changed in `48ca597`); from there on an RTL change needs a
-reason from a report, a review or a failing test. Both levels have been taken to
-GDS by `make`. The slice's full sign-off run on R3 passes 27 checks and fails
-slack (setup -45.0 ps) and record; the top has been routed (T4) and its full
-sign-off run has not ended in time to be reported. The
-figures below name the run that gave each one; runs are listed in
-`runs/index.rst`. Bench, mutant and coverage figures come from the frozen RTL.
+The slice is **signed off**: `signoff run signoff/irqd_slice.toml` ends in
+SIGNOFF PASS on run R4 (commit `4c18227`, its record rows in
+`runs/signoff.csv`). The top is **not signed off**. It is routed to GDS (run
+T5) with no router violation and meets setup, but it misses hold by about
+60 ps at the fast corner on the cluster 3 inputs into u_slice3, and its ECO
+did not finish. The top's full sign-off run on T5 ended in SIGNOFF FAIL: 23 checks pass (LVS, gate-level simulation, mutants, crossings, clocks, routing among them), hold and record are open, and IR drop, the slew limit and the levels check fail. The RTL is frozen at commit `f377daa`
+(the slice's RTL last changed in `48ca597`); from there on an RTL change needs
+a reason from a report, a review or a failing test, and none has been made.
+The figures below name the run that gave each one; runs are listed in
+`runs/index.rst`, and the figures in this file were taken at commit
+`f67e165`.
 
 Table 1 gives the targets against the measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice updates per 1,000 cycles (workload) | at least 500 | 500 | slice bench, `+test=workload` |
+| Slice updates per 1,000 cycles (workload) | at least 500 | 500 | slice bench, `+test=workload` (R4 sign-off) |
 | Set-pending to ACTIVATE, uncontended | at most 10 cycles | 5 | slice bench, `+test=workload` |
 | Private set to ACTIVATE, uncontended | at most 10 cycles | 8 | slice bench, `+test=private` |
 | Updates per 1,000 cycles, every core busy | stated limit | 570 | slice bench, `+test=saturate` |
 | Message to slice port | at most 8 cycles | 7 | `make test-latency` |
 | Control outputs known after reset | no X | none | `make test-xprop` |
-| Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 | `signoff --only mutants` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 25 (not met), 19 | `signoff --only mutants` |
-| Coverage, lines and branches | 90% | slice 99.9%, 99.8%; top 96.3%, 95.7% | `signoff --only coverage` |
-| BIST on all 19 macros, netlist | pass, first failing address | pass; stuck bit found at its address | `make test-bist`, R1 and T3 netlists |
-| Scan chains | 40, at most 1,000 flops | slice 8 of 584; top 7 of 496 to 497 and 1 of 463 | `make test-scan` (P6 and T3 netlists) |
-| Slice placed cells | estimate 25,000 | 39,171 routed (depth 2) | R3 |
-| Top cells of its own | estimate 15,000 | 27,460 after global route | T4 |
-| Slice setup WNS, slow corner | at least 0 | -45.0 ps routed (+12.2 ps after a Vt-swap ECO that opened 15 nets, undone) | R3 |
-| Slice hold WNS, fast corner | at least 0 | +5.7 ps routed | R3 |
-| Top setup and hold WNS | at least 0 | -9.0 ps and -69.4 ps routed; its ECO did not finish | T4 |
-| Utilization (slice) | 54% | 53.1% routed | R3 |
-| Channels between slices | at most 12 um | 10.37 um | T4 |
-| SLVT share (slice) | at most 35% | 15.9% | R3 |
-| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top not yet run | R3 |
-| DRC, LVS | the kit's rules | slice 0 DRC markers, LVS passes; top not yet judged | R3 |
+| Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 | R4 sign-off |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26, 19 | `signoff --only mutants` on the frozen RTL |
+| Coverage, lines and branches | 90% | slice 99.9%, 99.8%; top passes (T5 sign-off) | R4 and T5 sign-off |
+| BIST on all 19 macros, netlist | pass, first failing address | pass in 20,679 cycles; stuck bit found at its address | `make test-bist`, R4 and T5 netlists |
+| Scan chains | 40, at most 1,000 flops | slice 8 of 584; top 7 of 496 to 497 and 1 of 463 | `make test-scan`, R4 and T5 netlists |
+| Slice placed cells | estimate 25,000 | 39,171 (depth 2) | R4 |
+| Top cells of its own | estimate 15,000 | 25,757 | T5 |
+| Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | R4 sign-off |
+| Top setup and hold WNS | at least 0 | setup met; hold -51.6 ps (fast), 93 endpoints | T5 sign-off |
+| Flat timing, both levels | at least 0 | setup +15.0 ps; hold -3.7 ps (slow), -38.0 ps (fast) | F2, `make top-flat` |
+| Utilization (slice) | 54% | 53.1% routed | R4 |
+| Channels between slices | at most 12 um | 10.37 um | T5 |
+| SLVT share | at most 35% | slice 15.9%, top 8.8% | R4, T5 (`scripts/vt_share.py`) |
+| Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | R4 sign-off |
+| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VSS 6.17% from the bump sites (fails), VDD passes | R4, T5 sign-off |
+| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top: deck on 504 of 2,516 windows with no judged marker, LVS passes | R4, T5 sign-off |
 
 ## Open items
 
-- The top's mutant check catches 25 of 30 mutants over all modules (bar 26).
-  The survivors need four updates stored in one slice's queue or two queued
-  slot notifications, showed no effect at the ports, or change only
-  write-back timing (`signoff/pending`).
+- The top misses hold at the fast corner on the cluster 3 inputs into
+  u_slice3 (-59.6 ps in the flow's report, record T5). u_slice3's registers
+  see main_clk about 53 ps after the top's mean at the fast corner, and the
+  derates on the unshared tree cost another 45 ps. The ECO that buffered them
+  was stopped in detailed routing at 95 violations, to give the sign-off run
+  the memory it needed. A hold margin on these inputs before routing, or a
+  trunk balanced at the fast corner as well, is the next step.
+- The top's 23 nets from its inverters into u_slice3's update pins reach
+  434 ps of slew at the slow corner after routing (limit 320 ps), though none
+  missed at global route; the ECO's repair_design stopped on RSZ-0074.
+- The top's VSS drop from the bump sites is 6.17% (limit 2%), at the slice
+  trunk delay buffers above u_slice3; the sign-off levels check did not match
+  the slice GDS of the views folder to the slice's passing run. Both are listed
+  in `signoff/pending` and not yet traced.
+- Flat timing fails its two shift-mode sessions: in sta, the 1,904 registers
+  of each slice copy behind the bank clock gates, whose SE test_mode holds at
+  1, see no rising edge, so their shift paths go untimed by the project's
+  script. The slice's sign-off times them. Flat timing also counts the slices'
+  registers in the port budgets' reference, which the top's own timing does
+  not, so port-path figures differ between the two (record F1).
 - The slice is above its cell estimate at every accepted delivery queue depth
-  (40,819 cells after synthesis at depth 2), and the top's own cells are above
+  (40,291 cells after synthesis at depth 2), and the top's own cells are above
   theirs; about half of the top is the 256 wired-line synchronizers with
   change detect.
 - With all 16 cores backlogged, updates and TAKEs share the slot, so the update
   rate falls below one every two cycles. This is a limit of 19 single-port
   SRAMs with whole-word writes, stated in the specification (section 9.2). The
   backlogged case is not yet a run of its own.
-- Flat timing across both levels has no result yet: `make top-flat` stops
-  because 15 nets a slice copy had no parasitics in the SPEF of the slice's
-  ECO database, whose ECO was then undone. The top's full sign-off run on T4
-  was started and had not ended; its finished checks failed structure and
-  crossings (since fixed in the configuration, not rerun) and gate-level
-  simulation, where a slice assertion fires from the random start state before
-  reset (`signoff/pending`).
-- The slice misses setup by 45.0 ps after routing (R3): the extracted tree
-  brings the capture clock of the direct-delivery entries 43 ps earlier than
-  global route estimated. A Vt-swap ECO met it (+12.2 ps) but opened the 15
-  nets on the swapped cells, so it was undone; the ECO stage now routes those
-  nets again, which has not yet been run (record R3).
-- The top misses hold by 69.4 ps at the fast corner after routing (T4); the
-  slices' registers see the clock about 150 ps after the top's mean, because
-  the tree reaches the slice clock pins no earlier than about 620 ps.
-- The slice's sign-off run on R1 failed IR drop, DRC (V1.S.3 at the grid's via
-  stacks), slew on one net and the reserved link bits (record R1); R3 passes
-  all four.
+- Top mutants: four of the 30 survive (a private candidate bit and the mirror
+  sweep enable show no effect at the ports, and two change only write-back
+  timing); in control logic the slot FIFO of slice 0 needs two queued slot
+  notifications, which the ports do not seem able to make. The top bench's 12
+  runs take about 40 to 44 s, over the 40 s that sign-off asks for.
+- While TAKEs keep coming, a private update at the head of a slice's update
+  queue waits, and the shared updates behind it wait too; the specification
+  gives no bound on that wait.
+- Scan capture and ATPG have not been run. The top has no LEF or Liberty view
+  of its own yet.
+- The ECO stage's retry after a router stop on a pin without access points
+  (DRT-1231) has only been seen to end with violations it could not clear
+  (records R4 and T5).
 
 ## Use
 
