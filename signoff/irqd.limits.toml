@@ -94,3 +94,9 @@ name = "wired_irq*"
 modes = ["func", "shift", "bist"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# Outline at RTL freeze: four slices in a row, 2.2:1
+[[goal]]
+figure = "die_area_um2"
+min = 244000
+max = 245500

@@ -37,3 +37,9 @@ min = 500
 [[goal]]
 figure = "bench_activate_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: 54% utilization of the core outside the macros
+[[goal]]
+figure = "die_area_um2"
+min = 15300
+max = 15400
