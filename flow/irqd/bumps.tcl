@@ -2,27 +2,41 @@
 # bumps.tcl : supply pins of irqd at its bump sites
 # ============================================================================
 # Each bump is a 16 um pad over the M9 mesh. Its pin is the part of each M9
-# strap of its net that lies under the pad. The same sites, as feed points on
-# those straps, go to power_sources.toml in the report folder, whose lists are
-# signoff/irqd.toml's power.sources.
+# strap of its net that lies under the pad. The sites come from
+# power_sources.py, which also writes signoff/irqd.toml's power.sources, so
+# the flow stops here if the grid or the outline no longer matches them.
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Bump map (um): 54 um apart on each rail, VDD and VSS in a checkerboard. A
-# VDD pad is centred on a VSS strap so that it covers the two VDD straps
-# beside it, and the other way round. Sites stop where a pad would leave the
-# M9 straps or touch the keep-out.
-set pad   16.0
-set pitch 54.0
-set first {VDD {24.84 27.0} VSS {51.84 54.0}}
+# ----------------------------------------------------------------------------
+# Sites from the generator
+# ----------------------------------------------------------------------------
+set generator [file join [file dirname [info script]] power_sources.py]
+set sites {}
+foreach line [split [exec python3 $generator --sites] "\n"] {
+  switch -- [lindex $line 0] {
+    pad  { set pad [lindex $line 1] }
+    die  { set planned_die [lrange $line 1 end] }
+    core { set planned_core [lrange $line 1 end] }
+    default { lappend sites $line }
+  }
+}
 
+foreach {name box} [list die $die core $core] {
+  set actual [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [to_um $value]}]
+  if {$actual ne [set planned_$name]} {
+    error "bumps: $name is $actual, power_sources.py plans for [set planned_$name]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
 set tech [ord::get_db_tech]
 set m9 [$tech findLayer M9]
 set half [um [expr {$pad / 2}]]
-lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
-set sources [open [file join $::env(IRQD_REPORT_DIR) power_sources.toml] w]
 
-dict for {name origin} $first {
+foreach name {VDD VSS} {
   set net [$block findNet $name]
   set straps {}
   foreach swire [$net getSWires] {
@@ -36,33 +50,30 @@ dict for {name origin} $first {
   set bterm [odb::dbBTerm_create $net $name]
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
-  puts $sources "$name = \["
-  set sites 0
-  for {set x [um [lindex $origin 0]]} {$x + $half < [$core xMax]} {incr x [um $pitch]} {
-    for {set y [um [lindex $origin 1]]} {$y + $half < [$core yMax]} {incr y [um $pitch]} {
-      if {$x + $half > $keep_x0 && $y + $half > $keep_y0} continue
-      set under {}
-      foreach strap $straps {
-        lassign $strap x0 x1 y0 y1
-        if {$x1 <= $x - $half || $x0 >= $x + $half || $y0 > $y - $half || $y1 < $y + $half} continue
-        lappend under [list $x0 $x1]
-      }
-      if {[llength $under] != 2} continue
-      set points {}
-      foreach strap $under {
-        lassign $strap x0 x1
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $m9 $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]
-        $bpin setPlacementStatus FIRM
-        foreach offset {-5.0 0.0 5.0} {
-          lappend points [format {["M9", %.2f, %.1f]} [to_um [expr {($x0 + $x1) / 2}]] [expr {[to_um $y] + $offset}]]
-        }
-      }
-      puts $sources "  [join $points {, }],"
-      incr sites
+  set count 0
+  foreach site $sites {
+    lassign $site site_net site_x site_y
+    if {$site_net ne $name} continue
+    set x [um $site_x]
+    set y [um $site_y]
+    set under {}
+    foreach strap $straps {
+      lassign $strap x0 x1 y0 y1
+      if {$x1 <= $x - $half || $x0 >= $x + $half || $y0 > $y - $half || $y1 < $y + $half} continue
+      lappend under $strap
     }
+    set centres [lsort -integer [lmap strap $under {expr {([lindex $strap 0] + [lindex $strap 1]) / 2}}]]
+    if {$centres ne [lmap value [lrange $site 3 end] {um $value}]} {
+      error "bumps: $name pad at ($site_x, $site_y) lies on M9 straps at\
+        [lmap value $centres {to_um $value}], power_sources.py plans [lrange $site 3 end]"
+    }
+    foreach strap $under {
+      lassign $strap x0 x1
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m9 $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]
+      $bpin setPlacementStatus FIRM
+    }
+    incr count
   }
-  puts $sources "\]"
-  utl::info FLW 916 "bumps: $name has $sites bump sites."
+  utl::info FLW 916 "bumps: $name has $count bump sites."
 }
-close $sources

@@ -49,7 +49,10 @@ add_pdn_connect -grid rams -layers {M4 M5}
 # ----------------------------------------------------------------------------
 # A slice routes up to M6 and has its supply pins on M6. The core grid's M7
 # straps run over it and are joined to those pins. The halo keeps the M5
-# straps' ends off the slice pins at its edges, which the router could not
-# reach beside a strap foot in T4.
-define_pdn_grid -name slices -macro -cells irqd_slice -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
+# straps' ends off the slice's M5 pins, which the router could not reach
+# beside a strap foot in T4.
+# Above and below the slice the halo is one and a half rows. At two rows the
+# cut falls on the centre line of the VSS rail beside the slice, and that
+# rail then gets no via stack from M5 over the whole width of the slice.
+define_pdn_grid -name slices -macro -cells irqd_slice -voltage_domains CORE -halo {0.54 0.405 0.54 0.405}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
