@@ -84,6 +84,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export IRQD_SLICE_LATENCY     = $(SLICE_VIEWS)/irqd_slice_latency.txt
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
 
+# T5 met hold at global route by 10 ps and missed it by 60 ps once routed,
+# most of it from the clock estimate that clock.tcl now corrects. The rest
+# is kept as margin from the tree on.
+export HOLD_SLACK_MARGIN      = 25
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

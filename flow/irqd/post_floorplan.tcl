@@ -9,3 +9,4 @@ source $::env(IRQD_LIB)/scan_swap.tcl
 # name the scan flops, which keep the old names.
 sta::clear_sta
 read_sdc $::env(IRQD_BLOCK)/flow.sdc
+

@@ -7,3 +7,4 @@ source $::env(IRQD_BLOCK)/reports.tcl
 
 estimate_parasitics -global_routing
 top_reports grt
+top_clock_report grt

@@ -43,7 +43,8 @@ TOP_SYNTH_IN = $(TOP_SETTINGS) $(COMMON_MK)@Sources $(COMMON_MK)@Synthesis $(TOP
                flow/lib/synth.tcl $(TOP_SLICE)
 TOP_FLOOR_IN = $(TOP_SETTINGS) $(COMMON_MK)@Floorplan $(TOP_MK)@Floorplan $(TOP_BUILD)/1_synth.odb \
                $(TOP_VIEWS)/irqd_slice.lef flow/irqd/outline.py flow/lib/scan_swap.tcl flow/irqd/post_floorplan.tcl \
-               flow/irqd/setup.tcl flow/irqd/floorplan.tcl flow/irqd/pins.tcl flow/irqd/pdn.tcl flow/irqd/bumps.tcl
+               flow/irqd/setup.tcl flow/irqd/floorplan.tcl flow/irqd/pins.tcl flow/irqd/pdn.tcl flow/irqd/bumps.tcl \
+               flow/irqd/power_sources.py flow/irqd_slice/config.mk
 TOP_GPL_IN   = $(TOP_SETTINGS) $(COMMON_MK)@Placement $(TOP_MK)@Placement $(TOP_BUILD)/2_floorplan.odb \
                flow/irqd/scan_stitch.tcl flow/irqd/scan_path.tcl flow/irqd/place.tcl flow/irqd/setup.tcl flow/lib/global_connect.tcl \
                flow/lib/check_gpl.tcl
@@ -56,7 +57,8 @@ TOP_CTS_IN   = $(TOP_SETTINGS) $(TOP_MK)@CTS $(TOP_BUILD)/3_place.odb $(TOP_SLIC
 TOP_GRT_IN   = $(TOP_SETTINGS) $(TOP_MK)@Routing $(TOP_BUILD)/4_cts.odb flow/irqd/post_grt.tcl \
                flow/irqd/reports.tcl
 TOP_ROUTE_IN = $(TOP_SETTINGS) $(TOP_MK)@Routing $(TOP_BUILD)/5_1_grt.odb
-TOP_ECO_IN   = $(TOP_SETTINGS) $(TOP_MK)@ECO $(TOP_BUILD)/5_2_route.odb flow/lib/extract.tcl flow/lib/eco.tcl
+TOP_ECO_IN   = $(TOP_SETTINGS) $(TOP_MK)@ECO $(TOP_BUILD)/5_2_route.odb flow/lib/extract.tcl flow/lib/eco.tcl \
+               flow/irqd/clock_tune.tcl flow/irqd/reports.tcl $(TOP_VIEWS)/irqd_slice_latency.txt
 TOP_FILL_IN  = $(TOP_SETTINGS) $(TOP_BUILD)/5_2_eco.odb
 TOP_FINAL_IN = $(TOP_SETTINGS) $(TOP_MK)@Finish $(TOP_BUILD)/5_route.odb flow/irqd/report_final.tcl \
                flow/irqd/reports.tcl flow/lib/report_sram_paths.tcl \
@@ -98,20 +100,28 @@ top-grt: $(call top_after,top-cts)
 	@$(TOP_STAGE) $(TOP_BUILD)/grt.stamp $(TOP_BUILD)/5_1_grt.odb $(TOP_GRT_IN) -- \
 	  bash -c "$(TOP_ORFS) do-5_1_grt && cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_BUILD)/"
 
-# Detailed route with antenna repair
+# Detailed route with antenna repair. It takes about 75 minutes on four
+# threads, so it has eight of its own; its result is repeatable at that count.
+TOP_ROUTE_CORES = 8
+
 top-route: $(call top_after,top-grt)
 	@$(TOP_STAGE) $(TOP_BUILD)/route.stamp $(TOP_BUILD)/5_2_route.odb $(TOP_ROUTE_IN) -- \
-	  bash -c "$(TOP_ORFS) do-5_2_route && cp $(TOP_RESULTS)/5_2_route.odb $(TOP_BUILD)/"
+	  bash -c "$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route && cp $(TOP_RESULTS)/5_2_route.odb $(TOP_BUILD)/"
 
 # Scripted repair of the routed database, on parasitics extracted in a
-# session of their own. With nothing to repair the database passes through
+# session of their own. The clock balance between the top's registers and
+# the slices' is tuned first by Vt swaps, which keep every wire, and timing is
+# then repaired. With nothing to repair the database passes through
 # unchanged.
 top-eco: $(call top_after,top-route)
 	@$(TOP_STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/5_2_eco.odb $(TOP_ECO_IN) -- \
 	  bash -c "$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/extract.tcl) RUN_LOG_NAME_STEM=5_2_extract \
 	             EXTRACT_ODB=$(TOP_BUILD)/5_2_route.odb EXTRACT_SPEF=$(TOP_BUILD)/5_2_route.spef && \
+	           $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/irqd/clock_tune.tcl) RUN_LOG_NAME_STEM=5_2_tune \
+	             TUNE_ODB=$(TOP_BUILD)/5_2_route.odb TUNE_SPEF=$(TOP_BUILD)/5_2_route.spef \
+	             TUNE_OUT=$(TOP_BUILD)/5_2_tuned.odb && \
 	           $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco \
-	             ECO_ODB=$(TOP_BUILD)/5_2_route.odb ECO_SPEF=$(TOP_BUILD)/5_2_route.spef \
+	             ECO_ODB=$(TOP_BUILD)/5_2_tuned.odb ECO_SPEF=$(TOP_BUILD)/5_2_route.spef \
 	             ECO_OUT=$(TOP_BUILD)/5_2_eco.odb ECO_LOG=$(TOP_WORK)/logs/asap7/irqd/base/5_2_eco.log"
 
 # ORFS fills 5_2_route.odb, which the repaired database replaces first
