@@ -51,6 +51,7 @@
     "plusargs": [
       "+test=workload",
       "+test=saturate",
+      "+test=backlog",
       "+test=directed",
       "+test=merge",
       "+test=collide",

@@ -700,3 +700,366 @@ class TopModel:
         if entry.target != old_target:
             self.retargets[(old_target, shared_id)] = entry.target
             self._send_clear(shared_id, old_target, report=1)
+
+
+# ----------------------------------------------------------------------------
+# Private update wait
+# ----------------------------------------------------------------------------
+
+PRIVATE_WORDS = 8
+PRIVATE_EVENT_CYCLES = PRIVATE_WORDS + 4
+
+
+def private_update_wait_bound(depth=2):
+    """Cycles that a private update can wait in the private engine.
+
+    Every private TAKE holds a delivery queue entry, and then an acknowledge
+    in the receive buffer or the receive hold register, until the engine
+    finishes that acknowledge. While the update waits the engine finishes at
+    most one receive event, so at most this many TAKEs pass it, and the update
+    also waits for the event in progress and that one receive event.
+    """
+    takes = SLICE_CORES * depth + CLUSTER_RX_DEPTH + 1 + 1
+    return (takes + 2) * PRIVATE_EVENT_CYCLES
+
+
+# ----------------------------------------------------------------------------
+# Update schemes: throughput of the issue stage
+# ----------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class Scheme:
+    """How the issue stage uses u_pending, u_mirror and u_summary.
+
+    Each table gives the cycles after issue in which an operation holds the
+    single port of a macro. An operation issues only when none of its cycles
+    is held already.
+    """
+
+    name: str
+    update_ports: tuple = (("pending", (0, 1)), ("mirror", (0, 1)), ("summary", (1, 2)))
+    take_ports: tuple = (("pending", (0, 1)), ("mirror", (0,)), ("summary", (1, 2)))
+    updates_per_take: int = 1
+    deferred_clears: int = 0
+    skip_unchanged: bool = False
+
+
+CURRENT_SCHEME = Scheme("current: one slot every two cycles, updates and TAKEs alternate")
+
+SCHEMES = [
+    CURRENT_SCHEME,
+    Scheme("updates win two slots in three while TAKEs wait", updates_per_take=2),
+    Scheme("TAKE reads u_pending only and defers its clear, four per core; an update reads its "
+           "summary word a cycle later and writes no word or entry that is unchanged; updates win "
+           "two slots in three",
+           update_ports=(("pending", (0, 1)), ("mirror", (0, 1)), ("summary", (2, 3))),
+           take_ports=(("pending", (0,)), ("mirror", (0,)), ("summary", (1, 2))),
+           updates_per_take=2, deferred_clears=4, skip_unchanged=True),
+]
+
+SETTLE_AFTER_ISSUE = 5
+SETTLE_AFTER_TAKE = 6
+ACKNOWLEDGE_DELAY = 4
+
+
+class _Random:
+    """xorshift32, seeded as the slice bench seeds its own."""
+
+    def __init__(self, seed):
+        self.state = (seed * 0x9E3779B9 + 0x6D2B79F5) & 0xFFFFFFFF
+
+    def below(self, limit):
+        value = self.state
+        value ^= (value << 13) & 0xFFFFFFFF
+        value ^= value >> 17
+        value ^= (value << 5) & 0xFFFFFFFF
+        self.state = value
+        return value % limit
+
+
+@dataclass
+class _Core:
+    pending: dict = field(default_factory=dict)
+    arriving: list = field(default_factory=list)
+    running: int = PRIORITY_IDLE
+    queue: list = field(default_factory=list)
+    masked_until: int = 0
+    deferred: int = 0
+
+
+class SlotThroughput:
+    """Cycle model of one slice's update port, issue stage and cluster.
+
+    It follows the slot pipeline at the level of macro port cycles, with
+    direct delivery, merging of the two oldest updates, TAKEs, and a cluster
+    that acknowledges and ends every ACTIVATE as the slice bench's cluster
+    does. Figures are for comparing schemes and are not cycle exact.
+    """
+
+    def __init__(self, scheme, seed=1, depth=2, end_delay=16):
+        self.scheme = scheme
+        self.random = _Random(seed)
+        self.depth = depth
+        self.end_delay = end_delay
+        self.cycle = 0
+        self.level = [PRIORITY_IDLE] * SHARED_IDS
+        self.cores = [_Core() for _ in range(SLICE_CORES)]
+        self.offers = []
+        self.queue = []
+        self.head = []
+        self.credits = UPDATE_QUEUE_DEPTH
+        self.credit_due = []
+        self.busy = set()
+        self.events = []
+        self.updates_since_take = 0
+        self.take_pointer = 0
+        self.accepted = 0
+        self.activations = 0
+        self.counting = False
+
+    # state of one core
+    def _best(self, core, visible=True):
+        state = self.cores[core]
+        items = list(state.pending.items())
+        if not visible:
+            items += [(number, level) for _, number, level in state.arriving]
+        if not items:
+            return None
+        return min(items, key=lambda item: (item[1], item[0]))
+
+    def _room(self, core, level):
+        state = self.cores[core]
+        return (len(state.queue) < self.depth and level < state.running
+                and all(level < entry for entry in state.queue))
+
+    def _deliverable(self, core):
+        state = self.cores[core]
+        if state.masked_until > self.cycle:
+            return None
+        best = self._best(core)
+        if best is None or not self._room(core, best[1]):
+            return None
+        return best
+
+    def _activate(self, core, number, level):
+        state = self.cores[core]
+        state.queue.append(level)
+        if self.counting:
+            self.activations += 1
+        acknowledge = self.cycle + 1 + ACKNOWLEDGE_DELAY + 2
+        self.events.append((acknowledge, "acknowledge", core, level))
+
+    def _cluster(self):
+        due = [event for event in self.events if event[0] <= self.cycle]
+        self.events = [event for event in self.events if event[0] > self.cycle]
+        for _, kind, core, level in due:
+            state = self.cores[core]
+            if kind == "acknowledge":
+                state.queue.remove(level)
+                previous = state.running
+                state.running = level
+                self.events.append((self.cycle + self.end_delay, "end", core, previous))
+            else:
+                state.running = level
+        for state in self.cores:
+            ready = [item for item in state.arriving if item[0] <= self.cycle]
+            state.arriving = [item for item in state.arriving if item[0] > self.cycle]
+            for _, number, level in ready:
+                state.pending[number] = level
+
+    # macro ports
+    def _ports(self, table, skip=()):
+        return [(macro, self.cycle + offset) for macro, offsets in table
+                for offset in offsets if (macro, offset) not in skip]
+
+    def _free(self, ports):
+        return not any(port in self.busy for port in ports)
+
+    def _hold(self, ports):
+        self.busy.update(ports)
+
+    # update port and merge stage
+    def _port(self):
+        due = [cycle for cycle in self.credit_due if cycle <= self.cycle]
+        self.credit_due = [cycle for cycle in self.credit_due if cycle > self.cycle]
+        self.credits += len(due)
+        if self.offers and self.credits > 0:
+            self.queue.append((self.cycle + 2, self.offers.pop(0)))
+            self.credits -= 1
+            if self.counting:
+                self.accepted += 1
+
+    @staticmethod
+    def _same_word(first, second):
+        return (first.op in (UPDATE_SET, UPDATE_CLEAR) and second.op in (UPDATE_SET, UPDATE_CLEAR)
+                and first.core == second.core and first.number >> 7 == second.number >> 7)
+
+    def _merge(self):
+        ready = [item for cycle, item in self.queue if cycle <= self.cycle]
+        taken = 0
+        if not self.head and ready:
+            taken = 2 if len(ready) > 1 and self._same_word(ready[0], ready[1]) else 1
+            self.head = ready[:taken]
+        elif len(self.head) == 1 and ready and self._same_word(self.head[0], ready[0]):
+            self.head.append(ready[0])
+            taken = 1
+        if taken:
+            self.queue = self.queue[taken:]
+            self.credit_due += [self.cycle + 2] * taken
+
+    # one issue decision
+    def _direct(self):
+        if len(self.head) != 1 or self.head[0].op != UPDATE_SET:
+            return False
+        item = self.head[0]
+        state = self.cores[item.core]
+        level = item.data & 0x7F
+        best = self._best(item.core, visible=False)
+        if state.masked_until > self.cycle or (best is not None and level >= best[1]):
+            return False
+        if not self._room(item.core, level):
+            return False
+        self.head = []
+        self._activate(item.core, item.number, level)
+        return True
+
+    def _apply(self, item):
+        state = self.cores[item.core]
+        if item.op == UPDATE_SET:
+            self.level[item.number] = item.data & 0x7F
+            state.arriving.append((self.cycle + SETTLE_AFTER_ISSUE, item.number, item.data & 0x7F))
+        elif item.op == UPDATE_CLEAR:
+            state.pending.pop(item.number, None)
+            state.arriving = [entry for entry in state.arriving if entry[1] != item.number]
+        elif item.op == UPDATE_PRIORITY:
+            self.level[item.number] = item.data & 0x7F
+            for other in self.cores:
+                if item.number in other.pending:
+                    other.pending[item.number] = item.data & 0x7F
+
+    def _unchanged(self, items):
+        # a SET of a bit that is set, or one that loses in its group, writes
+        # neither u_pending nor its summary entry
+        skip = set()
+        if not self.scheme.skip_unchanged or any(item.op != UPDATE_SET for item in items):
+            return skip
+        word_set = all(item.number in self.cores[item.core].pending for item in items)
+        group_best = True
+        for item in items:
+            group = item.number >> 5
+            rivals = [level for number, level in self.cores[item.core].pending.items()
+                      if number >> 5 == group and number != item.number]
+            if not rivals or (item.data & 0x7F) < min(rivals):
+                group_best = False
+        tables = dict(self.scheme.update_ports)
+        if word_set:
+            skip.add(("pending", max(tables["pending"])))
+        if group_best:
+            skip.add(("summary", max(tables["summary"])))
+        skip.add(("mirror", max(tables["mirror"])))
+        return skip
+
+    def _take_candidate(self):
+        for step in range(SLICE_CORES):
+            core = (self.take_pointer + step) % SLICE_CORES
+            best = self._deliverable(core)
+            if best is not None:
+                return core, best
+        return None
+
+    def _issue(self):
+        if self._direct():
+            return
+        update = None
+        if self.head and self.head[0].op in (UPDATE_SET, UPDATE_CLEAR, UPDATE_PRIORITY, UPDATE_READ):
+            update = self._ports(self.scheme.update_ports, self._unchanged(self.head))
+        elif self.head:
+            self.head = []
+        take = self._take_candidate()
+        take_ports = None
+        if take is not None:
+            take_ports = self._ports(self.scheme.take_ports)
+            # the last deferred clear of a core writes its word back
+            if self.cores[take[0]].deferred == self.scheme.deferred_clears - 1:
+                take_ports.append(("pending", self.cycle + 1))
+        prefer_take = self.updates_since_take >= self.scheme.updates_per_take
+        if take is not None and (update is None or prefer_take) and self._free(take_ports):
+            core, (number, level) = take
+            state = self.cores[core]
+            self._hold(take_ports)
+            del state.pending[number]
+            state.masked_until = self.cycle + SETTLE_AFTER_TAKE
+            if self.scheme.deferred_clears:
+                state.deferred = (state.deferred + 1) % self.scheme.deferred_clears
+            self._activate(core, number, level)
+            self.take_pointer = (core + 1) % SLICE_CORES
+            self.updates_since_take = 0
+        elif update is not None and self._free(update):
+            self._hold(update)
+            for item in self.head:
+                self._apply(item)
+            self.head = []
+            self.updates_since_take += 1
+
+    def step(self):
+        self.busy = {port for port in self.busy if port[1] >= self.cycle}
+        self._cluster()
+        self._port()
+        self._merge()
+        self._issue()
+        self.cycle += 1
+
+    # workloads
+    def workload(self, cycles=20000, count_from=4000):
+        """Ports and registers 10.1, with the bench's tables and offer rate."""
+        target = [self.random.below(SLICE_CORES) for _ in range(SHARED_IDS)]
+        for number in range(SHARED_IDS):
+            self.level[number] = self.random.below(128)
+        while self.cycle < cycles:
+            self.counting = self.cycle >= count_from
+            if self.cycle % 2 == 0:
+                number = self.random.below(SHARED_IDS)
+                choice = self.random.below(64)
+                core = target[number]
+                if choice == 0:
+                    item = update_priority(core, number, self.random.below(128))
+                elif choice <= 8:
+                    item = update_clear(core, number)
+                else:
+                    item = update_set(core, number, self.level[number])
+                self.offers.append(item)
+            self.step()
+        window = cycles - count_from
+        return self.accepted * 1000 // window, self.activations * 1000 // window
+
+    def backlog(self, cycles=7000, count_from=1000, backlog_ids=192):
+        """Every core backlogged at priority 20, new SETs at 100 to other words."""
+        for state in self.cores:
+            for number in range(backlog_ids):
+                state.pending[number] = 20
+        self.end_delay = 26
+        offered = 0
+        while self.cycle < cycles:
+            self.counting = self.cycle >= count_from
+            if self.cycle % 2 == 0:
+                core = offered % SLICE_CORES
+                block = 8 + (offered // SLICE_CORES) % 8
+                self.offers.append(update_set(core, block * 128 + (offered // 128) % 128, 100))
+                offered += 1
+            self.step()
+        window = cycles - count_from
+        return self.accepted * 1000 // window, self.activations * 1000 // window
+
+
+def scheme_figures(scheme, seed=1):
+    """Updates and ACTIVATEs per 1,000 cycles in both bench workloads."""
+    workload = SlotThroughput(scheme, seed).workload()
+    backlog = SlotThroughput(scheme, seed).backlog()
+    return workload, backlog
+
+
+if __name__ == "__main__":
+    print(f"{'workload':>9} {'act':>5} {'backlog':>8} {'act':>5}  scheme")
+    for item in SCHEMES:
+        (updates, activations), (backlogged, taken) = scheme_figures(item)
+        print(f"{updates:9d} {activations:5d} {backlogged:8d} {taken:5d}  {item.name}")

@@ -27,6 +27,8 @@ module irqd_slice_cluster
   int  initial_credits;
   int  acknowledge_delay;
   int  end_delay;
+  int  reply_level;
+  bit  reply_end;
 
   // --------------------------------------------------------------------------
   // State
@@ -96,6 +98,8 @@ module irqd_slice_cluster
     initial_credits = 4;
     acknowledge_delay = 4;
     end_delay = 16;
+    reply_level = -1;
+    reply_end = 1;
     activations = 0;
     sent_flits = 0;
     last_sent = -1000;
@@ -124,11 +128,13 @@ module irqd_slice_cluster
         activations++;
         if (return_credit)
           credit_due.push_back(cycle + 1);
+        // A reply level, when set, replaces the interrupt's priority as the
+        // acknowledge's running priority.
         if (auto_reply)
           outgoing.push_back('{flit_of(CLUSTER_ACKNOWLEDGE, cluster_tx_data[59:56], cluster_tx_data[55],
                                        cluster_tx_data[55] ? int'(cluster_tx_data[48:44])
                                                            : int'(cluster_tx_data[54:44]),
-                                       cluster_tx_data[43:37]),
+                                       (reply_level >= 0) ? reply_level : int'(cluster_tx_data[43:37])),
                                cycle + acknowledge_delay, 1});
       end
     end
@@ -170,7 +176,7 @@ module irqd_slice_cluster
           sent_flits++;
           last_sent = cycle;
           // END restores the running priority held before its acknowledge
-          if (item.reply && item.flit[63:60] == CLUSTER_ACKNOWLEDGE) begin
+          if (item.reply && reply_end && item.flit[63:60] == CLUSTER_ACKNOWLEDGE) begin
             finish = item.flit;
             finish[63:60] = CLUSTER_END;
             finish[43:37] = running[core][6:0];

@@ -586,6 +586,75 @@ module irqd_slice_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Every core backlogged
+  // --------------------------------------------------------------------------
+  // IDs 0 to 191 are pending at priority 20 at every core, and a new SET at
+  // priority 100 is offered every second cycle, each to another pending word
+  // (core, block) among IDs 1024 to 2047, so no two of them merge. The
+  // cluster ends each interrupt 30 cycles after its ACTIVATE.
+  task automatic test_backlog();
+    int busy_samples = 0;
+    int all_busy = 0;
+    int offered = 0;
+    int rate;
+    longint begin_cycle;
+
+    reset_slice();
+    for (int number = 0; number < 192; number++)
+      program_priority(target[number], number, 20, number & 1);
+    for (int number = 1024; number < SHARED_IDS; number++)
+      program_priority(target[number], number, 100, number & 1);
+    wait_idle();
+
+    for (int core = 0; core < SLICE_CORES; core++)
+      block(core);
+    settle(16);
+    for (int core = 0; core < SLICE_CORES; core++)
+      for (int number = 0; number < 192; number++)
+        set_pending(core, number);
+    wait_idle();
+
+    u_cluster.auto_reply = 1;
+    u_cluster.acknowledge_delay = 4;
+    u_cluster.end_delay = 26;
+    for (int core = 0; core < SLICE_CORES; core++)
+      unblock(core);
+
+    begin_cycle = cycle;
+    count_from = begin_cycle + 1000;
+    count_to = begin_cycle + 7000;
+    while (cycle < count_to) begin
+      if ((cycle - begin_cycle) % 2 == 0) begin
+        int core = offered % SLICE_CORES;
+        int block_index = 8 + (offered / SLICE_CORES) % 8;
+        set_pending(core, block_index * 128 + (offered / 128) % 128);
+        offered++;
+      end
+      if (cycle % 64 == 0 && cycle >= count_from) begin
+        int busy = 0;
+        for (int core = 0; core < SLICE_CORES; core++)
+          if (u_scoreboard.pending_count(core) > 0)
+            busy++;
+        busy_samples++;
+        if (busy == SLICE_CORES)
+          all_busy++;
+      end
+      tick(1);
+    end
+    u_cluster.end_delay = 2;
+    wait_idle(SETTLE, 60000);
+    u_cluster.end_delay = 16;
+
+    rate = counted_updates / 6;
+    $display("FIGURE backlogged_updates_per_kcycle %0d", rate);
+    $display("FIGURE backlogged_activates_per_kcycle %0d", counted_activations / 6);
+    $display("backlog: %0d offered, %0d accepted in the window, every core busy in %0d of %0d samples",
+             offered, counted_updates, all_busy, busy_samples);
+    require(all_busy == busy_samples && busy_samples >= 90, "cores not kept backlogged");
+    require(rate >= 500, $sformatf("%0d updates per 1000 cycles with every core backlogged, 500 required", rate));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Settled scenarios from the model
   // --------------------------------------------------------------------------
   logic [31:0] script [STEP_WORDS * SCRIPT_STEPS];
@@ -1377,6 +1446,115 @@ module irqd_slice_tb;
     wait_idle();
     require(u_scoreboard.private_activations > 50, "too few private deliveries");
     require(u_scoreboard.reads_checked > 200, "too few private reads");
+
+    private_update_wait();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Private update behind private TAKEs
+  // --------------------------------------------------------------------------
+  // The private engine serves every pending private TAKE before a private
+  // update, so a PRIVATE_READ or PRIVATE_WRITE waits while TAKEs keep coming,
+  // and the updates behind it wait at the head of the queue. Every TAKE needs a
+  // delivery queue entry, and a private entry is freed only by an acknowledge
+  // that the same engine finishes. The stream therefore ends after one TAKE
+  // for each delivery queue entry, receive buffer entry and the receive hold
+  // register, one more for the single receive event that the alternation
+  // lets in, and the event in progress. Each takes at most TAKE_CYCLES.
+  localparam int TAKE_CYCLES  = 8 + 4;
+  localparam int STREAM_TAKES = SLICE_CORES * DEPTH + CLUSTER_RX_DEPTH + 2;
+  localparam int WAIT_BOUND   = (STREAM_TAKES + 2) * TAKE_CYCLES;
+
+  longint private_read_sent;
+  longint clear_sent;
+  longint read_data_seen;
+  longint cleared_seen;
+
+  always @(posedge main_clk) begin
+    if (main_rst_n && update_valid && update_op == UPDATE_PRIVATE_READ)
+      private_read_sent = cycle;
+    if (main_rst_n && update_valid && update_op == UPDATE_CLEAR)
+      clear_sent = cycle;
+    if (main_rst_n && notify_valid && notify_op == NOTIFY_READ_DATA)
+      read_data_seen = cycle;
+    if (main_rst_n && notify_valid && notify_op == NOTIFY_CLEARED)
+      cleared_seen = cycle;
+  end
+
+  // A PRIVATE_READ, then a PRIVATE_WRITE that waits at the head of the queue,
+  // then a CLEAR with report behind it, all of private ID 31 or shared ID 2000,
+  // which are never pending here
+  task automatic probe_wait(int core, output int private_wait, output int shared_wait);
+    private_read(core, 31);
+    private_write(core, 31, PRIORITY_IDLE, 0, 0);
+    clear_pending(core, 2000, 1);
+    wait_idle(SETTLE, 20000);
+    private_wait = int'(read_data_seen - private_read_sent);
+    shared_wait = int'(cleared_seen - clear_sent);
+  endtask
+
+  // Each core holds 31 pending privates behind a running priority of 0, so
+  // that every TAKE rebuilds from all eight words. Shared ENDs move the
+  // running priorities, since their flits leave through the notify path and
+  // keep the receive buffer free for acknowledges. The cluster acknowledges
+  // each ACTIVATE after one cycle at priority 127 and sends no END, which
+  // keeps the TAKEs coming for as long as the slice allows.
+  task automatic private_update_wait();
+    int base_private;
+    int base_shared;
+    int private_wait;
+    int shared_wait;
+    int worst_private = 0;
+    int worst_shared = 0;
+
+    reset_slice();
+    u_cluster.auto_reply = 1;
+    u_cluster.acknowledge_delay = 1;
+    u_cluster.reply_level = PRIORITY_IDLE;
+    u_cluster.reply_end = 0;
+
+    probe_wait(15, base_private, base_shared);
+    for (int core = 0; core < SLICE_CORES; core++)
+      for (int number = 0; number < PRIVATE_IDS - 1; number++)
+        private_write(core, number, 20 + number, number & 1, 1);
+    wait_idle();
+
+    for (int offset = 0; offset <= 24; offset += 4) begin
+      int first;
+      for (int core = 0; core < SLICE_CORES; core++)
+        finish_interrupt(core, 0, 2047, 0);
+      settle(16);
+      for (int core = 0; core < SLICE_CORES; core++)
+        for (int number = 0; number < PRIVATE_IDS - 1; number++)
+          receive(CLUSTER_PRIVATE_SET, core, 1, number, 0);
+      wait_idle();
+
+      first = u_scoreboard.private_activations;
+      for (int core = 0; core < SLICE_CORES; core++)
+        finish_interrupt(core, 0, 2047, PRIORITY_IDLE);
+      while (u_scoreboard.private_activations == first)
+        tick(1);
+      tick(offset);
+      probe_wait(15, private_wait, shared_wait);
+      $display("private wait: offset %0d, PRIVATE_READ %0d cycles, CLEAR behind it %0d cycles", offset,
+               private_wait, shared_wait);
+      if (private_wait > worst_private)
+        worst_private = private_wait;
+      if (shared_wait > worst_shared)
+        worst_shared = shared_wait;
+    end
+
+    $display("FIGURE private_update_wait_cycles %0d", worst_private);
+    $display("FIGURE private_head_wait_cycles %0d", worst_shared);
+    $display("private wait: uncontended %0d and %0d cycles, bound %0d cycles beyond them", base_private,
+             base_shared, WAIT_BOUND);
+    require(worst_private <= base_private + WAIT_BOUND, "private update waited beyond its bound");
+    require(worst_shared <= base_shared + WAIT_BOUND, "update behind a private update waited beyond its bound");
+    require(worst_private > base_private + 10 * TAKE_CYCLES, "private update did not wait behind TAKEs");
+
+    u_cluster.acknowledge_delay = 4;
+    u_cluster.reply_level = -1;
+    u_cluster.reply_end = 1;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1694,6 +1872,7 @@ module irqd_slice_tb;
     case (test_name)
       "workload": test_workload();
       "saturate": test_saturate();
+      "backlog":  test_backlog();
       "directed": test_directed();
       "merge":    test_merge();
       "collide":  test_collide();

@@ -203,3 +203,23 @@ def test_level_line_is_served_again_after_end():
     top.sent.clear()
     top.wired(5, 0)
     assert top.sent == [(0, m.update_clear(2, 5))]
+
+
+# ----------------------------------------------------------------------------
+# Private update wait and update schemes
+# ----------------------------------------------------------------------------
+
+def test_private_update_wait_bound():
+    assert m.private_update_wait_bound(2) == 480
+    assert m.private_update_wait_bound(4) == 864
+
+
+def test_backlogged_updates_alternate_with_takes():
+    updates, activations = m.SlotThroughput(m.CURRENT_SCHEME).backlog(cycles=3000)
+    assert (updates, activations) == (250, 250)
+
+
+def test_no_scheme_keeps_up_with_a_backlog():
+    for scheme in m.SCHEMES:
+        updates, activations = m.SlotThroughput(scheme).backlog(cycles=3000)
+        assert updates < 500 and activations > 100
