@@ -61,14 +61,14 @@ Every flop of the design is a scan flop (ASAP7 SDFH), except the flops listed
 in table 2.1, which stay plain. The SDFH flop has only an inverted output, so
 each scan flop inverts the data that passes through it.
 
-=================================================== ===================================================
-Plain flops                                         Reason
-=================================================== ===================================================
-the four reset synchronizers (8 flops)              cleared asynchronously, and bypassed in test_mode
-first stage of every other synchronizer (273 flops) a chain must not end on it
-two registers at each end of a slice chain (128     cut the long wires between the west port and the
-flops)                                              slices
-=================================================== ===================================================
+=========================================== ====== ==================================================
+Plain flops                                 Flops  Reason
+=========================================== ====== ==================================================
+the four reset synchronizers                8      cleared asynchronously, and bypassed in test_mode
+first stage of every other synchronizer     273    a chain must not end on it
+two registers at each end of a slice chain  128    cut the long wires between the west port and the
+                                                   slices
+=========================================== ====== ==================================================
 
 The registers of the slice chains are plain flops on main_clk, so they shift
 in every mode. They add two cycles in front of each slice chain and two behind
@@ -96,7 +96,7 @@ Data is taken at the rising edge. A bit applied on test_scan_in before rising
 edge t appears on test_scan_out after edge t + N - 1, where N is the length of
 the chain, and it stays there until edge t + N. It appears complemented when
 the chain inverts (column Inverts of table 2.3), which is the case when N is
-odd. A full load of the longest chain takes 672 cycles, 6.7 us.
+odd. A full load of the longest chain takes 588 cycles, 5.9 us.
 
 2.3 Chain map
 -------------
@@ -118,10 +118,14 @@ Chain    Level          Slice port    Clock      Flops        Inverts Limit
 39       top            ..            fabric_clk 463          yes     1,000
 ======== ============== ============= ========== ============ ======= =========
 
-The counts were traced by ``tests/scan/run.sh`` in the routed netlists
-(``6_final``) of both levels, slice run R4 and top run T5. The slice holds
-4,672 scan flops in 8 chains of 584, and the top holds 3,941 scan flops in its
-own 8 chains. The script gives the counts again for any netlist.
+The counts were traced and shifted by ``make test-scan`` in the routed
+netlists (``6_final.v``) of slice run R4 and top run T5, with the four slices
+of the top taken from the one R4 netlist. The slice holds 4,672 scan flops in
+8 chains of 584, and the top holds 3,941 scan flops in its own 8 chains. The
+make variables SLICE_NETLIST and TOP_NETLIST name the netlists, and the
+counts above came from::
+
+   make test-scan SLICE_NETLIST=<R4>/6_final.v TOP_NETLIST=<T5>/6_final.v
 
 3 Memory BIST
 =============
@@ -173,15 +177,16 @@ reset.
 3.3 Timing
 ----------
 
-Table 3.2 gives the times of a run at 850 MHz, as measured in the BIST
-simulation of section 4.
+Table 3.2 gives the times of a run at 850 MHz. The first two rows were
+measured in the BIST simulations of section 4, and the last is set by the two
+registers between test_bist_select and the result pins.
 
 ========================================== ================== ============
 Interval                                   main_clk cycles    Time
 ========================================== ================== ============
 test_bist_start rise to test_bist_done     20,679             24.3 us
 test_bist_done to the end of the sweep     about 2,100        2.5 us
-test_bist_select change to its result      1 rising edge      ..
+test_bist_select change to its result      2 rising edges     ..
 ========================================== ================== ============
 
 The test port shows results as soon as test_bist_done is high. The AHB-Lite
@@ -227,40 +232,104 @@ A select of 19 or more shows fail 0 and address 0 on the port.
 4 Verification
 ==============
 
+4.1 Runs
+--------
+
 The scan and BIST simulations run on netlists of both levels with the kit's
 cell models, written from Liberty, and with the project's SRAM models. Scan
-runs in Icarus and BIST in Verilator. Table 4.1 lists the runs and their
-results.
+runs in Icarus and BIST in Verilator. The netlists are the routed netlists
+(``6_final.v``) of slice run R4 and top run T5, and the top's four slices are
+all taken from the one R4 netlist. Table 4.1 lists the runs and their results.
 
-============================================= ============================== ===========================
-Run                                           Netlists                       Result
-============================================= ============================== ===========================
-scan shift, slice, 8 chains                   slice 6_final (R4)             8 chains of 584, SCAN PASS
-scan shift, top, 40 chains                    top 6_final (T5), slice        40 chains, SCAN PASS
-                                              6_final (R4)
-scan shift, slice copy with the SI pin of     slice 6_final (R4), one pin    chain 3 breaks, SCAN FAIL
-flop 100 of chain 3 tied low                  tied low
-BIST, started on test_bist_start              RTL                            19 of 19 pass
-BIST, stuck bit in index 13 at address 37,    RTL                            index 13 fails at 37, the
-started by BIST_CONTROL                                                      rest pass
-BIST, started on test_bist_start              top 6_final (T5), slice        19 of 19 pass
-                                              6_final (R4)
-BIST, stuck bit in index 13 at address 37,    top 6_final (T5), slice        index 13 fails at 37, the
-started by BIST_CONTROL                       6_final (R4)                   rest pass
-BIST, stuck bit in index 13 at address 37,    RTL                            index 13 fails at 37,
-every macro expected to pass                                                 BIST FAIL
-============================================= ============================== ===========================
+======================================================= ================ ==============================
+Run                                                     Netlists         Result
+======================================================= ================ ==============================
+scan shift, slice, 8 chains                             slice R4         8 chains of 584, SCAN PASS
+scan shift, top, 40 chains                              top T5, slice R4 40 chains as in table 2.3,
+                                                                         SCAN PASS
+bad input: scan, SI of flop 100 of chain 3 tied low     slice R4 copy    chain 3 breaks, SCAN FAIL
+BIST without faults, started on test_bist_start         RTL              19 of 19 pass
+BIST with the faults of table 4.2, by BIST_CONTROL      RTL              19 of 19 fail, each at the
+                                                                         address of its fault
+BIST without faults, started on test_bist_start         top T5, slice R4 19 of 19 pass
+BIST with the faults of table 4.2, by BIST_CONTROL      top T5, slice R4 19 of 19 fail, each at the
+                                                                         address of its fault
+bad input: table 4.2 faults, index 7 expected at 129    top T5, slice R4 index 7 alone mismatches,
+                                                                         BIST FAIL
+bad input: stuck bit in index 13 at 37, none expected   top T5, slice R4 index 13 mismatches, BIST FAIL
+======================================================= ================ ==============================
 
 Each scan run shifts a random pattern 200 bits longer than the longest chain
 through all chains at once and compares every bit that comes out after the
-chain's length. The BIST runs read every result both on the test port and in
-BIST_RESULT. A run with a stuck bit passes only when that macro alone fails,
-at the address of the fault.
+chain's length.
+
+Each BIST run reads the result of every macro twice, in BIST_RESULT over
+AHB-Lite and on the test port through test_bist_select. Both must show done,
+the expected fail bit and the expected first failing address, which is the
+address of the fault for a faulty macro and 0 for every other. STATUS
+bist_fail must be set when a fault was expected. Every fault must also be
+armed in exactly the instance named for it, which the run log states.
+
+4.2 Results with a fault in every macro
+---------------------------------------
+
+The faulty run places one stuck bit in each of the 19 macros, every one at a
+different address. The faults are listed in ``tests/cases/bist/faults.txt``
+and include the first and last word of several macros. Table 4.2 gives each
+fault and the result read back from the routed netlists. All 19 rows pass,
+and STATUS reads 0x0000000D after the run (init_done, bist_done and
+bist_fail).
+
+====== ================== ============ ========== ==================== ====================
+Index  Instance           Bit stuck    Injected   AHB-Lite BIST_RESULT Test port
+                                       address    fail, address        fail, address
+====== ================== ============ ========== ==================== ====================
+0      u_msi_table0       bit 0 at 1   0          1, 0                 1, 0
+1      u_msi_table1       bit 31 at 0  255        1, 255               1, 255
+2      u_config           bit 38 at 1  2047       1, 2047              1, 2047
+3      u_slice0.u_pending bit 127 at 0 200        1, 200               1, 200
+4      u_slice0.u_mirror  bit 255 at 1 63         1, 63                1, 63
+5      u_slice0.u_summary bit 0 at 0   1          1, 1                 1, 1
+6      u_slice0.u_private bit 63 at 0  127        1, 127               1, 127
+7      u_slice1.u_pending bit 64 at 1  128        1, 128               1, 128
+8      u_slice1.u_mirror  bit 128 at 0 2          1, 2                 1, 2
+9      u_slice1.u_summary bit 200 at 1 62         1, 62                1, 62
+10     u_slice1.u_private bit 32 at 1  64         1, 64                1, 64
+11     u_slice2.u_pending bit 5 at 0   17         1, 17                1, 17
+12     u_slice2.u_mirror  bit 99 at 1  31         1, 31                1, 31
+13     u_slice2.u_summary bit 100 at 0 37         1, 37                1, 37
+14     u_slice2.u_private bit 17 at 0  100        1, 100               1, 100
+15     u_slice3.u_pending bit 120 at 1 254        1, 254               1, 254
+16     u_slice3.u_mirror  bit 1 at 1   32         1, 32                1, 32
+17     u_slice3.u_summary bit 254 at 0 48         1, 48                1, 48
+18     u_slice3.u_private bit 40 at 1  90         1, 90                1, 90
+====== ================== ============ ========== ==================== ====================
+
+The run without faults reads fail 0 and address 0 for all 19 macros, both
+over AHB-Lite and on the test port, and STATUS reads 0x00000005. Both runs
+take 20,679 main_clk cycles (24.32 us) from the start to test_bist_done, as
+on RTL. The table was produced by the command below, which runs BIST on
+RTL and on the netlists and then the bad inputs of section 4.3::
+
+   make test-bist SLICE_NETLIST=<R4>/6_final.v TOP_NETLIST=<T5>/6_final.v
+
+4.3 Bad inputs
+--------------
 
 Each check is also run on a bad input, which it must fail. ``make
-test-scan-case`` ties one scan input of a copy of the slice netlist low, and
-``make test-bist-case`` runs BIST with a stuck bit that the testbench is not
-told about. Both are part of ``make test-scan`` and ``make test-bist``, which
-took 14 minutes together on the routed netlists of R4 and T5. BIST takes
-20,679 main_clk cycles (24.32 us) from start to test_bist_done on RTL and on
-the netlists alike. Scan capture and ATPG have not been run.
+test-scan-case`` ties one scan input of a copy of the slice netlist low.
+``make test-bist-case`` runs the netlist simulator twice with wrong
+expectations. The first run arms the 19 faults of table 4.2 and expects
+index 7 at address 129, one word above its fault. It ends BIST FAIL with one
+mismatch, on the row of index 7, which reads address 128 in BIST_RESULT and on
+the port. The second arms only the stuck bit of index 13 at address 37 and
+expects every macro to pass, so it fails on index 13 and on STATUS bist_fail.
+The case passes only when both runs fail in exactly these ways.
+
+On R4 and T5, ``make test-scan`` took 6 minutes. The Verilator build of the
+netlists took 7 minutes at two threads and that of the RTL about 1 minute.
+One BIST simulation of the netlists then takes about 3 s.
+
+Scan capture and ATPG have not been run. The time from a change of
+test_bist_select to its result is not measured, because the testbench waits
+four main_clk cycles before it reads the port.

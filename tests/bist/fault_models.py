@@ -9,14 +9,19 @@ import re
 import sys
 
 FAULT = """
-  // Stuck bit, armed by plusargs when the instance path ends in +fault_instance
-  string              stuck_instance;
-  reg                 stuck_armed = 1'b0;
-  reg   [{high}:0]    stuck_mask  = '0;
-  integer             stuck_address;
-  integer             stuck_bit;
-  integer             stuck_value;
-  string              stuck_here;
+  // Stuck bit, armed by a plusarg faultN=ADDRESS:BIT:VALUE:INSTANCE whose
+  // INSTANCE ends this instance's path
+  reg            stuck_armed = 1'b0;
+  reg [{high}:0] stuck_mask  = '0;
+  integer        stuck_address;
+  integer        stuck_bit;
+  integer        stuck_value;
+  string         stuck_here;
+  string         stuck_spec;
+  string         stuck_target;
+  integer        spec_address;
+  integer        spec_bit;
+  integer        spec_value;
 
   function automatic string plain_path(input string path);
     string result;
@@ -27,18 +32,24 @@ FAULT = """
     return result;
   endfunction
 
+  // Locals would put %m in an unnamed block of its own, so every name here
+  // belongs to the module.
   initial begin
     stuck_here = plain_path($sformatf("%m"));
-    if ($value$plusargs("fault_instance=%s", stuck_instance)
-        && stuck_here.len() >= stuck_instance.len()
-        && stuck_here.substr(stuck_here.len() - stuck_instance.len(), stuck_here.len() - 1) == stuck_instance) begin
-      if (!$value$plusargs("fault_address=%d", stuck_address)) stuck_address = 0;
-      if (!$value$plusargs("fault_bit=%d", stuck_bit)) stuck_bit = 0;
-      if (!$value$plusargs("fault_value=%d", stuck_value)) stuck_value = 0;
-      stuck_mask[stuck_bit] = 1'b1;
-      stuck_armed = 1'b1;
-      $display("fault armed: %s address %0d bit %0d stuck at %0d", stuck_here, stuck_address, stuck_bit,
-               stuck_value);
+    for (int fault = 0; fault < {faults}; fault++) begin
+      if ($value$plusargs($sformatf("fault%0d=%%s", fault), stuck_spec)
+          && $sscanf(stuck_spec, "%d:%d:%d:%s", spec_address, spec_bit, spec_value, stuck_target) == 4
+          && stuck_here.len() >= stuck_target.len()
+          && stuck_here.substr(stuck_here.len() - stuck_target.len(), stuck_here.len() - 1) == stuck_target) begin
+        stuck_address = spec_address;
+        stuck_bit     = spec_bit;
+        stuck_value   = spec_value;
+        stuck_mask    = '0;
+        stuck_mask[spec_bit] = 1'b1;
+        stuck_armed   = 1'b1;
+        $display("fault armed: %s address %0d bit %0d stuck at %0d", stuck_here, stuck_address, stuck_bit,
+                 stuck_value);
+      end
     end
   end
 """
@@ -54,6 +65,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--faults", type=int, default=19)
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -65,7 +77,7 @@ def main():
         if not memory or len(reads) != 1:
             print(f"fault models: {path} does not have the expected memory and read")
             return 1
-        text = text[:memory.end()] + "\n" + FAULT.format(high=memory.group(1)) + text[memory.end():]
+        text = text[:memory.end()] + "\n" + FAULT.format(high=memory.group(1), faults=args.faults) + text[memory.end():]
         text = READ.sub(lambda match: FAULTY_READ.format(word=match.group(1)), text)
         with open(os.path.join(args.out, os.path.basename(path)), "w") as handle:
             handle.write(text)

@@ -156,8 +156,9 @@ module irqd_bist_tb;
   // --------------------------------------------------------------------------
   string       macro_name [MACROS];
   string       start_from;
-  integer      fault_index;
-  integer      fault_address;
+  bit          expect_fail    [MACROS];
+  integer      expect_address [MACROS];
+  bit          any_fail;
   integer      failures;
   real         start_time;
   integer      start_cycle;
@@ -175,8 +176,12 @@ module irqd_bist_tb;
       macro_name[6 + 4 * slice] = $sformatf("u_slice%0d.u_private", slice);
     end
     if (!$value$plusargs("start=%s", start_from)) start_from = "port";
-    if (!$value$plusargs("expect_index=%d", fault_index)) fault_index = -1;
-    if (!$value$plusargs("expect_address=%d", fault_address)) fault_address = 0;
+    any_fail = 1'b0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      expect_fail[macro] = $value$plusargs($sformatf("expect%0d=%%d", macro), expect_address[macro]);
+      if (!expect_fail[macro]) expect_address[macro] = 0;
+      any_fail |= expect_fail[macro];
+    end
     failures = 0;
 
     // Reset of 40 ns, then the sweep
@@ -211,11 +216,10 @@ module irqd_bist_tb;
     read_register(REG_STATUS, data, error);
 
     // Results, register and port
-    $display("index  macro                done  fail  address  port fail  port address  expected  result");
+    $display("index  macro                done  fail  address  port fail  port address  expected    result");
     for (int macro = 0; macro < MACROS; macro++) begin
       logic        port_fail;
       logic [10:0] port_address;
-      logic        want_fail;
       bit          good;
 
       read_register(REG_RESULT + 18'(4 * macro), data, error);
@@ -225,18 +229,16 @@ module irqd_bist_tb;
       port_fail    = test_bist_fail;
       port_address = test_bist_address;
 
-      want_fail = (macro == fault_index);
-      good = !error && data[0] === 1'b1 && data[1] === want_fail && port_fail === want_fail
-             && data[26:16] === port_address && (!want_fail || data[26:16] == 11'(fault_address))
-             && (want_fail || data[26:16] == 11'd0);
+      good = !error && data[0] === 1'b1 && data[1] === expect_fail[macro] && port_fail === expect_fail[macro]
+             && data[26:16] === 11'(expect_address[macro]) && port_address === 11'(expect_address[macro]);
       if (!good) failures++;
-      $display("%5d  %-19s  %4b  %4b  %7d  %9b  %12d  %-8s  %s", macro, macro_name[macro], data[0], data[1],
-               data[26:16], port_fail, port_address, want_fail ? $sformatf("fail %0d", fault_address) : "pass",
-               good ? "PASS" : "FAIL");
+      $display("%5d  %-19s  %4b  %4b  %7d  %9b  %12d  %-10s  %s", macro, macro_name[macro], data[0], data[1],
+               data[26:16], port_fail, port_address,
+               expect_fail[macro] ? $sformatf("fail %0d", expect_address[macro]) : "pass", good ? "PASS" : "FAIL");
     end
 
     read_register(REG_STATUS, data, error);
-    if (data[3] !== (fault_index >= 0)) begin
+    if (data[3] !== any_fail) begin
       $display("STATUS bist_fail reads %b", data[3]);
       failures++;
     end

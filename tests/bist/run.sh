@@ -13,7 +13,8 @@ slice_netlist=""
 slice_odb=""
 slice_rtl=0
 final=0
-fault=""
+faults=()
+fault_file=""
 expect=""
 start=port
 sim=verilator
@@ -31,7 +32,8 @@ while [ $# -gt 0 ]; do
     --slice-odb)     slice_odb=$2; shift 2 ;;
     --slice-rtl)     slice_rtl=1; shift ;;
     --final)         final=1; shift ;;
-    --fault)         fault=$2; shift 2 ;;
+    --fault)         faults+=("$2"); shift 2 ;;
+    --faults)        fault_file=$2; shift 2 ;;
     --expect)        expect=$2; shift 2 ;;
     --start)         start=$2; shift 2 ;;
     --sim)           sim=$2; shift 2 ;;
@@ -54,6 +56,7 @@ top_odb=$(absolute "$top_odb")
 slice_netlist=$(absolute "$slice_netlist")
 slice_odb=$(absolute "$slice_odb")
 build=$(absolute "$build")
+fault_file=$(absolute "$fault_file")
 [ -n "$build" ] || build=$root/build/bist
 reuse=$(absolute "$reuse")
 
@@ -134,32 +137,64 @@ fi
 echo "bist: design $design"
 
 # ----------------------------------------------------------------------------
-# SRAM models and fault
+# SRAM models and faults
 # ----------------------------------------------------------------------------
 python3 tests/bist/fault_models.py --models models/sram/*.v --out "$build/models" || fail "no SRAM models"
 
 plusargs="+start=$start"
-if [ -n "$fault" ]; then
-  IFS=: read -r index address bit value <<< "$fault"
-  case "$index" in
-    0) instance=u_msi_table0.u_macro ;;
-    1) instance=u_msi_table1.u_macro ;;
-    2) instance=u_config.u_macro ;;
-    *)
-      macros=(u_pending u_mirror u_summary u_private)
-      [ "$index" -ge 3 ] && [ "$index" -le 18 ] || fail "macro index $index out of range"
-      instance=u_slice$(( (index - 3) / 4 )).${macros[$(( (index - 3) % 4 ))]}.u_macro ;;
-  esac
-  plusargs="$plusargs +fault_instance=dut.$instance +fault_address=$address +fault_bit=$bit +fault_value=$value"
-  [ -z "$expect" ] && expect=$index:$address
-  echo "bist: macro $index ($instance), address $address, bit $bit stuck at $value"
+if [ -n "$fault_file" ]; then
+  [ -f "$fault_file" ] || fail "no fault list $fault_file"
+  while read -r index address bit value rest; do
+    case "$index" in ""|\#*) continue ;; esac
+    faults+=("$index:$address:$bit:$value")
+  done < "$fault_file"
 fi
-# --expect none holds every macro to a pass, also with a fault
+
+# Depth and width of each macro kind, in the order of the index within a slice
+macros=(u_pending u_mirror u_summary u_private)
+slice_depths=(256 64 64 128)
+slice_widths=(128 256 256 64)
+instances=()
+expected=()
+declare -A used
+for spec in "${faults[@]}"; do
+  IFS=: read -r index address bit value <<< "$spec"
+  for field in "$index" "$address" "$bit" "$value"; do
+    [[ "$field" =~ ^[0-9]+$ ]] || fail "fault $spec is not INDEX:ADDRESS:BIT:VALUE"
+  done
+  case "$index" in
+    0|1) instance=u_msi_table$index.u_macro; depth=256; width=32 ;;
+    2)   instance=u_config.u_macro; depth=2048; width=39 ;;
+    *)
+      [ "$index" -le 18 ] || fail "macro index $index out of range"
+      kind=$(( (index - 3) % 4 ))
+      instance=u_slice$(( (index - 3) / 4 )).${macros[$kind]}.u_macro
+      depth=${slice_depths[$kind]}
+      width=${slice_widths[$kind]} ;;
+  esac
+  [ -z "${used[$index]:-}" ] || fail "two faults in macro $index"
+  used[$index]=1
+  [ "$address" -lt "$depth" ] && [ "$bit" -lt "$width" ] && [ "$value" -le 1 ] \
+    || fail "fault $spec lies outside $instance ($depth x $width)"
+  plusargs="$plusargs +fault$index=$address:$bit:$value:dut.$instance"
+  instances+=("dut.$instance address $address bit $bit stuck at $value")
+  expected+=("$index:$address")
+  echo "bist: macro $index ($instance), address $address, bit $bit stuck at $value"
+done
+
+# --expect replaces the expectation drawn from the faults. It takes a list of
+# INDEX:ADDRESS, or none to hold every macro to a pass.
 case "$expect" in
-  ""|none) ;;
-  *:*) plusargs="$plusargs +expect_index=${expect%%:*} +expect_address=${expect##*:}" ;;
-  *) fail "--expect takes INDEX:ADDRESS or none" ;;
+  "") ;;
+  none) expected=() ;;
+  *) IFS=, read -r -a expected <<< "$expect" ;;
 esac
+for item in "${expected[@]}"; do
+  [[ "$item" =~ ^[0-9]+:[0-9]+$ ]] || fail "--expect takes INDEX:ADDRESS[,INDEX:ADDRESS...] or none"
+  [ "${item%%:*}" -le 18 ] || fail "macro index ${item%%:*} out of range"
+  plusargs="$plusargs +expect${item%%:*}=${item##*:}"
+done
+[ "${#expected[@]}" -gt 0 ] && echo "bist: expected to fail: ${expected[*]}"
 
 # ----------------------------------------------------------------------------
 # Build and run
@@ -202,10 +237,11 @@ status=$?
 grep -vE '^(- |\$finish|VCD|.*: \$finish called)' "$build/run.log" | grep -v "^$" | grep -v "BIST PASS"
 [ "$status" -eq 124 ] && fail "simulation stopped after $limit s"
 
-if [ -n "$fault" ]; then
-  armed=$(grep -c "^fault armed" "$build/run.log")
-  [ "$armed" -eq 1 ] || fail "the fault was armed in $armed instances"
-fi
+armed=$(grep -c "^fault armed" "$build/run.log")
+[ "$armed" -eq "${#faults[@]}" ] || fail "$armed faults armed, ${#faults[@]} given"
+for line in "${instances[@]}"; do
+  grep -qF "$line" "$build/run.log" || fail "fault not armed: $line"
+done
 if [ "$status" -ne 0 ] || grep -q "^BIST FAIL" "$build/run.log" || ! grep -q "^BIST PASS$" "$build/run.log"; then
   fail "see $build/run.log"
 fi
@@ -218,6 +254,9 @@ echo "BIST PASS"
 #   tests/bist/run.sh --fault 13:37:100:0               u_slice2.u_summary,
 #                                                       address 37, bit 100
 #                                                       stuck at 0
+#   tests/bist/run.sh --faults tests/cases/bist/faults.txt
+#                                                       one stuck bit in each
+#                                                       of the 19 macros
 #   tests/bist/run.sh --top-netlist T.v --slice-netlist S.v
 #   tests/bist/run.sh --top-netlist T.v --slice-rtl     slice from its RTL
 #   tests/bist/run.sh --final                           6_final of both levels
@@ -226,11 +265,13 @@ echo "BIST PASS"
 #   --slice-odb is given. --start register starts the run by BIST_CONTROL.
 #   --reuse DIR runs the simulator built in DIR when its sources match.
 #
-#   The SRAM models are copied into the build folder, each with a stuck bit
-#   that plusargs arm in exactly one instance. A run with a fault passes only
-#   when that macro, and no other, reports a failure at the stated address.
-#   Seen to fail on bad input: --fault 13:37:100:0 --expect none fails at
-#   macro 13 and on STATUS bist_fail (tests/cases/bist/run.sh), the same
-#   fault with the expectation moved to another macro (--expect 12:37)
-#   fails at both macros, and --time-limit 0.3 stops the run with
-#   "simulation stopped".
+#   The SRAM models are copied into the build folder, each with one stuck bit
+#   that the plusarg faultN arms in the instance of macro N. A faulty run
+#   passes only when each faulty macro, and no other, reports a failure at
+#   the address of its fault, in BIST_RESULT and on the test port alike.
+#   --expect INDEX:ADDRESS,... replaces that expectation, and --expect none
+#   holds every macro to a pass.
+#   Seen to fail on bad input (tests/cases/bist/run.sh): the 19 faults with
+#   macro 7 expected one word too high fail at macro 7 alone, and
+#   --fault 13:37:100:0 --expect none fails at macro 13 and on STATUS
+#   bist_fail. --time-limit 0.3 stops the run with "simulation stopped".
