@@ -28,6 +28,36 @@ makes a maximum delay later and a minimum delay earlier, so both setup and
 hold in the slice cover a top that misses the balance by up to 30 ps either
 way.
 
+Flat timing of both levels reads the top's SDC on the whole netlist and
+counts the top's budgets from the top's own registers, as the top's
+sign-off does with each slice as a macro. The mean over every register would
+include the slices' 18,720 registers, about 83% of all, and so follow the
+slices' tree rather than the top's. Table 1.1 gives both references of
+``main_clk`` for top run T5 with slice run R4. They are equal in the three
+modes.
+
+.. list-table:: Table 1.1 Reference of the top's port budgets, main_clk
+   :header-rows: 1
+
+   * - Reference
+     - SS (ps)
+     - FF (ps)
+   * - mean over the top's registers (used)
+     - 823.7
+     - 458.5
+   * - mean over all registers of the flat netlist
+     - 843.9
+     - 484.0
+   * - difference
+     - 20.2
+     - 25.5
+
+A reference that is later by the difference delays every input and every
+output requirement by the same amount. Input setup and output hold would
+then lose it, and input hold and output setup would gain it. ``fabric_clk``
+reaches no slice register, so its reference is 143.0 ps (SS) and 76.4 ps (FF)
+either way.
+
 2 Outline
 =========
 

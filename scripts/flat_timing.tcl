@@ -62,7 +62,7 @@ if {![info exists ::env(FLAT_MODE)]} {
       $cross_setup_wns $cross_setup_tns $cross_hold_wns $cross_hold_tns $unannotated $unclocked $peak \
       $seconds $result]
   }
-  lappend table "Slack in ps. The cross columns count only paths through a slice boundary pin. Each session ran $threads threads."
+  lappend table "Slack in ps. The cross columns count only paths through a slice boundary pin. Threads per session: $threads."
   set summary [open [file join $::env(FLAT_OUT) summary.rpt] w]
   puts $summary [join $table "\n"]
   close $summary
@@ -96,7 +96,8 @@ proc level_files {folder corner} {
 
 lassign [level_files $::env(FLAT_TOP) $corner]   top_netlist top_spef
 lassign [level_files $::env(FLAT_SLICE) $corner] slice_netlist slice_spef
-set sdc [need constraints/irqd.$mode.sdc]
+set sdc_folder [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : "constraints"}]
+set sdc [need $sdc_folder/irqd.$mode.sdc]
 
 # Runs one read and fails on an error or on any warning not listed
 proc read_clean {allowed label body} {
@@ -194,6 +195,27 @@ if {$missing} { fail "$mode $corner: unannotated nets" }
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
+# The port budgets count from the top's own registers, as in the top's
+# sign-off, where the slices are macros. The helper that the SDC sources
+# would take every register of the flat netlist, so its register search is
+# narrowed each time it is sourced.
+proc top_registers_only {args} {
+  if {[info procs ::clock_arrival::latencies] eq "" ||
+      [string match *all_latencies* [info body ::clock_arrival::latencies]]} return
+  if {[info procs ::clock_arrival::all_latencies] ne ""} { rename ::clock_arrival::all_latencies {} }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {![string match u_slice* [sta::get_full_name $pin]]} { dict set found $clock $pin $corners }
+      }
+    }
+    return $found
+  }
+}
+trace add execution source leave top_registers_only
+
 # The top's SDC of the mode, read with the tree built. The slice SRAMs take
 # the derates of the slice's own SDC, which is not read here. OpenSTA warns
 # (1010) that main_clk and fabric_clk have no common period, as it does for
@@ -207,6 +229,43 @@ read_clean {1010} "read_sdc $sdc" {
   set_timing_derate -early 1.10 -cell_check $slice_rams
   set_timing_derate -late  1.10 -cell_check $slice_rams
   set_propagated_clock [all_clocks]
+}
+if {[info procs ::clock_arrival::all_latencies] eq ""} { fail "$sdc does not source the port budget helper" }
+
+# ----------------------------------------------------------------------------
+# Shift mode
+# ----------------------------------------------------------------------------
+# test_mode is held at its loads past the buffers, so that the clock gates'
+# SE pins can be left out. OpenSTA passes no rising edge through an ICG whose
+# SE is held at 1, which would leave the registers behind it untimed.
+proc hold_loads {pin value} {
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set load [$pins next]
+    if {![$load is_load] || [$load is_hierarchical]} continue
+    set cell [get_property [$load instance] ref_name]
+    if {[string match ICG* $cell] && [get_property $load lib_pin_name] eq "SE"} {
+      incr ::free_gates
+    } elseif {[regexp {^(BUF|HB)} $cell]} {
+      hold_loads [[$load instance] find_pin Y] $value
+    } elseif {[string match INV* $cell]} {
+      hold_loads [[$load instance] find_pin Y] [expr {!$value}]
+    } else {
+      set_case_analysis $value $load
+    }
+  }
+  $pins finish
+}
+
+# test_scan_enable is left free, so both shift and capture paths are timed at
+# the shift clocks.
+if {$mode eq "shift"} {
+  set free_gates 0
+  read_clean {} "shift mode case analysis" {
+    unset_case_analysis [get_ports {test_mode test_scan_enable}]
+    hold_loads [sta::get_port_pin_error port [get_ports test_mode]] 1
+  }
+  puts "flat_timing: $mode $corner: test_mode held at 1 but on $free_gates clock gate SE pins"
 }
 
 # ----------------------------------------------------------------------------
@@ -222,13 +281,17 @@ proc level_of {pin} {
 }
 
 # Latest rising arrival of main_clk, clock gates left out, as in the top's
-# own clock report. Every register of the design takes the rising edge, so
-# one that no rising clock edge reaches is not timed at all.
+# own clock report. Every register and SRAM of the design takes the rising
+# edge, so one that no rising clock edge reaches is not timed at all.
 set main_registers {}
 foreach pin [all_registers -clock_pins -rise_clock main_clk] { dict set main_registers [get_full_name $pin] 1 }
+set clock_pins [all_registers -clock_pins]
+foreach ram [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {
+  lappend clock_pins [get_pins [get_full_name $ram]/clk]
+}
 set arrivals  {}
 set unclocked {}
-foreach pin [all_registers -clock_pins] {
+foreach pin $clock_pins {
   if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || [string match -nocase *inf* $arrival]} {
@@ -236,6 +299,17 @@ foreach pin [all_registers -clock_pins] {
   } elseif {[dict exists $main_registers [get_full_name $pin]]} {
     dict lappend arrivals [level_of $pin] $arrival
   }
+}
+
+# Budget reference over the top's registers, as used, and over all registers
+set references {}
+foreach clock {main_clk fabric_clk} {
+  set all_means {}
+  dict for {pin corners} [dict get [::clock_arrival::all_latencies] $clock] {
+    lappend all_means [lindex [dict values $corners] 0]
+  }
+  set all_mean [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$all_means] / [llength $all_means]}]]
+  lappend references $clock [mean_clock_arrival $clock] $all_mean
 }
 set report [open $out/clock.rpt w]
 puts $report "Arrival of main_clk at the registers, $mode mode, $corner corner (ps)"
@@ -247,9 +321,14 @@ dict for {level values} $arrivals {
     [tcl::mathfunc::max {*}$values]]
 }
 puts $report ""
-puts $report [format "%-32s %10.1f" "Port budget reference (SDC)" [mean_clock_arrival main_clk]]
+puts $report [format "%-12s %16s %16s %10s" "Port budget" "Top registers" "All registers" Difference]
+foreach {clock top_mean all_mean} $references {
+  puts $report [format "%-12s %16.1f %16.1f %10.1f" $clock $top_mean $all_mean [expr {$all_mean - $top_mean}]]
+  puts [format "flat_timing: %s %s: %s budget reference %.1f ps (top registers), %.1f ps over all registers" \
+    $mode $corner $clock $top_mean $all_mean]
+}
 puts $report ""
-puts $report "[llength $unclocked] register clock pins see no rising clock edge"
+puts $report "[llength $unclocked] register and SRAM clock pins see no rising clock edge"
 foreach name [lrange $unclocked 0 19] { puts $report "  $name" }
 close $report
 
@@ -314,4 +393,4 @@ set status [open /proc/self/status]
 regexp {VmHWM:\s+(\d+)} [read $status] -> peak
 close $status
 puts "row $figures $missing [llength $unclocked] [expr {$peak / 1024}]"
-if {[llength $unclocked]} { fail "$mode $corner: [llength $unclocked] registers see no rising clock edge" }
+if {[llength $unclocked]} { fail "$mode $corner: [llength $unclocked] register and SRAM clock pins see no rising clock edge" }
