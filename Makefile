@@ -15,6 +15,9 @@ all: test
 -include flow/irqd_slice/rules.mk
 -include flow/irqd_slice/views.mk
 -include flow/irqd/rules.mk
+-include flow/irqd/power.mk
+-include flow/irqd/checks.mk
+-include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models, run outside CI
@@ -52,7 +55,7 @@ test-xprop:
 
 SCAN_SLICE_ARGS = $(if $(SLICE_NETLIST),--slice-netlist $(SLICE_NETLIST)) $(if $(SLICE_ODB),--slice-odb $(SLICE_ODB))
 SCAN_TOP_ARGS   = $(if $(TOP_NETLIST),--top-netlist $(TOP_NETLIST)) $(if $(TOP_ODB),--top-odb $(TOP_ODB))
-BIST_FAULT     ?= 13:37:100:0
+BIST_FAULTS    ?= tests/cases/bist/faults.txt
 
 test-scan: test-scan-slice test-scan-top test-scan-case
 
@@ -66,21 +69,22 @@ test-bist: test-bist-rtl test-bist-netlist test-bist-case
 
 test-bist-rtl:
 	BUILD_DIR=$(BUILD)/bist/rtl bash tests/bist/run.sh
-	BUILD_DIR=$(BUILD)/bist/rtl.fault bash tests/bist/run.sh --fault $(BIST_FAULT) --start register \
+	BUILD_DIR=$(BUILD)/bist/rtl.faults bash tests/bist/run.sh --faults $(BIST_FAULTS) --start register \
 	  --reuse $(BUILD)/bist/rtl
 
 test-bist-netlist:
 	BUILD_DIR=$(BUILD)/bist/netlist bash tests/bist/run.sh --final $(SCAN_SLICE_ARGS) $(SCAN_TOP_ARGS)
-	BUILD_DIR=$(BUILD)/bist/netlist.fault bash tests/bist/run.sh --final $(SCAN_SLICE_ARGS) $(SCAN_TOP_ARGS) \
-	  --fault $(BIST_FAULT) --start register --reuse $(BUILD)/bist/netlist
+	BUILD_DIR=$(BUILD)/bist/netlist.faults bash tests/bist/run.sh --final $(SCAN_SLICE_ARGS) $(SCAN_TOP_ARGS) \
+	  --faults $(BIST_FAULTS) --start register --reuse $(BUILD)/bist/netlist
 
 # Bad inputs, which must fail: a slice netlist copy with one scan input tied
-# low, and an RTL run with a stuck bit that the bench is not told about
+# low, and netlist runs of BIST that expect a wrong address or no failure
 test-scan-case:
 	BUILD_DIR=$(BUILD)/cases/scan bash tests/cases/scan/run.sh $(SCAN_SLICE_ARGS)
 
 test-bist-case:
-	BUILD_DIR=$(BUILD)/cases/bist bash tests/cases/bist/run.sh --reuse $(BUILD)/bist/rtl
+	BUILD_DIR=$(BUILD)/cases/bist bash tests/cases/bist/run.sh --faults $(BIST_FAULTS) --final $(SCAN_SLICE_ARGS) \
+	  $(SCAN_TOP_ARGS) --reuse $(BUILD)/bist/netlist
 
 # ----------------------------------------------------------------------------
 # Full rebuild and sign-off of both levels, run outside CI
@@ -96,7 +100,7 @@ signoff-slice:
 	signoff run signoff/irqd_slice.toml --out $(BUILD)/signoff/irqd_slice
 
 signoff-top: signoff-slice
-	$(MAKE) top-final
+	$(MAKE) top-final top-sram-paths
 	signoff run signoff/irqd.toml --out $(BUILD)/signoff/irqd
 
 signoff-scripts: signoff-top

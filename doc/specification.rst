@@ -25,22 +25,106 @@ controller, and instantiates four copies of the hardened slice ``irqd_slice``
 specified in *Ports and registers*. This document gives the design behind
 them.
 
-Table 1.1 gives the two levels. Cell counts are placed cells.
+Table 1.1 gives the two levels.
 
-====== =========== ==================== =========== ======= =============
-Level  Module      Cells, estimate      Cell limit  SRAMs   Signal layers
-====== =========== ==================== =========== ======= =============
-top    irqd        15,000 of its own    30,000      3       M1 to M7
-slice  irqd_slice  25,000 each          50,000      4 each  M1 to M6
-====== =========== ==================== =========== ======= =============
+====== =========== ======= ============= =========== ================= ==============
+Level  Module      SRAMs   Signal layers Cell limit  Cells, estimate   Cells, planned
+====== =========== ======= ============= =========== ================= ==============
+top    irqd        3       M1 to M7      30,000      15,000 of its own 25,800
+slice  irqd_slice  4 each  M1 to M6      50,000      25,000 each       40,300 each
+====== =========== ======= ============= =========== ================= ==============
 
-M8 and M9 carry power only. The block holds about 115,000 placed cells and 19
-SRAMs. The per-core delivery queue depth ``DELIVERY_DEPTH`` (planned 4,
-accepted 2 to 8) is the sizing parameter, set after the first synthesis to the
-value that brings the slice nearest 25,000 placed cells. It is 2. Each step of
-depth adds 336 flops to a slice, and synthesis gave 40,819 cells at depth 2,
-41,960 at 3 and 45,219 at 4, so the slice stays above its estimate at every
-accepted depth. The workload figures are the same at all three depths.
+M8 and M9 carry power only. The block holds 19 SRAMs and, at the planned
+sizes, about 187,000 cells.
+
+1.1 Planned size
+----------------
+
+The estimates come from the plan. The planned size
+replaces them with the size measured on the frozen RTL, which is the larger of
+the synthesized and the placed count rounded up to the next hundred. Table
+1.2 gives both counts.
+
+====== ======================== ====================== ==================
+Level  Estimate                 Synthesized            Placed
+====== ======================== ====================== ==================
+top    15,000                   25,194 (T5 netlist)    25,757 (T5)
+slice  25,000                   40,291 (R4 netlist)    39,171 (R4)
+====== ======================== ====================== ==================
+
+The slice is 61% above its estimate and the top 72% above its own, and both
+stay within their limits. The per-core delivery queue depth
+``DELIVERY_DEPTH`` (planned 4, accepted 2 to 8) was meant to bring the slice
+to its estimate. It is set to 2, the smallest accepted value. Each step of
+depth adds 336 flops to a slice, and synthesis of the RTL before the freeze
+gave 40,819 cells at depth 2, 41,960 at 3 and 45,219 at 4, so no accepted
+depth reaches the estimate. The workload figures are the same at all three
+depths.
+
+Tables 1.3 and 1.4 give the cells of each unit. They come from a synthesis of
+the frozen RTL with the hierarchy kept (``make handoff-units``). It runs the
+flow's synthesis of each level (the slang front end, the SS Liberty, flops
+on the primary Vt, the ABC speed script at the level's clock period and the
+same cells left out) with ``-flatten`` removed. Each library cell inside a
+unit counts as one cell, the copies of a unit are added, and SRAMs and slices
+are not counted. No logic is shared or removed across module boundaries, so
+the totals come out above the flat netlists, 47,390 for the slice (18% more)
+and 26,569 for the top (5% more). The tables show how the cells divide among
+the units, and the level's size remains the flat count of Table 1.2.
+
+Table 1.3 gives the slice. The 16 copies of the per-core logic and the loop
+hold half of it.
+
+======================== ======================== ======= ======== =======
+Unit                     Instance                 Copies  Cells    Share
+======================== ======================== ======= ======== =======
+irqd_slice_core          g_core[0 to 15].u_core   16      14,352   30.3%
+irqd_slice_loop          u_loop                   1       10,383   21.9%
+irqd_slice_quarter       u_quarter                1       6,942    14.6%
+irqd_slice_private       u_private_engine         1       6,207    13.1%
+irqd_slice_issue         u_issue                  1       1,630    3.4%
+irqd_slice_update_queue  u_update_queue           1       1,492    3.1%
+irqd_slice_notify        u_notify                 1       1,443    3.0%
+irqd_slice_receive       u_receive                1       1,013    2.1%
+irqd_slice_transmit      u_transmit               1       978      2.1%
+irqd_sram_mirror         u_mirror, collar         1       609      1.3%
+irqd_sram_summary        u_summary, collar        1       609      1.3%
+irqd_sram_pending        u_pending, collar        1       312      0.7%
+irqd_slice_bist          u_bist                   1       204      0.4%
+irqd_sram_private        u_private, collar        1       169      0.4%
+irqd_slice_sweep         u_sweep                  1       64       0.1%
+irqd_slice               own cells                1       983      2.1%
+all                      ..                       ..      47,390   100%
+======================== ======================== ======= ======== =======
+
+Table 1.4 gives the top's own logic. The synchronizers and change detect of
+the 256 wired lines hold a third of it.
+
+======================== ============================ ======= ======== =======
+Unit                     Instance                     Copies  Cells    Share
+======================== ============================ ======= ======== =======
+irqd_line_sync           u_line_sync                  1       8,957    33.7%
+irqd_notify              u_notify                     1       4,797    18.1%
+irqd_bist                u_bist                       1       2,180    8.2%
+irqd_async_fifo          u_msg_fifo                   1       1,703    6.4%
+irqd_lookup              u_lookup                     1       1,495    5.6%
+irqd_fanout              u_fanout                     1       1,491    5.6%
+irqd_translate           u_translate                  1       962      3.6%
+irqd_register_engine     u_register_engine            1       943      3.5%
+irqd_handshake           u_register_handshake         1       935      3.5%
+irqd_fanout_capture      u_fanout_capture0 to 3       4       736      2.8%
+irqd_msg_skid            u_msg_skid                   1       443      1.7%
+irqd_ahb_slave           u_ahb_slave                  1       401      1.5%
+irqd_sram_msi_table      u_msi_table0 and 1, collars  2       266      1.0%
+irqd_table_arbiter       u_table_arbiter              1       257      1.0%
+irqd_sram_config         u_config, collar             1       160      0.6%
+irqd_retarget            u_retarget                   1       153      0.6%
+irqd_init_sweep          u_init_sweep                 1       86       0.3%
+irqd_sync                state synchronizers          2       43       0.2%
+irqd_reset_sync          reset synchronizers          4       28       0.1%
+irqd                     own cells                    1       533      2.0%
+all                      ..                           ..      26,569   100%
+======================== ============================ ======= ======== =======
 
 2 Clocks and modes
 ==================
@@ -425,6 +509,19 @@ configuration write rebuilds the best by reading the core's eight words, and
 the old best is masked until the rebuild ends. Shared acknowledges and ENDs do
 not touch u_private, which has its own port, so private work takes no shared
 slot.
+
+The private engine takes a pending private TAKE before any other event, and
+then takes the cluster's events and the top's updates in turn. A
+PRIVATE_WRITE or PRIVATE_READ therefore waits while private TAKEs keep
+coming, and the updates behind it wait in the input queue. The wait is
+bounded, because every private TAKE holds a delivery queue entry, and then
+an acknowledge in the receive buffer or its hold register, until the engine
+has finished that acknowledge. At most 16 x DELIVERY_DEPTH + 6 TAKEs (38 at
+depth 2) and two other events pass a waiting update, each in at most 12
+cycles (a rebuild of eight words plus four), so the update is taken within
+480 cycles of its uncontended latency while the top returns notify credits.
+The slice bench measures 255 cycles from the update port to READ_DATA,
+against 7 without contention (FIGURE private_update_wait_cycles).
 
 7 Top
 =====
@@ -828,8 +925,8 @@ port delays at the top             cluster links 530 ps, test port 470 ps,  sign
 slice port budgets                 *Port budgets*                           slice sign-off
 flat timing across both levels     no violation, extracted parasitics       project flat timing script
 SRAM paths with their collars      functional targets, no exception         project SRAM path slack report
-cells                              slice about 25,000 (limit 50,000), top   sign-off placement figures
-                                   15,000 (limit 30,000)
+cells                              slice about 40,300 (limit 50,000), top   sign-off placement figures
+                                   25,800 (limit 30,000), section 1.1
 utilization at freeze              54% in the slice                         project script
 channels between slices            at most 12 um                            project script
 SLVT cells                         at most 35%                              project script

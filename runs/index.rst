@@ -9,7 +9,8 @@ otterburn-irqd: run table
 1 Runs
 ======
 
-Every run below was made with 4 threads on this project's flow. Setup figures
+Every run below was made with 4 threads on this project's flow, apart from
+T6's detailed route (8 threads). Setup figures
 are at the slow corner and hold figures at the fast corner, with 5% OCV, 10% on
 the SRAMs and the specification's uncertainty. Placement figures use ideal
 clocks and placement parasitics, routed figures extracted parasitics. Table 1.1
@@ -35,6 +36,9 @@ R4    irqd_slice   GDS, SIGNOFF PASS  +13.1      0.0          +7.5       0      
 T5    irqd         GDS, sign-off      +82.6      0.0          -59.6      0          0 router   3,571 grt    t5_top_clock_balance.rst
 F1    both         flat timing        -45.0      -3.07        -80.9      ..         ..         ..           f1_flat_timing.rst
 F2    both         flat timing        +15.0      0.0          -38.0      ..         ..         ..           f1_flat_timing.rst
+F3    both         flat timing        +15.0      0.0          -61.8      ..         ..         ..           f3_flat_shift.rst
+M1    irqd_slice   bench and model    ..         ..           ..         ..         ..         ..           m1_update_schemes.rst
+T6    irqd         global route       +1.9 grt   0.0          +25.0 grt  0          ..         3,862 grt    t6_top_trunk.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -53,4 +57,10 @@ finish. R3's slack is on the route without its Vt-swap ECO, which was undone
 the sign-off figures. T5 ran from the floorplan on views that are identical
 to R4's apart from the GDS, and its figures are the flow's final report
 without an ECO. F1 timed T4 with R3 and F2 timed T5 with R4, flat; their hold
-column is the fast corner.
+column is the fast corner. F3 timed T5 with R4 again, with shift mode clocked
+behind the slices' clock gates and the port budgets counted from the top's
+own registers. M1 measured the update rate with every core
+backlogged and modelled three update schemes. T6 reran the top from the
+floorplan with the symmetric slice trunk, the calibrated clock estimate and
+the grid fix of the T5 drop record (t5_ir_drop.rst); its figures are at
+global route, where the record ends.
