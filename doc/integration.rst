@@ -15,62 +15,190 @@ which are specified in *Ports and registers*, section 2. The slice views are
 handed over as well, because the chip's test integration and its flat timing
 need them.
 
-Table 1.1 lists the hand-off views. Those built by make come from a clean
-checkout with the targets named. The routed runs behind them are listed in
-the run table.
+Table 1.1 lists the views. ``make handoff`` writes them into
+``build/handoff/irqd_slice`` and ``build/handoff/irqd``. In the file names,
+CORNER stands for slow, typical or fast, and MODE for func, shift or bist.
 
-============================ =========== ================================================== ==========================
-View                         Level       Form                                               State
-============================ =========== ================================================== ==========================
-abstract                     irqd_slice  LEF, obstructing M1 to M6 over the outline         ``make slice-views``
-timing model                 irqd_slice  Liberty, one file for each corner (slow, fast,     ``make slice-views``, one
-                                         typical), and the insertion delay at each corner   session a corner
-port budgets                 irqd_slice  *Port budgets*, and the slice's SDC for each mode  in the repository
-assembled layout             irqd        GDS with the four slices merged                    ``make top-final``
-abstract and timing model    irqd        LEF, and Liberty for each corner                   not built
-BIST and scan port map       irqd        test port signals, chain numbers and clocks, macro *Test integration*
-                                         indices
-netlist                      both        Verilog                                            ``make slice-final``,
-                                                                                            ``make top-final``
-parasitics                   both        SPEF, one extraction that serves every corner      ``make slice-final``,
-                                                                                            ``make top-final``
-constraints                  both        SDC for func, shift and bist                       in the repository
-============================ =========== ================================================== ==========================
+================ ============================ ===================== ==========================================
+View             irqd_slice                   irqd                  Made from
+================ ============================ ===================== ==========================================
+abstract         irqd_slice.lef               irqd.lef              final database
+timing model     irqd_slice_CORNER.lib        irqd_CORNER.lib       final database and the sign-off
+                                                                    parasitics of the corner, one session a
+                                                                    corner
+insertion delay  irqd_slice_latency.txt       irqd_latency.txt      the same sessions
+layout           irqd_slice.gds               irqd.gds              flow GDS, at the top with the slice and
+                                                                    SRAM layouts merged
+netlist          irqd_slice.v                 irqd.v                sign-off run
+parasitics       irqd_slice_CORNER.spef       irqd_CORNER.spef      sign-off run
+constraints      irqd_slice.MODE.sdc          irqd.MODE.sdc         the repository's SDC of the mode,
+                                                                    resolved on the final netlist
+port budgets     irqd_slice_budgets.csv       irqd_budgets.csv      the resolved SDC files
+record           manifest.json                manifest.json         ..
+================ ============================ ===================== ==========================================
 
-Every figure that rests on the SRAMs' Liberty, which has a typical view only,
-is an estimate, and so is every view timed with it.
+The timing models are written from constraints without ``set_driving_cell``,
+because the model would otherwise count the clock port's driver into every
+arc. Each corner is written in a separate session, so that the fast model
+keeps the fast clock-to-output. The top's models are timed with the slice
+models of the same hand-off. The resolved SDC files name the register that
+each port budget counts from (section 3) and need no script of the project's.
 
-2 Clocks and resets at the boundary
-===================================
+The manifest gives the run and sign-off report that each level came from, the
+report's verdict and the checks that did not pass, the git commit, and the
+size and sha256 of each view with the file it was made from. ``make
+handoff`` fails when an input is missing, when a flow database differs from
+the one that sign-off judged, when the verdict is not PASS, or when a
+repository file that the views rest on differs from the commit.
+``HANDOFF_DRAFT=1`` writes the views in the last two cases and marks the
+manifest as a draft. The sources are given as make variables, with the
+project's build folders as defaults (``HANDOFF_SLICE_BUILD``,
+``HANDOFF_TOP_BUILD``, ``HANDOFF_SLICE_RUN``, ``HANDOFF_TOP_RUN``).
 
-main_clk (850 MHz) and fabric_clk (500 MHz) are asynchronous to each other
-and enter in the middle of the north edge. The cluster links are synchronous
-to main_clk, so each core cluster's link logic runs on the same main_clk. The
-messages and AHB-Lite are synchronous to fabric_clk. Table 2.1 gives the part
-of each cycle that the chip outside the block may use, as the top's
-constraints state it.
+The current views come from the slice's run R4, which passed sign-off, and the
+top's run T5, which did not. T5's hold and record checks are open and its IR
+drop, slew, DRC and levels checks fail, so the top's views are a draft. Figures below that the top's next run
+will change are marked T5. Every figure that rests on the SRAMs' Liberty,
+which has a typical view only, is an estimate, and so is every view timed with
+it. The BIST and scan port map is given in *Test integration*.
 
-====================== ============== ======================
-Ports                  Clock          Outside delay
-====================== ============== ======================
-cluster links          main_clk       530 ps
-test port              main_clk       470 ps
-messages               fabric_clk     1.1 ns
-AHB-Lite               fabric_clk     0.8 ns
-====================== ============== ======================
+2 Clocks
+========
 
-Bit 39 of test_scan_in and test_scan_out belongs to the fabric_clk chain, and
-in shift mode both clocks run at 10 ns. The wired lines are asynchronous. A
-wired line must hold each level for at least two main_clk cycles to be
-sampled.
+2.1 Entry points
+----------------
+
+main_clk (850 MHz) and fabric_clk (500 MHz) are asynchronous to each other.
+Table 2.1 gives their pins. Both are on M5 on the north edge, and the x
+positions are those of T5.
+
+=========== ========== ================ ============================================================
+Clock       Pin x (um) Reset pin x (um) Registers reached
+=========== ========== ================ ============================================================
+main_clk    369.18     365.20           the top's main-domain registers and the clock pins of the
+                       (main_rst_n)     four slices, each slice with its own tree
+fabric_clk  283.16     285.18           the AHB-Lite slave, the message skid buffer, the FIFO write
+                       (fabric_rst_n)   side and the fabric side of the register handshake
+=========== ========== ================ ============================================================
+
+The cluster links are synchronous to main_clk, so each core cluster's link
+logic runs on the same main_clk. The messages and AHB-Lite are synchronous to
+fabric_clk. The wired lines are asynchronous, and a wired line must hold each
+level for at least two main_clk cycles to be sampled.
+
+2.2 Insertion delay
+-------------------
+
+The insertion delay is the mean clock arrival at a level's registers,
+counted from its clock pin. The chip's tree should reach the top's clock pins
+early by this delay. Inside the block, the top's tree delays the top's registers
+to where the slices' registers see the edge, and the top's figure stands for both.
+Table 2.2 gives the delay at each corner. The latency files come from the
+view sessions, which leave out the clock port's driver. Sign-off times the
+port with its BUFx4 driver and gives higher figures.
+
+=========== =========== ================================ ======== ======== ========
+Clock       Level       Source                           slow     typical  fast
+=========== =========== ================================ ======== ======== ========
+main_clk    irqd        irqd_latency.txt (T5)            798.9    577.8    449.7
+main_clk    irqd        sign-off (T5)                    823.7    591.4    458.5
+fabric_clk  irqd        irqd_latency.txt (T5)            124.2    89.0     68.9
+fabric_clk  irqd        sign-off (T5)                    143.0    100.3    76.4
+main_clk    irqd_slice  irqd_slice_latency.txt (R4)      279.9    206.4    162.6
+main_clk    irqd_slice  sign-off (R4)                    317.6    226.6    174.5
+=========== =========== ================================ ======== ======== ========
+
+All figures are in ps. Sign-off gives a clock skew of 119.7 ps at the top
+(T5) and 49.4 ps in the slice (R4).
+
+3 Port budgets
+==============
+
+3.1 Top ports
+-------------
+
+Each budget counts from the mean clock arrival at the top's registers.
+The resolved SDC files place it at the register nearest that mean (in T5,
+``u_notify.buffer_data[3][67]`` for main_clk and ``u_msg_fifo.storage[0][19]``
+for fabric_clk). Table 3.1 gives the part of each cycle that the chip outside
+the block may use, as input and output delays. The budgets are the same in
+the func, shift and bist modes, and hold in shift mode against the 10 ns
+clocks. ``irqd_budgets.csv`` lists them by port and mode.
+
+============================================= ========== ============== ==============
+Ports                                         Clock      Input delay    Output delay
+                                                         max, min (ps)  max, min (ps)
+============================================= ========== ============== ==============
+clusterS_* (cluster links, S = 0 to 3)        main_clk   530, 0         530, 0
+test_* (test port), chains 0 to 38            main_clk   470, 0         470, 0
+test_scan_in[39], test_scan_out[39]           fabric_clk 470, 0         470, 0
+msg_* (messages)                              fabric_clk 1,100, 0       1,100, 0
+ahb_* (AHB-Lite)                              fabric_clk 800, 0         800, 0
+============================================= ========== ============== ==============
+
+The wired lines and both resets have no clock relation. Their wire to the
+first register is bounded to 1,176 ps with the clock latency ignored (the
+resets to 10,000 ps in shift mode), and they have no hold check.
+
+3.2 Drive and load
+------------------
+
+The budgets assume that a BUFx4_ASAP7_75t_R drives every input, clocks and
+resets included, and that each output drives 5 fF. A port whose driver is
+weaker or whose load is larger must be timed again by the chip.
+
+3.3 Slice ports
+---------------
+
+The slice's ports are inside the block. Their budgets are derived in *Port
+budgets*, section 3, and listed in ``irqd_slice_budgets.csv``. They count
+from the slice's mean register arrival and are needed only for flat
+timing of both levels.
+
+4 Resets
+========
+
+4.1 Order
+---------
 
 main_rst_n and fabric_rst_n are asynchronous and active low. Either may be
-asserted alone or with the other, for at least 20 ns with both clocks running
-(*Ports and registers* 3.2). The core clusters must be reset whenever
-main_rst_n is asserted, because the slices' link credit counters start from
-zero.
+asserted alone or with the other, and they may be released in any order. Both
+clocks must run while a reset is asserted, because every flop outside the
+reset synchronizers has a synchronous reset. The core clusters must be reset
+whenever main_rst_n is asserted, because the slices' link credit counters
+start from zero.
 
-3 Cluster link start-up
+Table 4.1 gives what follows the release of each reset.
+
+============== =================================== ===========================================
+Reset released Delay after the pin rises           Event
+============== =================================== ===========================================
+main_rst_n     2 to 3 main_clk cycles              the top's main domain leaves reset
+main_rst_n     2 main_clk cycles after the top     the slices leave reset
+main_rst_n     256 main_clk cycles after a slice   the slice's sweep ends and it returns four
+               leaves reset                        credits on clusterS_rx_credit
+main_rst_n     about 2,048 main_clk cycles (2.4    the u_config sweep ends, msg_ready rises and
+               us)                                 main-domain registers are served
+fabric_rst_n   5 fabric_clk cycles                 ahb_hreadyout is released (section 6)
+============== =================================== ===========================================
+
+4.2 Minimum length
+------------------
+
+Table 4.2 gives the minimum length of each reset and the clock edges that the
+deepest part of the block needs. The margin covers the toggle handshake of a
+register access in flight.
+
+============== ======================================== ===================================
+Reset          Asserted for at least                    Deepest need
+============== ======================================== ===================================
+main_rst_n     20 ns with both clocks running (17       3 main_clk edges (the slices) and
+               main_clk and 10 fabric_clk cycles)       1 fabric_clk edge
+fabric_rst_n   20 ns with both clocks running           1 fabric_clk edge and 1 main_clk
+                                                        edge
+============== ======================================== ===================================
+
+5 Cluster link start-up
 =======================
 
 Each cluster link carries one 64-bit flit per valid cycle in each direction,
@@ -93,10 +221,126 @@ has ended and software has programmed the tables. A BIST run leaves the link
 credits as they are. Flits that the cluster sends during a run are dropped
 and their credits returned.
 
-4 BIST
+6 AHB-Lite after fabric reset
+=============================
+
+While fabric_rst_n is low, ahb_hreadyout is high. From the cycle in which
+fabric_rst_n rises, ahb_hreadyout is held low for five fabric_clk cycles while
+the synchronized main-domain state settles, and the slave takes no address
+phase. An access offered in that window is served only if it waits in its
+address phase, which needs ahb_hready to follow ahb_hreadyout. Table 6.1
+gives the cases.
+
+============================================== ======================== ==========================================
+Interconnect                                   ahb_hready in the window First access after release
+============================================== ======================== ==========================================
+irqd the only slave, ahb_hready driven by      low                      waits in its address phase, then served
+ahb_hreadyout
+irqd the last input of the HREADY multiplexer, low                      waits in its address phase, then served
+selected while no other slave holds a data
+phase
+any other multiplexer                          another slave's          not seen by irqd, so the interconnect
+                                               HREADYOUT                must not address irqd for five
+                                                                        fabric_clk cycles after fabric_rst_n rises
+============================================== ======================== ==========================================
+
+7 Floorplan
+===========
+
+7.1 Outline and keep-out
+------------------------
+
+The block measures 734.940 x 333.990 um. The four slices sit in a row along
+the south edge and the top's logic and SRAMs in a band above them
+(*Specification*, section 12). A 25 x 25 um keep-out at the north-east corner
+(x 709.940 to 734.940 um, y 308.990 to 333.990 um) is left for the cluster's
+process and thermal monitor. Table 7.1 gives what lies in it.
+
+==================================== ===================================================================
+Layers                               In the keep-out
+==================================== ===================================================================
+cells, Vt implants, M1 to M6         none in T5's GDS, and left open in irqd.lef for the chip's monitor
+M7                                   straps of the top's grid, and a signal layer of the top
+M8, M9                               the top's supply mesh with its vias, and no bump site
+==================================== ===================================================================
+
+irqd.lef obstructs M7 to M9 over the keep-out and all layers over the rest of
+the outline. Wires to the monitor must therefore enter on M1 to M6 across the
+north or the east edge of the keep-out.
+
+7.2 Pins
+--------
+
+Table 7.2 gives the pin edges (T5). Pins on the north and south edges are
+0.024 x 0.192 um on M5, and those on the west edge 0.192 x 0.024 um on M4.
+
+====== ============================================== ===== ===================== ======
+Edge   Ports, west to east or south to north          Pins  Range (um)            Layer
+====== ============================================== ===== ===================== ======
+north  ahb_*                                          92    x 61.92 to 280.97     M5
+north  fabric_clk, fabric_rst_n                       2     x 283.16, 285.18      M5
+north  msg_*                                          66    x 286.75 to 362.62    M5
+north  main_rst_n, main_clk                           2     x 365.20, 369.18      M5
+north  wired_irq[255:0]                               256   x 398.11 to 707.35    M5
+south  cluster0_*                                     132   x 21.50 to 189.34     M5
+south  cluster1_*                                     132   x 202.51 to 370.34    M5
+south  cluster2_*                                     132   x 383.52 to 551.35    M5
+south  cluster3_*                                     132   x 564.53 to 732.36    M5
+west   test port                                      101   y 96.05 to 330.31     M4
+east   none                                           0     ..                    ..
+====== ============================================== ===== ===================== ======
+
+Each cluster port stands directly under the slice pin of the same name, on
+the same M5 track.
+
+8 Power
+=======
+
+8.1 Grid
+--------
+
+The block has one supply pair, VDD and VSS. Table 8.1 gives the top's grid.
+VDD and VSS straps alternate at half the pitch. The slices have their own
+grid up to M6, with supply pins on M6 that the top's M7 straps join.
+
+======= =============== ============ ======================================
+Layer   Width (um)      Pitch (um)   Use
+======= =============== ============ ======================================
+M1, M2  0.018           0.54         rails on the rows
+M5      0.12            5.4          straps over the band and the SRAMs
+M6      0.288           5.4          straps over the band
+M7      0.544           10.8         straps, also over the slices
+M8      1.6             10.8         mesh
+M9      1.6             10.8         vertical mesh under the bumps
+======= =============== ============ ======================================
+
+8.2 Bump sites
+--------------
+
+The grid is fed from bumps on M9 and expects one at each site of Table 8.2.
+Each bump is a 16 um pad centred on a strap of the other net, so that it
+covers the two M9 straps of its own net beside it. The VDD and VSS sites form
+a checkerboard, and none touches the keep-out. The pins of irqd.lef are the
+parts of those straps under each pad (16 um long).
+
+====== ====== ======================== ================= =========
+Net    Sites  First site centre (um)   Pitch (um)        Pad (um)
+====== ====== ======================== ================= =========
+VDD    78     24.84, 27.0              54 in x and y     16 x 16
+VSS    65     51.84, 54.0              54 in x and y     16 x 16
+====== ====== ======================== ================= =========
+
+The top's static drop is budgeted at 2.0% from the bumps and the slice's at
+0.5% from the slice's pins. With these sites T5 drops 0.91% on VDD and 6.17%
+on VSS. The VSS drop peaks at the slice trunk delay buffers above u_slice3,
+where the VSS rails beside the slices had no via stacks to M5. The grid's
+slice halo now leaves those stacks in, and the project's analysis gives 0.77%
+on VSS with it. That figure has not been signed off.
+
+9 BIST
 ======
 
-4.1 Effect on the block
+9.1 Effect on the block
 -----------------------
 
 A BIST run tests all 19 SRAMs at speed and destroys their contents. Every
@@ -111,7 +355,7 @@ entries and pend at core 0 until software programs them. A run takes about
 27 us at 850 MHz, the sweep that follows it included, and up to seven macros
 are active at once (*Specification*, section 11.2).
 
-4.2 From software
+9.2 From software
 -----------------
 
 1. Write 1 to BIST_CONTROL[0].
@@ -124,7 +368,7 @@ are active at once (*Specification*, section 11.2).
 
 The results are kept until the next run starts or main_rst_n is asserted.
 
-4.3 From the test port
+9.3 From the test port
 ----------------------
 
 1. Hold test_mode and test_scan_enable low and run main_clk at speed.
@@ -134,8 +378,8 @@ The results are kept until the next run starts or main_rst_n is asserted.
 4. For each macro index m from 0 to 18, drive test_bist_select with m and read
    test_bist_fail and test_bist_address.
 
-5 Scan
-======
+10 Scan
+=======
 
 The 40 chains are reached from the west test port. Chains 0 to 31 run through
 the slices, 8 each, chains 32 to 38 through the top on main_clk and chain 39
