@@ -3,6 +3,8 @@ irqd_slice,bench_activate_latency_cycles,5
 irqd_slice,bench_cycles,33438
 irqd_slice,bench_merged_updates_per_kcycle,810
 irqd_slice,bench_private_activate_latency_cycles,8
+irqd_slice,bench_private_head_wait_cycles,255
+irqd_slice,bench_private_update_wait_cycles,255
 irqd_slice,bench_saturated_activates_per_kcycle,121
 irqd_slice,bench_saturated_updates_per_kcycle,570
 irqd_slice,bench_unmerged_updates_per_kcycle,520

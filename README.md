@@ -21,85 +21,82 @@ logic and the line synchronizers along the north edge.
 
 ## Status
 
-The slice is **signed off**: `signoff run signoff/irqd_slice.toml` ends in
-SIGNOFF PASS on run R4 (commit `4c18227`, its record rows in
-`runs/signoff.csv`). The top is **not signed off**. It is routed to GDS (run
-T5) with no router violation and meets setup, but it misses hold by about
-60 ps at the fast corner on the cluster 3 inputs into u_slice3, and its ECO
-did not finish. The top's full sign-off run on T5 ended in SIGNOFF FAIL: 23 checks pass (LVS, gate-level simulation, mutants, crossings, clocks, routing among them), hold and record are open, and IR drop, the slew limit and the levels check fail. The RTL is frozen at commit `f377daa`
-(the slice's RTL last changed in `48ca597`); from there on an RTL change needs
-a reason from a report, a review or a failing test, and none has been made.
-The figures below name the run that gave each one; runs are listed in
-`runs/index.rst`, and the figures in this file were taken at commit
-`f67e165`.
+Neither level is signed off at this commit. The slice's last full sign-off
+run (R4's layout, with the slice bench's new backlog run) ends in SIGNOFF
+FAIL, only because the pending rows for that run (below) were not yet
+written when it ran; every layout and timing check passes on R4 (setup
++13.1 ps, hold +7.5 ps), as in R4's SIGNOFF PASS at commit `4c18227`. The
+new run `+test=backlog` of the slice bench shows 250 updates per 1,000 cycles
+with every core backlogged, against the 500 that the requirements ask for.
+It stays in as a listed miss, and while it fails, coverage, mutants and
+gate-level simulation cannot judge the slice (they need every run to pass).
+
+The top is **not signed off**. Its last sign-off run, on T5, ended in SIGNOFF
+FAIL (hold -51.6 ps at the fast corner, VSS drop 6.17%, 23 slew misses into
+u_slice3, levels). Run T6 answers each of those at its cause: a symmetric
+clock trunk to the four slices, a clock estimate calibrated on T5's
+extraction, a hold margin from the tree on, the update capture cells moved
+above their slices, and the slice grid halo that left a VSS rail without via
+stacks above and below every slice. The levels check passes on T5 once the
+slice's sign-off is run from the project's own build folder. T6 reached
+global route with no overflow at this commit; its detailed route, ECO and
+sign-off are not yet done (record T6).
+
+The RTL is frozen at commit `f377daa` (the slice's RTL last changed in
+`48ca597`); no RTL change has been made since. The figures below name the
+run that gave each one; runs are listed in `runs/index.rst`, and the figures
+in this file were taken at commit FIGURES_COMMIT.
 
 Table 1 gives the targets against the measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slice updates per 1,000 cycles (workload) | at least 500 | 500 | slice bench, `+test=workload` (R4 sign-off) |
+| Slice updates per 1,000 cycles (workload) | at least 500 | 500 | slice bench, `+test=workload` |
+| Slice updates per 1,000 cycles, every core backlogged | at least 500 | 250 (fails, listed) | slice bench, `+test=backlog` (record M1) |
 | Set-pending to ACTIVATE, uncontended | at most 10 cycles | 5 | slice bench, `+test=workload` |
 | Private set to ACTIVATE, uncontended | at most 10 cycles | 8 | slice bench, `+test=private` |
-| Updates per 1,000 cycles, every core busy | stated limit | 570 | slice bench, `+test=saturate` |
+| Private update behind private TAKEs | bound of 480 cycles (specification 6.7) | 255 | slice bench, `+test=private` |
 | Message to slice port | at most 8 cycles | 7 | `make test-latency` |
 | Control outputs known after reset | no X | none | `make test-xprop` |
-| Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 | R4 sign-off |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26, 19 | `signoff --only mutants` on the frozen RTL |
-| Coverage, lines and branches | 90% | slice 99.9%, 99.8%; top passes (T5 sign-off) | R4 and T5 sign-off |
-| BIST on all 19 macros, netlist | pass, first failing address | pass in 20,679 cycles; stuck bit found at its address | `make test-bist`, R4 and T5 netlists |
+| Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 on the 11 runs before the backlog run; not judged with it | R4 sign-off |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26, 19 | T5 sign-off |
+| Coverage, lines and branches | 90% | slice 99.9%, 99.8% (R4, 11 runs); top passes | R4 and T5 sign-off |
+| BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist`, R4 and T5 netlists |
 | Scan chains | 40, at most 1,000 flops | slice 8 of 584; top 7 of 496 to 497 and 1 of 463 | `make test-scan`, R4 and T5 netlists |
-| Slice placed cells | estimate 25,000 | 39,171 (depth 2) | R4 |
-| Top cells of its own | estimate 15,000 | 25,757 | T5 |
+| Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R4 |
+| Top cells of its own | planned 25,800 (first estimate 15,000) | 25,757 (T5), 29,293 (T6 at global route) | T5, T6 |
 | Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | R4 sign-off |
 | Top setup and hold WNS | at least 0 | setup met; hold -51.6 ps (fast), 93 endpoints | T5 sign-off |
-| Flat timing, both levels | at least 0 | setup +15.0 ps; hold -3.7 ps (slow), -38.0 ps (fast) | F2, `make top-flat` |
+| Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast | T6, clock tree stage |
+| Top registers against slice registers | within 10 ps at each corner | +11.5 ps slow, -6.1 ps fast (estimate) | T6, clock tree stage |
+| Flat timing, both levels | at least 0 | setup +15.0 ps; hold -23.4 ps (slow), -61.8 ps (fast); shift timed | F3, `make top-flat` on T5 and R4 |
 | Utilization (slice) | 54% | 53.1% routed | R4 |
 | Channels between slices | at most 12 um | 10.37 um | T5 |
 | SLVT share | at most 35% | slice 15.9%, top 8.8% | R4, T5 (`scripts/vt_share.py`) |
 | Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | R4 sign-off |
-| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VSS 6.17% from the bump sites (fails), VDD passes | R4, T5 sign-off |
-| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top: deck on 504 of 2,516 windows with no judged marker, LVS passes | R4, T5 sign-off |
+| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VSS 6.17% on T5 (fails), 0.77% estimated with the grid fix | R4, T5 sign-off, record T5 IR |
+| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top LVS passes | R4, T5 sign-off |
 
 ## Open items
 
-- The top misses hold at the fast corner on the cluster 3 inputs into
-  u_slice3 (-59.6 ps in the flow's report, record T5). u_slice3's registers
-  see main_clk about 53 ps after the top's mean at the fast corner, and the
-  derates on the unshared tree cost another 45 ps. The ECO that buffered them
-  was stopped in detailed routing at 95 violations, to give the sign-off run
-  the memory it needed. A hold margin on these inputs before routing, or a
-  trunk balanced at the fast corner as well, is the next step.
-- The top's 23 nets from its inverters into u_slice3's update pins reach
-  434 ps of slew at the slow corner after routing (limit 320 ps), though none
-  missed at global route; the ECO's repair_design stopped on RSZ-0074.
-- The top's VSS drop from the bump sites is 6.17% (limit 2%), at the slice
-  trunk delay buffers above u_slice3; the sign-off levels check did not match
-  the slice GDS of the views folder to the slice's passing run. Both are listed
-  in `signoff/pending` and not yet traced.
-- Flat timing fails its two shift-mode sessions: in sta, the 1,904 registers
-  of each slice copy behind the bank clock gates, whose SE test_mode holds at
-  1, see no rising edge, so their shift paths go untimed by the project's
-  script. The slice's sign-off times them. Flat timing also counts the slices'
-  registers in the port budgets' reference, which the top's own timing does
-  not, so port-path figures differ between the two (record F1).
-- The slice is above its cell estimate at every accepted delivery queue depth
-  (40,291 cells after synthesis at depth 2), and the top's own cells are above
-  theirs; about half of the top is the 256 wired-line synchronizers with
-  change detect.
-- With all 16 cores backlogged, updates and TAKEs share the slot, so the update
-  rate falls below one every two cycles. This is a limit of 19 single-port
-  SRAMs with whole-word writes, stated in the specification (section 9.2). The
-  backlogged case is not yet a run of its own.
-- Top mutants: four of the 30 survive (a private candidate bit and the mirror
-  sweep enable show no effect at the ports, and two change only write-back
-  timing); in control logic the slot FIFO of slice 0 needs two queued slot
-  notifications, which the ports do not seem able to make. The top bench's 12
-  runs take about 40 to 44 s, over the 40 s that sign-off asks for.
-- While TAKEs keep coming, a private update at the head of a slice's update
-  queue waits, and the shared updates behind it wait too; the specification
-  gives no bound on that wait.
-- Scan capture and ATPG have not been run. The top has no LEF or Liberty view
-  of its own yet.
+- The slice accepts 250 updates per 1,000 cycles when every core is
+  backlogged (requirement 500). Each SET to a new word needs a read and a
+  write of the single-port u_pending, and updates and TAKEs alternate in one
+  slot. Three schemes within the 19 SRAMs reached at most 380 in the model
+  (record M1), so the RTL is unchanged. While this run fails, the slice's
+  coverage, mutants and gate-level simulation are open (`signoff/pending`).
+- The top is not signed off: T6 must be routed, tuned (`flow/irqd/clock_tune.tcl`
+  swaps Vt on the clock delay buffers or the trunk on extracted parasitics),
+  repaired and signed off. T5's hold, slew and VSS misses stay in
+  `signoff/pending` until a sign-off run shows them gone.
+- Flat timing (F3, on T5) misses hold across the slice boundary by 61.8 ps at
+  the fast corner; T6's trunk is meant to close it and has not been timed flat.
+- The top's SRAM paths (`make top-sram-paths`) have been reported on T5 only.
+- Top mutants: four of the 30 survive; the top bench's runs took 38 to 44 s
+  against the 40 s that sign-off asks for.
+- Scan capture and ATPG have not been run. The top's LEF and Liberty views
+  (`make handoff`) have so far been written only as a draft from T5, which has
+  not passed sign-off.
 - The ECO stage's retry after a router stop on a pin without access points
   (DRT-1231) has only been seen to end with violations it could not clear
   (records R4 and T5).
@@ -116,6 +113,9 @@ Icarus Verilog, KLayout, Python 3 with pytest, and rumur for `make model`.
 | `make slice-final`, `make top-final` | each level to GDS, a database and content-hash stamp after each stage (`slice-cts`, `-grt`, `-route`, `-eco`, `-fill`, and the same for `top-`) |
 | `make slice-clock`, `make slice-sram-paths` | clock skew and insertion check, SRAM path check with the collars, on the routed slice |
 | `make slice-views` | the slice's LEF, GDS and Liberty per corner for the top |
+| `make top-sram-paths`, `make top-power-sources-check` | SRAM path check of the routed top; the power source list in `signoff/irqd.toml` against its generator |
+| `make handoff` | the views of both levels for the chip from the sign-off runs, with a manifest each (`build/handoff`) |
+| `make handoff-units` | hierarchical synthesis of both levels and their cells per unit (`build/units`) |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, flat timing, scan, BIST and four-state tests (hours) |
 | `make test-scan`, `make test-bist` | scan shift through every chain, and the full BIST run, on netlists |
 | `make model` | the Murphi protocol and pipeline models (outside CI) |
