@@ -94,7 +94,7 @@
       "+test=reset_sweep +reset=both +seed=5",
       "+test=bist",
       "+test=cores",
-      "+test=faults +sram_fault0=u_config:181:9:1 +sram_fault1=u_config:200:9:1 +sram_fault2=u_config:200:3:1 +sram_fault3=u_msi_table0:181:9:0 +sram_fault4=u_slice3.u_pending:181:9:0"
+      "+test=faults +sram_fault0=u_config:181:9:1 +sram_fault1=u_config:200:9:1 +sram_fault2=u_config:200:3:1 +sram_fault3=u_msi_table0:181:9:0 +sram_fault4=u_slice3.u_pending:181:9:0 +sram_fault5=u_config:220:16:1 +sram_fault6=u_config:220:9:1 +sram_fault7=u_config:240:35:0"
     ],
     "timescale": "1ns/1ps"
   },

@@ -66,8 +66,14 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
 }]] {
   lappend trunk_units [list $inst]
 }
-lappend trunk_units {slice_trunk_root} {slice_trunk_west_repeat slice_trunk_east_repeat} \
-  {slice_trunk_west_leaf slice_trunk_east_leaf}
+lappend trunk_units {slice_trunk_root} {slice_trunk_west_repeat1 slice_trunk_east_repeat1} \
+  {slice_trunk_west_repeat2 slice_trunk_east_repeat2} {slice_trunk_west_leaf slice_trunk_east_leaf} \
+  {slice_trunk_west_inner slice_trunk_west_outer slice_trunk_east_inner slice_trunk_east_outer}
+foreach unit $trunk_units {
+  foreach name $unit {
+    if {[$block findInst $name] eq "NULL"} { utl::error FLW 952 "clock_tune: no trunk buffer $name" }
+  }
+}
 
 # The resizer's incremental route must be open while masters change
 source $::env(FASTROUTE_TCL)

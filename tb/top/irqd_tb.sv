@@ -357,6 +357,13 @@ module irqd_tb;
       report($sformatf("PENDING of %0d at core %0d reads %0d, expected %0d", id, core, data[id % 32], value));
   endtask
 
+  task automatic expect_config(input int id, input logic [31:0] expected);
+    logic [31:0] data;
+    read_register(REG_CONFIG + 18'(4 * id), data);
+    if (data != expected)
+      report($sformatf("CONFIG[%0d] reads %08h, expected %08h", id, data, expected));
+  endtask
+
   task automatic read_status(output logic [31:0] data);
     read_register(REG_STATUS, data);
   endtask
@@ -483,7 +490,7 @@ module irqd_tb;
         return;
       end
     end
-    main_cycles(200);
+    main_cycles(100);
     if (u_scoreboard.owed(0) != 0)
       void'(u_scoreboard.owed(1));
     check_links();
@@ -586,7 +593,48 @@ module irqd_tb;
 
   task automatic make_busy(input int core);
     hold_end(core, 1);
-    set_pending(blocker(core));
+    raise_blocker(core);
+  endtask
+
+  // Blockers can also be raised by message, through translation entries
+  // 2 + 5k that no message set of the cores run overwrites
+  bit blocker_routed [64];
+
+  function automatic int blocker_index(input int core);
+    return 2 + 5 * core;
+  endfunction
+
+  task automatic route_blockers();
+    for (int core = 0; core < 64; core++) begin
+      program_translation(blocker_index(core), blocker(core));
+      blocker_routed[core] = 1;
+    end
+  endtask
+
+  task automatic raise_blocker(input int core);
+    if (blocker_routed[core])
+      send_message(blocker_index(core));
+    else
+      set_pending(blocker(core));
+  endtask
+
+  // Every core holds its blocker, active and unacknowledged or not yet ended
+  task automatic wait_blockers(input int since, input int first_core = 0, input int last_core = 63);
+    int start;
+    start = u_scoreboard.cycle;
+    for (int core = first_core; core <= last_core; core++)
+      while (u_scoreboard.activations_of(blocker(core), since) == 0) begin
+        main_cycles(8);
+        if (u_scoreboard.cycle - start > 2000) begin
+          report($sformatf("blocker of core %0d was not delivered", core));
+          return;
+        end
+      end
+  endtask
+
+  task automatic wait_sent();
+    while (u_source.waiting() != 0)
+      fabric_cycles(4);
   endtask
 
   function automatic bit message_free(input int id);
@@ -841,7 +889,7 @@ module irqd_tb;
     int          start;
     int          delivered;
     logic [31:0] data;
-    length = 12000;
+    length = 8000;
     void'($value$plusargs("cycles=%d", length));
     watchdog_cycles = length + 60000;
     start_up();
@@ -1038,7 +1086,7 @@ module irqd_tb;
     mark = u_scoreboard.cycle;
     hold_end(3, 0);
     hold_end(40, 0);
-    main_cycles(1500);
+    main_cycles(300);
     if (u_scoreboard.activations_of(100, mark) != 0)
       report("disabled shared 100 was delivered after the retarget");
     expect_pending(3, 100, 0);
@@ -1103,14 +1151,14 @@ module irqd_tb;
           send_message(400);
         end
       join
-      main_cycles(300);
+      main_cycles(150);
       expect_pending(3, 1700, 0);
       expect_pending(40, 1700, 1);
       mark = u_scoreboard.cycle;
       hold_end(3, 0);
       hold_end(40, 0);
       wait_activation(1700, mark, 1000);
-      main_cycles(300);
+      main_cycles(150);
       record = u_scoreboard.last_activation(1700);
       if (u_scoreboard.activations_of(1700, mark) != 1 || record.core != 40)
         report($sformatf("offset %0d: shared 1700 delivered %0d times, last at core %0d, expected once at core 40",
@@ -1130,10 +1178,13 @@ module irqd_tb;
         program_config(quarter_id(core, quarter), 80 - 20 * quarter, quarter % 2, 1, 0, core);
       program_private(core, 5, 30, 0, 1);
       program_private(core, 9, 35, 1, 1);
+      for (int quarter = 0; quarter < 4; quarter++)
+        program_translation(4 * core + quarter, quarter_id(core, quarter));
     end
     for (int quarter = 0; quarter < 4; quarter++)
       for (int core = 0; core < 64; core++)
-        set_pending(quarter_id(core, quarter));
+        send_message(4 * core + quarter);
+    wait_sent();
     main_cycles(100);
     for (int core = 0; core < 64; core++) begin
       if (u_scoreboard.activations_at(core, mark) != nested)
@@ -1167,7 +1218,8 @@ module irqd_tb;
     mark = u_scoreboard.cycle;
     for (int quarter = 0; quarter < 4; quarter++)
       for (int core = 0; core < 64; core++)
-        set_pending(quarter_id(core, quarter));
+        send_message(4 * core + quarter);
+    wait_sent();
     main_cycles(100);
     drain(8000);
     for (int core = 0; core < 64; core++)
@@ -1226,7 +1278,7 @@ module irqd_tb;
         end
         program_config(id, new_priority, round % 2, 1, 0, core);
       join
-      main_cycles(150);
+      main_cycles(100);
       read_register(REG_CONFIG + 18'(4 * id), data);
       if (data[6:0] != new_priority || data[16] != !at_end)
         report($sformatf("CONFIG[%0d] reads %08h after the race, expected priority %0d active %0d",
@@ -1235,7 +1287,7 @@ module irqd_tb;
       // the next delivery uses the new priority, in some rounds after a
       // recompute of the group while the core is busy
       hold_end(core, 0);
-      main_cycles(100);
+      main_cycles(60);
       read_register(REG_CONFIG + 18'(4 * id), data);
       if (data[16])
         report($sformatf("CONFIG[%0d] still active after END", id));
@@ -1260,7 +1312,7 @@ module irqd_tb;
       if (record.priority_value != new_priority)
         report($sformatf("shared %0d delivered at priority %0d, expected %0d", id,
                          record.priority_value, new_priority));
-      main_cycles(100);
+      main_cycles(40);
     end
 
     // the active bit ignores writes
@@ -1320,7 +1372,7 @@ module irqd_tb;
         end
       join
       wait_activation(1701, mark, 1000);
-      main_cycles(400);
+      main_cycles(200);
       if (u_scoreboard.activations_of(1701, mark) > 2)
         report($sformatf("offset %0d: shared 1701 delivered %0d times for two SETs", offset,
                          u_scoreboard.activations_of(1701, mark)));
@@ -1359,7 +1411,7 @@ module irqd_tb;
     off_edge();
     u_wired.set_line(5, 0);
     mark = u_scoreboard.cycle;
-    main_cycles(800);
+    main_cycles(300);
     if (u_scoreboard.activations_of(5, mark) != 0)
       report("level line 5 was served again after it fell");
 
@@ -1374,19 +1426,19 @@ module irqd_tb;
       report("level line 12 with quick ENDs was not served again");
     off_edge();
     u_wired.set_line(12, 0);
-    main_cycles(800);
+    main_cycles(300);
 
     // an edge pulse that ends while its core is busy is still delivered
     make_busy(2);
     main_cycles(100);
     off_edge();
     u_wired.pulse(7, 12.0);
-    main_cycles(600);
+    main_cycles(300);
     expect_pending(2, 7, 1);
     mark = u_scoreboard.cycle;
     hold_end(2, 0);
     wait_activation(7, mark, 600);
-    main_cycles(400);
+    main_cycles(200);
     if (u_scoreboard.activations_of(7, mark) != 1)
       report($sformatf("edge line 7 delivered %0d times", u_scoreboard.activations_of(7, mark)));
 
@@ -1394,10 +1446,10 @@ module irqd_tb;
     mark = u_scoreboard.cycle;
     off_edge();
     u_wired.set_line(7, 1);
-    main_cycles(1200);
+    main_cycles(500);
     off_edge();
     u_wired.set_line(7, 0);
-    main_cycles(600);
+    main_cycles(300);
     if (u_scoreboard.activations_of(7, mark) != 1)
       report($sformatf("edge line 7 held high delivered %0d times", u_scoreboard.activations_of(7, mark)));
 
@@ -1406,24 +1458,106 @@ module irqd_tb;
     main_cycles(100);
     off_edge();
     u_wired.set_line(9, 1);
-    main_cycles(600);
+    main_cycles(300);
     expect_pending(33, 9, 1);
     off_edge();
     u_wired.set_line(9, 0);
-    main_cycles(600);
+    main_cycles(300);
     expect_pending(33, 9, 0);
     mark = u_scoreboard.cycle;
     hold_end(33, 0);
-    main_cycles(800);
+    main_cycles(300);
     if (u_scoreboard.activations_of(9, mark) != 0)
       report("level line 9 was delivered after it fell");
+
+    cancel_timing();
 
     // a disabled line stays pending
     off_edge();
     u_wired.pulse(11, 10.0);
-    main_cycles(800);
+    main_cycles(300);
     expect_pending(45, 11, 1);
     drain(4000);
+  endtask
+
+  // Eight edge lines rise together, at cores whose acknowledges are held so
+  // that no write-back of theirs meets the lookups. With a pair, core 6
+  // acknowledges shared 600 with a quick END while the lookups run, and the
+  // pair cancels. Returns the cycle of each line's ACTIVATE after the rise.
+  task automatic line_burst(input bit with_pair, output int offsets [8]);
+    int start;
+    for (int k = 0; k < 8; k++)
+      hold_acknowledge(burst_core(k), 1);
+    @(posedge main_clk);
+    off_edge();
+    start = u_scoreboard.cycle;
+    for (int k = 0; k < 8; k++)
+      u_wired.set_line(40 + k, 1);
+    if (with_pair)
+      hold_acknowledge(6, 0);
+    main_cycles(50);
+    off_edge();
+    for (int k = 0; k < 8; k++) begin
+      record_t record;
+      u_wired.set_line(40 + k, 0);
+      record     = u_scoreboard.last_activation(40 + k);
+      offsets[k] = record.cycle - start;
+      if (record.cycle < start)
+        report($sformatf("edge line %0d was not delivered in the burst", 40 + k));
+    end
+    main_cycles(60);
+    for (int k = 0; k < 8; k++)
+      hold_acknowledge(burst_core(k), 0);
+    main_cycles(60);
+  endtask
+
+  function automatic int burst_core(input int k);
+    return 16 * (k % 4) + 8 + k / 4;
+  endfunction
+
+  // A cancelled pair makes no table access, so the lookups around it keep
+  // their cycles exactly. The first burst brings the line scan, the arbiter
+  // and the transmit pointers to the state that every later burst finds.
+  // Before each pair, core 7 takes one more interrupt whose END is held, so
+  // that the pair lands on each entry of the notify queue in turn.
+  task automatic cancel_timing();
+    int settled [8];
+    int held [8];
+    int cancelled [8];
+    int mark;
+    for (int k = 0; k < 8; k++) begin
+      program_config(40 + k, 20 + k, 0, 1, 0, burst_core(k));
+      program_config(601 + k, 60 - 5 * k, 0, 1, 0, 7);
+    end
+    program_config(600, 30, 0, 1, 0, 6);
+    set_end_delay(6, 0);
+    hold_end(7, 1);
+
+    line_burst(0, settled);
+    line_burst(0, held);
+    for (int k = 0; k < 8; k++)
+      if (held[k] != settled[k])
+        report($sformatf("edge line %0d: ACTIVATE %0d and %0d cycles after two equal bursts", 40 + k,
+                         settled[k], held[k]));
+
+    for (int shift = 0; shift < 8; shift++) begin
+      mark = u_scoreboard.cycle;
+      set_pending(601 + shift);
+      wait_activation(601 + shift, mark, 400);
+      hold_acknowledge(6, 1);
+      mark = u_scoreboard.cycle;
+      set_pending(600);
+      wait_activation(600, mark, 400);
+      main_cycles(40);
+      line_burst(1, cancelled);
+      for (int k = 0; k < 8; k++)
+        if (cancelled[k] != held[k])
+          report($sformatf("edge line %0d: ACTIVATE %0d cycles after the rise beside a cancelled pair, %0d without",
+                           40 + k, cancelled[k], held[k]));
+    end
+    hold_end(7, 0);
+    set_end_delay(6, 16);
+    main_cycles(100);
   endtask
 
   // ==========================================================================
@@ -1484,7 +1618,7 @@ module irqd_tb;
       message_thread(3, 0);
       private_thread();
     join_none
-    main_cycles(1500);
+    main_cycles(800);
     fork
       bus(0, REG_CONFIG + 18'(4 * message_ids[2]), 0, data, status);
       begin
@@ -1578,7 +1712,8 @@ module irqd_tb;
 
       // messages and a register read in flight, then a 20 ns reset
       if (main || offset == 0) begin
-        program_config(1500, 17, 1, 0, 1, 9);
+        if (offset == 0)
+          program_config(1500, 17, 1, 0, 1, 9);
         for (int k = 0; k < (main ? count : 3); k++) begin
           program_config(700 + k, 20 + k, 0, 1, 0, (k * 21 + offset) % 64);
           program_translation(k, 700 + k);
@@ -1630,7 +1765,7 @@ module irqd_tb;
       begin_cycle = u_scoreboard.cycle;
       send_message(300);
       wait_activation(900, begin_cycle, 600);
-      main_cycles(60);
+      main_cycles(30);
       if (u_scoreboard.activations_of(900, begin_cycle) != 1)
         report($sformatf("message after reset delivered %0d times",
                          u_scoreboard.activations_of(900, begin_cycle)));
@@ -1661,14 +1796,16 @@ module irqd_tb;
   endtask
 
   task automatic hold_all(input int first_id);
+    int mark;
+    mark = u_scoreboard.cycle;
     for (int core = 0; core < 64; core++)
       make_busy(core);
-    main_cycles(400);
+    wait_blockers(mark);
     for (int core = 0; core < 64; core++) begin
       program_config(first_id + 4 * core, 8 + (core * 37) % 110, core % 2, 1, 0, core);
       set_pending(first_id + 4 * core);
     end
-    main_cycles(200);
+    main_cycles(100);
   endtask
 
   task automatic run_cores();
@@ -1686,7 +1823,7 @@ module irqd_tb;
       main_cycles(60);
       clear_pending(1601 + 4 * slice);
     end
-    main_cycles(800);
+    main_cycles(300);
     for (int slice = 0; slice < 4; slice++) begin
       if (u_scoreboard.activations_of(1600 + 4 * slice, mark) != 0)
         report($sformatf("disabled shared %0d delivered at slice %0d", 1600 + 4 * slice, slice));
@@ -1698,6 +1835,7 @@ module irqd_tb;
       set_end_delay(core, 16);
       program_blocker(core);
     end
+    route_blockers();
 
     // released from core 63 down
     hold_all(256);
@@ -1728,9 +1866,16 @@ module irqd_tb;
       main_cycles(2);
     end
     main_cycles(200);
+
+    // PENDING reads of slice 0 while every core ends at once, so that their
+    // READ_DATA waits for a notify credit behind ACTIVATED and ENDED
     mark = u_scoreboard.cycle;
     for (int core = 0; core < 64; core++)
       hold_end(core, 0);
+    for (int core = 0; core < 12; core++) begin
+      logic [31:0] data;
+      read_register(pending_address(core, 258 + 4 * core), data);
+    end
     wait_all(258, mark);
     drain(6000);
     for (int core = 0; core < 64; core++)
@@ -1771,11 +1916,13 @@ module irqd_tb;
   // queue while the messages behind it fill the queue.
   task automatic private_burst();
     int mark;
+    mark = u_scoreboard.cycle;
     for (int core = 48; core < 64; core++) begin
       make_busy(core);
       for (int word = 0; word < 4; word++)
         program_private(core, 4 * word + 2, 3 + word, 0, 1);
     end
+    wait_blockers(mark, 48, 63);
     for (int core = 48; core < 64; core++)
       for (int word = 0; word < 4; word++) begin
         cluster_send(core, make_flit(FLIT_PRIVATE_SET, core % 16, 1, 4 * word + 2, 0));
@@ -1821,20 +1968,21 @@ module irqd_tb;
 
   task automatic hold_low(input int first_id, input bit unacknowledged);
     int mark;
+    mark = u_scoreboard.cycle;
     for (int core = 0; core < 64; core++) begin
       if (unacknowledged)
         hold_acknowledge(core, 1);
       else
         hold_end(core, 1);
-      set_pending(blocker(core));
+      raise_blocker(core);
     end
-    main_cycles(400);
+    wait_blockers(mark);
     mark = u_scoreboard.cycle;
     for (int core = 0; core < 64; core++) begin
       program_config(first_id + 4 * core, 101 + core % 26, 0, 1, 0, core);
       set_pending(first_id + 4 * core);
     end
-    main_cycles(200);
+    main_cycles(150);
     for (int core = 0; core < 64; core++)
       if (u_scoreboard.activations_of(first_id + 4 * core, mark) != 0)
         report($sformatf("shared %0d at priority %0d passed the blocker of core %0d", first_id + 4 * core,
@@ -1923,58 +2071,152 @@ module irqd_tb;
   initial
     read_fault_list();
 
-  // Expects the stuck bits sram_fault0=u_config:181:9:1,
-  // sram_fault1=u_config:200:9:1 and sram_fault2=u_config:200:3:1, with
-  // stuck bits in other macros for the BIST run at the end.
+  // Stuck bits of the faults run, in its plusargs:
+  //   u_config 181 bit 9 at 1       trigger bit, a single error
+  //   u_config 200 bits 9 and 3 at 1  a double error once both are written 0
+  //   u_config 220 bits 16 and 9 at 1 active bit, single or double by trigger
+  //   u_config 240 bit 35 at 0      check bit 3, a single error
+  // Other macros carry stuck bits for the BIST run at the end.
   task automatic run_faults();
     logic [31:0] data;
+    logic [15:0] word;
     int          mark;
     watchdog_cycles = 80000;
     start_up();
-    if (config_faults.size() != 3 || config_faults[0] != 181 || config_faults[1] != 200 ||
-        config_faults[2] != 200)
-      report("faults run without its u_config stuck bits");
+    begin
+      int expected [6] = '{181, 200, 200, 220, 220, 240};
+      bit listed;
+      listed = config_faults.size() == 6;
+      for (int k = 0; k < 6 && listed; k++)
+        listed = config_faults[k] == expected[k];
+      if (!listed)
+        report("faults run without its u_config stuck bits");
+    end
 
     // results read zero before any BIST run
     for (int macro = 0; macro < BIST_MACROS; macro++) begin
       read_register(REG_BIST_RESULT + 18'(4 * macro), data);
       if (data != 0)
         report($sformatf("BIST_RESULT[%0d] reads %08h after reset, expected 0", macro, data));
-      @(posedge main_clk);
-      off_edge();
-      test_bist_select = 5'(macro);
-      main_cycles(6);
-      if (test_bist_done || test_bist_fail || test_bist_address != 0)
-        report($sformatf("test port shows macro %0d done %0d fail %0d address %0d after reset", macro,
-                         test_bist_done, test_bist_fail, test_bist_address));
+      select_macro(macro, 0, 0, 0);
     end
-    off_edge();
-    test_bist_select = '0;
 
-    // single error: trigger bit of shared 181 read as 1 and corrected
+    // ------------------------------------------------------------------------
+    // Single error in the trigger bit
+    // ------------------------------------------------------------------------
+    word = config_word(36, 1, 1, 0, 21);
     program_config(181, 36, 1, 1, 0, 21);
-    read_register(REG_CONFIG + 18'(4 * 181), data);
-    if (data != {16'h0, config_word(36, 1, 1, 0, 21)})
-      report($sformatf("CONFIG[181] reads %08h with one stuck bit, expected %08h", data,
-                       {16'h0, config_word(36, 1, 1, 0, 21)}));
+    expect_config(181, {16'h0, word});
     mark = u_scoreboard.cycle;
     hold_end(21, 1);
     set_pending(181);
     wait_activation(181, mark, 1000);
     main_cycles(100);
-    read_register(REG_CONFIG + 18'(4 * 181), data);
-    if (data != {15'h0, 1'b1, config_word(36, 1, 1, 0, 21)})
-      report($sformatf("CONFIG[181] reads %08h while active, expected %08h", data,
-                       {15'h0, 1'b1, config_word(36, 1, 1, 0, 21)}));
+    expect_config(181, {15'h0, 1'b1, word});
     hold_end(21, 0);
-    main_cycles(300);
-    read_register(REG_CONFIG + 18'(4 * 181), data);
-    if (data != {16'h0, config_word(36, 1, 1, 0, 21)})
-      report($sformatf("CONFIG[181] reads %08h after END, expected %08h", data,
-                       {16'h0, config_word(36, 1, 1, 0, 21)}));
+    main_cycles(150);
+    expect_config(181, {16'h0, word});
 
-    // Double error: trigger and priority bit 3 of shared 200 read as 1. The
-    // ID is left pending at core 22, and a write that moves it to core 23
+    // Line 181 is edge-triggered, so its fall must not clear it. Read without
+    // correction the trigger bit would make it level-triggered.
+    program_blocker(21);
+    make_busy(21);
+    main_cycles(100);
+    off_edge();
+    u_wired.pulse(181, 10.0);
+    main_cycles(150);
+    expect_pending(21, 181, 1);
+    mark = u_scoreboard.cycle;
+    hold_end(21, 0);
+    wait_activation(181, mark, 600);
+
+    // ------------------------------------------------------------------------
+    // Single error in a check bit
+    // ------------------------------------------------------------------------
+    // The priority is chosen so that check bit 3 of the word is 1, which the
+    // stuck 0 then corrupts.
+    for (int level = 40; level < 100; level++) begin
+      word = config_word(level, 0, 1, 0, 41);
+      if (irqd_top_pkg::secded_check({16'h0, word})[3])
+        break;
+    end
+    program_config(240, int'(word[6:0]), 0, 1, 0, 41);
+    expect_config(240, {16'h0, word});
+    mark = u_scoreboard.cycle;
+    off_edge();
+    u_wired.pulse(240, 10.0);
+    wait_activation(240, mark, 600);
+    main_cycles(150);
+    expect_config(240, {16'h0, word});
+
+    // ------------------------------------------------------------------------
+    // Single error in the active bit
+    // ------------------------------------------------------------------------
+    // With the trigger written 1 only the active bit of entry 220 is wrong,
+    // and only while the interrupt is not active.
+    word = config_word(30, 0, 1, 1, 45);
+    program_blocker(45);
+    program_config(220, 30, 0, 1, 1, 45);
+    expect_config(220, {16'h0, word});
+    mark = u_scoreboard.cycle;
+    hold_end(45, 1);
+    set_pending(220);
+    wait_activation(220, mark, 1000);
+    main_cycles(100);
+    expect_config(220, {15'h0, 1'b1, word});
+    hold_end(45, 0);
+    main_cycles(150);
+    expect_config(220, {16'h0, word});
+
+    // ------------------------------------------------------------------------
+    // Double error in the active and trigger bits
+    // ------------------------------------------------------------------------
+    // Entry 220 is pending at a busy core when a trigger write makes it
+    // uncorrectable. A CONFIG read then ends with ERROR, and neither a SET nor
+    // a CLEAR is sent for it.
+    make_busy(45);
+    main_cycles(60);
+    set_pending(220);
+    main_cycles(100);
+    expect_pending(45, 220, 1);
+    program_config(220, 30, 0, 1, 0, 45);
+    u_scoreboard.config_uncorrectable[220] = 1;
+    expect_error(0, REG_CONFIG + 18'(4 * 220), 3'b010);
+    clear_pending(220);
+    main_cycles(100);
+    expect_pending(45, 220, 1);
+
+    // Its activation is delivered from the pending bit, and the write-back of
+    // ACTIVATED is skipped. Written, it would leave only the trigger bit wrong
+    // and the entry readable.
+    mark = u_scoreboard.cycle;
+    hold_end(45, 0);
+    wait_activation(220, mark, 1000);
+    hold_end(45, 1);
+    main_cycles(100);
+    expect_error(0, REG_CONFIG + 18'(4 * 220), 3'b010);
+    set_pending(220);
+    main_cycles(100);
+    expect_pending(45, 220, 0);
+
+    // A CONFIG write over it starts a fresh entry with active at 0, although
+    // 220 is still active at core 45, and moves nothing to the new target.
+    word = config_word(12, 1, 1, 1, 46);
+    program_config(220, 12, 1, 1, 1, 46);
+    expect_config(220, {16'h0, word});
+    expect_pending(46, 220, 0);
+    hold_end(45, 0);
+    main_cycles(150);
+    expect_config(220, {16'h0, word});
+    mark = u_scoreboard.cycle;
+    set_pending(220);
+    wait_activation(220, mark, 600);
+    drain(4000);
+
+    // ------------------------------------------------------------------------
+    // Double error in the trigger and priority bits
+    // ------------------------------------------------------------------------
+    // 200 is left pending at core 22, and a write that moves it to core 23
     // must not retarget it, since the old target is not known.
     program_blocker(22);
     make_busy(22);
@@ -1983,22 +2225,17 @@ module irqd_tb;
     main_cycles(200);
     program_config(200, 68, 0, 1, 0, 22);
     u_scoreboard.config_uncorrectable[200] = 1;
-    u_scoreboard.main_error_expected = 1;
     expect_error(0, REG_CONFIG + 18'(4 * 200), 3'b010);
-    u_scoreboard.main_error_expected = 0;
     program_config(200, 76, 0, 0, 0, 23);
-    main_cycles(300);
+    main_cycles(150);
     expect_pending(22, 200, 1);
     expect_pending(23, 200, 0);
 
     // the fresh word has one error left, which is corrected
-    read_register(REG_CONFIG + 18'(4 * 200), data);
-    if (data != {16'h0, config_word(76, 0, 0, 0, 23)})
-      report($sformatf("CONFIG[200] reads %08h after a fresh write, expected %08h", data,
-                       {16'h0, config_word(76, 0, 0, 0, 23)}));
+    expect_config(200, {16'h0, config_word(76, 0, 0, 0, 23)});
     program_config(200, 76, 0, 0, 0, 22);
     clear_pending(200);
-    main_cycles(300);
+    main_cycles(150);
     expect_pending(22, 200, 0);
     hold_end(22, 0);
     program_config(200, 76, 0, 1, 0, 22);
@@ -2007,9 +2244,11 @@ module irqd_tb;
     wait_activation(200, mark, 1000);
     drain(4000);
 
-    // BIST finds every stuck bit
+    // ------------------------------------------------------------------------
+    // BIST from the test port finds every stuck bit
+    // ------------------------------------------------------------------------
     program_reset_set();
-    bist_run(0);
+    bist_run(1);
     program_reset_set();
     mark = u_scoreboard.activations;
     fork
@@ -2020,6 +2259,27 @@ module irqd_tb;
     drain(4000);
     if (u_scoreboard.activations - mark < 10)
       report($sformatf("only %0d interrupts delivered after BIST", u_scoreboard.activations - mark));
+  endtask
+
+  // test_bist_select is registered at the port and the result behind it, so
+  // a new selection shows in exactly the second cycle after it is driven.
+  task automatic select_macro(input int macro, input bit done, input bit fail, input int address);
+    bit          held_fail;
+    logic [10:0] held_address;
+    @(posedge main_clk);
+    off_edge();
+    held_fail        = test_bist_fail;
+    held_address     = test_bist_address;
+    test_bist_select = 5'(macro);
+    @(posedge main_clk);
+    off_edge();
+    if (test_bist_fail !== held_fail || test_bist_address !== held_address)
+      report($sformatf("test port shows macro %0d one cycle after its selection", macro));
+    @(posedge main_clk);
+    off_edge();
+    if (test_bist_done !== done || test_bist_fail !== fail || test_bist_address !== 11'(address))
+      report($sformatf("test port shows macro %0d done %0d fail %0d address %0d, expected %0d %0d %0d",
+                       macro, test_bist_done, test_bist_fail, test_bist_address, done, fail, address));
   endtask
 
   // ==========================================================================
@@ -2104,15 +2364,7 @@ module irqd_tb;
       read_register(REG_BIST_RESULT + 18'(4 * macro), data);
       if (data != expected)
         report($sformatf("BIST_RESULT[%0d] reads %08h, expected %08h", macro, data, expected));
-      @(posedge main_clk);
-      off_edge();
-      test_bist_select = 5'(macro);
-      main_cycles(6);
-      if (!test_bist_done || test_bist_fail != faulty_macros[macro] ||
-          test_bist_address != 11'(first_fail[macro]))
-        report($sformatf("test port shows macro %0d done %0d fail %0d address %0d, expected fail %0d address %0d",
-                         macro, test_bist_done, test_bist_fail, test_bist_address,
-                         faulty_macros[macro], first_fail[macro]));
+      select_macro(macro, 1, faulty_macros[macro], first_fail[macro]);
     end
     off_edge();
     test_bist_select = '0;
@@ -2142,7 +2394,7 @@ module irqd_tb;
     // a disabled interrupt set after BIST stays pending
     mark = u_scoreboard.cycle;
     set_pending(300);
-    main_cycles(800);
+    main_cycles(300);
     if (u_scoreboard.activations_of(300, mark) != 0)
       report("disabled shared 300 delivered after BIST");
     expect_pending(0, 300, 1);
@@ -2159,12 +2411,36 @@ module irqd_tb;
       main_cycles(60);
       clear_pending(1601 + 4 * slice);
     end
-    main_cycles(800);
+    main_cycles(300);
     for (int slice = 0; slice < 4; slice++) begin
       if (u_scoreboard.activations_of(1600 + 4 * slice, mark) != 0)
         report($sformatf("disabled shared %0d delivered at slice %0d after BIST", 1600 + 4 * slice, slice));
       if (u_scoreboard.activations_of(1601 + 4 * slice, mark) != 1)
         report($sformatf("shared %0d not delivered at slice %0d after BIST", 1601 + 4 * slice, slice));
+      clear_pending(1600 + 4 * slice);
+    end
+
+    // Again behind a busy core, so that 1602 + 4s pends and its TAKE rebuilds
+    // the group from u_mirror
+    for (int slice = 0; slice < 4; slice++) begin
+      program_blocker(16 * slice + 1);
+      program_config(1602 + 4 * slice, 50, 0, 1, 0, 16 * slice + 1);
+      make_busy(16 * slice + 1);
+      set_pending(1600 + 4 * slice);
+    end
+    main_cycles(60);
+    for (int slice = 0; slice < 4; slice++)
+      set_pending(1602 + 4 * slice);
+    main_cycles(100);
+    mark = u_scoreboard.cycle;
+    for (int slice = 0; slice < 4; slice++)
+      hold_end(16 * slice + 1, 0);
+    main_cycles(300);
+    for (int slice = 0; slice < 4; slice++) begin
+      if (u_scoreboard.activations_of(1600 + 4 * slice, mark) != 0)
+        report($sformatf("disabled shared %0d delivered after a TAKE at slice %0d", 1600 + 4 * slice, slice));
+      if (u_scoreboard.activations_of(1602 + 4 * slice, mark) != 1)
+        report($sformatf("shared %0d not delivered by a TAKE at slice %0d", 1602 + 4 * slice, slice));
       clear_pending(1600 + 4 * slice);
     end
 
@@ -2182,20 +2458,6 @@ module irqd_tb;
     if (u_scoreboard.activations - delivered < 20)
       report($sformatf("only %0d interrupts delivered after BIST", u_scoreboard.activations - delivered));
 
-    // second run from the test port
-    write_register(REG_REJECT_COUNT, 0);
-    bist_run(1);
-    program_reset_set();
-    delivered = u_scoreboard.activations;
-    fork
-      message_thread(4, 0);
-    join_none
-    main_cycles(600);
-    stop_threads();
-    drain(4000);
-    if (u_scoreboard.activations - delivered < 10)
-      report($sformatf("only %0d interrupts delivered after the second BIST run",
-                       u_scoreboard.activations - delivered));
   endtask
 
   // ==========================================================================

@@ -37,7 +37,8 @@ module irqd_tb_scoreboard (
   localparam int SOURCE_END      = 3;
   localparam int SOURCE_PRIVATE  = 4;
 
-  localparam int SWEEP_CYCLES = 2048;
+  localparam int SWEEP_CYCLES          = 2048;
+  localparam int FABRIC_RELEASE_CYCLES = 5;
 
   // One SET event not yet matched by an ACTIVATE. A certain event must be
   // delivered; a maybe event may be delivered once or not at all.
@@ -64,11 +65,13 @@ module irqd_tb_scoreboard (
   // Settings
   // ==========================================================================
   // Margins in main cycles from a stimulus at the ports to its certain effect
-  // at the slice; they only delay when a check applies.
-  int latency_message  = 160;
-  int latency_register = 64;
-  int latency_wired    = 320;
-  int latency_end      = 320;
+  // at the slice port, where the windows of Ports and registers 8.2 start.
+  // The top's queues set them, since the path latency is fixed only without
+  // contention. They delay when a check applies and never admit an outcome.
+  int latency_message  = 64;
+  int latency_register = 48;
+  int latency_wired    = 96;
+  int latency_end      = 96;
   int settle_window    = 32;
   int running_window   = 8;
   int active_margin    = 64;
@@ -97,6 +100,7 @@ module irqd_tb_scoreboard (
   int fabric_own_edges    = 0;
   int fabric_assert_cycle = -NEVER;
   bit [3:0] early_credit  = '0;
+  int ready_hold          = -1;
 
   // configuration models
   logic [15:0] config_now [2048];
@@ -269,6 +273,8 @@ module irqd_tb_scoreboard (
   // ==========================================================================
   function automatic void add_shared(int id, int start, int settle, bit certain, int source, int tag);
     event_t item;
+    if (config_uncorrectable[id])
+      return;
     item.start     = start;
     item.settle    = settle;
     item.expire    = NEVER;
@@ -278,6 +284,9 @@ module irqd_tb_scoreboard (
     item.alt_until = 0;
     item.source    = source;
     item.tag       = tag;
+
+    // a lookup that meets a CONFIG write uses the old or the new target
+    // (Ports and registers 8.3)
     if (cycle < config_settle[id] && config_target(config_previous[id]) != item.core) begin
       item.alt_core  = config_target(config_previous[id]);
       item.alt_until = config_settle[id];
@@ -290,8 +299,11 @@ module irqd_tb_scoreboard (
   endfunction
 
   // Events that certainly reached the slice before the CLEAR may be delivered
-  // only until the CLEAR has settled; later ones may or may not survive it.
+  // only until the CLEAR has settled, and later ones may or may not survive
+  // it (Ports and registers 8.2 and 8.3).
   function automatic void clear_shared(int id, int at, int expire, int tag);
+    if (config_uncorrectable[id])
+      return;
     foreach (shared_events[id][k]) begin
       if (shared_events[id][k].settle <= at) begin
         shared_events[id][k].expire = expire;
@@ -504,6 +516,8 @@ module irqd_tb_scoreboard (
           if (cycle - item.start > message_latency_max)
             message_latency_max = cycle - item.start;
         end
+        // A SET that has not settled may merge into this activation or pend
+        // the ID again (Ports and registers 8.3)
         shared_events[id].delete(found);
         for (int k = shared_events[id].size() - 1; k >= 0; k--)
           if (shared_events[id][k].settle <= cycle)
@@ -608,7 +622,9 @@ module irqd_tb_scoreboard (
     endcase
   endtask
 
-  // A level line still high at END is set again by the line scan
+  // A level line still high at END is set again by the line scan. The scan
+  // samples the line when ENDED reaches it, so a line that changed within the
+  // margin of the END flit may go either way.
   function automatic void level_end(int id);
     bit window;
     bit level;
@@ -672,7 +688,8 @@ module irqd_tb_scoreboard (
     return count > 16'hFFFF ? 16'hFFFF : count;
   endfunction
 
-  // A message still in the FIFO when a reset is asserted may be lost
+  // A message still in the FIFO when a reset is asserted is lost, and one
+  // that has left it is not (Ports and registers 3.1)
   function automatic void fabric_side_reset();
     for (int id = 0; id < 2048; id++)
       foreach (shared_events[id][k])
@@ -691,15 +708,16 @@ module irqd_tb_scoreboard (
     end
   end
 
+  // Every rise is sent, since the scan keeps both edges of a short pulse and
+  // sends the one against the present level first. Only a rise that meets a
+  // CONFIG write of its ID may use either entry (Ports and registers 8.3).
   function automatic void line_event(int line, bit value);
     bit window;
-    bit recent;
     bit level;
     window = cycle < config_settle[line];
-    recent = cycle - line_change[line] < latency_wired;
     level  = config_now[line][9];
     if (value)
-      add_shared(line, cycle, cycle + latency_wired + settle_window, !window && !recent, SOURCE_WIRED, 0);
+      add_shared(line, cycle, cycle + latency_wired + settle_window, !window, SOURCE_WIRED, 0);
     else if (level || (window && config_previous[line][9]))
       clear_shared(line, cycle, cycle + latency_wired + settle_window, 0);
   endfunction
@@ -734,6 +752,8 @@ module irqd_tb_scoreboard (
           end
           note_core(config_target(config_now[id]), id);
         end
+        if (config_uncorrectable[id])
+          active_count[id] = 0;
         config_uncorrectable[id] = 0;
         last_change[id]          = cycle;
       end
@@ -987,6 +1007,7 @@ module irqd_tb_scoreboard (
     end
 
     must_error = access_must_error || main_error_expected ||
+                 (!access_write && access_region == REGION_CONFIG && config_uncorrectable[access_index]) ||
                  (main_assert_cycle > access_start && main_assert_cycle < cycle - 4);
     may_error  = main_error_allowed || main_in_reset || !main_settled(access_start) ||
                  main_assert_cycle >= access_start - 8;
@@ -1013,6 +1034,8 @@ module irqd_tb_scoreboard (
     bit either_low;
     either_low = !main_rst_n || !fabric_rst_n;
     fabric_either_edges = either_low ? fabric_either_edges + 1 : 0;
+    if (!fabric_rst_n && fabric_own_edges >= 2)
+      ready_hold = 0;
     fabric_own_edges    = !fabric_rst_n ? fabric_own_edges + 1 : 0;
     if (fabric_either_edges == 1) begin
       fabric_assert_cycle = cycle;
@@ -1028,6 +1051,18 @@ module irqd_tb_scoreboard (
         report("msg_ready high before the initialization sweep ended");
       if (fabric_own_edges >= 2 && (!ahb_hreadyout || ahb_hresp))
         report($sformatf("AHB-Lite hreadyout %0d hresp %0d during fabric reset", ahb_hreadyout, ahb_hresp));
+
+      // hreadyout is low for exactly five cycles from the release
+      if (fabric_rst_n && ready_hold >= 0) begin
+        if (!ahb_hreadyout)
+          ready_hold = ready_hold + 1;
+        else begin
+          if (ready_hold != FABRIC_RELEASE_CYCLES)
+            report($sformatf("ahb_hreadyout low for %0d cycles after fabric reset, expected %0d", ready_hold,
+                             FABRIC_RELEASE_CYCLES));
+          ready_hold = -1;
+        end
+      end
 
       // messages
       if (msg_valid && !msg_ready && fabric_either_edges == 0)
