@@ -38,7 +38,7 @@ F1    both         flat timing        -45.0      -3.07        -80.9      ..     
 F2    both         flat timing        +15.0      0.0          -38.0      ..         ..         ..           f1_flat_timing.rst
 F3    both         flat timing        +15.0      0.0          -61.8      ..         ..         ..           f3_flat_shift.rst
 M1    irqd_slice   bench and model    ..         ..           ..         ..         ..         ..           m1_update_schemes.rst
-T6    irqd         global route       +1.9 grt   0.0          +25.0 grt  0          ..         3,862 grt    t6_top_trunk.rst
+T6    irqd         detailed route     +87.9      0.0          +2.2       0          0 router   3,862 grt    t6_top_trunk.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -62,5 +62,5 @@ behind the slices' clock gates and the port budgets counted from the top's
 own registers. M1 measured the update rate with every core
 backlogged and modelled three update schemes. T6 reran the top from the
 floorplan with the symmetric slice trunk, the calibrated clock estimate and
-the grid fix of the T5 drop record (t5_ir_drop.rst); its figures are at
-global route, where the record ends.
+the grid fix of the T5 drop record (t5_ir_drop.rst); its routed figures are the ECO stage's, after the clock tuning, and it has not
+been signed off.

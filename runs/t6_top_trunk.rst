@@ -106,9 +106,9 @@ slices are late. A swap keeps every wire, so nothing is routed again.
 
 Hold is repaired from the clock tree on with a margin of 25 ps (10 ps in
 T5), since the routed hold in T5 was 70 ps below its global-route figure and
-the calibrated estimate removes most, not all, of that. The margin added
-about 3,200 hold buffers (29,293 own cells at global route, against 25,757 in
-T5).
+the calibrated estimate removes most, not all, of that. With the margin the
+top has about 3,500 cells more than T5, most of them hold buffers (29,293 own
+cells at global route, against 25,757).
 
 The slices' update capture flops and the inverters after them (272 cells)
 are moved after global placement into the fan-out strip above their own
@@ -120,7 +120,26 @@ this size, so they are moved after it and legalized in place.
 5 Results
 =========
 
-Table 5.1 compares T5 and T6 from the flow's reports.
+Detailed routing took 47 minutes on eight threads (peak 24.7 GB) and ended
+with no violation. The ECO stage then read the routed database with its own
+extraction. Before any swap, the top's registers were 12.4 ps early at the
+slow corner and 18.1 ps early at the fast one against the slices' registers,
+so the slice path came out later than the estimate, as the trunk's wires were
+left at the estimate that suits the register tree. The tuning swapped two
+shared feed buffers of the trunk to LVT::
+
+    clock_tune: 2 swaps, worst corner 18.1 ps before, 9.7 ps after
+
+Table 5.1 gives the routed balance (tune_clock.rpt).
+
+=========== ============ ============
+Corner      Before (ps)  After (ps)
+=========== ============ ============
+slow        -12.4        +8.8
+fast        -18.1        -9.7
+=========== ============ ============
+
+Table 5.2 compares T5 and T6 from the flow's reports.
 
 =============================== ============ ============
 Figure                          T5           T6
@@ -129,9 +148,28 @@ Own cells after global route    25,757       29,293
 Setup WNS at global route (ps)  +2.1         +1.9
 Hold WNS at global route (ps)   +10.1        +25.0
 Global route overflow           0            0
+Router violations               0            0
+Detailed route (min)            74 (4 thr.)  47 (8 thr.)
+Routed setup WNS, slow (ps)     +82.6        +87.9
+Routed hold WNS, fast (ps)      -59.6        +2.2
+Slew and capacitance misses     23           19
 =============================== ============ ============
+
+The routed figures are the ECO stage's, on the flow's extraction with both
+corners loaded. Hold is met, so the ECO made no repair. Its repair_design
+stopped again on RSZ-0074, and 19 slew misses remain at the slow corner, up to
+341.7 ps against 320 ps, none of them into a slice: the worst are in
+u_notify (credit_owed, current_data) and on a fan-out of 16 gates
+(_39516_ to _39598_)::
+
+    u_notify.credit_owed[8]$_SDFF_PN0_/SI  320.00  341.68  -21.68 (VIOLATED)
+    _39596_/B                             320.00  329.03   -9.03 (VIOLATED)
 
 6 Not done
 ==========
 
-T6's detailed route, ECO, final report and sign-off are not in this record.
+T6's fill and final stages were running at the end of this record, and T6
+has not been signed off: sign-off's own hold, drop, slew and levels figures
+for it are not known. The 19 slew misses need a repair that does not go
+through repair_design on the routed database, or a margin before routing.
+Flat timing was not run on T6.

@@ -153,6 +153,14 @@ dict for {name net} $changed {
 utl::info FLW 942 "eco: [dict size $changed] nets to route again"
 global_route -end_incremental
 
+# With nothing changed, a detailed route would only go over the whole block
+# again (about 40 minutes at the top), so the routed database is kept.
+if {[dict size $changed] == 0} {
+  file copy -force $::env(ECO_ODB) $::env(ECO_OUT)
+  utl::info FLW 948 "eco: repair changed nothing, routed database kept"
+  exit
+}
+
 source $::env(IRQD_LIB)/global_connect.tcl
 
 # The router can stop on a pin without an access point (DRT-1231) on a net

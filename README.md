@@ -22,14 +22,15 @@ logic and the line synchronizers along the north edge.
 ## Status
 
 Neither level is signed off at this commit. The slice's last full sign-off
-run (R4's layout, with the slice bench's new backlog run) ends in SIGNOFF
-FAIL, only because the pending rows for that run (below) were not yet
-written when it ran; every layout and timing check passes on R4 (setup
-+13.1 ps, hold +7.5 ps), as in R4's SIGNOFF PASS at commit `4c18227`. The
-new run `+test=backlog` of the slice bench shows 250 updates per 1,000 cycles
-with every core backlogged, against the 500 that the requirements ask for.
-It stays in as a listed miss, and while it fails, coverage, mutants and
-gate-level simulation cannot judge the slice (they need every run to pass).
+run, on R4's layout with the slice bench's new backlog run, ends in SIGNOFF
+OPEN: 24 checks pass, every layout and timing check among them (setup
++13.1 ps, hold +7.5 ps, as in R4's SIGNOFF PASS at commit `4c18227`), and its
+figures are recorded in `runs/signoff.csv`. The new run `+test=backlog` shows
+250 updates per 1,000 cycles with every core backlogged, against the 500 that
+the requirements ask for. It stays in as a listed miss, and while it fails,
+coverage, mutants and gate-level simulation cannot judge the slice (they need
+every run to pass), so they are open under the same cause in
+`signoff/pending`.
 
 The top is **not signed off**. Its last sign-off run, on T5, ended in SIGNOFF
 FAIL (hold -51.6 ps at the fast corner, VSS drop 6.17%, 23 slew misses into
@@ -38,9 +39,12 @@ clock trunk to the four slices, a clock estimate calibrated on T5's
 extraction, a hold margin from the tree on, the update capture cells moved
 above their slices, and the slice grid halo that left a VSS rail without via
 stacks above and below every slice. The levels check passes on T5 once the
-slice's sign-off is run from the project's own build folder. T6 reached
-global route with no overflow at this commit; its detailed route, ECO and
-sign-off are not yet done (record T6).
+slice's sign-off is run from the project's own build folder. T6 is routed with
+no router violation; on the flow's extraction it meets setup (+87.9 ps) and
+hold (+2.2 ps at the fast corner), its registers lie within 10 ps of the
+slices' registers at both corners after two Vt swaps in the trunk, and 19
+slew misses of up to 22 ps remain, none into a slice. T6's fill, final report
+and sign-off were not finished at this commit (record T6).
 
 The RTL is frozen at commit `f377daa` (the slice's RTL last changed in
 `48ca597`); no RTL change has been made since. The figures below name the
@@ -59,16 +63,16 @@ Table 1 gives the targets against the measured results.
 | Message to slice port | at most 8 cycles | 7 | `make test-latency` |
 | Control outputs known after reset | no X | none | `make test-xprop` |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 on the 11 runs before the backlog run; not judged with it | R4 sign-off |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26, 19 | T5 sign-off |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26, 19 (one more proved equivalent in each draw) | `signoff --only mutants` on the new top bench |
 | Coverage, lines and branches | 90% | slice 99.9%, 99.8% (R4, 11 runs); top passes | R4 and T5 sign-off |
 | BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist`, R4 and T5 netlists |
 | Scan chains | 40, at most 1,000 flops | slice 8 of 584; top 7 of 496 to 497 and 1 of 463 | `make test-scan`, R4 and T5 netlists |
 | Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R4 |
-| Top cells of its own | planned 25,800 (first estimate 15,000) | 25,757 (T5), 29,293 (T6 at global route) | T5, T6 |
+| Top cells of its own | planned 25,800 (first estimate 15,000) | 25,757 (T5), 29,293 (T6, with the hold margin) | T5, T6 |
 | Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | R4 sign-off |
-| Top setup and hold WNS | at least 0 | setup met; hold -51.6 ps (fast), 93 endpoints | T5 sign-off |
+| Top setup and hold WNS | at least 0 | T5 sign-off: setup met, hold -51.6 ps (fast), 93 endpoints; T6 routed (flow): +87.9 ps, +2.2 ps | T5 sign-off, T6 ECO stage |
 | Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast | T6, clock tree stage |
-| Top registers against slice registers | within 10 ps at each corner | +11.5 ps slow, -6.1 ps fast (estimate) | T6, clock tree stage |
+| Top registers against slice registers | within 10 ps at each corner | +8.8 ps slow, -9.7 ps fast (routed, after tuning; typical not measured) | T6, ECO stage |
 | Flat timing, both levels | at least 0 | setup +15.0 ps; hold -23.4 ps (slow), -61.8 ps (fast); shift timed | F3, `make top-flat` on T5 and R4 |
 | Utilization (slice) | 54% | 53.1% routed | R4 |
 | Channels between slices | at most 12 um | 10.37 um | T5 |
@@ -85,15 +89,19 @@ Table 1 gives the targets against the measured results.
   slot. Three schemes within the 19 SRAMs reached at most 380 in the model
   (record M1), so the RTL is unchanged. While this run fails, the slice's
   coverage, mutants and gate-level simulation are open (`signoff/pending`).
-- The top is not signed off: T6 must be routed, tuned (`flow/irqd/clock_tune.tcl`
-  swaps Vt on the clock delay buffers or the trunk on extracted parasitics),
-  repaired and signed off. T5's hold, slew and VSS misses stay in
-  `signoff/pending` until a sign-off run shows them gone.
+- The top is not signed off: T6 must be finished (fill, final report, GDS) and
+  signed off. Its 19 routed slew misses (u_notify and one 16-gate fan-out)
+  need a repair, since repair_design on the routed database stops on
+  RSZ-0074. T5's hold, slew and VSS rows stay in `signoff/pending` until a
+  sign-off run shows them gone. The typical corner's clock balance was not
+  measured.
 - Flat timing (F3, on T5) misses hold across the slice boundary by 61.8 ps at
   the fast corner; T6's trunk is meant to close it and has not been timed flat.
 - The top's SRAM paths (`make top-sram-paths`) have been reported on T5 only.
-- Top mutants: four of the 30 survive; the top bench's runs took 38 to 44 s
-  against the 40 s that sign-off asks for.
+- Top mutants: four of the 30 drawn survive the new top bench (mutant 9 is now
+  caught by the exact cancel timing of the wired run). The bench's 12 runs
+  took 33 to 34 s on a quiet machine and 42 s beside a routing run, against the
+  40 s that sign-off asks for.
 - Scan capture and ATPG have not been run. The top's LEF and Liberty views
   (`make handoff`) have so far been written only as a draft from T5, which has
   not passed sign-off.
