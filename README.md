@@ -49,7 +49,7 @@ and sign-off were not finished at this commit (record T6).
 The RTL is frozen at commit `f377daa` (the slice's RTL last changed in
 `48ca597`); no RTL change has been made since. The figures below name the
 run that gave each one; runs are listed in `runs/index.rst`, and the figures
-in this file were taken at commit FIGURES_COMMIT.
+in this file were taken at commit `eaf767e`.
 
 Table 1 gives the targets against the measured results.
 
