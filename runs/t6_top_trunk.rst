@@ -168,8 +168,9 @@ u_notify (credit_owed, current_data) and on a fan-out of 16 gates
 6 Not done
 ==========
 
-T6's fill and final stages were running at the end of this record, and T6
-has not been signed off: sign-off's own hold, drop, slew and levels figures
+T6's fill and final stages then ran to GDS, and the final report read the
+same figures (setup +87.9 ps, hold +2.2 ps fast and +36.5 ps slow). T6 has
+not been signed off, and no layout picture of it was drawn: sign-off's own hold, drop, slew and levels figures
 for it are not known. The 19 slew misses need a repair that does not go
 through repair_design on the routed database, or a margin before routing.
 Flat timing was not run on T6.

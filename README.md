@@ -43,8 +43,9 @@ slice's sign-off is run from the project's own build folder. T6 is routed with
 no router violation; on the flow's extraction it meets setup (+87.9 ps) and
 hold (+2.2 ps at the fast corner), its registers lie within 10 ps of the
 slices' registers at both corners after two Vt swaps in the trunk, and 19
-slew misses of up to 22 ps remain, none into a slice. T6's fill, final report
-and sign-off were not finished at this commit (record T6).
+slew misses of up to 22 ps remain, none into a slice. T6 reached GDS, and its
+final report (setup +87.9 ps, hold +2.2 ps fast and +36.5 ps slow) agrees;
+it has not been signed off (record T6).
 
 The RTL is frozen at commit `f377daa` (the slice's RTL last changed in
 `48ca597`); no RTL change has been made since. The figures below name the
@@ -89,8 +90,7 @@ Table 1 gives the targets against the measured results.
   slot. Three schemes within the 19 SRAMs reached at most 380 in the model
   (record M1), so the RTL is unchanged. While this run fails, the slice's
   coverage, mutants and gate-level simulation are open (`signoff/pending`).
-- The top is not signed off: T6 must be finished (fill, final report, GDS) and
-  signed off. Its 19 routed slew misses (u_notify and one 16-gate fan-out)
+- The top is not signed off: T6 is at GDS and must be signed off. Its 19 routed slew misses (u_notify and one 16-gate fan-out)
   need a repair, since repair_design on the routed database stops on
   RSZ-0074. T5's hold, slew and VSS rows stay in `signoff/pending` until a
   sign-off run shows them gone. The typical corner's clock balance was not
