@@ -96,17 +96,92 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Repair
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+# repair_design stopped on the top on a net whose global route it could not
+# rebuild (RSZ-0074), so each net with a miss gets one buffer here instead.
+# The buffer is placed beside the driver and takes the farther half of the
+# loads, which halves the driver's load and gives the long wires a strong
+# drive. Its size follows the number of loads it takes.
+proc violating_nets {} {
+  set nets {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      utl::error FLW 949 "eco: no pin $name from the slew and capacitance report"
+    }
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] 1
+  }
+  if {![dict size $nets]} {
+    utl::error FLW 952 "eco: slew or capacitance misses counted, but none read from the report"
+  }
+  return [dict keys $nets]
+}
+
+proc split_loads {block net_name index} {
+  set net [$block findNet $net_name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    utl::warn FLW 950 "eco: net $net_name has no driver or one load, left as it is"
+    return 0
+  }
+
+  lassign [$driver getAvgXY] found x y
+  set by_distance {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found load_x load_y
+    lappend by_distance [list [expr {abs($load_x - $x) + abs($load_y - $y)}] \
+      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set by_distance [lsort -real -decreasing -index 0 $by_distance]
+  set count [expr {([llength $loads] + 1) / 2}]
+  set moved {}
+  foreach entry [lrange $by_distance 0 [expr {$count - 1}]] {
+    lappend moved [get_pins [lindex $entry 1]]
+  }
+
+  if {$count <= 4} {
+    set cell BUFx4_ASAP7_75t_L
+  } elseif {$count <= 16} {
+    set cell BUFx6f_ASAP7_75t_L
+  } else {
+    set cell BUFx10_ASAP7_75t_L
+  }
+  set units [$block getDbUnitsPerMicron]
+  insert_buffer -net $net_name -load_pins $moved -buffer_cell $cell \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+  utl::info FLW 951 "eco: $net_name split, $count of [llength $loads] loads behind $cell"
+  return 1
+}
+
+set split 0
+if {$electrical > 0} {
+  foreach net_name [violating_nets] {
+    incr split [split_loads $block $net_name $split]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing repair
 # ----------------------------------------------------------------------------
 # Pin swaps, clones and removed buffers move loads between nets that keep
 # their cells, so their old wires would stay. Only resizing and new buffers
-# are allowed here, which the wire clean-up below can follow. repair_design
-# warns that the parasitics are not its own estimate (EST-0027) and works.
-# On the top, repair_design stopped on a net whose global route it could not
-# rebuild (RSZ-0074). The misses it leaves are reported by the final stage.
-if {$electrical > 0 && [catch {repair_design -verbose} message]} {
-  utl::warn FLW 947 "eco: repair_design stopped, slew and capacitance left as they are: $message"
-}
+# are allowed here, which the wire clean-up below can follow.
 if {[sta::worst_slack -corner slow -max] < 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose

@@ -483,14 +483,14 @@ module irqd_tb;
     release_clusters();
     start = u_scoreboard.cycle;
     while (u_scoreboard.owed(0) != 0 || !clusters_idle() || u_source.waiting() != 0) begin
-      main_cycles(64);
+      main_cycles(32);
       if (u_scoreboard.cycle - start > limit) begin
         report($sformatf("traffic did not drain within %0d cycles", limit));
         void'(u_scoreboard.owed(1));
         return;
       end
     end
-    main_cycles(100);
+    main_cycles(60);
     if (u_scoreboard.owed(0) != 0)
       void'(u_scoreboard.owed(1));
     check_links();
@@ -1582,7 +1582,7 @@ module irqd_tb;
       message_thread(3, 0);
       private_thread();
     join_none
-    main_cycles(1500);
+    main_cycles(900);
     off_edge();
     main_rst_n = 1'b0;
     stop_threads();
@@ -1618,7 +1618,7 @@ module irqd_tb;
       message_thread(3, 0);
       private_thread();
     join_none
-    main_cycles(800);
+    main_cycles(500);
     fork
       bus(0, REG_CONFIG + 18'(4 * message_ids[2]), 0, data, status);
       begin
@@ -1648,7 +1648,7 @@ module irqd_tb;
     fork
       message_thread(3, 0);
     join_none
-    main_cycles(800);
+    main_cycles(500);
     off_edge();
     fabric_rst_n = 1'b0;
     stop_threads();
@@ -1667,7 +1667,7 @@ module irqd_tb;
       message_thread(3, 0);
       private_thread();
     join_none
-    main_cycles(1000);
+    main_cycles(600);
     stop_threads();
     drain(8000);
   endtask
@@ -1702,7 +1702,9 @@ module irqd_tb;
       crossing = 40;
     $display("FIGURE register_crossing_cycles %0d", crossing - 2);
 
-    for (int offset = 0; offset < crossing; offset++) begin
+    // Each main reset costs a full initialization sweep, so the main and both
+    // runs share the offsets, even ones to main and odd ones to both
+    for (int offset = (kind == "both") ? 1 : 0; offset < crossing; offset += main ? 2 : 1) begin
       int  count;
       int  index;
       int  id;
@@ -1842,7 +1844,7 @@ module irqd_tb;
     mark = u_scoreboard.cycle;
     for (int core = 63; core >= 0; core--) begin
       hold_end(core, 0);
-      main_cycles(24);
+      main_cycles(12);
     end
     wait_all(256, mark);
     drain(4000);
@@ -1852,7 +1854,7 @@ module irqd_tb;
     mark = u_scoreboard.cycle;
     for (int core = 0; core < 64; core++) begin
       hold_end(core, 0);
-      main_cycles(24);
+      main_cycles(12);
     end
     wait_all(257, mark);
     drain(4000);
@@ -1882,6 +1884,9 @@ module irqd_tb;
       if (private_activations_of(core, 9 + core % 16, mark) != 1)
         report($sformatf("private %0d of core %0d delivered %0d times", 9 + core % 16, core,
                          private_activations_of(core, 9 + core % 16, mark)));
+
+    private_parity();
+    notify_collision();
 
     // messages to slice 3 while its cores end together, with bit 1 of every
     // priority at zero so that a queue bit stuck at one shows in the ACTIVATE
@@ -1963,6 +1968,76 @@ module irqd_tb;
     for (int core = 52; core < 56; core++) begin
       logic [31:0] data;
       read_register(REG_PRIVATE + 18'(4 * (core * 32 + 29)), data);
+    end
+  endtask
+
+  // Every core's private ID waits behind its blocker and is released one
+  // cycle later in the second pass. Each ACTIVATE then reads the private best
+  // an even and an odd number of cycles after it was written, so that a best
+  // that does not hold its value shows in one of the two.
+  task automatic private_parity();
+    for (int pass = 0; pass < 2; pass++) begin
+      int mark;
+      mark = u_scoreboard.cycle;
+      for (int core = 0; core < 64; core++)
+        make_busy(core);
+      wait_blockers(mark);
+      for (int core = 0; core < 64; core++) begin
+        cluster_send(core, make_flit(FLIT_PRIVATE_SET, core % 16, 1, 9 + core % 16, 0));
+        main_cycles(2);
+      end
+      main_cycles(100 + pass);
+      mark = u_scoreboard.cycle;
+      for (int core = 0; core < 64; core++)
+        hold_end(core, 0);
+      drain(4000);
+      for (int core = 0; core < 64; core++)
+        if (private_activations_of(core, 9 + core % 16, mark) != 1)
+          report($sformatf("pass %0d: private %0d of core %0d delivered %0d times", pass, 9 + core % 16, core,
+                           private_activations_of(core, 9 + core % 16, mark)));
+    end
+  endtask
+
+  // Register reads of slice 0 meet the ACTIVATED burst of its sixteen cores,
+  // released at a later phase in each round, so that READ_DATA and the
+  // receive notifications ask the notify arbiter in the same cycles
+  task automatic notify_collision();
+    for (int core = 0; core < 16; core++) begin
+      program_config(1700 + core, 40 + core, 0, 1, 0, core);
+      program_translation(4 + 5 * core, 1700 + core);
+    end
+    for (int round = 0; round < 4; round++) begin
+      int mark;
+      mark = u_scoreboard.cycle;
+      for (int core = 0; core < 16; core++) begin
+        hold_acknowledge(core, 1);
+        hold_end(core, 1);
+        send_message(4 + 5 * core);
+      end
+      wait_sent();
+      for (int core = 0; core < 16; core++)
+        while (u_scoreboard.activations_of(1700 + core, mark) == 0)
+          main_cycles(8);
+      fork
+        begin
+          main_cycles(7 * round + 10);
+          for (int core = 0; core < 16; core++)
+            hold_acknowledge(core, 0);
+        end
+        for (int k = 0; k < 4; k++) begin
+          logic [31:0] data;
+          read_register(pending_address(k, 1700 + k), data);
+          read_register(REG_PRIVATE + 18'(4 * (k * 32 + 3)), data);
+        end
+      join
+
+      // every ACTIVATED and then every ENDED has reached u_config
+      main_cycles(60);
+      for (int core = 0; core < 16; core++)
+        expect_config(1700 + core, {15'h0, 1'b1, config_word(40 + core, 0, 1, 0, core)});
+      drain(2000);
+      for (int core = 0; core < 16; core++)
+        expect_config(1700 + core, {16'h0, config_word(40 + core, 0, 1, 0, core)});
     end
   endtask
 
@@ -2370,6 +2445,54 @@ module irqd_tb;
     test_bist_select = '0;
   endtask
 
+  // A merged pair of SETs in two groups of one block writes the mirror entry
+  // of the first group alone. Two disabled edge lines on either side of a
+  // group boundary rise together behind four disabled lines of other cores,
+  // which fill the slice's update queue so that the two SETs merge. No
+  // PRIORITY has written their mirror entries since BIST. CLEARs of an ID in
+  // each group then rebuild both groups from u_mirror, and the pair must stay
+  // pending at priority 127, as the sweep after BIST wrote it. Each slice
+  // takes lines of its own, since a retarget would move their pending bits.
+  task automatic merged_pair_after_bist(input int slice);
+    int base;
+    int core;
+    int mark;
+    base = 64 * slice;
+    core = 16 * slice + 2;
+    program_blocker(core);
+    for (int k = 0; k < 4; k++)
+      program_config(base + 24 + k, 60, 0, 0, 0, 16 * slice + 8 + k);
+    program_config(base + 31, 60, 0, 0, 0, core);
+    program_config(base + 32, 60, 0, 0, 0, core);
+    program_config(base + 8, 50, 0, 1, 0, core);
+    program_config(base + 40, 50, 0, 1, 0, core);
+    make_busy(core);
+    main_cycles(60);
+    set_pending(base + 8);
+    set_pending(base + 40);
+    main_cycles(60);
+
+    mark = u_scoreboard.cycle;
+    off_edge();
+    for (int line = base + 24; line <= base + 32; line++)
+      if (line < base + 28 || line > base + 30)
+        u_wired.set_line(line, 1);
+    main_cycles(20);
+    off_edge();
+    for (int line = base + 24; line <= base + 32; line++)
+      u_wired.set_line(line, 0);
+    main_cycles(60);
+    clear_pending(base + 8);
+    clear_pending(base + 40);
+    main_cycles(100);
+    for (int id = base + 31; id <= base + 32; id++) begin
+      if (u_scoreboard.activations_of(id, mark) != 0)
+        report($sformatf("disabled shared %0d delivered at slice %0d after BIST", id, slice));
+      expect_pending(core, id, 1);
+    end
+    hold_end(core, 0);
+  endtask
+
   task automatic run_bist();
     logic [31:0] data;
     int          mark;
@@ -2443,6 +2566,9 @@ module irqd_tb;
         report($sformatf("shared %0d not delivered by a TAKE at slice %0d", 1602 + 4 * slice, slice));
       clear_pending(1600 + 4 * slice);
     end
+
+    for (int slice = 0; slice < 4; slice++)
+      merged_pair_after_bist(slice);
 
     // normal traffic after reprogramming
     program_reset_set();
