@@ -27,6 +27,8 @@ Port budgets               timing budgets of every slice port and the clock late
 Protocol models            the Murphi models of the delivery protocol and the slot pipeline, their sizes
                            and findings
 Design review              failing cases found in the plan, their fixes and the runs that cover them
+Verification               the benches' runs, surviving mutants with their reasons, and bench checks
+                           seen to fail on a changed copy of the RTL
 Integration notes          hand-off views, clocks and resets at the boundary, cluster link start-up, BIST
                            and scan
 ========================== ================================================================================

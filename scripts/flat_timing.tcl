@@ -2,7 +2,7 @@
 # flat_timing.tcl : timing of irqd with its slices flat
 # ============================================================================
 
-set corners [expr {[info exists ::env(FLAT_CORNERS)] ? $::env(FLAT_CORNERS) : "slow fast"}]
+set corners [expr {[info exists ::env(FLAT_CORNERS)] ? $::env(FLAT_CORNERS) : "slow typical fast"}]
 set modes   [expr {[info exists ::env(FLAT_MODES)] ? $::env(FLAT_MODES) : "func shift bist"}]
 
 proc fail {message} {
@@ -90,7 +90,7 @@ proc level_files {folder corner} {
   if {[file exists $folder/6_final.v]} {
     return [list [need $folder/6_final.v] [need $folder/6_final.spef]]
   }
-  set kit_corner [dict get {slow SS fast FF} $corner]
+  set kit_corner [dict get {slow SS typical TT fast FF} $corner]
   return [list [need $folder/layout/final.v] [need $folder/parasitics/$kit_corner.spef]]
 }
 
@@ -118,7 +118,7 @@ proc read_clean {allowed label body} {
 # Libraries
 # ----------------------------------------------------------------------------
 set kit [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
-set kit_corner [dict get {slow SS fast FF} $corner]
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 
 # The kit's own timing groups on output pins (1212) are expected
 foreach vt {R L SL} {
@@ -130,7 +130,7 @@ foreach vt {R L SL} {
   }
 }
 
-# The SRAMs have a typical view only, which serves both corners
+# The SRAMs have a typical view only, which serves every corner
 foreach ram {fakeram7_2048x39 fakeram7_256x32 fakeram_256x128 fakeram7_64x256 fakeram7_128x64} {
   set lib [need $kit/lib/NLDM/$ram.lib]
   read_clean {} "read_liberty $lib" { read_liberty $lib }
