@@ -39,6 +39,8 @@ F2    both         flat timing        +15.0      0.0          -38.0      ..     
 F3    both         flat timing        +15.0      0.0          -61.8      ..         ..         ..           f3_flat_shift.rst
 M1    irqd_slice   bench and model    ..         ..           ..         ..         ..         ..           m1_update_schemes.rst
 T6    irqd         detailed route     +87.9      0.0          +2.2       0          0 router   3,862 grt    t6_top_trunk.rst
+T7    irqd         GDS, sign-off      +87.9      0.0          +2.2       0          0          3,863        t7_top_slew.rst
+F4    both         flat timing        +12.9      0.0          -5.7       ..         ..         ..           t7_top_slew.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -63,4 +65,6 @@ own registers. M1 measured the update rate with every core
 backlogged and modelled three update schemes. T6 reran the top from the
 floorplan with the symmetric slice trunk, the calibrated clock estimate and
 the grid fix of the T5 drop record (t5_ir_drop.rst); its routed figures are the ECO stage's, after the clock tuning, and it has not
-been signed off.
+been signed off. T7 is T6's route with the slew repair of its ECO stage,
+and its slack and hold are the sign-off figures. F4 timed T7 with R4 flat at
+the slow, typical and fast corners.

@@ -9,15 +9,16 @@ state of 16 cores, select each core's winner against its running priority and
 deliver it over a credit link to the core cluster. ASAP7, 850 MHz main clock
 (SS, 0.63 V, 100 C), 500 MHz fabric clock, 19 SRAMs, memory BIST and scan.
 
-![Routed slice](doc/images/irqd_slice_final.png)
+![Routed top](doc/images/irqd_final.png)
 
-The routed slice (run R4): u_pending at the west edge, u_mirror and u_summary
-in the north, u_private below u_mirror, logic in the loop column and the south
-strip. Orange cells are flops, blue are logic, green are buffers (drawn by
-`make slice-image-final`). The routed top (run T5, `make top-image-final`) is
-`doc/images/irqd_final.png`: the four slices along the south edge, u_config
-upright near the middle of the band, the translation tables beside the message
-logic and the line synchronizers along the north edge.
+The routed top (run T7, drawn by `make top-image-final`): the four slices
+(grey blocks) along the south edge, u_config upright near the middle of the
+band, the two translation tables to its north-west among the message logic,
+and the line synchronizers along the north edge. Orange cells are flops, blue are
+logic, green are buffers. The routed slice (run R4,
+`make slice-image-final`) is `doc/images/irqd_slice_final.png`: u_pending at
+the west edge, u_mirror and u_summary in the north, u_private below u_mirror,
+logic in the loop column and the south strip.
 
 ## Status
 
@@ -32,25 +33,31 @@ coverage, mutants and gate-level simulation cannot judge the slice (they need
 every run to pass), so they are open under the same cause in
 `signoff/pending`.
 
-The top is **not signed off**. Its last sign-off run, on T5, ended in SIGNOFF
-FAIL (hold -51.6 ps at the fast corner, VSS drop 6.17%, 23 slew misses into
-u_slice3, levels). Run T6 answers each of those at its cause: a symmetric
-clock trunk to the four slices, a clock estimate calibrated on T5's
-extraction, a hold margin from the tree on, the update capture cells moved
-above their slices, and the slice grid halo that left a VSS rail without via
-stacks above and below every slice. The levels check passes on T5 once the
-slice's sign-off is run from the project's own build folder. T6 is routed with
-no router violation; on the flow's extraction it meets setup (+87.9 ps) and
-hold (+2.2 ps at the fast corner), its registers lie within 10 ps of the
-slices' registers at both corners after two Vt swaps in the trunk, and 19
-slew misses of up to 22 ps remain, none into a slice. T6 reached GDS, and its
-final report (setup +87.9 ps, hold +2.2 ps fast and +36.5 ps slow) agrees;
-it has not been signed off (record T6).
+The top is **not signed off**. Its last sign-off run, on T7, recorded in
+`runs/signoff.csv`, ended in SIGNOFF FAIL with 25 checks passed, DRC (504
+windows), LVS, routing, timing, clocks, crossings, bench, mutants and coverage
+among them. The static drop misses its 2% limit at both supplies (VDD 2.78%,
+VSS 3.09%), at the single point where the run places each slice's current.
+The levels check is open under the slice's listed backlog miss. Three further
+failures in that run came only from pending rows for T6's slack, slew and
+record, which the run found nothing to fail under; those rows are removed.
+T7 is T6's routed database (symmetric clock trunk to the four slices,
+calibrated clock estimate, hold margin from the tree on, capture cells above
+their slices, grid fix for the VSS drop) with the 19 routed slew misses
+repaired in the ECO stage by splitting each of the two nets behind a buffer
+(record T7). In that run setup is met by 87.9 ps at the slow corner and hold
+by 2.2 ps at the fast corner, 17.6 ps at typical and 36.5 ps at slow, in
+every mode, with no slew or capacitance miss. Flat timing of T7 with R4 (F4)
+meets setup and meets hold at the slow and typical corners, and misses hold
+by 5.7 ps at the fast corner on five paths into u_slice0, the worst two on
+the slice's scan inputs. Flat timing also puts the slice registers about
+31 ps after the top's at every corner, where the slice views put them within
+10 ps; the cause of that offset has not been isolated (record T7).
 
 The RTL is frozen at commit `f377daa` (the slice's RTL last changed in
 `48ca597`); no RTL change has been made since. The figures below name the
 run that gave each one; runs are listed in `runs/index.rst`, and the figures
-in this file were taken at commit `eaf767e`.
+in this file were taken at commit `83d8659` (the T7 sign-off ran on its content), with flat timing F4 from the script of `b10181a`.
 
 Table 1 gives the targets against the measured results.
 
@@ -64,23 +71,24 @@ Table 1 gives the targets against the measured results.
 | Message to slice port | at most 8 cycles | 7 | `make test-latency` |
 | Control outputs known after reset | no X | none | `make test-xprop` |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 on the 11 runs before the backlog run; not judged with it | R4 sign-off |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26, 19 (one more proved equivalent in each draw) | `signoff --only mutants` on the new top bench |
-| Coverage, lines and branches | 90% | slice 99.9%, 99.8% (R4, 11 runs); top passes | R4 and T5 sign-off |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (one more proved equivalent in each draw; survivors and reasons in the verification document) | T7 sign-off |
+| Coverage, lines and branches | 90% | slice 99.9%, 99.8% (R4, 11 runs); top passes | R4 and T7 sign-off |
 | BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist`, R4 and T5 netlists |
 | Scan chains | 40, at most 1,000 flops | slice 8 of 584; top 7 of 496 to 497 and 1 of 463 | `make test-scan`, R4 and T5 netlists |
 | Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R4 |
-| Top cells of its own | planned 25,800 (first estimate 15,000) | 25,757 (T5), 29,293 (T6, with the hold margin) | T5, T6 |
+| Top cells of its own | planned 25,800 (first estimate 15,000) | 25,757 (T5), 29,295 (T7, with the hold margin) | T5, T7 |
 | Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | R4 sign-off |
-| Top setup and hold WNS | at least 0 | T5 sign-off: setup met, hold -51.6 ps (fast), 93 endpoints; T6 routed (flow): +87.9 ps, +2.2 ps | T5 sign-off, T6 ECO stage |
+| Top setup and hold WNS | at least 0 | setup +87.9 ps (slow), hold +2.2 ps (fast), +17.6 ps (typical), +36.5 ps (slow), every mode | T7 sign-off |
+| Top slew and capacitance | sign-off limits | no miss (19 on T6) | T7 sign-off |
 | Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast | T6, clock tree stage |
-| Top registers against slice registers | within 10 ps at each corner | +8.8 ps slow, -9.7 ps fast (routed, after tuning; typical not measured) | T6, ECO stage |
-| Flat timing, both levels | at least 0 | setup +15.0 ps; hold -23.4 ps (slow), -61.8 ps (fast); shift timed | F3, `make top-flat` on T5 and R4 |
+| Top registers against slice registers | within 10 ps at each corner | on the slice views: +8.8 ps slow, -9.7 ps fast (flow, after tuning); flat: -30.6 ps slow, -31.5 ps typical, -31.1 ps fast (fails, cause open) | T7 ECO stage, F4 |
+| Flat timing, both levels | at least 0 | setup +12.9 ps; hold +33.4 ps (slow), +11.0 ps (typical), -5.7 ps (fast, five paths into u_slice0, fails); every mode | F4, `make top-flat` on T7 and R4 |
 | Utilization (slice) | 54% | 53.1% routed | R4 |
 | Channels between slices | at most 12 um | 10.37 um | T5 |
 | SLVT share | at most 35% | slice 15.9%, top 8.8% | R4, T5 (`scripts/vt_share.py`) |
 | Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | R4 sign-off |
-| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VSS 6.17% on T5 (fails), 0.77% estimated with the grid fix | R4, T5 sign-off, record T5 IR |
-| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top LVS passes | R4, T5 sign-off |
+| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VDD 2.78%, VSS 3.09% at the slices' current points (fails) | R4, T7 sign-off, record T7 |
+| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | R4, T7 sign-off |
 
 ## Open items
 
@@ -90,21 +98,25 @@ Table 1 gives the targets against the measured results.
   slot. Three schemes within the 19 SRAMs reached at most 380 in the model
   (record M1), so the RTL is unchanged. While this run fails, the slice's
   coverage, mutants and gate-level simulation are open (`signoff/pending`).
-- The top is not signed off: T6 is at GDS and must be signed off. Its 19 routed slew misses (u_notify and one 16-gate fan-out)
-  need a repair, since repair_design on the routed database stops on
-  RSZ-0074. T5's hold, slew and VSS rows stay in `signoff/pending` until a
-  sign-off run shows them gone. The typical corner's clock balance was not
-  measured.
-- Flat timing (F3, on T5) misses hold across the slice boundary by 61.8 ps at
-  the fast corner; T6's trunk is meant to close it and has not been timed flat.
+- The top is not signed off. Its static drop misses 2% at the slices'
+  current points (VDD 2.78%, VSS 3.09%; T5 read almost none there), and the
+  cause has not been found (record T7). The levels check stays open while
+  the slice's own run is open.
+- Flat timing (F4, T7 with R4) misses hold at the fast corner by 5.7 ps and
+  2.7 ps on u_slice0's scan inputs from the top's scan band registers, and by
+  up to 0.8 ps on three cluster 0 inputs. A hold buffer on each scan-in net
+  and a hold margin on the cluster 0 input paths, in one more ECO round, are
+  the planned fix; that round has not been run.
+- Flat timing puts the slice registers about 31 ps after the top's registers
+  at every corner, while the slice views used by the flow and by sign-off put
+  them within 10 ps. The offset lies between the slice clock pin and the
+  slice's first clock buffer and does not scale with the corner; its cause has
+  not been found.
 - The top's SRAM paths (`make top-sram-paths`) have been reported on T5 only.
-- Top mutants: four of the 30 drawn survive the new top bench (mutant 9 is now
-  caught by the exact cancel timing of the wired run). The bench's 12 runs
-  took 33 to 34 s on a quiet machine and 42 s beside a routing run, against the
-  40 s that sign-off asks for.
 - Scan capture and ATPG have not been run. The top's LEF and Liberty views
-  (`make handoff`) have so far been written only as a draft from T5, which has
-  not passed sign-off.
+  (`make handoff`) have so far been written only as a draft from T5.
+- `make signoff` has not yet been run from a clean checkout, so release 1.0
+  is not made.
 - The ECO stage's retry after a router stop on a pin without access points
   (DRT-1231) has only been seen to end with violations it could not clear
   (records R4 and T5).
@@ -138,4 +150,5 @@ with `signoff run signoff/irqd_slice.toml -D build=FOLDER`.
 `doc/specification.rst` (the specification with floorplan and clocking),
 `doc/interface.rst` (ports, messages and registers), `doc/budgets.rst`,
 `doc/design_review.rst`, `doc/protocol_models.rst`, `doc/integration.rst`,
+`doc/verification.rst` (bench runs and surviving mutants),
 `doc/test_integration.rst` (scan and BIST port map).
