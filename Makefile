@@ -104,4 +104,4 @@ signoff-top: signoff-slice
 	signoff run signoff/irqd.toml --out $(BUILD)/signoff/irqd
 
 signoff-scripts: signoff-top
-	$(MAKE) top-flat test-scan test-bist test-xprop test-latency
+	$(MAKE) top-flat top-slice-drop test-slice-drop-case test-scan test-bist test-xprop test-latency

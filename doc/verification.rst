@@ -88,6 +88,14 @@ fabric reset               hold is 4 cycles, not 5                    (23): "ahb
                                                                       reset, expected 5"
 ========================== ========================================== =====================================================
 
+The project's check of the drop under the slices (scripts/slice_drop.py,
+``make top-slice-drop``, which stands in where sign-off's drop analysis puts a
+slice's whole current at the middle of its supply pins) runs in CI on a
+small grid written by tests/cases/slice_drop/make_case.py
+(``make test-slice-drop-case``). With 1 mW on the grid's slice it passes;
+with 200 mW it fails, as it must: "current spread along the pins 528.52 mV
+(75.50%)", then "slice_drop: FAIL".
+
 4 Weaknesses
 ============
 

@@ -21,6 +21,7 @@ LANES = [
     [
         ("lock", ["signoff", "lock"], 120),
         ("model-unit", ["python3", "-m", "pytest", "-q", "tests/model"], 300),
+        ("slice-drop-case", ["make", "test-slice-drop-case"], 300),
         ("latency", ["make", "test-latency"], 900),
         ("xprop", ["make", "test-xprop"], 900),
         ("slice-function", ["signoff", "run", "signoff/irqd_slice.toml", "-j", "3",

@@ -22,11 +22,17 @@ SETUP_TCL = ROOT / "flow/irqd/setup.tcl"
 # ----------------------------------------------------------------------------
 # Pads are 54 um apart on each rail, VDD and VSS in a checkerboard. A VDD pad
 # is centred on a VSS strap so that it covers the two VDD straps beside it,
-# and the other way round. Each strap under a pad is fed at three points.
+# and the other way round. The pad holds the whole length of each strap under
+# it at the bump's potential, so each such strap is fed over the pad's 16 um:
+# ten points 1.6 um apart, each of which sign-off takes as a square of the
+# strap's width (1.6 um), so that together they cover the strap under the pad
+# end to end, as the layout's bump pins do (bumps.tcl). Three points 5 um
+# apart left 6 um of each strap under a pad unfed and read 2.78% (VDD) and
+# 3.09% (VSS) of drop on T7.
 PAD = 16.0
 PITCH = 54.0
 FIRST = {"VDD": (24.84, 27.0), "VSS": (51.84, 54.0)}
-FEEDS = (-5.0, 0.0, 5.0)
+FEEDS = tuple(round(-7.2 + 1.6 * step, 1) for step in range(10))
 LAYER = "M9"
 
 # pdngen centres the ground strap of each pair on the offset, and the power
@@ -170,7 +176,7 @@ def check(path, expected):
         failures += 1
         print("power_sources: power.sources of %s is not the generated list" % path)
     for net, points in tomllib.loads(expected)["power"]["sources"].items():
-        print("power_sources: %s %d points at %d sites" % (net, len(points), len(points) // 6))
+        print("power_sources: %s %d points at %d sites" % (net, len(points), len(points) // (2 * len(FEEDS))))
     print("power_sources: %s" % ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
