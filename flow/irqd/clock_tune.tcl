@@ -68,7 +68,8 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
 }
 lappend trunk_units {slice_trunk_root} {slice_trunk_west_repeat1 slice_trunk_east_repeat1} \
   {slice_trunk_west_repeat2 slice_trunk_east_repeat2} {slice_trunk_west_leaf slice_trunk_east_leaf} \
-  {slice_trunk_west_inner slice_trunk_west_outer slice_trunk_east_inner slice_trunk_east_outer}
+  {slice_trunk_west_inner slice_trunk_west_outer slice_trunk_east_inner slice_trunk_east_outer} \
+  {slice_trunk_pin0 slice_trunk_pin1 slice_trunk_pin2 slice_trunk_pin3}
 foreach unit $trunk_units {
   foreach name $unit {
     if {[$block findInst $name] eq "NULL"} { utl::error FLW 952 "clock_tune: no trunk buffer $name" }

@@ -18,9 +18,16 @@ estimate_parasitics -placement
 # Slice trunk
 # ----------------------------------------------------------------------------
 # An H-tree over the slice row, built from the slices' clock pins: a root
-# at the middle of the four pins, a leaf at the middle of each half, and a
-# last buffer a quarter pitch from each pin. Every branch has the same cells,
-# lengths and routing rule, so the four pins match at every corner. The port
+# at the middle of the four pins, a leaf at the middle of each half, a
+# buffer a quarter pitch from each pin, and a last buffer right above each
+# pin. Every branch has the same cells, lengths and routing rule, so the
+# four pins match at every corner. The last buffer gives the pin a sharp
+# edge: inside the slice the clock runs about 1.95 kOhm from the pin to its
+# first buffer, and the slice's timing view holds the clock tree path as one
+# figure whatever the edge at the pin. Driven over 45 um of trunk wire (T7),
+# that buffer saw a 115 ps edge at the fast corner against 57 ps in the
+# slice alone, and flat timing put the slice registers about 20 ps later
+# than the views did (F4). The port
 # reaches the root through a repeated run that all four share. Stages are
 # about 60 um apart, as in the tree builder's own tree: with 100 um stages
 # (first T6 tree) the trunk scaled 1.56 from fast to slow against the
@@ -110,12 +117,13 @@ foreach side {west east} sign {-1 1} {
     lappend leaves [trunk_buffer slice_trunk_${side}_$near [expr {$leaf_x + $offset * $half / 2}] $trunk_y $net]
   }
 }
-# Leaves in pin order: west outer, west inner, east inner, east outer
+# Leaves in pin order: west outer, west inner, east inner, east outer. Each
+# drives one last buffer on the trunk's line, straight above its pin.
 lassign $leaves west_inner west_outer east_inner east_outer
-[lindex $slice_pins 0 2] connect $west_outer
-[lindex $slice_pins 1 2] connect $west_inner
-[lindex $slice_pins 2 2] connect $east_inner
-[lindex $slice_pins 3 2] connect $east_outer
+foreach index {0 1 2 3} net [list $west_outer $west_inner $east_inner $east_outer] {
+  lassign [lindex $slice_pins $index] pin_x pin_y iterm
+  $iterm connect [trunk_buffer slice_trunk_pin$index $pin_x $trunk_y $net]
+}
 utl::info FLW 942 [format "post_cts: slice trunk of %d buffers, %d of them shared, root at %.2f um" \
   [llength $trunk_cells] $feed_index [to_um $root_x]]
 
