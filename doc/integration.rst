@@ -56,9 +56,10 @@ project's build folders as defaults (``HANDOFF_SLICE_BUILD``,
 ``HANDOFF_TOP_BUILD``, ``HANDOFF_SLICE_RUN``, ``HANDOFF_TOP_RUN``).
 
 The current views come from the slice's run R4, which passed sign-off, and the
-top's run T5, which did not. T5's hold and record checks are open and its IR
-drop, slew, DRC and levels checks fail, so the top's views are a draft. Figures below that the top's next run
-will change are marked T5. Every figure that rests on the SRAMs' Liberty,
+top's run T7, which did not: its drop check fails and its levels check is
+open (record T7), so the top's views are a draft (``make handoff
+HANDOFF_DRAFT=1`` at commit ``b7f7aa7``, 14 minutes). Figures below that the
+top's next run will change are marked with their run. Every figure that rests on the SRAMs' Liberty,
 which has a typical view only, is an estimate, and so is every view timed with
 it. The BIST and scan port map is given in *Test integration*.
 
@@ -100,16 +101,16 @@ port with its BUFx4 driver and gives higher figures.
 =========== =========== ================================ ======== ======== ========
 Clock       Level       Source                           slow     typical  fast
 =========== =========== ================================ ======== ======== ========
-main_clk    irqd        irqd_latency.txt (T5)            798.9    577.8    449.7
-main_clk    irqd        sign-off (T5)                    823.7    591.4    458.5
-fabric_clk  irqd        irqd_latency.txt (T5)            124.2    89.0     68.9
-fabric_clk  irqd        sign-off (T5)                    143.0    100.3    76.4
+main_clk    irqd        irqd_latency.txt (T7)            726.0    532.1    417.9
+main_clk    irqd        sign-off (T7)                    735.7    538.4    422.5
+fabric_clk  irqd        irqd_latency.txt (T7)            123.4    88.6     68.6
+fabric_clk  irqd        sign-off (T7)                    142.3    99.9     76.2
 main_clk    irqd_slice  irqd_slice_latency.txt (R4)      279.9    206.4    162.6
 main_clk    irqd_slice  sign-off (R4)                    317.6    226.6    174.5
 =========== =========== ================================ ======== ======== ========
 
-All figures are in ps. Sign-off gives a clock skew of 119.7 ps at the top
-(T5) and 49.4 ps in the slice (R4).
+All figures are in ps. Sign-off gives a clock skew of 149.5 ps at the top
+(T7) and 49.4 ps in the slice (R4).
 
 3 Port budgets
 ==============
@@ -331,11 +332,15 @@ VSS    65     51.84, 54.0              54 in x and y     16 x 16
 ====== ====== ======================== ================= =========
 
 The top's static drop is budgeted at 2.0% from the bumps and the slice's at
-0.5% from the slice's pins. With these sites T5 drops 0.91% on VDD and 6.17%
-on VSS. The VSS drop peaks at the slice trunk delay buffers above u_slice3,
-where the VSS rails beside the slices had no via stacks to M5. The grid's
-slice halo now leaves those stacks in, and the project's analysis gives 0.77%
-on VSS with it. That figure has not been signed off.
+0.5% from the slice's pins. Sign-off feeds each pad over the whole length of
+the two straps under it. With these sites and the slices' 28.68 mW each, T7
+reads 2.33% on VDD and 2.48% on VSS (``--only ir``), at the points where the
+analysis puts each slice's current: the middle of each of its M6 supply
+pins. With the current spread along the pins, as the slice draws it, the
+project's check (``make top-slice-drop``) reads at most 1.14% on VDD and
+1.02% on VSS under the slices, and 1.24% and 1.49% elsewhere (record T8).
+The top's drop is therefore not signed off; the chip's own analysis should
+model each slice's current as spread over its area.
 
 9 BIST
 ======
