@@ -41,6 +41,9 @@ M1    irqd_slice   bench and model    ..         ..           ..         ..     
 T6    irqd         detailed route     +87.9      0.0          +2.2       0          0 router   3,862 grt    t6_top_trunk.rst
 T7    irqd         GDS, sign-off      +87.9      0.0          +2.2       0          0          3,863        t7_top_slew.rst
 F4    both         flat timing        +12.9      0.0          -5.7       ..         ..         ..           t7_top_slew.rst
+I1    irqd         drop only (T7)     ..         ..           ..         ..         ..         ..           t8_top_pin_buffers.rst
+T8    irqd         GDS                +90.2      0.0          +5.3       0          0 router   3,882        t8_top_pin_buffers.rst
+F5    both         flat timing        +15.5      0.0          -1.0       ..         ..         ..           t8_top_pin_buffers.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -67,4 +70,9 @@ floorplan with the symmetric slice trunk, the calibrated clock estimate and
 the grid fix of the T5 drop record (t5_ir_drop.rst); its routed figures are the ECO stage's, after the clock tuning, and it has not
 been signed off. T7 is T6's route with the slew repair of its ECO stage,
 and its slack and hold are the sign-off figures. F4 timed T7 with R4 flat at
-the slow, typical and fast corners.
+the slow, typical and fast corners. I1 is sign-off's drop analysis alone
+(``--only ir``) on T7's layout with each bump pad feeding the whole strap
+under it: 2.33% on VDD and 2.48% on VSS. T8 reran T6's placement from the
+clock tree with a last trunk buffer above each slice clock pin; its figures
+are the flow's final report, and it has not been signed off. F5 timed T8
+(its flow extraction) with R4 flat.

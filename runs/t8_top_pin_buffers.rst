@@ -129,8 +129,9 @@ the slice passes and 200 mW fails with 75.5% (doc/verification.rst).
 
 F4 put the slice registers about 20 ps later than the views did, at the fast
 corner (u_slice0: 483.4 ps mean in flat timing against 462.9 ps in T7's
-final report). A flat sta session on T7 and R4 at the fast corner gave the
-clock path into u_slice0 with its input pins::
+final report), and 40 ps later at the slow corner (816.7 against 776.7). A
+flat sta session on T7 and R4 at the fast corner gave the clock path into
+u_slice0 with its input pins (late path, so with the SDC's 5% late derate)::
 
     slice_trunk_west_outer/Y          22.9   281.4   24.2 fF, 9.6 ps slew
     u_slice0/clkbuf_regs_0_main_clk/A 38.2   319.6   115.1 ps slew
@@ -138,34 +139,47 @@ clock path into u_slice0 with its input pins::
     u_slice0/acknowledge_id[0]/CLK          489.2
 
 The slice alone, on its sign-off netlist and extraction with its clock port
-driven by an ideal edge (as the views are written), gives::
+driven by an ideal edge and no derate (as the views are written), gives::
 
     main_clk (in)                      0.0     0.0
     clkbuf_regs_0_main_clk/A          18.0    18.0   57.1 ps slew
     clkbuf_regs_0_main_clk/Y          27.2    45.2
     acknowledge_id[0]/CLK                    171.5
 
-With a 9.6 ps edge at the port it gives 173.2 ps. The top's own analysis
-puts the slice pin 18.9 ps after the trunk's last buffer (T7 final report:
-u_slice0/main_clk at 300.3 ps, the buffer at 281.4), so the wire delays add
-up in flat timing (38.2 against 18.9 + 18.0). What the views miss is the
-edge: the trunk's last buffer stood a quarter of the slice pitch (45 um)
-from the pin, and after that wire and the slice's own 1.95 kOhm to its first
-buffer, the edge there is 115 ps against 57 ps in the slice alone. That
-buffer is 9.2 ps slower, and the slower edges below it add about 7 ps more.
-The view holds the clock tree path as one figure (146.4 ps, fast, min) that
-does not depend on the edge at the pin, so the top cannot see this.
+With a 9.6 ps edge at the port it gives 173.2 ps. Two things make up the
+difference:
 
-The fix is on the top's side: one more buffer on the trunk line straight
-above each slice pin (flow/irqd/post_cts.tcl), so that the pin sees the
-sharp edge that the views assume. All four branches keep the same cells,
-lengths and rule.
+- The edge at the slice's first buffer. The top's own analysis puts the
+  slice pin 18.9 ps after the trunk's last buffer (T7 final report:
+  u_slice0/main_clk at 300.3 ps, the buffer at 281.4), and the wire delays
+  add up in flat timing (38.2 ps against 1.05 x (18.9 + 18.0)). But the
+  trunk's last buffer stood a quarter of the slice pitch (45 um) from the
+  pin, and after that wire and the slice's own 1.95 kOhm to its first
+  buffer, the edge there is 115 ps against 57 ps in the slice alone. That
+  buffer is 8 ps slower than its derated delay alone (36.4 against
+  1.05 x 27.2), and the slower edges below it add a few ps more. The view
+  holds the clock tree path as one figure (146.4 ps, fast, min) that does
+  not depend on the edge at the pin, so the top cannot see this.
+- The derate. Flat timing derates the slice's own clock tree by 5% like
+  any other path, about 8 ps at the fast corner and 14 ps at the slow one
+  on a 160 to 280 ps tree. The views' insertion delay
+  (irqd_slice_latency.txt), which the flow balances against, has none.
+
+The first is fixed on the top's side: one more buffer on the trunk line
+straight above each slice pin (flow/irqd/post_cts.tcl), so that the pin sees
+the sharp edge that the views assume. All four branches keep the same cells,
+lengths and rule. The second remains in the flow's balance.
 
 3 T8
 ====
 
 T8 is T6's placement (record T6; T7 shares it) run again from the clock
-tree with the buffers of section 2. Clock tree::
+tree with the buffers of section 2 (``make top-cts`` to ``top-final`` with
+TOP_STAGE_ONLY=1 in a build folder of its own, on R4's views). Stage times:
+clock tree 219 s, global route 485 s, detailed route 3,056 s (eight
+threads, 24.7 GB), ECO 4,570 s, fill 83 s, final 402 s.
+
+Clock tree::
 
     [INFO FLW-0942] post_cts: slice trunk of 20 buffers, 5 of them shared, root at 460.36 um
     [INFO FLW-0943] post_cts: u_slice0/main_clk at 548.9 ps, slow corner
@@ -175,4 +189,85 @@ tree with the buffers of section 2. Clock tree::
     [INFO FLW-0946] post_cts: 8 delay buffers before the register tree, registers less slices (ps): slow -6.1 fast -6.6
 
 Global route: setup +1.9 ps, hold +24.5 ps (fast), 29,553 own cells (T6:
-+1.9, +25.0, 29,293).
++1.9, +25.0, 29,293). Detailed route ended with no violation.
+
+On the routed wires the slices' registers came out 48.4 ps (slow) and
+35.3 ps (fast) after the top's, on the views. The tuning stage swapped 11
+trunk buffers to LVT and left +7.8 ps (slow) and -13.2 ps (fast), outside
+its 10 ps window at fast::
+
+    [INFO FLW-0950] clock_tune: 11 swaps, worst corner 48.4 ps before, 13.2 ps after
+    [WARNING FLW-0951] clock_tune: registers and slices still 13.2 ps apart
+
+The ECO stage then found setup +90.4 ps, hold +5.3 ps and 36 slew and
+capacitance misses on three nets (T7's two and one more buffer into 62
+loads), split each behind a buffer and routed the six nets again (184
+violations after the first pass, none after the sixth).
+
+Table 3.1 gives the flow's final report.
+
+======================= ============ ============
+Figure                  T7           T8
+======================= ============ ============
+own cells               29,295       29,556
+setup WNS (slow)        +87.9 ps     +90.2 ps
+hold WNS (fast)         +2.2 ps      +5.3 ps
+hold WNS (slow)         +36.5 ps     +36.2 ps
+slice pins (fast)       296.9-300.3  301.3-303.5
+======================= ============ ============
+
+On T8's final netlists (R4's slice netlist), ``make test-scan-top`` passed on
+all 40 chains (5 min) and ``make test-bist-netlist`` passed the fault-free
+run and the run with a stuck bit in each of the 19 macros, each found at its
+address over AHB-Lite and the test port (9 min).
+
+4 Flat timing, F5
+=================
+
+``make top-flat`` on T8's flow netlist and extraction (6_final.v,
+6_final.spef) with R4's sign-off netlist and extraction. Table 4.1 gives the
+functional mode; shift and BIST give the same hold figures.
+
+========= ============ ============ ============ ==========================
+Corner    Setup (ps)   Hold (ps)    Cross hold   F4 setup, hold, cross hold
+========= ============ ============ ============ ==========================
+slow      +15.5        +33.4        +52.3        +12.9, +33.4, +38.3
+typical   +189.8       +17.1        +20.2        +188.9, +11.0, +11.0
+fast      +231.5       -1.0         -1.0         +230.8, -5.7, -5.7
+========= ============ ============ ============ ==========================
+
+One endpoint misses at fast, F4's worst::
+
+     -1.0  top > u_slice0     u_slice0/acknowledge_id[0]$_DFF_P_/SI
+                              slice_scan_in_band[0]$_DFF_P_/QN
+
+The four other misses of F4 (a second scan input and three cluster 0
+inputs) now pass; the next endpoint has +4.9 ps. Table 4.2 gives the mean
+arrival of main_clk at the registers.
+
+========= ======== ================ ====================== ======================
+Corner    top      slices           top less slices, F5    on the views (flow)
+========= ======== ================ ====================== ======================
+slow      783.4    800.1 to 802.3   -17.7 (F4 -30.6)       +7.1 (T7 +8.8)
+typical   573.2    595.4 to 597.9   -23.2 (F4 -31.5)       not reported
+fast      449.7    475.6 to 478.1   -26.9 (F4 -31.1)       -15.2 (T7 -9.7)
+========= ======== ================ ====================== ======================
+
+Between flat timing and the views the slices now differ by 11.7 ps at fast
+(T7 21.4) and 24.8 ps at slow (T7 39.4). Most of what is left is the derate
+of section 2 (about 8 and 14 ps). The 10 ps window between the top's and
+the slices' registers is met neither in flat timing nor, at fast, on the
+views.
+
+5 Not run and next
+==================
+
+T8 has had no full sign-off run. ``signoff run --only`` on the layout and
+timing groups is in section 6. The drop analysis was run on T7 only; T8's
+grid is T7's.
+
+Next: the flow's balance should take the slice's insertion delay with the
+late derate (1.05 times the view's figure), as flat timing does, so that the
+top's registers are balanced against what flat timing sees; and a hold
+buffer on u_slice0's first scan input in the top, in the ECO stage, clears
+the last flat miss. Both need another top run and a full sign-off.

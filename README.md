@@ -11,7 +11,7 @@ deliver it over a credit link to the core cluster. ASAP7, 850 MHz main clock
 
 ![Routed top](doc/images/irqd_final.png)
 
-The routed top (run T7, drawn by `make top-image-final`): the four slices
+The routed top (run T8, drawn by `make top-image-final`): the four slices
 (grey blocks) along the south edge, u_config upright near the middle of the
 band, the two translation tables to its north-west among the message logic,
 and the line synchronizers along the north edge. Orange cells are flops, blue are
@@ -33,31 +33,46 @@ coverage, mutants and gate-level simulation cannot judge the slice (they need
 every run to pass), so they are open under the same cause in
 `signoff/pending`.
 
-The top is **not signed off**. Its last sign-off run, on T7, recorded in
+The top is **not signed off**. Its last full sign-off run, on T7, recorded in
 `runs/signoff.csv`, ended in SIGNOFF FAIL with 25 checks passed, DRC (504
 windows), LVS, routing, timing, clocks, crossings, bench, mutants and coverage
-among them. The static drop misses its 2% limit at both supplies (VDD 2.78%,
-VSS 3.09%), at the single point where the run places each slice's current.
-The levels check is open under the slice's listed backlog miss. Three further
-failures in that run came only from pending rows for T6's slack, slew and
-record, which the run found nothing to fail under; those rows are removed.
-T7 is T6's routed database (symmetric clock trunk to the four slices,
-calibrated clock estimate, hold margin from the tree on, capture cells above
-their slices, grid fix for the VSS drop) with the 19 routed slew misses
-repaired in the ECO stage by splitting each of the two nets behind a buffer
-(record T7). In that run setup is met by 87.9 ps at the slow corner and hold
-by 2.2 ps at the fast corner, 17.6 ps at typical and 36.5 ps at slow, in
-every mode, with no slew or capacitance miss. Flat timing of T7 with R4 (F4)
-meets setup and meets hold at the slow and typical corners, and misses hold
-by 5.7 ps at the fast corner on five paths into u_slice0, the worst two on
-the slice's scan inputs. Flat timing also puts the slice registers about
-31 ps after the top's at every corner, where the slice views put them within
-10 ps; the cause of that offset has not been isolated (record T7).
+among them; setup was met by 87.9 ps (slow) and hold by 2.2 ps (fast), 17.6 ps
+(typical) and 36.5 ps (slow), in every mode. It failed the static drop, and
+the levels check is open under the slice's listed backlog miss.
+
+The drop: each bump pad now feeds the whole length of the two straps under
+it, and the same T7 layout then reads 2.33% on VDD and 2.48% on VSS
+(`signoff run --only ir`, limit 2%), each at a slice. The drop analysis puts
+each slice's 28.68 mW at the middle of each of its 17 M6 supply pins, which
+its segment currents show; the slice draws it along the pins' whole length.
+The project's check `make top-slice-drop` solves the analysis' own grid
+segments with the current spread along the pins and reads at most 1.14%
+(VDD) and 1.02% (VSS) under the slices, and 1.24% and 1.49% everywhere else
+as the analysis solved it. The drop stays open as a fault of the command's
+model (a `tool:` row in `signoff/pending`), with that check standing in
+(record T8).
+
+T8 is the newest top: T7's placement run again from the clock tree with a
+last trunk buffer straight above each slice clock pin, so that the slice sees
+a sharp edge. In T7 the slice's first clock buffer saw a 115 ps edge where
+its view assumes 57 ps, and flat timing put the slice registers 21 ps (fast)
+to 39 ps (slow) later than the views did; in T8 the difference is 12 and
+25 ps, most of it the 5% late derate on the slice's own tree, which flat
+timing applies and the views' insertion delay does not. T8's flow report
+gives setup +90.2 ps and hold +5.3 ps (fast). Its flat timing with R4 (F5)
+meets setup (+15.5 ps) and hold at slow (+33.4 ps) and typical (+17.1 ps),
+and misses hold at fast by 1.0 ps on one path, the slice's first scan input
+from the top's scan band (F4 on T7: -5.7 ps on five paths). T8 has not had a
+full sign-off run; the layout and timing groups run on it with `--only` are
+given in record T8.
 
 The RTL is frozen at commit `f377daa` (the slice's RTL last changed in
 `48ca597`); no RTL change has been made since. The figures below name the
 run that gave each one; runs are listed in `runs/index.rst`, and the figures
-in this file were taken at commit `83d8659` (the T7 sign-off ran on its content), with flat timing F4 from the script of `b10181a`.
+in this file were taken at commit `83d8659` (the T7 sign-off ran on its
+content), with the drop analysis I1 at `28f40ae` and T8, F5, its scan and
+BIST runs and its SRAM paths at `ccd333e` (T8 was built with the flow of
+`b7f7aa7`).
 
 Table 1 gives the targets against the measured results.
 
@@ -73,21 +88,23 @@ Table 1 gives the targets against the measured results.
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 on the 11 runs before the backlog run; not judged with it | R4 sign-off |
 | Mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (one more proved equivalent in each draw; survivors and reasons in the verification document) | T7 sign-off |
 | Coverage, lines and branches | 90% | slice 99.9%, 99.8% (R4, 11 runs); top passes | R4 and T7 sign-off |
-| BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist`, R4 and T5 netlists |
-| Scan chains | 40, at most 1,000 flops | slice 8 of 584; top 7 of 496 to 497 and 1 of 463 | `make test-scan`, R4 and T5 netlists |
+| BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist-netlist`, R4 and T8 netlists |
+| Scan chains | 40, at most 1,000 flops | slice 8 of 584; top 7 of 496 to 497 and 1 of 463; all 40 shift through on T8 | `make test-scan`, R4 and T5 netlists; `make test-scan-top`, T8 |
 | Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R4 |
-| Top cells of its own | planned 25,800 (first estimate 15,000) | 25,757 (T5), 29,295 (T7, with the hold margin) | T5, T7 |
+| Top cells of its own | planned 25,800 (first estimate 15,000) | 25,757 (T5), 29,295 (T7, with the hold margin), 29,556 (T8) | T5, T7, T8 |
 | Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | R4 sign-off |
-| Top setup and hold WNS | at least 0 | setup +87.9 ps (slow), hold +2.2 ps (fast), +17.6 ps (typical), +36.5 ps (slow), every mode | T7 sign-off |
+| Top setup and hold WNS | at least 0 | setup +87.9 ps (slow), hold +2.2 ps (fast), +17.6 ps (typical), +36.5 ps (slow), every mode; T8 flow report: +90.2 ps, +5.3 ps (fast), +36.2 ps (slow) | T7 sign-off, T8 final stage |
 | Top slew and capacitance | sign-off limits | no miss (19 on T6) | T7 sign-off |
-| Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast | T6, clock tree stage |
-| Top registers against slice registers | within 10 ps at each corner | on the slice views: +8.8 ps slow, -9.7 ps fast (flow, after tuning); flat: -30.6 ps slow, -31.5 ps typical, -31.1 ps fast (fails, cause open) | T7 ECO stage, F4 |
-| Flat timing, both levels | at least 0 | setup +12.9 ps; hold +33.4 ps (slow), +11.0 ps (typical), -5.7 ps (fast, five paths into u_slice0, fails); every mode | F4, `make top-flat` on T7 and R4 |
+| Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast (T6); routed, within 2.3 ps at slow and 2.2 ps at fast (T8) | T6 clock tree stage, T8 final stage |
+| Top registers against slice registers | within 10 ps at each corner | T8 on the slice views: +7.1 ps slow, -15.2 ps fast; flat: -17.7 ps slow, -23.2 ps typical, -26.9 ps fast (fails; T7 flat -30.6, -31.5, -31.1) | T8 final stage, F5 |
+| Flat timing, both levels | at least 0 | setup +15.5 ps; hold +33.4 ps (slow), +17.1 ps (typical), -1.0 ps (fast, one path into u_slice0's scan input, fails); every mode | F5, `make top-flat` on T8 and R4 |
+| SRAM paths with their collars, slice | at least 0 | setup +77.6 ps (u_summary input, slow), hold +8.7 ps (u_private input, fast) | `make slice-sram-paths`, R4 |
+| SRAM paths with their collars, top | at least 0 | setup +168.7 ps (u_config, slow), hold +18.0 ps (u_msi_table1 write data, fast); 15 pin groups, no miss | `make top-sram-paths`, T8 with its flow extraction |
 | Utilization (slice) | 54% | 53.1% routed | R4 |
 | Channels between slices | at most 12 um | 10.37 um | T5 |
 | SLVT share | at most 35% | slice 15.9%, top 8.8% | R4, T5 (`scripts/vt_share.py`) |
 | Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | R4 sign-off |
-| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VDD 2.78%, VSS 3.09% at the slices' current points (fails) | R4, T7 sign-off, record T7 |
+| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VDD 2.33%, VSS 2.48% at the points where sign-off puts the slices' current (fails, `tool:` row); with that current spread along the slices' pins 1.14%, 1.02%, and 1.24%, 1.49% elsewhere (`make top-slice-drop`) | R4, T7 `--only ir`, record T8 |
 | DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | R4, T7 sign-off |
 
 ## Open items
@@ -98,23 +115,26 @@ Table 1 gives the targets against the measured results.
   slot. Three schemes within the 19 SRAMs reached at most 380 in the model
   (record M1), so the RTL is unchanged. While this run fails, the slice's
   coverage, mutants and gate-level simulation are open (`signoff/pending`).
-- The top is not signed off. Its static drop misses 2% at the slices'
-  current points (VDD 2.78%, VSS 3.09%; T5 read almost none there), and the
-  cause has not been found (record T7). The levels check stays open while
-  the slice's own run is open.
-- Flat timing (F4, T7 with R4) misses hold at the fast corner by 5.7 ps and
-  2.7 ps on u_slice0's scan inputs from the top's scan band registers, and by
-  up to 0.8 ps on three cluster 0 inputs. A hold buffer on each scan-in net
-  and a hold margin on the cluster 0 input paths, in one more ECO round, are
-  the planned fix; that round has not been run.
-- Flat timing puts the slice registers about 31 ps after the top's registers
-  at every corner, while the slice views used by the flow and by sign-off put
-  them within 10 ps. The offset lies between the slice clock pin and the
-  slice's first clock buffer and does not scale with the corner; its cause has
-  not been found.
-- The top's SRAM paths (`make top-sram-paths`) have been reported on T5 only.
+- The top is not signed off. Its static drop reads 2.33% (VDD) and 2.48%
+  (VSS) where sign-off puts each slice's current, at the middle of its
+  supply pins; the project's check with that current spread along the pins
+  reads at most 1.49%, and the item is a `tool:` row (record T8). The levels
+  check stays open while the slice's own run is open.
+- T8, the newest top, has had no full sign-off run (T7's took 3 h 20 min at
+  six cores); the sign-off groups run on it with `--only` are in record T8.
+- Flat timing (F5, T8 with R4) misses hold at the fast corner by 1.0 ps on
+  one path, u_slice0's first scan input from the top's scan band register.
+  A hold buffer on that net in the ECO stage is the planned fix; it has not
+  been run.
+- The top's and the slices' registers are not within 10 ps of each other:
+  flat timing puts the slices 17.7 ps (slow) to 26.9 ps (fast) after the
+  top, and the views 15.2 ps after it at fast. Most of the difference
+  between the two is the 5% late derate on the slice's own tree, which the
+  flow's balance does not count; the balance should take the views'
+  insertion delay with that derate (record T8). Not yet run.
 - Scan capture and ATPG have not been run. The top's LEF and Liberty views
-  (`make handoff`) have so far been written only as a draft from T5.
+  (`make handoff`) are a draft from T7 (its sign-off failed), written at
+  commit `b7f7aa7`.
 - `make signoff` has not yet been run from a clean checkout, so release 1.0
   is not made.
 - The ECO stage's retry after a router stop on a pin without access points
