@@ -271,3 +271,26 @@ late derate (1.05 times the view's figure), as flat timing does, so that the
 top's registers are balanced against what flat timing sees; and a hold
 buffer on u_slice0's first scan input in the top, in the ECO stage, clears
 the last flat miss. Both need another top run and a full sign-off.
+
+6 Sign-off groups on T8
+=======================
+
+``signoff run signoff/irqd.toml --only timing,placement,macros,grid,routing,antenna
+-D top_build=<T8 build> -j 6``, output outside build/, started after the
+final stage. Checks that ended before this record was written::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 1068 s
+    PASS  grid         7 of 7 items passed, 4517 s
+    PASS  parasitics   3 of 3 items passed, 4835 s
+    PASS  electrical   19 of 19 items passed, 4835 s
+    PASS  slack        63 of 63 items passed, 4836 s
+    PASS  corners      14 of 14 items passed, 4836 s
+    PASS  macros       15 of 15 items passed, 5722 s
+
+The run's own timing reports (timing/MODE/CORNER) give setup +90.2 ps
+(slow), hold +5.3 ps (fast), +17.1 ps (typical) and +36.2 ps (slow) in every
+mode, the flow's figures; the worst slew has 3.2 ps to spare (slow). The
+clocks, sdc, constrained, exceptions and routing checks had not ended when
+the session's work was landed, and the run was then stopped: they are not
+judged on T8, nor are DRC, LVS, drop, function or levels.
