@@ -287,10 +287,22 @@ final stage. Checks that ended before this record was written::
     PASS  slack        63 of 63 items passed, 4836 s
     PASS  corners      14 of 14 items passed, 4836 s
     PASS  macros       15 of 15 items passed, 5722 s
+    PASS  constrained  26 of 26 items passed, 6199 s
+    FAIL  clocks       21 of 24 items passed, 6199 s
+            fail slew/func/TT: 61.429 ps (at most 60), register_table_write_data[31]$_SDFFE_PN0P_/CLK; 1 of 4350 pins over
+            fail slew/shift/TT: 61.429 ps (at most 60), register_table_write_data[31]$_SDFFE_PN0P_/CLK; 1 of 4350 pins over
+            fail slew/bist/TT: 61.429 ps (at most 60), register_table_write_data[31]$_SDFFE_PN0P_/CLK; 1 of 4350 pins over
+    PASS  exceptions   3 of 3 items passed, 6199 s
+    PASS  sdc          30 of 30 items passed, 6200 s
 
 The run's own timing reports (timing/MODE/CORNER) give setup +90.2 ps
 (slow), hold +5.3 ps (fast), +17.1 ps (typical) and +36.2 ps (slow) in every
-mode, the flow's figures; the worst slew has 3.2 ps to spare (slow). The
-clocks, sdc, constrained, exceptions and routing checks had not ended when
-the session's work was landed, and the run was then stopped: they are not
-judged on T8, nor are DRC, LVS, drop, function or levels.
+mode, the flow's figures; the worst slew has 3.2 ps to spare (slow).
+
+T8 fails the clock slew limit (60 ps) at the typical corner on one register
+clock pin, by 1.4 ps; T7 passed it. The cause was not read before landing;
+the fix is an ECO on that leaf (a larger leaf buffer or a split of its net,
+as the ECO stage does for data nets), which the ECO stage does not yet do for
+clock nets. The routing check had not ended when the session's work was
+landed, and the run was then stopped: routing is not judged on T8, nor are
+DRC, LVS, drop, function or levels.

@@ -65,9 +65,11 @@ and misses hold at fast by 1.0 ps on one path, the slice's first scan input
 from the top's scan band (F4 on T7: -5.7 ps on five paths). T8 has not had a
 full sign-off run. With `--only`, sign-off passed its slack (setup +90.2 ps,
 hold +5.3 ps fast, +17.1 ps typical, +36.2 ps slow, every mode), electrical,
-parasitics, corners, placement, grid and macros checks on T8; its clocks,
-constraint and routing checks had not ended when this was landed, and DRC,
-LVS, drop and the function checks were not run on T8 (record T8).
+parasitics, corners, sdc, constrained, exceptions, placement, grid and
+macros checks on T8, and failed clocks: one register clock pin has a 61.4 ps
+edge at the typical corner (limit 60 ps). Its routing check had not ended
+when this was landed, and DRC, LVS, drop and the function checks were not
+run on T8 (record T8).
 
 The RTL is frozen at commit `f377daa` (the slice's RTL last changed in
 `48ca597`); no RTL change has been made since. The figures below name the
@@ -124,9 +126,11 @@ Table 1 gives the targets against the measured results.
   reads at most 1.49%, and the item is a `tool:` row (record T8). The levels
   check stays open while the slice's own run is open.
 - T8, the newest top, has had no full sign-off run (T7's took 3 h 20 min at
-  six cores). Its slack, electrical, placement, grid and macros checks pass
-  with `--only`; clocks, constraints, routing, DRC, LVS, drop and function
-  are not judged on it (record T8).
+  six cores). With `--only` its slack, electrical, constraint, placement,
+  grid and macros checks pass, and its clocks check fails on one clock pin's
+  edge at typical (61.4 ps, limit 60 ps; fix planned as an ECO on that leaf,
+  not run); routing, DRC, LVS, drop and function are not judged on it
+  (record T8).
 - Flat timing (F5, T8 with R4) misses hold at the fast corner by 1.0 ps on
   one path, u_slice0's first scan input from the top's scan band register.
   A hold buffer on that net in the ECO stage is the planned fix; it has not
