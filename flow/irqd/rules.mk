@@ -2,7 +2,7 @@
 # rules.mk : flow targets of the top level irqd
 # ============================================================================
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-fill top-final
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-vt top-fill top-final
 .PHONY: top-picture top-image top-early top-flat
 
 FLOW_HOME   ?= /opt/orfs/flow
@@ -59,7 +59,9 @@ TOP_GRT_IN   = $(TOP_SETTINGS) $(TOP_MK)@Routing $(TOP_BUILD)/4_cts.odb flow/irq
 TOP_ROUTE_IN = $(TOP_SETTINGS) $(TOP_MK)@Routing $(TOP_BUILD)/5_1_grt.odb
 TOP_ECO_IN   = $(TOP_SETTINGS) $(TOP_MK)@ECO $(TOP_BUILD)/5_2_route.odb flow/lib/extract.tcl flow/lib/eco.tcl \
                flow/irqd/clock_tune.tcl flow/irqd/reports.tcl $(TOP_VIEWS)/irqd_slice_latency.txt
-TOP_FILL_IN  = $(TOP_SETTINGS) $(TOP_BUILD)/5_2_eco.odb
+TOP_VT_IN    = $(TOP_SETTINGS) $(TOP_MK)@Finish $(TOP_BUILD)/5_2_eco.odb flow/lib/extract.tcl flow/irqd/vt_eco.tcl \
+               $(TOP_VIEWS)/irqd_slice_typical.lib
+TOP_FILL_IN  = $(TOP_SETTINGS) $(TOP_BUILD)/5_2_vt.odb
 TOP_FINAL_IN = $(TOP_SETTINGS) $(TOP_MK)@Finish $(TOP_BUILD)/5_route.odb flow/irqd/report_final.tcl \
                flow/irqd/reports.tcl flow/lib/report_sram_paths.tcl \
                $(wildcard $(TOP_VIEWS)/irqd_slice.gds)
@@ -124,10 +126,23 @@ top-eco: $(call top_after,top-route)
 	             ECO_ODB=$(TOP_BUILD)/5_2_tuned.odb ECO_SPEF=$(TOP_BUILD)/5_2_route.spef \
 	             ECO_OUT=$(TOP_BUILD)/5_2_eco.odb ECO_LOG=$(TOP_WORK)/logs/asap7/irqd/base/5_2_eco.log"
 
+# Clock-pin slew at the typical corner, which sign-off limits and the
+# repair above does not load, mended by Vt swaps that keep every wire; then
+# judged again at slow and fast
+top-vt: $(call top_after,top-eco)
+	@$(TOP_STAGE) $(TOP_BUILD)/vt.stamp $(TOP_BUILD)/5_2_vt.odb $(TOP_VT_IN) -- \
+	  bash -c "$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/extract.tcl) RUN_LOG_NAME_STEM=5_2_vt_extract \
+	             EXTRACT_ODB=$(TOP_BUILD)/5_2_eco.odb EXTRACT_SPEF=$(TOP_BUILD)/5_2_eco.spef && \
+	           $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/irqd/vt_eco.tcl) RUN_LOG_NAME_STEM=5_2_vt CORNERS=typical \
+	             VT_STEP=swap VT_ODB=$(TOP_BUILD)/5_2_eco.odb VT_SPEF=$(TOP_BUILD)/5_2_eco.spef \
+	             VT_OUT=$(TOP_BUILD)/5_2_vt.odb && \
+	           $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/irqd/vt_eco.tcl) RUN_LOG_NAME_STEM=5_2_vt_judge \
+	             VT_STEP=judge VT_SPEF=$(TOP_BUILD)/5_2_eco.spef VT_OUT=$(TOP_BUILD)/5_2_vt.odb"
+
 # ORFS fills 5_2_route.odb, which the repaired database replaces first
-top-fill: $(call top_after,top-eco)
+top-fill: $(call top_after,top-vt)
 	@$(TOP_STAGE) $(TOP_BUILD)/fill.stamp $(TOP_BUILD)/5_route.odb $(TOP_FILL_IN) -- \
-	  bash -c "cp $(TOP_BUILD)/5_2_eco.odb $(TOP_RESULTS)/5_2_route.odb && \
+	  bash -c "cp $(TOP_BUILD)/5_2_vt.odb $(TOP_RESULTS)/5_2_route.odb && \
 	           $(TOP_ORFS) FILL_CELLS='$(TOP_FILL_CELLS)' do-5_3_fillcell do-5_route do-5_route.sdc && \
 	           cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/"
 
