@@ -116,3 +116,6 @@ export GND_NETS_VOLTAGES =
 # ----------------------------------------------------------------------------
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 5
+# Hold at each slice pin, with the views, at least the difference that flat
+# timing read on T8 (flat run F5: 9.9 ps into a slice, 14.4 ps out of one)
+export PIN_HOLD_MARGIN  = 15

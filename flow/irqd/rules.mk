@@ -2,7 +2,7 @@
 # rules.mk : flow targets of the top level irqd
 # ============================================================================
 
-.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-vt top-fill top-final
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-hold top-vt top-fill top-final
 .PHONY: top-picture top-image top-early top-flat
 
 FLOW_HOME   ?= /opt/orfs/flow
@@ -59,7 +59,9 @@ TOP_GRT_IN   = $(TOP_SETTINGS) $(TOP_MK)@Routing $(TOP_BUILD)/4_cts.odb flow/irq
 TOP_ROUTE_IN = $(TOP_SETTINGS) $(TOP_MK)@Routing $(TOP_BUILD)/5_1_grt.odb
 TOP_ECO_IN   = $(TOP_SETTINGS) $(TOP_MK)@ECO $(TOP_BUILD)/5_2_route.odb flow/lib/extract.tcl flow/lib/eco.tcl \
                flow/irqd/clock_tune.tcl flow/irqd/reports.tcl $(TOP_VIEWS)/irqd_slice_latency.txt
-TOP_VT_IN    = $(TOP_SETTINGS) $(TOP_MK)@Finish $(TOP_BUILD)/5_2_eco.odb flow/lib/extract.tcl flow/irqd/vt_eco.tcl \
+TOP_HOLD_IN  = $(TOP_SETTINGS) $(TOP_MK)@ECO $(TOP_BUILD)/5_2_eco.odb flow/lib/extract.tcl flow/irqd/pin_hold.tcl \
+               flow/lib/global_connect.tcl
+TOP_VT_IN    = $(TOP_SETTINGS) $(TOP_MK)@Finish $(TOP_BUILD)/5_2_hold.odb flow/lib/extract.tcl flow/irqd/vt_eco.tcl \
                $(TOP_VIEWS)/irqd_slice_typical.lib
 TOP_FILL_IN  = $(TOP_SETTINGS) $(TOP_BUILD)/5_2_vt.odb
 TOP_FINAL_IN = $(TOP_SETTINGS) $(TOP_MK)@Finish $(TOP_BUILD)/5_route.odb flow/irqd/report_final.tcl \
@@ -126,18 +128,29 @@ top-eco: $(call top_after,top-route)
 	             ECO_ODB=$(TOP_BUILD)/5_2_tuned.odb ECO_SPEF=$(TOP_BUILD)/5_2_route.spef \
 	             ECO_OUT=$(TOP_BUILD)/5_2_eco.odb ECO_LOG=$(TOP_WORK)/logs/asap7/irqd/base/5_2_eco.log"
 
+# Hold margin at the slices' pins for the derates that flat timing puts
+# inside the slices and their views do not show; a detailed route only when
+# a pin is short
+top-hold: $(call top_after,top-eco)
+	@$(TOP_STAGE) $(TOP_BUILD)/hold.stamp $(TOP_BUILD)/5_2_hold.odb $(TOP_HOLD_IN) -- \
+	  bash -c "$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/extract.tcl) RUN_LOG_NAME_STEM=5_2_hold_extract \
+	             EXTRACT_ODB=$(TOP_BUILD)/5_2_eco.odb EXTRACT_SPEF=$(TOP_BUILD)/5_2_eco.spef && \
+	           $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/irqd/pin_hold.tcl) RUN_LOG_NAME_STEM=5_2_hold \
+	             HOLD_ODB=$(TOP_BUILD)/5_2_eco.odb HOLD_SPEF=$(TOP_BUILD)/5_2_eco.spef HOLD_OUT=$(TOP_BUILD)/5_2_hold.odb \
+	             HOLD_LOG=$(TOP_WORK)/logs/asap7/irqd/base/5_2_hold.log"
+
 # Clock-pin slew at the typical corner, which sign-off limits and the
 # repair above does not load, mended by Vt swaps that keep every wire; then
 # judged again at slow and fast
-top-vt: $(call top_after,top-eco)
+top-vt: $(call top_after,top-hold)
 	@$(TOP_STAGE) $(TOP_BUILD)/vt.stamp $(TOP_BUILD)/5_2_vt.odb $(TOP_VT_IN) -- \
 	  bash -c "$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/extract.tcl) RUN_LOG_NAME_STEM=5_2_vt_extract \
-	             EXTRACT_ODB=$(TOP_BUILD)/5_2_eco.odb EXTRACT_SPEF=$(TOP_BUILD)/5_2_eco.spef && \
+	             EXTRACT_ODB=$(TOP_BUILD)/5_2_hold.odb EXTRACT_SPEF=$(TOP_BUILD)/5_2_hold.spef && \
 	           $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/irqd/vt_eco.tcl) RUN_LOG_NAME_STEM=5_2_vt CORNERS=typical \
-	             VT_STEP=swap VT_ODB=$(TOP_BUILD)/5_2_eco.odb VT_SPEF=$(TOP_BUILD)/5_2_eco.spef \
+	             VT_STEP=swap VT_ODB=$(TOP_BUILD)/5_2_hold.odb VT_SPEF=$(TOP_BUILD)/5_2_hold.spef \
 	             VT_OUT=$(TOP_BUILD)/5_2_vt.odb && \
 	           $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/irqd/vt_eco.tcl) RUN_LOG_NAME_STEM=5_2_vt_judge \
-	             VT_STEP=judge VT_SPEF=$(TOP_BUILD)/5_2_eco.spef VT_OUT=$(TOP_BUILD)/5_2_vt.odb"
+	             VT_STEP=judge VT_SPEF=$(TOP_BUILD)/5_2_hold.spef VT_OUT=$(TOP_BUILD)/5_2_vt.odb"
 
 # ORFS fills 5_2_route.odb, which the repaired database replaces first
 top-fill: $(call top_after,top-vt)
