@@ -96,6 +96,15 @@ small grid written by tests/cases/slice_drop/make_case.py
 with 200 mW it fails, as it must: "current spread along the pins 528.52 mV
 (75.50%)", then "slice_drop: FAIL".
 
+The top flow's two stages after its ECO stop on what they cannot mend, and
+each was run once on an input that must stop it (record T9 and T10). The
+Vt stage (flow/irqd/vt_eco.tcl) with a clock-pin slew target of 40 ps ends
+in "FLW-0963 ... has no faster Vt"; its judge on the route before the ECO
+(36 slew and capacitance misses) ends in "FLW-0967 vt_eco: the swaps broke
+timing or an electrical limit". The slice-pin hold stage
+(flow/irqd/pin_hold.tcl) with a margin of 200 ps ends in "FLW-0971 pin_hold:
+u_slice0/bist_background still 134.998566 ps after four buffers".
+
 4 Weaknesses
 ============
 

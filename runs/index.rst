@@ -44,6 +44,8 @@ F4    both         flat timing        +12.9      0.0          -5.7       ..     
 I1    irqd         drop only (T7)     ..         ..           ..         ..         ..         ..           t8_top_pin_buffers.rst
 T8    irqd         GDS                +90.2      0.0          +5.3       0          0 router   3,882        t8_top_pin_buffers.rst
 F5    both         flat timing        +15.5      0.0          -1.0       ..         ..         ..           t8_top_pin_buffers.rst
+T9    irqd         GDS                +90.2      0.0          +5.3       0          0 router   3,882        t9_t10_top_routed_stages.rst
+T10   irqd         GDS                +90.3      0.0          +5.3       0          0 router   3,882        t9_t10_top_routed_stages.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -75,4 +77,8 @@ the slow, typical and fast corners. I1 is sign-off's drop analysis alone
 under it: 2.33% on VDD and 2.48% on VSS. T8 reran T6's placement from the
 clock tree with a last trunk buffer above each slice clock pin; its figures
 are the flow's final report, and it has not been signed off. F5 timed T8
-(its flow extraction) with R4 flat.
+(its flow extraction) with R4 flat. T9 is T8's repaired route through the
+new Vt stage, which mended the typical-corner clock-pin slew by one Vt
+swap; T10 is the same with the new slice-pin hold stage ahead of it (one
+delay buffer and a detailed route). Their figures are the flow's final
+report.
