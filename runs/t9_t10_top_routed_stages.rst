@@ -138,9 +138,9 @@ capacitance miss.
 3 Flat timing of T10 (F6)
 =========================
 
-``make top-flat`` with T10's final netlist and flow extraction and R4's
-sign-off netlist and parasitics, two threads a session (9 sessions, 144 to
-171 s each, 2.9 GB each)::
+scripts/flat_timing.tcl (as ``make top-flat`` runs it) with T10's final
+netlist and flow extraction and R4's sign-off netlist and parasitics, two
+threads a session (9 sessions, 144 to 171 s each, 2.9 GB each)::
 
     Mode   Corner  Setup WNS  Hold WNS  Cross setup WNS  Cross hold WNS
     func   slow         15.6      33.4            180.9            67.2
@@ -161,8 +161,83 @@ path inside u_slice1 (u_receive to a bank clock gate), as in F5.
 
 The registers are still not within 10 ps of each other. At the fast corner
 the top's 3,877 registers have a mean arrival of 449.6 ps and each slice's
-475.1 to 476.6 ps (26.5 ps apart; F5: 26.9). Neither new stage moves a
+475.1 to 476.6 ps (26.4 ps from their mean; F5: 26.9). Neither new stage moves a
 clock edge of the top's tree, and closing the gap moves hold at both
 directions of the slice boundary, which is within 5 ps of zero at fast on
 one path each way; a balance that counts the derates on the slice tree
 needs a new clock tree and hold repair (record T8), and has not been run.
+
+Other checks on T10's netlists and database:
+
+- tests/scan/run.sh --level top, as ``make test-scan-top`` runs it, on
+  T10's final netlist and database and R4's netlist: SCAN PASS, all 40
+  chains shift through (about 6 min).
+- tests/bist/run.sh --final, both runs as ``make test-bist-netlist`` makes
+  them, on T10's and R4's netlists: BIST PASS fault-free (20,679 main_clk
+  cycles from start to done), and BIST PASS with one stuck bit in each of
+  the 19 macros (tests/cases/bist/faults.txt), each macro's fail flag and
+  first failing address read over AHB-Lite and the test port as expected.
+- ``make top-sram-paths BUILD=...`` (T10, flow extraction): 15 pin groups, no miss;
+  setup +168.7 ps (u_config, slow), hold +10.4 ps (u_msi_table1 write data,
+  fast). T8 read +18.0 ps on that group: its write data come from the
+  registers register_table_write_data[*], which the Vt swap of
+  clkbuf_leaf_15_main_clk clocks earlier, and u_msi_table0's inputs gained
+  as much (addr_in +34.8 to +43.0 ps) since its clock pin is on that leaf.
+
+3.1 Sign-off of T10
+-------------------
+
+``signoff run signoff/irqd.toml -D top_build=<T10> -j 6 --record``
+(2 h 42 min; figures in runs/signoff.csv)::
+
+    PASS  lvs          7 of 7 items passed, 1943 s
+    PASS  drc          3 of 3 items passed, 5191 s
+    OPEN  ir           0 of 2 items passed, 6127 s
+            fail drop/VDD: 2.3279 % (at most 2), 16.3 mV at u_slice3 (649.08, 47.877) [open: tool: ...]
+            fail drop/VSS: 2.4791 % (at most 2), 17.4 mV at u_slice1 (287.064, 47.493) [open: tool: ...]
+    PASS  slack        63 of 63 items passed, 6768 s
+    PASS  clocks       24 of 24 items passed, 7953 s
+    PASS  routing      5 of 5 items passed, 9702 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN irqd (not signed off): 27 passed; open: ir, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passes but the two on the pending list: the drop, a ``tool:``
+row (record T8; the same 2.33% and 2.48% as T7 with the bump feed), and
+levels, open while the slice's own run is open under its backlog miss.
+Slack: setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps (typical),
++36.2 ps (slow), the same in func, shift and bist; clock-pin slew at
+typical 54.8 ps; clock latency 735.7 ps and skew 147.8 ps at slow; port
+skew 37.8 ps; DRC on 504 of 2,516 windows with no judged marker; LVS
+passes. ``make top-slice-drop`` on this run's drop folder reads what it read
+on T7's (VDD at most 1.14% under the slices, VSS 1.02%; 1.24% and 1.49%
+elsewhere): PASS.
+
+4 The register window: what a fix needs
+=======================================
+
+Mean arrival of main_clk at the registers in F6, func mode (slices: the
+four slices' means and their mean):
+
+========= ========= ================== ==================== =============
+Corner    Top (ps)  Each slice (ps)    Slices' mean (ps)    Top - slices
+========= ========= ================== ==================== =============
+slow      783.2     798.7 to 801.0     800.2                -17.0
+typical   573.1     594.6 to 596.2     595.6                -22.5
+fast      449.6     475.1 to 476.6     476.0                -26.4
+========= ========= ================== ==================== =============
+
+The top's tree scales 1.742 from fast to slow (783.2 / 449.6) and the
+slices' path (trunk and own tree) 1.681, so the top is early by more at fast than at slow. Any
+delay added to the top, or taken from the trunk, changes the slow figure by
+1.5 to 1.8 times the fast one: the kit's Liberty gives BUFx4 a slow/fast
+delay ratio of 1.54 (SLVT), 1.65 (LVT) and 1.81 (RVT), and BUFx12 1.50,
+1.60 and 1.76 (rise, 10 ps input edge, 2.88 fF). So no such change alone
+can move the fast error by 26.4 ps and the slow one by only 17.0 ps: the
+two trees' scaling must be matched. With those ratios that takes about
+114 ps (fast) of SLVT BUFx4 delay added before the top's register tree and
+about 88 ps (fast) of RVT BUFx4 delay added to the shared trunk, or the
+top's own tree swapped to a lower-ratio Vt, which shortens it. Either moves hold on both sides of
+every slice pin and needs a new clock tree, hold repair and route. The
+flow's balance (post_cts.tcl, clock_tune.tcl) also counts the slices'
+insertion delay from the views without the 5% late derate that flat timing
+puts on it. Neither has been run; the window stays open.
