@@ -45,7 +45,8 @@ I1    irqd         drop only (T7)     ..         ..           ..         ..     
 T8    irqd         GDS                +90.2      0.0          +5.3       0          0 router   3,882        t8_top_pin_buffers.rst
 F5    both         flat timing        +15.5      0.0          -1.0       ..         ..         ..           t8_top_pin_buffers.rst
 T9    irqd         GDS                +90.2      0.0          +5.3       0          0 router   3,882        t9_t10_top_routed_stages.rst
-T10   irqd         GDS                +90.3      0.0          +5.3       0          0 router   3,882        t9_t10_top_routed_stages.rst
+T10   irqd         GDS, SIGNOFF OPEN  +90.3      0.0          +5.3       0          0          3,882        t9_t10_top_routed_stages.rst
+F6    both         flat timing        +15.6      0.0          +4.4       ..         ..         ..           t9_t10_top_routed_stages.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -80,5 +81,6 @@ are the flow's final report, and it has not been signed off. F5 timed T8
 (its flow extraction) with R4 flat. T9 is T8's repaired route through the
 new Vt stage, which mended the typical-corner clock-pin slew by one Vt
 swap; T10 is the same with the new slice-pin hold stage ahead of it (one
-delay buffer and a detailed route). Their figures are the flow's final
-report.
+delay buffer and a detailed route). T9's figures are the flow's final
+report; T10's are its sign-off's, which is open only on the drop (a
+``tool:`` row) and levels. F6 timed T10 (its flow extraction) with R4 flat.

@@ -11,7 +11,7 @@ deliver it over a credit link to the core cluster. ASAP7, 850 MHz main clock
 
 ![Routed top](doc/images/irqd_final.png)
 
-The routed top (run T8, drawn by `make top-image-final`): the four slices
+The routed top (run T10, drawn by `make top-image-final`): the four slices
 (grey blocks) along the south edge, u_config upright near the middle of the
 band, the two translation tables to its north-west among the message logic,
 and the line synchronizers along the north edge. Orange cells are flops, blue are
@@ -33,51 +33,45 @@ coverage, mutants and gate-level simulation cannot judge the slice (they need
 every run to pass), so they are open under the same cause in
 `signoff/pending`.
 
-The top is **not signed off**. Its last full sign-off run, on T7, recorded in
-`runs/signoff.csv`, ended in SIGNOFF FAIL with 25 checks passed, DRC (504
-windows), LVS, routing, timing, clocks, crossings, bench, mutants and coverage
-among them; setup was met by 87.9 ps (slow) and hold by 2.2 ps (fast), 17.6 ps
-(typical) and 36.5 ps (slow), in every mode. It failed the static drop, and
-the levels check is open under the slice's listed backlog miss.
+The top is **not signed off**. Its last full sign-off run, on T10, recorded
+in `runs/signoff.csv`, ends in SIGNOFF OPEN: 27 checks pass, DRC (504
+windows), LVS, routing, placement, grid, power, slack, clocks, electrical,
+crossings, bench, gate-level simulation, mutants and coverage among them.
+Setup is met by 90.3 ps (slow) and hold by 5.3 ps (fast), 17.1 ps (typical)
+and 36.2 ps (slow), in every mode; the worst clock-pin slew at typical is
+54.8 ps (limit 60 ps). Only the two checks on the pending list are open:
+the static drop (a `tool:` row, below) and levels, which stays open while
+the slice's own run is open under its backlog miss.
 
-The drop: each bump pad now feeds the whole length of the two straps under
-it, and the same T7 layout then reads 2.33% on VDD and 2.48% on VSS
-(`signoff run --only ir`, limit 2%), each at a slice. The drop analysis puts
-each slice's 28.68 mW at the middle of each of its 17 M6 supply pins, which
-its segment currents show; the slice draws it along the pins' whole length.
-The project's check `make top-slice-drop` solves the analysis' own grid
-segments with the current spread along the pins and reads at most 1.14%
-(VDD) and 1.02% (VSS) under the slices, and 1.24% and 1.49% everywhere else
-as the analysis solved it. The drop stays open as a fault of the command's
-model (a `tool:` row in `signoff/pending`), with that check standing in
-(record T8).
+T10 is T8's route (T7's placement run again from the clock tree with a last
+trunk buffer above each slice clock pin) through two new scripted stages
+after the flow's ECO (record T9 and T10). `top-hold` gives every slice pin
+15 ps of hold with the views, the difference flat timing read across the
+slice pins on T8, and put one delay buffer before u_slice0's first scan
+input; `top-vt` mends clock-pin slew at the typical corner, which sign-off
+limits and the flow's repair does not load, by one Vt swap on the leaf that
+also clocks u_msi_table0 (61.4 to 54.8 ps). Flat timing of T10 with R4 (F6)
+meets setup (+15.6 ps) and hold at every corner in every mode, shift
+included: +33.4 ps (slow), +17.1 ps (typical), +4.4 ps (fast); F5 on T8
+missed hold by 1.0 ps at fast.
 
-T8 is the newest top: T7's placement run again from the clock tree with a
-last trunk buffer straight above each slice clock pin, so that the slice sees
-a sharp edge. In T7 the slice's first clock buffer saw a 115 ps edge where
-its view assumes 57 ps, and flat timing put the slice registers 21 ps (fast)
-to 39 ps (slow) later than the views did; in T8 the difference is 12 and
-25 ps, most of it the 5% late derate on the slice's own tree, which flat
-timing applies and the views' insertion delay does not. T8's flow report
-gives setup +90.2 ps and hold +5.3 ps (fast). Its flat timing with R4 (F5)
-meets setup (+15.5 ps) and hold at slow (+33.4 ps) and typical (+17.1 ps),
-and misses hold at fast by 1.0 ps on one path, the slice's first scan input
-from the top's scan band (F4 on T7: -5.7 ps on five paths). T8 has not had a
-full sign-off run. With `--only`, sign-off passed its slack (setup +90.2 ps,
-hold +5.3 ps fast, +17.1 ps typical, +36.2 ps slow, every mode), electrical,
-parasitics, corners, sdc, constrained, exceptions, placement, grid and
-macros checks on T8, and failed clocks: one register clock pin has a 61.4 ps
-edge at the typical corner (limit 60 ps). Its routing check had not ended
-when this was landed, and DRC, LVS, drop and the function checks were not
-run on T8 (record T8).
+The drop: each bump pad feeds the whole length of the two straps under it,
+and T10 reads 2.33% on VDD and 2.48% on VSS (limit 2%), each at a slice, as
+T7 did. The drop analysis puts each slice's 28.68 mW at the middle of each
+of its 17 M6 supply pins, which its segment currents show; the slice draws
+it along the pins' whole length. The project's check `make top-slice-drop`
+solves the analysis' own grid segments with the current spread along the
+pins and reads at most 1.14% (VDD) and 1.02% (VSS) under the slices, and
+1.24% and 1.49% everywhere else as the analysis solved it, on T10's run.
+The drop stays open as a fault of the command's model (a `tool:` row in
+`signoff/pending`), with that check standing in (record T8).
 
 The RTL is frozen at commit `f377daa` (the slice's RTL last changed in
 `48ca597`); no RTL change has been made since. The figures below name the
-run that gave each one; runs are listed in `runs/index.rst`, and the figures
-in this file were taken at commit `83d8659` (the T7 sign-off ran on its
-content), with the drop analysis I1 at `28f40ae` and T8, F5, its scan and
-BIST runs and its SRAM paths at `ccd333e` (T8 was built with the flow of
-`b7f7aa7`).
+run that gave each one; runs are listed in `runs/index.rst`. T10 was built
+with the flow of commit `3132aa3`, and its sign-off, flat timing (F6), scan,
+BIST and SRAM path runs ran on that commit's design inputs; the slice's
+figures are R4's and its last sign-off run's, as before.
 
 Table 1 gives the targets against the measured results.
 
@@ -91,26 +85,26 @@ Table 1 gives the targets against the measured results.
 | Message to slice port | at most 8 cycles | 7 | `make test-latency` |
 | Control outputs known after reset | no X | none | `make test-xprop` |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 on the 11 runs before the backlog run; not judged with it | R4 sign-off |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (one more proved equivalent in each draw; survivors and reasons in the verification document) | T7 sign-off |
-| Coverage, lines and branches | 90% | slice 99.9%, 99.8% (R4, 11 runs); top passes | R4 and T7 sign-off |
-| BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist-netlist`, R4 and T8 netlists |
-| Scan chains | 40, at most 1,000 flops | slice 8 of 584; top 7 of 496 to 497 and 1 of 463; all 40 shift through on T8 | `make test-scan`, R4 and T5 netlists; `make test-scan-top`, T8 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (one more proved equivalent in each draw; survivors and reasons in the verification document) | T10 sign-off |
+| Coverage, lines and branches | 90% | slice 99.9%, 99.8% (R4, 11 runs); top 96.3%, 95.8% | R4 and T10 sign-off |
+| BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist-netlist`, R4 and T10 netlists |
+| Scan chains | 40, at most 1,000 flops | slice 8 of 584; top 7 of 496 to 497 and 1 of 463; all 40 shift through on T10 | `make test-scan`, R4 and T5 netlists; `make test-scan-top`, T10 |
 | Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R4 |
-| Top cells of its own | planned 25,800 (first estimate 15,000) | 25,757 (T5), 29,295 (T7, with the hold margin), 29,556 (T8) | T5, T7, T8 |
+| Top cells of its own | planned 25,800 (first estimate 15,000) | 25,757 (T5), 29,295 (T7, with the hold margin), 29,557 (T10) | T5, T7, T10 sign-off |
 | Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | R4 sign-off |
-| Top setup and hold WNS | at least 0 | setup +87.9 ps (slow), hold +2.2 ps (fast), +17.6 ps (typical), +36.5 ps (slow), every mode; T8 flow report: +90.2 ps, +5.3 ps (fast), +36.2 ps (slow) | T7 sign-off, T8 final stage |
-| Top slew and capacitance | sign-off limits | no miss (19 on T6) | T7 sign-off |
-| Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast (T6); routed, within 2.3 ps at slow and 2.2 ps at fast (T8) | T6 clock tree stage, T8 final stage |
-| Top registers against slice registers | within 10 ps at each corner | T8 on the slice views: +7.1 ps slow, -15.2 ps fast; flat: -17.7 ps slow, -23.2 ps typical, -26.9 ps fast (fails; T7 flat -30.6, -31.5, -31.1) | T8 final stage, F5 |
-| Flat timing, both levels | at least 0 | setup +15.5 ps; hold +33.4 ps (slow), +17.1 ps (typical), -1.0 ps (fast, one path into u_slice0's scan input, fails); every mode | F5, `make top-flat` on T8 and R4 |
+| Top setup and hold WNS | at least 0 | setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps (typical), +36.2 ps (slow), every mode | T10 sign-off |
+| Top slew and capacitance | sign-off limits | no miss; clock-pin slew at typical 54.8 ps (limit 60 ps; T8 61.4 ps) | T10 sign-off |
+| Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast (T6); routed, within 2.3 ps at slow and 2.2 ps at fast (T8, whose trunk T10 keeps) | T6 clock tree stage, T8 final stage |
+| Top registers against slice registers | within 10 ps at each corner | flat: -17.0 ps slow, -22.5 ps typical, -26.4 ps fast (fails; T8 on the slice views +7.1 ps slow, -15.2 ps fast) | F6, T8 final stage |
+| Flat timing, both levels | at least 0 | setup +15.6 ps; hold +33.4 ps (slow), +17.1 ps (typical), +4.4 ps (fast); every mode, shift included (F5 on T8: -1.0 ps at fast) | F6, `make top-flat` on T10 and R4 |
 | SRAM paths with their collars, slice | at least 0 | setup +77.6 ps (u_summary input, slow), hold +8.7 ps (u_private input, fast) | `make slice-sram-paths`, R4 |
-| SRAM paths with their collars, top | at least 0 | setup +168.7 ps (u_config, slow), hold +18.0 ps (u_msi_table1 write data, fast); 15 pin groups, no miss | `make top-sram-paths`, T8 with its flow extraction |
+| SRAM paths with their collars, top | at least 0 | setup +168.7 ps (u_config, slow), hold +10.4 ps (u_msi_table1 write data, fast); 15 pin groups, no miss | `make top-sram-paths`, T10 with its flow extraction |
 | Utilization (slice) | 54% | 53.1% routed | R4 |
 | Channels between slices | at most 12 um | 10.37 um | T5 |
 | SLVT share | at most 35% | slice 15.9%, top 8.8% | R4, T5 (`scripts/vt_share.py`) |
 | Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | R4 sign-off |
-| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VDD 2.33%, VSS 2.48% at the points where sign-off puts the slices' current (fails, `tool:` row); with that current spread along the slices' pins 1.14%, 1.02%, and 1.24%, 1.49% elsewhere (`make top-slice-drop`) | R4, T7 `--only ir`, record T8 |
-| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | R4, T7 sign-off |
+| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VDD 2.33%, VSS 2.48% at the points where sign-off puts the slices' current (fails, `tool:` row); with that current spread along the slices' pins 1.14%, 1.02%, and 1.24%, 1.49% elsewhere (`make top-slice-drop`) | R4, T10 sign-off, record T8 |
+| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | R4, T10 sign-off |
 
 ## Open items
 
@@ -120,30 +114,22 @@ Table 1 gives the targets against the measured results.
   slot. Three schemes within the 19 SRAMs reached at most 380 in the model
   (record M1), so the RTL is unchanged. While this run fails, the slice's
   coverage, mutants and gate-level simulation are open (`signoff/pending`).
-- The top is not signed off. Its static drop reads 2.33% (VDD) and 2.48%
-  (VSS) where sign-off puts each slice's current, at the middle of its
-  supply pins; the project's check with that current spread along the pins
-  reads at most 1.49%, and the item is a `tool:` row (record T8). The levels
-  check stays open while the slice's own run is open.
-- T8, the newest top, has had no full sign-off run (T7's took 3 h 20 min at
-  six cores). With `--only` its slack, electrical, constraint, placement,
-  grid and macros checks pass, and its clocks check fails on one clock pin's
-  edge at typical (61.4 ps, limit 60 ps; fix planned as an ECO on that leaf,
-  not run); routing, DRC, LVS, drop and function are not judged on it
-  (record T8).
-- Flat timing (F5, T8 with R4) misses hold at the fast corner by 1.0 ps on
-  one path, u_slice0's first scan input from the top's scan band register.
-  A hold buffer on that net in the ECO stage is the planned fix; it has not
-  been run.
+- The top is not signed off: T10's sign-off is open on the static drop,
+  2.33% (VDD) and 2.48% (VSS) where sign-off puts each slice's current, at
+  the middle of its supply pins; the project's check with that current
+  spread along the pins reads at most 1.49%, and the item is a `tool:` row
+  (record T8). The levels check stays open while the slice's own run is
+  open.
 - The top's and the slices' registers are not within 10 ps of each other:
-  flat timing puts the slices 17.7 ps (slow) to 26.9 ps (fast) after the
-  top, and the views 15.2 ps after it at fast. Most of the difference
-  between the two is the 5% late derate on the slice's own tree, which the
-  flow's balance does not count; the balance should take the views'
-  insertion delay with that derate (record T8). Not yet run.
+  flat timing (F6) puts the slices 17.0 ps (slow) to 26.4 ps (fast) after
+  the top. The top's tree scales 1.742 from fast to slow and the slices'
+  path 1.681, so no delay added to or taken from either side alone can close
+  both corners; it needs the two trees' scaling matched (for example SLVT
+  delay before the top's tree and RVT delay in the trunk), a new clock tree,
+  hold repair and route, and the flow's balance should count the 5% late
+  derate on the slice tree (records T8, T9 and T10). Not yet run.
 - Scan capture and ATPG have not been run. The top's LEF and Liberty views
-  (`make handoff`) are a draft from T7 (its sign-off failed), written at
-  commit `b7f7aa7`.
+  (`make handoff`) are a draft from T10 (its sign-off is open, not passed).
 - `make signoff` has not yet been run from a clean checkout, so release 1.0
   is not made.
 - The ECO stage's retry after a router stop on a pin without access points
@@ -159,7 +145,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and rumur for `make model`.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: lock, model tests, both benches with mutants and coverage, latency, four-state test, slice flow through global placement, floorplan check, early sign-off of both levels |
-| `make slice-final`, `make top-final` | each level to GDS, a database and content-hash stamp after each stage (`slice-cts`, `-grt`, `-route`, `-eco`, `-fill`, and the same for `top-`) |
+| `make slice-final`, `make top-final` | each level to GDS, a database and content-hash stamp after each stage (`slice-cts`, `-grt`, `-route`, `-eco`, `-fill`, and the same for `top-`, whose `top-hold` and `top-vt` follow `top-eco`) |
 | `make slice-clock`, `make slice-sram-paths` | clock skew and insertion check, SRAM path check with the collars, on the routed slice |
 | `make slice-views` | the slice's LEF, GDS and Liberty per corner for the top |
 | `make top-sram-paths`, `make top-power-sources-check` | SRAM path check of the routed top; the power source list in `signoff/irqd.toml` against its generator |
