@@ -57,7 +57,7 @@ missed hold by 1.0 ps at fast.
 
 The drop: each bump pad feeds the whole length of the two straps under it,
 and T10 reads 2.33% on VDD and 2.48% on VSS (limit 2%), each at a slice, as
-T7 did. The drop analysis puts each slice's 28.68 mW at the middle of each
+T7 did with the same feed (I1). The drop analysis puts each slice's 28.68 mW at the middle of each
 of its 17 M6 supply pins, which its segment currents show; the slice draws
 it along the pins' whole length. The project's check `make top-slice-drop`
 solves the analysis' own grid segments with the current spread along the
