@@ -240,4 +240,38 @@ top's own tree swapped to a lower-ratio Vt, which shortens it. Either moves hold
 every slice pin and needs a new clock tree, hold repair and route. The
 flow's balance (post_cts.tcl, clock_tune.tcl) also counts the slices'
 insertion delay from the views without the 5% late derate that flat timing
-puts on it. Neither has been run; the window stays open.
+puts on it. Neither has been run as a layout; the window stays open.
+
+4.1 Vt what-if, flat
+--------------------
+
+To see how the scaling moves, F6's func sessions at slow and fast were run
+again by hand (a copy of scripts/flat_timing.tcl up to its constraints,
+outside the repository, two threads each) with cells swapped in the timer
+only (replace_cell, no layout change; the wires and their parasitics are
+T10's). Mean main_clk arrival at the registers, in ps:
+
+=============================================== ============== =============== ============ ============
+Case                                            Top - slices,  Top - slices,   Hold WNS,    Setup WNS,
+                                                fast           slow            fast         slow
+=============================================== ============== =============== ============ ============
+T10 as built                                    -26.3          -16.9           +4.4         +15.6
+A: the top's 369 main_clk tree buffers SLVT     -84.5          -192.2          -39.2        +15.6
+B: A and the 8 delay buffers SLVT               -93.4          -227.3          -46.9        +15.6
+C: B and the 11 RVT/LVT trunk buffers RVT       -115.5         -283.6          -69.1        -39.1
+=============================================== ============== =============== ============ ============
+
+The top's tree in SLVT (case A) arrives 58.2 ps earlier at fast and
+175.3 ps earlier at slow: a Vt swap changes the slow figure about three
+times as much as the fast one, and a plain buffer about 1.7 times. The two
+together can give the change that the window needs (+26.3 ps at fast,
++16.9 ps at slow, top later): with a fraction of the top's tree swapped to
+SLVT that speeds it by b at fast (3b at slow) and plain LVT delay d added
+before it (1.74 d at slow, the ratio of the top's tree as built), d - b =
+26.3 and 1.74 d - 3 b = 16.9 give b = 22.9 ps and d = 49.2 ps: about 40% of
+the tree's levels in SLVT, whole levels from the root so that every
+register moves alike, and about four more LVT BUFx4 before the tree. The
+ratios are the cases' averages, so the figures are a starting point for the
+clock tree stage, not a result. The boundary's hold then moves by the same
+amounts (slice to top about 26 ps worse at fast), which the slice-pin hold
+stage would have to repair.
