@@ -266,11 +266,12 @@ The top's tree in SLVT (case A) arrives 58.2 ps earlier at fast and
 times as much as the fast one, and a plain buffer about 1.7 times. The two
 together can give the change that the window needs (+26.3 ps at fast,
 +16.9 ps at slow, top later): with a fraction of the top's tree swapped to
-SLVT that speeds it by b at fast (3b at slow) and plain LVT delay d added
-before it (1.74 d at slow, the ratio of the top's tree as built), d - b =
-26.3 and 1.74 d - 3 b = 16.9 give b = 22.9 ps and d = 49.2 ps: about 40% of
-the tree's levels in SLVT, whole levels from the root so that every
-register moves alike, and about four more LVT BUFx4 before the tree. The
+SLVT that speeds it by b at fast (3 b at slow) and plain LVT delay d added
+before it (1.65 d at slow, the Liberty ratio of BUFx4 LVT), d - b = 26.3
+and 1.65 d - 3 b = 16.9 give b = 19.6 ps and d = 45.9 ps: about a third of
+the tree's delay in SLVT (b against case A's 58.2 ps), whole levels from
+the root so that every register moves alike, and three or four more LVT
+BUFx4 before the tree (13.3 ps each at fast in F5's paths). The
 ratios are the cases' averages, so the figures are a starting point for the
 clock tree stage, not a result. The boundary's hold then moves by the same
 amounts (slice to top about 26 ps worse at fast), which the slice-pin hold
