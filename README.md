@@ -124,10 +124,12 @@ Table 1 gives the targets against the measured results.
   flat timing (F6) puts the slices 17.0 ps (slow) to 26.4 ps (fast) after
   the top. The top's tree scales 1.742 from fast to slow and the slices'
   path 1.681, so no delay added to or taken from either side alone can close
-  both corners; it needs the two trees' scaling matched (for example SLVT
-  delay before the top's tree and RVT delay in the trunk), a new clock tree,
-  hold repair and route, and the flow's balance should count the 5% late
-  derate on the slice tree (records T8, T9 and T10). Not yet run.
+  both corners; it needs the two trees' scaling matched. A flat what-if in
+  the timer alone puts that at about a third of the top tree's delay in
+  SLVT and about 46 ps (fast) of LVT delay before it, which needs a new
+  clock tree, hold repair at the slice pins and a route; the flow's balance
+  should also count the 5% late derate on the slice tree (records T8, T9
+  and T10). Not yet run as a layout.
 - Scan capture and ATPG have not been run. The top's LEF and Liberty views
   (`make handoff`) are a draft from T10 (its sign-off is open, not passed).
 - `make signoff` has not yet been run from a clean checkout, so release 1.0
