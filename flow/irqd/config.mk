@@ -119,3 +119,10 @@ export ECO_HOLD_MARGIN  = 5
 # Hold at each slice pin, with the views, at least the difference that flat
 # timing read on T8 (flat run F5: 9.9 ps into a slice, 14.4 ps out of one)
 export PIN_HOLD_MARGIN  = 15
+# Register window (window.tcl): what flat timing adds to the slices' register
+# arrival over the edge at their pin plus the views' insertion delay, in ps
+# per corner. Flat run F7 on T10 read the top's registers less the slices'
+# at -16.9 (slow), -22.4 (typical) and -26.3 ps (fast); the views on the
+# same database read +7.7, -6.3 and -14.7 ps. Most of it is the SDC's 5%
+# late derate on the slice's own tree (279.9, 206.4 and 162.6 ps).
+export WINDOW_SLICE_EXTRA = slow 24.6 typical 16.1 fast 11.6

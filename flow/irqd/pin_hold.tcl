@@ -3,6 +3,10 @@
 # ============================================================================
 # Run through ORFS's run target with HOLD_ODB, HOLD_SPEF, HOLD_OUT, HOLD_LOG
 # and PIN_HOLD_MARGIN (ps); HOLD_DRY = 1 stops before the detailed route.
+# With WINDOW_PLAN (from window.tcl) it first carries out the register
+# window's plan: its Vt swaps, which keep every wire, before the incremental
+# route opens, and its delay buffers inside it, so that the pins' hold is
+# judged on the clock as it will be and one route serves both.
 #
 # The top is timed with the slices' views, whose arcs hold the slice's own
 # clock tree and first or last stages at nominal delay. Flat timing, with
@@ -57,13 +61,54 @@ proc short_pins {margin} {
 }
 
 set report [open $report_dir/pin_hold.rpt w]
+
+# ----------------------------------------------------------------------------
+# Register window plan
+# ----------------------------------------------------------------------------
+set window_swaps {}
+set window_delays 0
+if {[info exists ::env(WINDOW_PLAN)] && $::env(WINDOW_PLAN) ne ""} {
+  source $::env(IRQD_BLOCK)/reports.tcl
+  source $::env(IRQD_BLOCK)/window_lib.tcl
+  set plan [open $::env(WINDOW_PLAN)]
+  foreach line [split [read $plan] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    switch -- [lindex $line 0] {
+      swap    { lappend window_swaps [lindex $line 1] [lindex $line 2] }
+      delays  { set window_delays [lindex $line 1] }
+      default { utl::error FLW 979 "pin_hold: unread line in the window plan: $line" }
+    }
+  }
+  close $plan
+  set window_start [window_errors]
+  window_apply $window_swaps
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+if {[info exists window_start]} {
+  set window_added [window_add_delay [lindex [window_chain] 0] $window_delays]
+  set window_end [window_errors]
+  puts $report "Register window plan: [expr {[llength $window_swaps] / 2}] Vt swaps, $window_delays delay buffers"
+  puts $report "  registers less slices (ps), before: [window_format $window_start]"
+  puts $report "  registers less slices (ps), after:  [window_format $window_end]"
+  puts $report ""
+  utl::info FLW 969 [format "pin_hold: window plan of %d swaps and %d delay buffers, registers less slices (ps): %s" \
+    [expr {[llength $window_swaps] / 2}] $window_delays [window_format $window_end]]
+}
+
 puts $report "Slice pins with hold slack below $margin ps (worst corner, fast), with the views"
 puts $report ""
 set short [short_pins $margin]
 foreach entry $short { puts $report [format "  %-40s %7.1f" {*}$entry] }
 utl::info FLW 970 [format "pin_hold: %d slice pins below %.1f ps of hold slack" [llength $short] $margin]
 
-if {![llength $short]} {
+if {![llength $short] && ![llength $window_swaps] && $window_delays == 0} {
   puts $report "None: the routed database is kept."
   close $report
   file copy -force $::env(HOLD_ODB) $::env(HOLD_OUT)
@@ -73,12 +118,6 @@ if {![llength $short]} {
 # ----------------------------------------------------------------------------
 # Delay buffers
 # ----------------------------------------------------------------------------
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 set units [$block getDbUnitsPerMicron]
 set index 0
@@ -148,6 +187,13 @@ source $::env(IRQD_LIB)/global_connect.tcl
 
 if {[info exists ::env(HOLD_DRY)] && $::env(HOLD_DRY)} {
   utl::info FLW 975 "pin_hold: dry run, no detailed route and no database written"
+  exit
+}
+
+# Vt swaps alone keep every wire: nothing to route
+if {![dict size $changed]} {
+  check_placement
+  write_db $::env(HOLD_OUT)
   exit
 }
 

@@ -59,8 +59,9 @@ TOP_GRT_IN   = $(TOP_SETTINGS) $(TOP_MK)@Routing $(TOP_BUILD)/4_cts.odb flow/irq
 TOP_ROUTE_IN = $(TOP_SETTINGS) $(TOP_MK)@Routing $(TOP_BUILD)/5_1_grt.odb
 TOP_ECO_IN   = $(TOP_SETTINGS) $(TOP_MK)@ECO $(TOP_BUILD)/5_2_route.odb flow/lib/extract.tcl flow/lib/eco.tcl \
                flow/irqd/clock_tune.tcl flow/irqd/reports.tcl $(TOP_VIEWS)/irqd_slice_latency.txt
-TOP_HOLD_IN  = $(TOP_SETTINGS) $(TOP_MK)@ECO $(TOP_BUILD)/5_2_eco.odb flow/lib/extract.tcl flow/irqd/pin_hold.tcl \
-               flow/lib/global_connect.tcl
+TOP_HOLD_IN  = $(TOP_SETTINGS) $(TOP_MK)@ECO $(TOP_MK)@Finish $(TOP_BUILD)/5_2_eco.odb flow/lib/extract.tcl \
+               flow/irqd/window.tcl flow/irqd/window_lib.tcl flow/irqd/reports.tcl flow/irqd/pin_hold.tcl \
+               flow/lib/global_connect.tcl $(TOP_VIEWS)/irqd_slice_typical.lib $(TOP_VIEWS)/irqd_slice_latency.txt
 TOP_VT_IN    = $(TOP_SETTINGS) $(TOP_MK)@Finish $(TOP_BUILD)/5_2_hold.odb flow/lib/extract.tcl flow/irqd/vt_eco.tcl \
                $(TOP_VIEWS)/irqd_slice_typical.lib
 TOP_FILL_IN  = $(TOP_SETTINGS) $(TOP_BUILD)/5_2_vt.odb
@@ -128,14 +129,23 @@ top-eco: $(call top_after,top-route)
 	             ECO_ODB=$(TOP_BUILD)/5_2_tuned.odb ECO_SPEF=$(TOP_BUILD)/5_2_route.spef \
 	             ECO_OUT=$(TOP_BUILD)/5_2_eco.odb ECO_LOG=$(TOP_WORK)/logs/asap7/irqd/base/5_2_eco.log"
 
-# Hold margin at the slices' pins for the derates that flat timing puts
-# inside the slices and their views do not show; a detailed route only when
-# a pin is short
+# The register window first: window.tcl plans, on the timer at slow,
+# typical and fast, the Vt swaps in the top's register tree and the delay
+# buffers before it that bring the top's registers to the slices'. Then the
+# hold margin at the slices' pins for the derates that flat timing puts
+# inside the slices and their views do not show. pin_hold.tcl carries out
+# both under one incremental route, and routes only when a net changed.
+TOP_CORNERS_ALL = slow typical fast
+
 top-hold: $(call top_after,top-eco)
 	@$(TOP_STAGE) $(TOP_BUILD)/hold.stamp $(TOP_BUILD)/5_2_hold.odb $(TOP_HOLD_IN) -- \
 	  bash -c "$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/extract.tcl) RUN_LOG_NAME_STEM=5_2_hold_extract \
 	             EXTRACT_ODB=$(TOP_BUILD)/5_2_eco.odb EXTRACT_SPEF=$(TOP_BUILD)/5_2_eco.spef && \
+	           $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/irqd/window.tcl) RUN_LOG_NAME_STEM=5_2_window \
+	             CORNERS='$(TOP_CORNERS_ALL)' WINDOW_ODB=$(TOP_BUILD)/5_2_eco.odb WINDOW_SPEF=$(TOP_BUILD)/5_2_eco.spef \
+	             WINDOW_PLAN=$(TOP_BUILD)/window_plan.txt && \
 	           $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/irqd/pin_hold.tcl) RUN_LOG_NAME_STEM=5_2_hold \
+	             CORNERS='$(TOP_CORNERS_ALL)' WINDOW_PLAN=$(TOP_BUILD)/window_plan.txt \
 	             HOLD_ODB=$(TOP_BUILD)/5_2_eco.odb HOLD_SPEF=$(TOP_BUILD)/5_2_eco.spef HOLD_OUT=$(TOP_BUILD)/5_2_hold.odb \
 	             HOLD_LOG=$(TOP_WORK)/logs/asap7/irqd/base/5_2_hold.log"
 
