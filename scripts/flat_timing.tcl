@@ -22,6 +22,7 @@ if {![info exists ::env(FLAT_MODE)]} {
   set script  [file normalize [info script]]
   set failed  0
   set rows    {}
+  set windows {}
 
   foreach corner $corners {
     foreach mode $modes {
@@ -40,6 +41,9 @@ if {![info exists ::env(FLAT_MODE)]} {
       foreach line [split $output "\n"] {
         if {[string match "row *" $line]} { set row [lrange $line 1 end] }
         if {[string match "flat_timing:*" $line]} { puts $line }
+        if {$mode eq "func" && [regexp {register window, top less slices (\S+) ps} $line -> figure]} {
+          dict set windows $corner $figure
+        }
       }
       if {$status} {
         puts "flat_timing: $mode $corner failed, see [file join $::env(FLAT_OUT) $mode $corner session.log]"
@@ -63,6 +67,26 @@ if {![info exists ::env(FLAT_MODE)]} {
       $seconds $result]
   }
   lappend table "Slack in ps. The cross columns count only paths through a slice boundary pin. Threads per session: $threads."
+
+  # Register window: the top's registers within 10 ps of the slices' at
+  # every corner timed, in func mode (the design review's slice clock trunk
+  # row). A corner without its figure fails.
+  if {"func" in $modes} {
+    set figures {}
+    set window_ok 1
+    foreach corner $corners {
+      if {![dict exists $windows $corner]} {
+        lappend figures "$corner none"
+        set window_ok 0
+      } else {
+        set figure [dict get $windows $corner]
+        lappend figures "$corner $figure"
+        if {![string is double -strict $figure] || abs($figure) > 10.0} { set window_ok 0 }
+      }
+    }
+    lappend table "Register window, func mode, top less slices (ps, at most 10 apart): [join $figures {, }]: [expr {$window_ok ? {PASS} : {FAIL}}]"
+    if {!$window_ok} { set failed 1 }
+  }
   set summary [open [file join $::env(FLAT_OUT) summary.rpt] w]
   puts $summary [join $table "\n"]
   close $summary
@@ -319,6 +343,35 @@ dict for {level values} $arrivals {
   puts $report [format "%-10s %10d %10.1f %10.1f %10.1f" $level [llength $values] \
     [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
     [tcl::mathfunc::max {*}$values]]
+}
+puts $report ""
+
+# Register window: the top's mean less the mean of the four slices' means,
+# and the edge at each slice's clock pin, which the top's flow balances from
+set slice_means [lmap level [lsort [dict keys $arrivals]] {
+  if {$level eq "top"} continue
+  set values [dict get $arrivals $level]
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}]
+set top_values [dict get $arrivals top]
+set window [expr {[tcl::mathop::+ {*}$top_values] / [llength $top_values] - \
+                  [tcl::mathop::+ {*}$slice_means] / [llength $slice_means]}]
+puts $report [format "%-24s %10.1f" "Top less slices" $window]
+puts [format "flat_timing: %s %s: register window, top less slices %.1f ps" $mode $corner $window]
+# A hierarchical pin has no arrival of its own: the edge there is read at
+# the cells that the pin's net reaches inside the slice
+puts $report [format "%-24s %10s" "Slice clock pin" Arrival]
+foreach slice [lsort [lmap cell [get_cells u_slice*] {get_full_name $cell}]] {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $slice/main_clk]] {
+    set name [get_full_name $pin]
+    if {$name eq "$slice/main_clk" || ![string match $slice/* $name]} continue
+    if {[get_property $pin direction] ne "input"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} { lappend loads $arrival }
+  }
+  if {![llength $loads]} { fail "$mode $corner: no cell on $slice/main_clk inside the slice" }
+  puts $report [format "%-24s %10.1f" $slice/main_clk [tcl::mathfunc::max {*}$loads]]
 }
 puts $report ""
 puts $report [format "%-12s %16s %16s %10s" "Port budget" "Top registers" "All registers" Difference]
