@@ -213,8 +213,9 @@ RTL unless the row says otherwise, and the runs are named as in the run table.
        levels, in the slice's constraints and sign-off configuration, derived
        in *Port budgets*.
      - slice sign-off with budgets; flat timing across both levels
-     - The slice signs off with its budgets (R4). Flat timing of T5 with R4
-       (F3, ``make top-flat``, budgets counted from the top's registers as in
-       sign-off) meets setup by 15.0 ps and misses hold by 23.4 ps at the slow
-       corner and 61.8 ps at the fast corner, on paths across the slice
-       boundary.
+     - The slice signs off with its budgets (R4). Flat timing of T11 with R4
+       (F8, ``make top-flat``, budgets counted from the top's registers as in
+       sign-off) meets setup by 15.6 ps and hold by 33.4 ps (slow), 17.1 ps
+       (typical) and 1.5 ps (fast) in every mode, and the top's registers are
+       within 4.4 ps of the slices' at every corner. Earlier, F3 on T5 missed
+       hold by 61.8 ps at the fast corner across the slice boundary.

@@ -105,6 +105,13 @@ timing or an electrical limit". The slice-pin hold stage
 (flow/irqd/pin_hold.tcl) with a margin of 200 ps ends in "FLW-0971 pin_hold:
 u_slice0/bist_background still 134.998566 ps after four buffers".
 
+Flat timing's register window (scripts/flat_timing.tcl, ``make top-flat``)
+fails when the top's registers and the slices' are more than 10 ps apart at
+a corner, or when a corner gives no figure. Run in func mode at fast on T10
+with R4, whose window is open, it ends in "Register window, func mode, top
+less slices (ps, at most 10 apart): fast -26.3: FAIL" and exit status 1
+(run F7, record T11).
+
 4 Weaknesses
 ============
 

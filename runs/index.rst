@@ -47,6 +47,9 @@ F5    both         flat timing        +15.5      0.0          -1.0       ..     
 T9    irqd         GDS                +90.2      0.0          +5.3       0          0 router   3,882        t9_t10_top_routed_stages.rst
 T10   irqd         GDS, SIGNOFF OPEN  +90.3      0.0          +5.3       0          0          3,882        t9_t10_top_routed_stages.rst
 F6    both         flat timing        +15.6      0.0          +4.4       ..         ..         ..           t9_t10_top_routed_stages.rst
+F7    both         flat timing (func) +15.6      0.0          +4.4       ..         ..         ..           t11_register_window.rst
+T11   irqd         GDS, SIGNOFF OPEN  +90.3      0.0          +5.3       0          0 router   3,883        t11_register_window.rst
+F8    both         flat timing        +15.6      0.0          +1.5       ..         ..         ..           t11_register_window.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -84,3 +87,11 @@ swap; T10 is the same with the new slice-pin hold stage ahead of it (one
 delay buffer and a detailed route). T9's figures are the flow's final
 report; T10's are its sign-off's, which is open only on the drop (a
 ``tool:`` row) and levels. F6 timed T10 (its flow extraction) with R4 flat.
+F7 timed T10 again in func mode with the register window in the report
+(-16.9, -22.4 and -26.3 ps), which calibrates the flow's flat allowance,
+and once at fast alone as the window check's bad input. T11 is T10's ECO
+database through top-hold with the register window plan (seven Vt swaps in
+the top's register tree, three delay buffers before it) and then top-vt,
+top-fill and top-final; its figures are its sign-off's, open only on the
+drop and levels, as T10's. F8 timed T11 with R4 flat: the window is +4.4,
++1.3 and -0.3 ps.

@@ -7,7 +7,7 @@ irqd,bench_register_crossing_cycles,20
 irqd,bench_storm_interrupts_per_kcycle,225
 irqd,bench_storm_ready_low_cycles,72
 irqd,bench_storm_register_access_cycles,58
-irqd,cell_area_um2,3882.38
+irqd,cell_area_um2,3882.83
 irqd,core_area_um2,244309
 irqd,die_area_um2,245463
 irqd,excepted_endpoints,10830
@@ -15,11 +15,11 @@ irqd,exceptions,50
 irqd,hold_slack_ns,0.005311
 irqd,max_delays_ns,11.176
 irqd,period_ns,1.176
-irqd,power_mw,135.525
-irqd,setup_slack_ns,0.090261
+irqd,power_mw,135.547
+irqd,setup_slack_ns,0.090263
 irqd,synth_cells,25194
 irqd,timed_endpoints,26785
-irqd,wire_length_um,294896
+irqd,wire_length_um,294900
 irqd_slice,bench_activate_latency_cycles,5
 irqd_slice,bench_cycles,33438
 irqd_slice,bench_merged_updates_per_kcycle,810

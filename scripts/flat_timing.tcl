@@ -69,8 +69,8 @@ if {![info exists ::env(FLAT_MODE)]} {
   lappend table "Slack in ps. The cross columns count only paths through a slice boundary pin. Threads per session: $threads."
 
   # Register window: the top's registers within 10 ps of the slices' at
-  # every corner timed, in func mode (the design review's slice clock trunk
-  # row). A corner without its figure fails.
+  # every corner timed, in func mode (Specification, section 2.1 Clocks). A
+  # corner without its figure fails.
   if {"func" in $modes} {
     set figures {}
     set window_ok 1

@@ -7,7 +7,7 @@
 # session as its own delay buffers, under one incremental route.
 #
 # The top's registers must see main_clk within 10 ps of the slices' at
-# every corner (the design review's slice clock trunk row). The top's
+# every corner (Specification, section 2.1 Clocks). The top's
 # register tree scales 1.742 from fast to slow and the slices' path (trunk
 # and own tree) 1.681 (flat run F6 on T10), so the top is early by more at
 # fast (-26.4 ps) than at slow (-17.0 ps), and no delay added on one side

@@ -11,7 +11,7 @@ deliver it over a credit link to the core cluster. ASAP7, 850 MHz main clock
 
 ![Routed top](doc/images/irqd_final.png)
 
-The routed top (run T10, drawn by `make top-image-final`): the four slices
+The routed top (run T11, drawn by `make top-image-final`): the four slices
 (grey blocks) along the south edge, u_config upright near the middle of the
 band, the two translation tables to its north-west among the message logic,
 and the line synchronizers along the north edge. Orange cells are flops, blue are
@@ -33,7 +33,7 @@ coverage, mutants and gate-level simulation cannot judge the slice (they need
 every run to pass), so they are open under the same cause in
 `signoff/pending`.
 
-The top is **not signed off**. Its last full sign-off run, on T10, recorded
+The top is **not signed off**. Its last full sign-off run, on T11, recorded
 in `runs/signoff.csv`, ends in SIGNOFF OPEN: 27 checks pass, DRC (504
 windows), LVS, routing, placement, grid, power, slack, clocks, electrical,
 crossings, bench, gate-level simulation, mutants and coverage among them.
@@ -43,35 +43,43 @@ and 36.2 ps (slow), in every mode; the worst clock-pin slew at typical is
 the static drop (a `tool:` row, below) and levels, which stays open while
 the slice's own run is open under its backlog miss.
 
-T10 is T8's route (T7's placement run again from the clock tree with a last
-trunk buffer above each slice clock pin) through two new scripted stages
-after the flow's ECO (record T9 and T10). `top-hold` gives every slice pin
-15 ps of hold with the views, the difference flat timing read across the
-slice pins on T8, and put one delay buffer before u_slice0's first scan
-input; `top-vt` mends clock-pin slew at the typical corner, which sign-off
-limits and the flow's repair does not load, by one Vt swap on the leaf that
-also clocks u_msi_table0 (61.4 to 54.8 ps). Flat timing of T10 with R4 (F6)
-meets setup (+15.6 ps) and hold at every corner in every mode, shift
-included: +33.4 ps (slow), +17.1 ps (typical), +4.4 ps (fast); F5 on T8
-missed hold by 1.0 ps at fast.
+T11 closes the register window. The top's registers saw main_clk 17.0 ps
+(slow) to 26.4 ps (fast) before the slices' in flat timing of T10 (F6).
+The top's tree scales more from fast to slow than the slices' path, so no
+plain delay can close both corners; the new window step of `top-hold`
+(`flow/irqd/window.tcl`) plans on the timer, at slow, typical and fast,
+whole levels of the top's register tree in a faster Vt together with delay
+buffers before it, counting the slices' registers as flat timing sees them
+(the views' insertion delay plus an allowance measured by flat run F7).
+On T10's ECO database it chose the tree's first three levels in SLVT and
+its fourth in LVT, and three LVT delay buffers; `top-hold` carried that
+out with its slice-pin hold buffers under one incremental route (record
+T11). Flat timing of T11 with R4 (F8) puts the top's registers +4.4 ps
+(slow), +1.3 ps (typical) and -0.3 ps (fast) from the slices', and meets
+setup (+15.6 ps) and hold at every corner in every mode, shift included:
++33.4 ps (slow), +17.1 ps (typical), +1.5 ps (fast). `make top-flat` now
+fails when the window is more than 10 ps at a corner; on T10 it did.
 
 The drop: each bump pad feeds the whole length of the two straps under it,
-and T10 reads 2.33% on VDD and 2.48% on VSS (limit 2%), each at a slice, as
-T7 did with the same feed (I1). The drop analysis puts each slice's 28.68 mW at the middle of each
-of its 17 M6 supply pins, which its segment currents show; the slice draws
-it along the pins' whole length. The project's check `make top-slice-drop`
-solves the analysis' own grid segments with the current spread along the
-pins and reads at most 1.14% (VDD) and 1.02% (VSS) under the slices, and
-1.24% and 1.49% everywhere else as the analysis solved it, on T10's run.
-The drop stays open as a fault of the command's model (a `tool:` row in
-`signoff/pending`), with that check standing in (record T8).
+and T11 reads 2.33% on VDD and 2.48% on VSS (limit 2%), each at a slice, as
+T7 and T10 did with the same feed; sign-off 1.6d, run again on T11, gives
+the same figures. The drop analysis puts each slice's 28.68 mW at the
+middle of each of its 17 M6 supply pins, which its segment currents show;
+the slice draws it along the pins' whole length. The project's check `make
+top-slice-drop` solves the analysis' own grid segments with the current
+spread along the pins and reads at most 1.14% (VDD) and 1.02% (VSS) under
+the slices, and 1.24% and 1.49% everywhere else as the analysis solved it,
+on T11's run. The drop stays open as a fault of the command's model (a
+`tool:` row in `signoff/pending`), with that check standing in (record
+T8).
 
 The RTL is frozen at commit `f377daa` (the slice's RTL last changed in
 `48ca597`); no RTL change has been made since. The figures below name the
-run that gave each one; runs are listed in `runs/index.rst`. T10 was built
-with the flow of commit `3132aa3`, and its sign-off, flat timing (F6), scan,
-BIST and SRAM path runs ran on that commit's design inputs; the slice's
-figures are R4's and its last sign-off run's, as before.
+run that gave each one; runs are listed in `runs/index.rst`. T11 was built
+with the flow of commit `aa51a08` (later commits change only comments in
+its scripts), and its sign-off, flat timing (F8), scan, BIST and SRAM path
+runs ran on the design inputs of commit `0a85379`; the slice's figures are
+R4's and its last sign-off run's, as before.
 
 Table 1 gives the targets against the measured results.
 
@@ -85,26 +93,26 @@ Table 1 gives the targets against the measured results.
 | Message to slice port | at most 8 cycles | 7 | `make test-latency` |
 | Control outputs known after reset | no X | none | `make test-xprop` |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 on the 11 runs before the backlog run; not judged with it | R4 sign-off |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (one more proved equivalent in each draw; survivors and reasons in the verification document) | T10 sign-off |
-| Coverage, lines and branches | 90% | slice 99.9%, 99.8% (R4, 11 runs); top 96.3%, 95.8% | R4 and T10 sign-off |
-| BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist-netlist`, R4 and T10 netlists |
-| Scan chains | 40, at most 1,000 flops | slice 8 of 584; top 7 of 496 to 497 and 1 of 463; all 40 shift through on T10 | `make test-scan`, R4 and T5 netlists; `make test-scan-top`, T10 |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (one more proved equivalent in each draw; survivors and reasons in the verification document) | T11 sign-off |
+| Coverage, lines and branches | 90% | slice 99.9%, 99.8% (R4, 11 runs); top 96.3%, 95.8% | R4 and T11 sign-off |
+| BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist-netlist`, R4 and T11 netlists |
+| Scan chains | 40, at most 1,000 flops | slice 8 of 584; top 7 of 496 to 497 and 1 of 463; all 40 shift through on T11 | `make test-scan`, R4 and T5 netlists; `make test-scan-top`, T11 |
 | Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R4 |
-| Top cells of its own | planned 25,800 (first estimate 15,000) | 25,757 (T5), 29,295 (T7, with the hold margin), 29,557 (T10) | T5, T7, T10 sign-off |
+| Top cells of its own | planned 25,800 (first estimate 15,000) | 25,757 (T5), 29,295 (T7, with the hold margin), 29,557 (T10), 29,562 (T11) | T5, T7, T10, T11 |
 | Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | R4 sign-off |
-| Top setup and hold WNS | at least 0 | setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps (typical), +36.2 ps (slow), every mode | T10 sign-off |
-| Top slew and capacitance | sign-off limits | no miss; clock-pin slew at typical 54.8 ps (limit 60 ps; T8 61.4 ps) | T10 sign-off |
-| Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast (T6); routed, within 2.3 ps at slow and 2.2 ps at fast (T8, whose trunk T10 keeps) | T6 clock tree stage, T8 final stage |
-| Top registers against slice registers | within 10 ps at each corner | flat: -17.0 ps slow, -22.5 ps typical, -26.4 ps fast (fails; T8 on the slice views +7.1 ps slow, -15.2 ps fast) | F6, T8 final stage |
-| Flat timing, both levels | at least 0 | setup +15.6 ps; hold +33.4 ps (slow), +17.1 ps (typical), +4.4 ps (fast); every mode, shift included (F5 on T8: -1.0 ps at fast) | F6, `make top-flat` on T10 and R4 |
+| Top setup and hold WNS | at least 0 | setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps (typical), +36.2 ps (slow), every mode | T11 sign-off |
+| Top slew and capacitance | sign-off limits | no miss; clock-pin slew at typical 54.8 ps (limit 60 ps; T8 61.4 ps) | T11 sign-off |
+| Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast (T6); routed, within 2.3 ps at slow and 2.2 ps at fast (T8, whose trunk T11 keeps) | T6 clock tree stage, T8 final stage |
+| Top registers against slice registers | within 10 ps at each corner | flat: +4.4 ps slow, +1.3 ps typical, -0.3 ps fast (F6 on T10: -17.0, -22.5, -26.4 ps) | F8, `make top-flat` on T11 and R4 |
+| Flat timing, both levels | at least 0 | setup +15.6 ps; hold +33.4 ps (slow), +17.1 ps (typical), +1.5 ps (fast); every mode, shift included (F6 on T10: +4.4 ps at fast) | F8, `make top-flat` on T11 and R4 |
 | SRAM paths with their collars, slice | at least 0 | setup +77.6 ps (u_summary input, slow), hold +8.7 ps (u_private input, fast) | `make slice-sram-paths`, R4 |
-| SRAM paths with their collars, top | at least 0 | setup +168.7 ps (u_config, slow), hold +10.4 ps (u_msi_table1 write data, fast); 15 pin groups, no miss | `make top-sram-paths`, T10 with its flow extraction |
+| SRAM paths with their collars, top | at least 0 | setup +168.7 ps (u_config, slow), hold +10.4 ps (u_msi_table1 write data, fast); 15 pin groups, no miss | `make top-sram-paths`, T11 with its flow extraction |
 | Utilization (slice) | 54% | 53.1% routed | R4 |
 | Channels between slices | at most 12 um | 10.37 um | T5 |
 | SLVT share | at most 35% | slice 15.9%, top 8.8% | R4, T5 (`scripts/vt_share.py`) |
 | Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | R4 sign-off |
-| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VDD 2.33%, VSS 2.48% at the points where sign-off puts the slices' current (fails, `tool:` row); with that current spread along the slices' pins 1.14%, 1.02%, and 1.24%, 1.49% elsewhere (`make top-slice-drop`) | R4, T10 sign-off, record T8 |
-| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | R4, T10 sign-off |
+| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VDD 2.33%, VSS 2.48% at the points where sign-off puts the slices' current (fails, `tool:` row); with that current spread along the slices' pins 1.14%, 1.02%, and 1.24%, 1.49% elsewhere (`make top-slice-drop`) | R4, T11 sign-off, record T8 |
+| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | R4, T11 sign-off |
 
 ## Open items
 
@@ -114,24 +122,25 @@ Table 1 gives the targets against the measured results.
   slot. Three schemes within the 19 SRAMs reached at most 380 in the model
   (record M1), so the RTL is unchanged. While this run fails, the slice's
   coverage, mutants and gate-level simulation are open (`signoff/pending`).
-- The top is not signed off: T10's sign-off is open on the static drop,
+- The top is not signed off: T11's sign-off is open on the static drop,
   2.33% (VDD) and 2.48% (VSS) where sign-off puts each slice's current, at
   the middle of its supply pins; the project's check with that current
   spread along the pins reads at most 1.49%, and the item is a `tool:` row
-  (record T8). The levels check stays open while the slice's own run is
-  open.
-- The top's and the slices' registers are not within 10 ps of each other:
-  flat timing (F6) puts the slices 17.0 ps (slow) to 26.4 ps (fast) after
-  the top. The top's tree scales 1.742 from fast to slow and the slices'
-  path 1.681, so no delay added to or taken from either side alone can close
-  both corners; it needs the two trees' scaling matched. A flat what-if in
-  the timer alone puts that at about a third of the top tree's delay in
-  SLVT and about 46 ps (fast) of LVT delay before it, which needs a new
-  clock tree, hold repair at the slice pins and a route; the flow's balance
-  should also count the 5% late derate on the slice tree (records T8, T9
-  and T10). Not yet run as a layout.
+  (record T8; sign-off 1.6d gives the same on T11). The levels check stays
+  open while the slice's own run is open.
+- The register window is closed on T11 by a routed ECO (record T11), but
+  the flow's balance at the clock tree (`post_cts.tcl`) and in the ECO
+  stage (`clock_tune.tcl`) still counts the slices' insertion delay from
+  the views without the flat allowance; the window step after them mends
+  that. Its allowance (`WINDOW_SLICE_EXTRA`) was measured on T10 with R4's
+  views and holds only while the slice views and the trunk's last buffers
+  stay as they are. The final report's "Slice registers" lines leave the
+  allowance out.
+- The worst flat hold is +1.5 ps at fast (F8), on the path out of u_slice3
+  into slice_scan_out_band[26]; the slice-pin hold stage's 15 ps margin
+  with the views left that much.
 - Scan capture and ATPG have not been run. The top's LEF and Liberty views
-  (`make handoff`) are a draft from T10 (its sign-off is open, not passed).
+  (`make handoff`) are a draft from T11 (its sign-off is open, not passed).
 - `make signoff` has not yet been run from a clean checkout, so release 1.0
   is not made.
 - The ECO stage's retry after a router stop on a pin without access points
