@@ -56,10 +56,10 @@ project's build folders as defaults (``HANDOFF_SLICE_BUILD``,
 ``HANDOFF_TOP_BUILD``, ``HANDOFF_SLICE_RUN``, ``HANDOFF_TOP_RUN``).
 
 The current views come from the slice's run R4, which passed sign-off, and the
-top's run T10, whose sign-off is open on its drop check (a fault of the
+top's run T11, whose sign-off is open on its drop check (a fault of the
 analysis' model, record T8) and on its levels check, open while the slice's
-own run is open (record T9 and T10). The top's views are therefore a draft
-(``make handoff HANDOFF_DRAFT=1`` at commit ``ce76241``, 14 minutes). Figures below that the
+own run is open (record T11). The top's views are therefore a draft
+(``make handoff HANDOFF_DRAFT=1`` at commit ``4769736``). Figures below that the
 top's next run will change are marked with their run. Every figure that rests on the SRAMs' Liberty,
 which has a typical view only, is an estimate, and so is every view timed with
 it. The BIST and scan port map is given in *Test integration*.
@@ -102,17 +102,20 @@ port with its BUFx4 driver and gives higher figures.
 =========== =========== ================================ ======== ======== ========
 Clock       Level       Source                           slow     typical  fast
 =========== =========== ================================ ======== ======== ========
-main_clk    irqd        irqd_latency.txt (T10)           726.1    532.0    417.8
-main_clk    irqd        sign-off (T10)                   735.7    538.3    422.3
-fabric_clk  irqd        irqd_latency.txt (T10)           123.4    88.6     68.6
-fabric_clk  irqd        sign-off (T10)                   142.4    99.9     76.2
+main_clk    irqd        irqd_latency.txt (T11)           746.6    554.7    442.7
+main_clk    irqd        sign-off (T11)                   756.3    561.1    447.2
+fabric_clk  irqd        irqd_latency.txt (T11)           123.4    88.6     68.6
+fabric_clk  irqd        sign-off (T11)                   142.4    99.9     76.2
 main_clk    irqd_slice  irqd_slice_latency.txt (R4)      279.9    206.4    162.6
 main_clk    irqd_slice  sign-off (R4)                    317.6    226.6    174.5
 =========== =========== ================================ ======== ======== ========
 
 All figures are in ps. The sign-off figures are the mean arrival at the
 top's own registers in its timing sessions (func mode). Sign-off gives a
-clock skew of 147.8 ps at the top (T10) and 49.4 ps in the slice (R4).
+clock skew of 148.0 ps at the top (T11) and 49.4 ps in the slice (R4).
+T11's main_clk figures are about 21 ps (slow) to 25 ps (fast) above T10's:
+the register window step delays the top's registers to the slices' (record
+T11).
 
 3 Port budgets
 ==============
@@ -335,7 +338,7 @@ VSS    65     51.84, 54.0              54 in x and y     16 x 16
 
 The top's static drop is budgeted at 2.0% from the bumps and the slice's at
 0.5% from the slice's pins. Sign-off feeds each pad over the whole length of
-the two straps under it. With these sites and the slices' 28.68 mW each, T10
+the two straps under it. With these sites and the slices' 28.68 mW each, T11
 reads 2.33% on VDD and 2.48% on VSS (its sign-off), at the points where the
 analysis puts each slice's current: the middle of each of its M6 supply
 pins. With the current spread along the pins, as the slice draws it, the

@@ -48,7 +48,7 @@ T9    irqd         GDS                +90.2      0.0          +5.3       0      
 T10   irqd         GDS, SIGNOFF OPEN  +90.3      0.0          +5.3       0          0          3,882        t9_t10_top_routed_stages.rst
 F6    both         flat timing        +15.6      0.0          +4.4       ..         ..         ..           t9_t10_top_routed_stages.rst
 F7    both         flat timing (func) +15.6      0.0          +4.4       ..         ..         ..           t11_register_window.rst
-T11   irqd         GDS, SIGNOFF OPEN  +90.3      0.0          +5.3       0          0 router   3,883        t11_register_window.rst
+T11   irqd         GDS, SIGNOFF OPEN  +90.3      0.0          +5.3       0          0          3,883        t11_register_window.rst
 F8    both         flat timing        +15.6      0.0          +1.5       ..         ..         ..           t11_register_window.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
