@@ -141,8 +141,9 @@ Table 1 gives the targets against the measured results.
   with the views left that much.
 - Scan capture and ATPG have not been run. The top's LEF and Liberty views
   (`make handoff`) are a draft from T11 (its sign-off is open, not passed).
-- `make signoff` has not yet been run from a clean checkout, so release 1.0
-  is not made.
+- `make signoff` has not yet run to its end from a clean checkout, so
+  release 1.0 is not made. By the records it takes about 12 hours (both
+  levels' flows and sign-off runs), longer than one working session.
 - The ECO stage's retry after a router stop on a pin without access points
   (DRT-1231) has only been seen to end with violations it could not clear
   (records R4 and T5).
