@@ -94,9 +94,11 @@ The plan on T10's ECO database, from the stage log::
 The swaps are the tree's first three levels in SLVT (clkbuf_0_main_clk,
 clkbuf_1_{0,1}_{0,1}_main_clk) and its fourth in LVT
 (clkbuf_1_{0,1}_2_main_clk). One delay buffer moves the slow arrival 1.72
-times as much as the fast one, and the swaps take 20.6 ps more from slow
-than from fast, which the three buffers' 75.0 ps at slow against 43.5 ps at
-fast needed. The same script as committed, run again by hand on the same
+times as much as the fast one. With the three buffers counted linearly
+(75.0 ps at slow, 43.5 ps at fast), the swaps take about 55 ps from the slow
+arrival and 18 ps from the fast one, three times as much at slow, as the
+what-if of record T10 found; together they move slow by +19.9 ps and fast
+by +25.2 ps on the timer. The same script as committed, run again by hand on the same
 inputs, wrote the same plan.
 
 pin_hold then found two slice pins under the 15 ps margin with the views
