@@ -218,10 +218,14 @@ top-early-synth: top-synth
 # ----------------------------------------------------------------------------
 # Cells of the final database, for the README and the documents
 # ----------------------------------------------------------------------------
+# The assembled top: each slice is drawn with the cells of the slice's own
+# final database (IMAGE_SLICE_ODB), at its instance's place.
 .PHONY: top-image-final
+
+IMAGE_SLICE_ODB ?= $(SLICE_BUILD)/6_final.odb
 
 top-image-final:
 	openroad -python -no_init -no_splash -exit flow/lib/placement_boxes.py \
-	  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/top_final.boxes
+	  $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/top_final.boxes irqd_slice=$(IMAGE_SLICE_ODB)
 	klayout -b -r flow/lib/save_image.py -rd boxes=$(TOP_BUILD)/top_final.boxes \
 	  -rd image=$(TOP_BUILD)/top_final.png

@@ -3,13 +3,15 @@
 # ============================================================================
 # Run as klayout -b -r save_image.py -rd boxes=FILE -rd image=FILE.png.
 # Macros are grey, flops blue, buffers and inverters green, other logic
-# orange, taps black and pins red.
+# orange, clock gates purple, taps black, pins red, and a hardened block drawn
+# with its own cells has a black frame.
 
 import pya
 
 COLORS = {
     "die": 0x000000, "core": 0x808080, "macro": 0xb0b0b0, "logic": 0xf08030,
     "buffer": 0x40a040, "flop": 0x3060e0, "gate": 0xc000c0, "tap": 0x000000, "pin": 0xe00000,
+    "block": 0x000000,
 }
 
 layout = pya.Layout()
@@ -34,7 +36,7 @@ for number, kind in enumerate(COLORS, 1):
     properties.source = "%d/0@1" % number
     properties.fill_color = COLORS[kind]
     properties.frame_color = COLORS[kind]
-    properties.dither_pattern = 1 if kind in ("die", "core") else 0
+    properties.dither_pattern = 1 if kind in ("die", "core", "block") else 0
     properties.width = 1
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()

@@ -9,16 +9,18 @@ state of 16 cores, select each core's winner against its running priority and
 deliver it over a credit link to the core cluster. ASAP7, 850 MHz main clock
 (SS, 0.63 V, 100 C), 500 MHz fabric clock, 19 SRAMs, memory BIST and scan.
 
-![Routed top](doc/images/irqd_final.png)
+![Assembled top](doc/images/irqd_final.png)
 
-The routed top (run T11, drawn by `make top-image-final`): the four slices
-(grey blocks) along the south edge, u_config upright near the middle of the
-band, the two translation tables to its north-west among the message logic,
-and the line synchronizers along the north edge. Orange cells are flops, blue are
-logic, green are buffers. The routed slice (run R4,
-`make slice-image-final`) is `doc/images/irqd_slice_final.png`: u_pending at
-the west edge, u_mirror and u_summary in the north, u_private below u_mirror,
-logic in the loop column and the south strip.
+The assembled top (run T11 with the slices of run R4, drawn by `make
+top-image-final`): the four slices along the south edge, each drawn with the
+cells of its own database inside a black frame, u_config upright near the
+middle of the band, the two translation tables to its north-west among the
+message logic, and the line synchronizers along the north edge. Blue cells
+are flops, orange are other logic, green are buffers and inverters, and grey
+blocks are SRAMs. The routed slice alone (run R4, `make slice-image-final`) is
+`doc/images/irqd_slice_final.png`: u_pending at the west edge, u_mirror and
+u_summary in the north, u_private below u_mirror, logic in the loop column
+and the south strip.
 
 ## Status
 
