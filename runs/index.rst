@@ -10,7 +10,8 @@ otterburn-irqd: run table
 ======
 
 Every run below was made with 4 threads on this project's flow, apart from
-T6's detailed route (8 threads). Setup figures
+the top's route stage and its top-hold stage, which run on 8
+(TOP_ROUTE_CORES in flow/irqd/rules.mk, first used for T6's detailed route). Setup figures
 are at the slow corner and hold figures at the fast corner, with 5% OCV, 10% on
 the SRAMs and the specification's uncertainty. Placement figures use ideal
 clocks and placement parasitics, routed figures extracted parasitics. Table 1.1
@@ -50,6 +51,8 @@ F6    both         flat timing        +15.6      0.0          +4.4       ..     
 F7    both         flat timing (func) +15.6      0.0          +4.4       ..         ..         ..           t11_register_window.rst
 T11   irqd         GDS, SIGNOFF OPEN  +90.3      0.0          +5.3       0          0          3,883        t11_register_window.rst
 F8    both         flat timing        +15.6      0.0          +1.5       ..         ..         ..           t11_register_window.rst
+R5    irqd_slice   GDS, SIGNOFF OPEN  +13.1      0.0          +7.5       0          0          5,286        r5_t12_release.rst
+T12   irqd         GDS                +90.3      0.0          +5.3       0          0 router   3,883        r5_t12_release.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -94,4 +97,9 @@ database through top-hold with the register window plan (seven Vt swaps in
 the top's register tree, three delay buffers before it) and then top-vt,
 top-fill and top-final; its figures are its sign-off's, open only on the
 drop and levels, as T10's. F8 timed T11 with R4 flat: the window is +4.4,
-+1.3 and -0.3 ps.
++1.3 and -0.3 ps. R5 and T12 are ``make signoff`` from a clean checkout of
+commit 4769736 (the release run), resumed once by its stamps: R5's final
+database is bit for bit R4's and its sign-off open only under the backlog
+miss, as R4's last run; T12's databases are bit for bit T10's up to the ECO
+stage and T11's from top-hold on, and its figures are the flow's final
+report, since its sign-off had not ended when the session stopped.

@@ -81,7 +81,9 @@ run that gave each one; runs are listed in `runs/index.rst`. T11 was built
 with the flow of commit `aa51a08` (later commits change only comments in
 its scripts), and its sign-off, flat timing (F8), scan, BIST and SRAM path
 runs ran on the design inputs of commit `0a85379`; the slice's figures are
-R4's and its last sign-off run's, as before.
+R4's and its last sign-off run's, as before. `make signoff` from a clean
+checkout of `4769736`, whose design inputs are those of `0a85379`, rebuilt
+R4's and T11's final databases bit for bit (runs R5 and T12).
 
 Table 1 gives the targets against the measured results.
 
@@ -143,9 +145,14 @@ Table 1 gives the targets against the measured results.
   with the views left that much.
 - Scan capture and ATPG have not been run. The top's LEF and Liberty views
   (`make handoff`) are a draft from T11 (its sign-off is open, not passed).
-- `make signoff` has not yet run to its end from a clean checkout, so
-  release 1.0 is not made. By the records it takes about 12 hours (both
-  levels' flows and sign-off runs), longer than one working session.
+- Release 1.0 is not made. `make signoff` from a clean checkout of commit
+  `4769736` (runs R5 and T12, record `runs/r5_t12_release.rst`), resumed
+  once by its stamps, has rebuilt both levels to GDS: the slice's final
+  database is bit for bit R4's and the top's is T11's, and the slice's
+  sign-off ends as R4's last run did. The top's sign-off (about 3 hours),
+  flat timing and the drop check under the slices have not yet run to their
+  end in it, so the top's sign-off figures above still come from T11's own
+  sign-off run, on the same database.
 - The ECO stage's retry after a router stop on a pin without access points
   (DRT-1231) has only been seen to end with violations it could not clear
   (records R4 and T5).
