@@ -67,12 +67,36 @@ flow's final report gives T11's figures: 29,562 cells of its own, 3,882.8
 um2, setup +90.3 ps (slow), hold +5.3 ps (fast) and +36.2 ps (slow); the
 top SRAM path check finds 15 pin groups and no miss.
 
-4 Still to run
+4 Scripts beside the top's sign-off
+===================================
+
+``make -k test-slice-drop-case test-scan test-bist test-xprop test-latency``
+on the release build took 13 minutes, and every part ended as it must:
+
+- test-slice-drop-case: the small grid passes at 1 mW and fails at 200 mW
+  ("slice_drop case: PASS");
+- test-scan: the slice's 8 chains of 584 flops and the top's 40 chains
+  (32 of 588 through the slices, 7 of 496 to 497, 1 of 463) shift through
+  ("SCAN PASS" at both levels); the bad-input copy with one scan input tied
+  low fails on chain 3 ("SCAN FAIL: 1 of 8 chains");
+- test-bist: RTL and final netlists pass fault-free, and with a stuck bit
+  in each of the 19 macros every result read over AHB-Lite and the test port
+  matches ("BIST PASS"); the two bad-input runs fail (a wrong expected
+  address, 1 mismatch; a fault put into a macro that is expected to pass, 2
+  mismatches);
+- test-xprop: no unknown control output in 2,826 main cycles;
+- test-latency: message to slice port 7 cycles (limit 8).
+
+``make handoff-slice HANDOFF_DRAFT=1`` wrote the slice's 14 views from R5 in
+3 minutes (manifest: run irqd_slice, verdict OPEN, commit 4769736, DRAFT).
+
+5 Still to run
 ==============
 
-The top's sign-off (``signoff run signoff/irqd.toml``, about 3 hours on six
-cores for T11) began at 18:53 and ends with the working session; flat
-timing (``make top-flat``) and the drop check under the slices (``make
-top-slice-drop``) read its folder and follow it. Until they have run, the
-release run has not reproduced the README's sign-off figures, and release
-1.0 is not made.
+The top's sign-off (``signoff run signoff/irqd.toml -j 6``, 3 h 7 min for
+T11) began at 18:53 and was ended, unfinished, by the end of the working
+session; its partial log counts for nothing. Flat timing (``make
+top-flat``) and the drop check under the slices (``make top-slice-drop``)
+read its folder and follow it, and so does the top's hand-off. Until they
+have run, the release run has not reproduced the README's top sign-off
+figures, and release 1.0 is not made.
