@@ -25,10 +25,11 @@ and the south strip.
 ## Status
 
 Neither level is signed off at this commit. The slice's last full sign-off
-run, on R4's layout with the slice bench's new backlog run, ends in SIGNOFF
-OPEN: 24 checks pass, every layout and timing check among them (setup
-+13.1 ps, hold +7.5 ps, as in R4's SIGNOFF PASS at commit `4c18227`), and its
-figures are recorded in `runs/signoff.csv`. The new run `+test=backlog` shows
+run, R5's in the release run at commit `4769736`, on a layout bit for bit
+R4's, ends in SIGNOFF OPEN: 25 checks pass, every layout and timing check
+among them (setup +13.1 ps, hold +7.5 ps, as in R4's SIGNOFF PASS at commit
+`4c18227`); the run before it on R4, whose figures are recorded in
+`runs/signoff.csv`, was open on the same four checks. The bench run `+test=backlog` shows
 250 updates per 1,000 cycles with every core backlogged, against the 500 that
 the requirements ask for. It stays in as a listed miss, and while it fails,
 coverage, mutants and gate-level simulation cannot judge the slice (they need
@@ -85,38 +86,42 @@ R4's and its last sign-off run's, as before. `make signoff` from a clean
 checkout of `4769736`, whose design inputs are those of `0a85379`, rebuilt
 R4's and T11's final databases bit for bit (runs R5 and T12).
 
-Table 1 gives the targets against the measured results.
+Table 1 gives the targets against the measured results, with the run and
+the commit that each figure came from. R5 and T12 are the release run's
+slice and top (`make signoff` from a clean checkout of `4769736`), whose
+final databases are R4's and T11's bit for bit; where the release run has
+not yet made a figure, the earlier run on the same database gives it.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Slice updates per 1,000 cycles (workload) | at least 500 | 500 | slice bench, `+test=workload` |
-| Slice updates per 1,000 cycles, every core backlogged | at least 500 | 250 (fails, listed) | slice bench, `+test=backlog` (record M1) |
-| Set-pending to ACTIVATE, uncontended | at most 10 cycles | 5 | slice bench, `+test=workload` |
-| Private set to ACTIVATE, uncontended | at most 10 cycles | 8 | slice bench, `+test=private` |
-| Private update behind private TAKEs | bound of 480 cycles (specification 6.7) | 255 | slice bench, `+test=private` |
-| Message to slice port | at most 8 cycles | 7 | `make test-latency` |
-| Control outputs known after reset | no X | none | `make test-xprop` |
-| Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 on the 11 runs before the backlog run; not judged with it | R4 sign-off |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (one more proved equivalent in each draw; survivors and reasons in the verification document) | T11 sign-off |
-| Coverage, lines and branches | 90% | slice 99.9%, 99.8% (R4, 11 runs); top 96.3%, 95.8% | R4 and T11 sign-off |
-| BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist-netlist`, R4 and T11 netlists |
-| Scan chains | 40, at most 1,000 flops | slice 8 of 584; top 7 of 496 to 497 and 1 of 463; all 40 shift through on T11 | `make test-scan`, R4 and T5 netlists; `make test-scan-top`, T11 |
-| Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R4 |
-| Top cells of its own | planned 25,800 (first estimate 15,000) | 25,757 (T5), 29,295 (T7, with the hold margin), 29,557 (T10), 29,562 (T11) | T5, T7, T10, T11 |
-| Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | R4 sign-off |
-| Top setup and hold WNS | at least 0 | setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps (typical), +36.2 ps (slow), every mode | T11 sign-off |
-| Top slew and capacitance | sign-off limits | no miss; clock-pin slew at typical 54.8 ps (limit 60 ps; T8 61.4 ps) | T11 sign-off |
-| Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast (T6); routed, within 2.3 ps at slow and 2.2 ps at fast (T8, whose trunk T11 keeps) | T6 clock tree stage, T8 final stage |
-| Top registers against slice registers | within 10 ps at each corner | flat: +4.4 ps slow, +1.3 ps typical, -0.3 ps fast (F6 on T10: -17.0, -22.5, -26.4 ps) | F8, `make top-flat` on T11 and R4 |
-| Flat timing, both levels | at least 0 | setup +15.6 ps; hold +33.4 ps (slow), +17.1 ps (typical), +1.5 ps (fast); every mode, shift included (F6 on T10: +4.4 ps at fast) | F8, `make top-flat` on T11 and R4 |
-| SRAM paths with their collars, slice | at least 0 | setup +77.6 ps (u_summary input, slow), hold +8.7 ps (u_private input, fast) | `make slice-sram-paths`, R4 |
-| SRAM paths with their collars, top | at least 0 | setup +168.7 ps (u_config, slow), hold +10.4 ps (u_msi_table1 write data, fast); 15 pin groups, no miss | `make top-sram-paths`, T11 with its flow extraction |
-| Utilization (slice) | 54% | 53.1% routed | R4 |
-| Channels between slices | at most 12 um | 10.37 um | T5 |
-| SLVT share | at most 35% | slice 15.9%, top 8.8% | R4, T5 (`scripts/vt_share.py`) |
-| Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | R4 sign-off |
-| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VDD 2.33%, VSS 2.48% at the points where sign-off puts the slices' current (fails, `tool:` row); with that current spread along the slices' pins 1.14%, 1.02%, and 1.24%, 1.49% elsewhere (`make top-slice-drop`) | R4, T11 sign-off, record T8 |
-| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | R4, T11 sign-off |
+| Slice updates per 1,000 cycles (workload) | at least 500 | 500 | R5 sign-off, slice bench `+test=workload` (`4769736`) |
+| Slice updates per 1,000 cycles, every core backlogged | at least 500 | 250 (fails, listed) | R5 sign-off, slice bench `+test=backlog` (`4769736`); record M1 |
+| Set-pending to ACTIVATE, uncontended | at most 10 cycles | 5 | R5 sign-off, slice bench `+test=workload` (`4769736`) |
+| Private set to ACTIVATE, uncontended | at most 10 cycles | 8 | R5 sign-off, slice bench `+test=private` (`4769736`) |
+| Private update behind private TAKEs | bound of 480 cycles (specification 6.7) | 255 | R5 sign-off, slice bench `+test=private` (`4769736`) |
+| Message to slice port | at most 8 cycles | 7 | `make test-latency`, release run (`4769736`) |
+| Control outputs known after reset | no X | none in 2,826 main cycles | `make test-xprop`, release run (`4769736`) |
+| Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 on the 11 runs before the backlog run; not judged with it | R4 sign-off (`4c18227`) |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (one more proved equivalent in each draw; survivors and reasons in the verification document) | T11 sign-off (`0a85379`) |
+| Coverage, lines and branches | 90% | slice 99.9%, 99.8% (11 runs); top 96.3%, 95.8% | R4 sign-off (`4c18227`), T11 sign-off (`0a85379`) |
+| BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist`, R5 and T12 netlists (`4769736`) |
+| Scan chains | 40, at most 1,000 flops | slice 8 of 584 (588 at the top); the top's own 7 of 496 to 497 and 1 of 463; all 40 shift through | `make test-scan`, R5 and T12 netlists (`4769736`) |
+| Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R5 (`4769736`) |
+| Top cells of its own | planned 25,800 (first estimate 15,000) | 29,562 (25,757 in T5 before the hold margin) | T12 (`4769736`) |
+| Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | R5 sign-off (`4769736`) |
+| Top setup and hold WNS | at least 0 | setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps (typical), +36.2 ps (slow), every mode | T11 sign-off (`0a85379`); T12's flow report the same |
+| Top slew and capacitance | sign-off limits | no miss; clock-pin slew at typical 54.8 ps (limit 60 ps; T8 61.4 ps) | T11 sign-off (`0a85379`) |
+| Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast (T6); routed, within 2.3 ps at slow and 2.2 ps at fast (T8, whose trunk T11 and T12 keep) | T6 clock tree stage (`6c18724`), T8 final stage (`7116c5a`) |
+| Top registers against slice registers | within 10 ps at each corner | flat: +4.4 ps slow, +1.3 ps typical, -0.3 ps fast (F6 on T10: -17.0, -22.5, -26.4 ps) | F8, `make top-flat` on T11 and R4 (`0a85379`) |
+| Flat timing, both levels | at least 0 | setup +15.6 ps; hold +33.4 ps (slow), +17.1 ps (typical), +1.5 ps (fast); every mode, shift included (F6 on T10: +4.4 ps at fast) | F8, `make top-flat` on T11 and R4 (`0a85379`) |
+| SRAM paths with their collars, slice | at least 0 | setup +77.6 ps (u_summary input, slow), hold +8.7 ps (u_private input, fast) | `make slice-sram-paths`, R5 (`4769736`) |
+| SRAM paths with their collars, top | at least 0 | setup +168.7 ps (u_config, slow), hold +10.4 ps (u_msi_table1 write data, fast); 15 pin groups, no miss | `make top-sram-paths`, T12 with its flow extraction (`4769736`) |
+| Utilization (slice) | 54% | 53.1% routed | R4 (`4c18227`), R5 the same database |
+| Channels between slices | at most 12 um | 10.37 um | T12 (`4769736`) |
+| SLVT share | at most 35% | slice 15.9%, top 7.6% | R5, T12 (`4769736`, `scripts/vt_share.py`) |
+| Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | R5 sign-off (`4769736`) |
+| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VDD 2.33%, VSS 2.48% at the points where sign-off puts the slices' current (fails, `tool:` row); with that current spread along the slices' pins 1.14%, 1.02%, and 1.24%, 1.49% elsewhere (`make top-slice-drop`) | R5 sign-off (`4769736`); T11 sign-off (`0a85379`), record T8 |
+| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | R5 sign-off (`4769736`); T11 sign-off (`0a85379`) |
 
 ## Open items
 
