@@ -89,19 +89,32 @@ test-bist-case:
 # ----------------------------------------------------------------------------
 # Full rebuild and sign-off of both levels, run outside CI
 # ----------------------------------------------------------------------------
-# The slice comes first, since the top reads its views and its sign-off
-# report. Use make -k to go on to the top after a failing slice check.
-.PHONY: signoff signoff-slice signoff-top signoff-scripts
+# The slice comes first, since the top's flow reads its views and the top's
+# sign-off its sign-off report. `make -j3 signoff` runs the slice's sign-off
+# beside the top's flow and the netlist tests beside the top's sign-off;
+# each recipe's own make runs with -j1, so every flow stage still runs alone
+# on the thread count pinned in its rules and repeats the serial run's result.
+# Use make -k to go on to the top after a failing slice check.
+SIGNOFF_JOBS ?= 6
+.PHONY: signoff signoff-slice signoff-top signoff-scripts signoff-tests \
+        signoff-slice-built signoff-top-built
 
-signoff: signoff-slice signoff-top signoff-scripts
+signoff: signoff-slice signoff-top signoff-scripts signoff-tests
 
-signoff-slice:
-	$(MAKE) slice-views slice-clock slice-sram-paths
-	signoff run signoff/irqd_slice.toml --out $(BUILD)/signoff/irqd_slice
+signoff-slice-built:
+	$(MAKE) -j1 slice-views slice-clock slice-sram-paths
 
-signoff-top: signoff-slice
-	$(MAKE) top-final top-sram-paths
-	signoff run signoff/irqd.toml --out $(BUILD)/signoff/irqd
+signoff-slice: signoff-slice-built
+	signoff run signoff/irqd_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/irqd_slice
+
+signoff-top-built: signoff-slice-built
+	$(MAKE) -j1 top-final top-sram-paths
+
+signoff-top: signoff-slice signoff-top-built
+	signoff run signoff/irqd.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/irqd
 
 signoff-scripts: signoff-top
-	$(MAKE) top-flat top-slice-drop test-slice-drop-case test-scan test-bist test-xprop test-latency
+	$(MAKE) -j1 top-flat top-slice-drop
+
+signoff-tests: signoff-top-built
+	$(MAKE) -j1 test-slice-drop-case test-scan test-bist test-xprop test-latency

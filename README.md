@@ -177,7 +177,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and rumur for `make model`.
 | `make top-sram-paths`, `make top-power-sources-check` | SRAM path check of the routed top; the power source list in `signoff/irqd.toml` against its generator |
 | `make handoff` | the views of both levels for the chip from the sign-off runs, with a manifest each (`build/handoff`) |
 | `make handoff-units` | hierarchical synthesis of both levels and their cells per unit (`build/units`) |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, flat timing, scan, BIST and four-state tests (hours) |
+| `make -j3 signoff` | both levels from a clean checkout to GDS, sign-off of each, flat timing, scan, BIST and four-state tests (hours); -j3 runs sign-offs and netlist tests beside the flow, each flow stage alone |
 | `make test-scan`, `make test-bist` | scan shift through every chain, and the full BIST run, on netlists |
 | `make model` | the Murphi protocol and pipeline models (outside CI) |
 
