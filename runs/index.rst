@@ -54,6 +54,7 @@ F8    both         flat timing        +15.6      0.0          +1.5       ..     
 R5    irqd_slice   GDS, SIGNOFF OPEN  +13.1      0.0          +7.5       0          0          5,286        r5_t12_release.rst
 T12   irqd         GDS                +90.3      0.0          +5.3       0          0 router   3,883        r5_t12_release.rst
 R6    irqd_slice   GDS, SIGNOFF OPEN  +13.1      0.0          +7.5       0          0          5,286        r6_t13_release.rst
+T13   irqd         GDS                +90.3      0.0          +5.3       0          0 router   3,883        r6_t13_release.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -106,4 +107,6 @@ stage and T11's from top-hold on, and its figures are the flow's final
 report, since its sign-off had not ended when the session stopped. R6 is
 ``make -j3 signoff`` from a clean checkout of commit 2e1bb19 on a machine
 with an empty build cache (the second release run): its figures and its
-sign-off's are R4's and R5's.
+sign-off's are R4's and R5's. T13 is its top: the flow's final report
+gives T11's figures, and its sign-off was ended unfinished when the session
+stopped.

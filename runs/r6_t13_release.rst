@@ -56,3 +56,30 @@ clock latency 317.6 ps and skew 49.4 ps at slow; drop 0.30% (2.1 mV);
 2% of runs/signoff.csv (24 of 24). The open checks are the listed backlog
 miss (250 updates per 1,000 cycles, 500 required; record M1) and the three
 checks that need every bench run to pass.
+
+3 Top (T13)
+===========
+
+Stage times (s): synth 88, floorplan 82, global placement 363, placement
+98, clock tree 210, global route 529, detailed route 2,542, ECO 4,191
+(clock tuning, slew repair and its detailed route), top-hold 2,321 (register
+window plan, slice-pin hold buffers and one detailed route), Vt 78, fill 60,
+final 301; 3 h 1 min in all, the slice's sign-off beside its first stages.
+The machine's memory in use peaked at 29.2 GB (sampled each minute).
+
+The flow's final report gives T11's and T12's figures: 29,562 cells of its
+own, 3,882.8 um2, setup +90.3 ps (slow), hold +5.3 ps (fast) and +36.2 ps
+(slow). The register window plan is T11's: the routed window of -17.5,
+-22.9 and -26.8 ps (slow, typical, fast), seven swaps and three delay
+buffers, +2.4, -0.3 and -1.6 ps on the timer after them. ``make
+top-sram-paths`` finds 15 pin groups and no miss, with u_config's setup at
++168.7 ps (slow), as in T12.
+
+sha1 of the results::
+
+    c534324ba97a88a1ef0627980f18294ea1626c33  1_synth.odb
+    c9dfae0a283f2a7daf1a6228966c2a1245320e0d  5_2_eco.odb
+    4cbb1206e544d8e23931a015303c61e605a6909a  5_2_hold.odb
+    64026aa87416fe755f3143076cf80275cc3d70b1  6_final.odb
+    416d12518a458671f37555595a486559b5e1bc93  6_final.v
+    fb4db9e730b5864805c37e5478b87e78e4224da8  6_final.def

@@ -25,8 +25,9 @@ and the south strip.
 ## Status
 
 Neither level is signed off at this commit. The slice's last full sign-off
-run, R5's in the release run at commit `4769736`, on a layout bit for bit
-R4's, ends in SIGNOFF OPEN: 25 checks pass, every layout and timing check
+runs, R5's and R6's in the two release runs at commits `4769736` and
+`2e1bb19`, on a layout with R4's figures (R5's bit for bit R4's), end in
+SIGNOFF OPEN: 25 checks pass, every layout and timing check
 among them (setup +13.1 ps, hold +7.5 ps, as in R4's SIGNOFF PASS at commit
 `4c18227`); the run before it on R4, whose figures are recorded in
 `runs/signoff.csv`, was open on the same four checks. The bench run `+test=backlog` shows
@@ -84,21 +85,26 @@ its scripts), and its sign-off, flat timing (F8), scan, BIST and SRAM path
 runs ran on the design inputs of commit `0a85379`; the slice's figures are
 R4's and its last sign-off run's, as before. `make signoff` from a clean
 checkout of `4769736`, whose design inputs are those of `0a85379`, rebuilt
-R4's and T11's final databases bit for bit (runs R5 and T12).
+R4's and T11's final databases bit for bit (runs R5 and T12). `make -j3
+signoff` from a clean checkout of `2e1bb19` on a machine with an empty build
+cache (runs R6 and T13, record `runs/r6_t13_release.rst`) rebuilt both
+levels again with R4's and T11's figures and R4's slice sign-off; its top
+sign-off had not ended when the session stopped.
 
 Table 1 gives the targets against the measured results, with the run and
 the commit that each figure came from. R5 and T12 are the release run's
 slice and top (`make signoff` from a clean checkout of `4769736`), whose
-final databases are R4's and T11's bit for bit; where the release run has
-not yet made a figure, the earlier run on the same database gives it.
+final databases are R4's and T11's bit for bit; R6 and T13, from `2e1bb19`,
+gave the same figures wherever they name them. Where no release run has yet
+made a figure, the earlier run on the same database gives it.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Slice updates per 1,000 cycles (workload) | at least 500 | 500 | R5 sign-off, slice bench `+test=workload` (`4769736`) |
-| Slice updates per 1,000 cycles, every core backlogged | at least 500 | 250 (fails, listed) | R5 sign-off, slice bench `+test=backlog` (`4769736`); record M1 |
-| Set-pending to ACTIVATE, uncontended | at most 10 cycles | 5 | R5 sign-off, slice bench `+test=workload` (`4769736`) |
-| Private set to ACTIVATE, uncontended | at most 10 cycles | 8 | R5 sign-off, slice bench `+test=private` (`4769736`) |
-| Private update behind private TAKEs | bound of 480 cycles (specification 6.7) | 255 | R5 sign-off, slice bench `+test=private` (`4769736`) |
+| Slice updates per 1,000 cycles (workload) | at least 500 | 500 | R5 and R6 sign-off, slice bench `+test=workload` (`4769736`, `2e1bb19`) |
+| Slice updates per 1,000 cycles, every core backlogged | at least 500 | 250 (fails, listed) | R5 and R6 sign-off, slice bench `+test=backlog` (`4769736`, `2e1bb19`); record M1 |
+| Set-pending to ACTIVATE, uncontended | at most 10 cycles | 5 | R5 and R6 sign-off, slice bench `+test=workload` (`4769736`, `2e1bb19`) |
+| Private set to ACTIVATE, uncontended | at most 10 cycles | 8 | R5 and R6 sign-off, slice bench `+test=private` (`4769736`, `2e1bb19`) |
+| Private update behind private TAKEs | bound of 480 cycles (specification 6.7) | 255 | R5 and R6 sign-off, slice bench `+test=private` (`4769736`, `2e1bb19`) |
 | Message to slice port | at most 8 cycles | 7 | `make test-latency`, release run (`4769736`) |
 | Control outputs known after reset | no X | none in 2,826 main cycles | `make test-xprop`, release run (`4769736`) |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 on the 11 runs before the backlog run; not judged with it | R4 sign-off (`4c18227`) |
@@ -106,10 +112,10 @@ not yet made a figure, the earlier run on the same database gives it.
 | Coverage, lines and branches | 90% | slice 99.9%, 99.8% (11 runs); top 96.3%, 95.8% | R4 sign-off (`4c18227`), T11 sign-off (`0a85379`) |
 | BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist`, R5 and T12 netlists (`4769736`) |
 | Scan chains | 40, at most 1,000 flops | slice 8 of 584 (588 at the top); the top's own 7 of 496 to 497 and 1 of 463; all 40 shift through | `make test-scan`, R5 and T12 netlists (`4769736`) |
-| Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R5 (`4769736`) |
-| Top cells of its own | planned 25,800 (first estimate 15,000) | 29,562 (25,757 in T5 before the hold margin) | T12 (`4769736`) |
-| Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | R5 sign-off (`4769736`) |
-| Top setup and hold WNS | at least 0 | setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps (typical), +36.2 ps (slow), every mode | T11 sign-off (`0a85379`); T12's flow report the same |
+| Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R5, R6 (`4769736`, `2e1bb19`) |
+| Top cells of its own | planned 25,800 (first estimate 15,000) | 29,562 (25,757 in T5 before the hold margin) | T12, T13 (`4769736`, `2e1bb19`) |
+| Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | R5 and R6 sign-off (`4769736`, `2e1bb19`) |
+| Top setup and hold WNS | at least 0 | setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps (typical), +36.2 ps (slow), every mode | T11 sign-off (`0a85379`); T12's and T13's flow reports the same |
 | Top slew and capacitance | sign-off limits | no miss; clock-pin slew at typical 54.8 ps (limit 60 ps; T8 61.4 ps) | T11 sign-off (`0a85379`) |
 | Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast (T6); routed, within 2.3 ps at slow and 2.2 ps at fast (T8, whose trunk T11 and T12 keep) | T6 clock tree stage (`6c18724`), T8 final stage (`7116c5a`) |
 | Top registers against slice registers | within 10 ps at each corner | flat: +4.4 ps slow, +1.3 ps typical, -0.3 ps fast (F6 on T10: -17.0, -22.5, -26.4 ps) | F8, `make top-flat` on T11 and R4 (`0a85379`) |
@@ -119,7 +125,7 @@ not yet made a figure, the earlier run on the same database gives it.
 | Utilization (slice) | 54% | 53.1% routed | R4 (`4c18227`), R5 the same database |
 | Channels between slices | at most 12 um | 10.37 um | T12 (`4769736`) |
 | SLVT share | at most 35% | slice 15.9%, top 7.6% | R5, T12 (`4769736`, `scripts/vt_share.py`) |
-| Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | R5 sign-off (`4769736`) |
+| Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | R5 and R6 sign-off (`4769736`, `2e1bb19`) |
 | IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VDD 2.33%, VSS 2.48% at the points where sign-off puts the slices' current (fails, `tool:` row); with that current spread along the slices' pins 1.14%, 1.02%, and 1.24%, 1.49% elsewhere (`make top-slice-drop`) | R5 sign-off (`4769736`); T11 sign-off (`0a85379`), record T8 |
 | DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | R5 sign-off (`4769736`); T11 sign-off (`0a85379`) |
 
@@ -150,14 +156,18 @@ not yet made a figure, the earlier run on the same database gives it.
   with the views left that much.
 - Scan capture and ATPG have not been run. The top's LEF and Liberty views
   (`make handoff`) are a draft from T11 (its sign-off is open, not passed).
-- Release 1.0 is not made. `make signoff` from a clean checkout of commit
-  `4769736` (runs R5 and T12, record `runs/r5_t12_release.rst`), resumed
-  once by its stamps, has rebuilt both levels to GDS: the slice's final
-  database is bit for bit R4's and the top's is T11's, and the slice's
-  sign-off ends as R4's last run did. The top's sign-off (about 3 hours),
-  flat timing and the drop check under the slices have not yet run to their
-  end in it, so the top's sign-off figures above still come from T11's own
-  sign-off run, on the same database.
+- Release 1.0 is not made. Two runs of `make signoff` from a clean
+  checkout have rebuilt both levels to GDS: R5 and T12 from `4769736`
+  (record `runs/r5_t12_release.rst`, resumed once by its stamps), whose
+  final databases are R4's and T11's bit for bit, and R6 and T13 from
+  `2e1bb19` on an empty build cache (record `runs/r6_t13_release.rst`),
+  with R4's and T11's figures. In both the slice's sign-off ends as R4's
+  last run did, and the top's sign-off (about 3 hours) was ended unfinished
+  when the session stopped. A whole run takes about 7.5 hours: the slice
+  1 h 40 min, the top's flow 2 h 45 min to 3 h, its sign-off about 3 hours.
+  Until one run has gone through the top's sign-off, flat timing and the
+  drop check under the slices, the top's sign-off figures above come from
+  T11's own sign-off run, on the same database as T12's.
 - The ECO stage's retry after a router stop on a pin without access points
   (DRT-1231) has only been seen to end with violations it could not clear
   (records R4 and T5).
