@@ -83,3 +83,43 @@ sha1 of the results::
     64026aa87416fe755f3143076cf80275cc3d70b1  6_final.odb
     416d12518a458671f37555595a486559b5e1bc93  6_final.v
     fb4db9e730b5864805c37e5478b87e78e4224da8  6_final.def
+
+4 Scripts beside the top's sign-off
+===================================
+
+``make -j1 test-slice-drop-case test-scan test-bist test-xprop test-latency``
+(the signoff-tests part of ``make -j3 signoff``) ran beside the top's
+sign-off from 00:40 and ended at 01:00, every part as in R5 and T12:
+
+- test-slice-drop-case: "slice_drop case: PASS", the 200 mW grid failing;
+- test-scan: "SCAN PASS" at both levels (the slice's 8 chains of 584, the
+  top's 40 chains, 7 of them 496 to 497 flops long and one 463), and the
+  bad-input copy with flop 100 of scan_in[3] tied low ends in "SCAN FAIL: 1
+  of 8 chains";
+- test-bist: RTL and final netlists "BIST PASS" fault-free and with a stuck
+  bit in each of the 19 macros; the two bad-input runs end in "BIST FAIL: 1
+  mismatches" and "BIST FAIL: 2 mismatches";
+- test-xprop: no unknown control output in 2,826 main cycles;
+- test-latency: message to slice port 7 cycles (limit 8).
+
+5 The top's sign-off, unfinished
+================================
+
+``signoff run signoff/irqd.toml -j 6`` began at 00:40, after the top's SRAM
+path check, and was still running when this record was written; the stop of
+the working session ends it, so it has made no sign-off figure. In its first
+38 minutes it had passed lock, size, design, equiv, structure, bench (16 of
+16), coverage, gatesim (24 of 24), rtl, mutants and crossings; what it prints
+before its end counts for nothing. For most of that time one core was busy
+(the sign-off process itself at 23 GB, then a one-thread power analysis),
+so more cores would not shorten it much; T11's whole run took 3 h 7 min.
+
+6 What the run leaves open
+==========================
+
+The top's sign-off, flat timing (``make top-flat``), the drop check under
+the slices (``make top-slice-drop``) and the top's hand-off views have not
+run on this build. Where the build survives, ``make -j3 -k signoff`` in the
+same checkout goes on from its stamps: the flows stand, the slice's sign-off
+and the netlist tests run again, and the top's sign-off runs whole (about
+3 h 15 min in all).
