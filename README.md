@@ -105,13 +105,13 @@ made a figure, the earlier run on the same database gives it.
 | Set-pending to ACTIVATE, uncontended | at most 10 cycles | 5 | R5 and R6 sign-off, slice bench `+test=workload` (`4769736`, `2e1bb19`) |
 | Private set to ACTIVATE, uncontended | at most 10 cycles | 8 | R5 and R6 sign-off, slice bench `+test=private` (`4769736`, `2e1bb19`) |
 | Private update behind private TAKEs | bound of 480 cycles (specification 6.7) | 255 | R5 and R6 sign-off, slice bench `+test=private` (`4769736`, `2e1bb19`) |
-| Message to slice port | at most 8 cycles | 7 | `make test-latency`, release run (`4769736`) |
-| Control outputs known after reset | no X | none in 2,826 main cycles | `make test-xprop`, release run (`4769736`) |
+| Message to slice port | at most 8 cycles | 7 | `make test-latency`, release runs (`4769736`, `2e1bb19`) |
+| Control outputs known after reset | no X | none in 2,826 main cycles | `make test-xprop`, release runs (`4769736`, `2e1bb19`) |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 on the 11 runs before the backlog run; not judged with it | R4 sign-off (`4c18227`) |
 | Mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (one more proved equivalent in each draw; survivors and reasons in the verification document) | T11 sign-off (`0a85379`) |
 | Coverage, lines and branches | 90% | slice 99.9%, 99.8% (11 runs); top 96.3%, 95.8% | R4 sign-off (`4c18227`), T11 sign-off (`0a85379`) |
-| BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist`, R5 and T12 netlists (`4769736`) |
-| Scan chains | 40, at most 1,000 flops | slice 8 of 584 (588 at the top); the top's own 7 of 496 to 497 and 1 of 463; all 40 shift through | `make test-scan`, R5 and T12 netlists (`4769736`) |
+| BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist`, R5 and T12, R6 and T13 netlists (`4769736`, `2e1bb19`) |
+| Scan chains | 40, at most 1,000 flops | slice 8 of 584 (588 at the top); the top's own 7 of 496 to 497 and 1 of 463; all 40 shift through | `make test-scan`, R5 and T12, R6 and T13 netlists (`4769736`, `2e1bb19`) |
 | Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R5, R6 (`4769736`, `2e1bb19`) |
 | Top cells of its own | planned 25,800 (first estimate 15,000) | 29,562 (25,757 in T5 before the hold margin) | T12, T13 (`4769736`, `2e1bb19`) |
 | Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | R5 and R6 sign-off (`4769736`, `2e1bb19`) |
