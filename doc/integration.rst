@@ -55,11 +55,18 @@ manifest as a draft. The sources are given as make variables, with the
 project's build folders as defaults (``HANDOFF_SLICE_BUILD``,
 ``HANDOFF_TOP_BUILD``, ``HANDOFF_SLICE_RUN``, ``HANDOFF_TOP_RUN``).
 
-The current views come from the slice's run R4, which passed sign-off, and the
-top's run T11, whose sign-off is open on its drop check (a fault of the
-analysis' model, record T8) and on its levels check, open while the slice's
-own run is open (record T11). The top's views are therefore a draft
-(``make handoff HANDOFF_DRAFT=1`` at commit ``4769736``). Figures below that the
+The slice's views come from a layout that is R4's bit for bit, whose
+sign-off passed before the bench's backlog run was added and is now open
+under that run's listed miss, and the top's from T11's layout, whose
+sign-off is open on its drop check (a fault of the analysis' model, record
+T8) and on its levels check, open while the slice's own run is open (record
+T11). Both sets are therefore drafts. The slice's views were last written
+from R7 in the build of a clean checkout of commit ``da33f1b`` (``make
+handoff-slice HANDOFF_DRAFT=1``, the third release run), and the top's from
+T11 (``make handoff HANDOFF_DRAFT=1`` at commit ``4769736``). The three SPEF files of a
+level are one extraction: the kit has one set of extraction rules, so the
+corners differ in the cells' Liberty and in the 5% derates, not in the
+parasitics. Figures below that the
 top's next run will change are marked with their run. Every figure that rests on the SRAMs' Liberty,
 which has a typical view only, is an estimate, and so is every view timed with
 it. The BIST and scan port map is given in *Test integration*.

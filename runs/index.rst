@@ -55,6 +55,8 @@ R5    irqd_slice   GDS, SIGNOFF OPEN  +13.1      0.0          +7.5       0      
 T12   irqd         GDS                +90.3      0.0          +5.3       0          0 router   3,883        r5_t12_release.rst
 R6    irqd_slice   GDS, SIGNOFF OPEN  +13.1      0.0          +7.5       0          0          5,286        r6_t13_release.rst
 T13   irqd         GDS                +90.3      0.0          +5.3       0          0 router   3,883        r6_t13_release.rst
+R7    irqd_slice   GDS, SIGNOFF OPEN  +13.1      0.0          +7.5       0          0          5,286        r7_t14_release.rst
+T14   irqd         GDS                +90.3      0.0          +5.3       0          0 router   3,883        r7_t14_release.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -109,4 +111,8 @@ report, since its sign-off had not ended when the session stopped. R6 is
 with an empty build cache (the second release run): its figures and its
 sign-off's are R4's and R5's. T13 is its top: the flow's final report
 gives T11's figures, and its sign-off was ended unfinished when the session
-stopped.
+stopped. R7 and T14 are ``make -j3 signoff`` from a clean checkout of
+commit da33f1b on a machine with an empty build cache (the third
+release run): R7's final database is R6's bit for bit and its sign-off
+ends as R6's; T14's databases are T13's bit for bit, and its row gives the
+flow's final report; its sign-off has not run.

@@ -22,30 +22,49 @@ blocks are SRAMs. The routed slice alone (run R4, `make slice-image-final`) is
 u_summary in the north, u_private below u_mirror, logic in the loop column
 and the south strip.
 
+## Release 1.0
+
+Release 1.0 is the commit that carries this section, tagged `v1.0`. Its
+design inputs (RTL, constraints, flow scripts and settings) are those of
+commit `0a85379`, and its RTL is frozen at `f377daa`; the commits after
+`0a85379` change only the scheduling of `make signoff` (`2e1bb19`),
+comments in two scripts, the documents, the records and the scripts that
+draw the top's picture.
+**Neither level is signed off.** Open at release 1.0:
+
+- The slice's sign-off ends in SIGNOFF OPEN: 25 checks pass, every layout
+  and timing check among them (setup +13.1 ps, hold +7.5 ps). The bench run
+  `+test=backlog` gives 250 updates per 1,000 cycles with every core
+  backlogged, against the 500 that the requirements ask for; it stays in
+  as a listed miss, and coverage, mutants and gate-level simulation, which
+  need every bench run to pass, are open under it (`signoff/pending`).
+- The top's sign-off (T11's whole run) ends in SIGNOFF OPEN: 27 checks pass
+  (DRC, LVS, routing, placement, grid, power, slack, clocks, electrical,
+  crossings, bench, gate-level simulation, mutants and coverage among
+  them). Open are the static drop, a `tool:` row (below), and levels, which
+  stays open while the slice's own run is open.
+- The chip's views (`make handoff`) are drafts, since neither sign-off
+  passed.
+
+Three runs of `make signoff` from clean checkouts have rebuilt both levels
+to GDS: R5 and T12 from `4769736`, R6 and T13 from `2e1bb19` on an empty
+build cache, and R7 and T14 from `da33f1b` on a machine with an empty
+build cache (records `runs/r5_t12_release.rst`, `runs/r6_t13_release.rst`
+and `runs/r7_t14_release.rst`). R5's and T12's final databases are R4's and
+T11's bit for bit; R7's final database and views are R6's bit for bit,
+and T14's databases are T13's as far as it went (sha1 in the records). The slice's sign-off ran whole in
+each of them and ended as R4's last run did. None of them reached the end
+of the top's sign-off: a whole run takes about 7 h 45 min (the slice 1 h 35
+min, the top's flow 3 h to 3 h 45 min, the top's sign-off 3 h 7 min),
+longer than the working session in which each ran, and the build cache did
+not outlast a session. The top's sign-off figures therefore come from T11's
+own whole run, on the database that T12 rebuilt bit for bit. T14
+reached its final database, T13's bit for bit (setup +90.3 ps, hold
++5.3 ps at fast in the flow's final report), about half an hour before
+this commit; its sign-off, flat timing, netlist tests and hand-off have not
+run.
+
 ## Status
-
-Neither level is signed off at this commit. The slice's last full sign-off
-runs, R5's and R6's in the two release runs at commits `4769736` and
-`2e1bb19`, on a layout with R4's figures (R5's bit for bit R4's), end in
-SIGNOFF OPEN: 25 checks pass, every layout and timing check
-among them (setup +13.1 ps, hold +7.5 ps, as in R4's SIGNOFF PASS at commit
-`4c18227`); the run before it on R4, whose figures are recorded in
-`runs/signoff.csv`, was open on the same four checks. The bench run `+test=backlog` shows
-250 updates per 1,000 cycles with every core backlogged, against the 500 that
-the requirements ask for. It stays in as a listed miss, and while it fails,
-coverage, mutants and gate-level simulation cannot judge the slice (they need
-every run to pass), so they are open under the same cause in
-`signoff/pending`.
-
-The top is **not signed off**. Its last full sign-off run, on T11, recorded
-in `runs/signoff.csv`, ends in SIGNOFF OPEN: 27 checks pass, DRC (504
-windows), LVS, routing, placement, grid, power, slack, clocks, electrical,
-crossings, bench, gate-level simulation, mutants and coverage among them.
-Setup is met by 90.3 ps (slow) and hold by 5.3 ps (fast), 17.1 ps (typical)
-and 36.2 ps (slow), in every mode; the worst clock-pin slew at typical is
-54.8 ps (limit 60 ps). Only the two checks on the pending list are open:
-the static drop (a `tool:` row, below) and levels, which stays open while
-the slice's own run is open under its backlog miss.
 
 T11 closes the register window. The top's registers saw main_clk 17.0 ps
 (slow) to 26.4 ps (fast) before the slices' in flat timing of T10 (F6).
@@ -61,7 +80,7 @@ out with its slice-pin hold buffers under one incremental route (record
 T11). Flat timing of T11 with R4 (F8) puts the top's registers +4.4 ps
 (slow), +1.3 ps (typical) and -0.3 ps (fast) from the slices', and meets
 setup (+15.6 ps) and hold at every corner in every mode, shift included:
-+33.4 ps (slow), +17.1 ps (typical), +1.5 ps (fast). `make top-flat` now
++33.4 ps (slow), +17.1 ps (typical), +1.5 ps (fast). `make top-flat`
 fails when the window is more than 10 ps at a corner; on T10 it did.
 
 The drop: each bump pad feeds the whole length of the two straps under it,
@@ -75,36 +94,31 @@ spread along the pins and reads at most 1.14% (VDD) and 1.02% (VSS) under
 the slices, and 1.24% and 1.49% everywhere else as the analysis solved it,
 on T11's run. The drop stays open as a fault of the command's model (a
 `tool:` row in `signoff/pending`), with that check standing in (record
-T8).
+T8). The drop was not run again at this commit: the command is still
+sign-off 1.6d, which gave the same figures on T11, and T14 reached its
+final database, T11's layout, too late to run it before this commit.
 
-The RTL is frozen at commit `f377daa` (the slice's RTL last changed in
-`48ca597`); no RTL change has been made since. The figures below name the
+No RTL change has been made since the freeze. The figures below name the
 run that gave each one; runs are listed in `runs/index.rst`. T11 was built
 with the flow of commit `aa51a08` (later commits change only comments in
 its scripts), and its sign-off, flat timing (F8), scan, BIST and SRAM path
 runs ran on the design inputs of commit `0a85379`; the slice's figures are
-R4's and its last sign-off run's, as before. `make signoff` from a clean
-checkout of `4769736`, whose design inputs are those of `0a85379`, rebuilt
-R4's and T11's final databases bit for bit (runs R5 and T12). `make -j3
-signoff` from a clean checkout of `2e1bb19` on a machine with an empty build
-cache (runs R6 and T13, record `runs/r6_t13_release.rst`) rebuilt both
-levels again with R4's and T11's figures and R4's slice sign-off; its top
-sign-off had not ended when the session stopped.
+R4's and its last sign-off run's.
 
 Table 1 gives the targets against the measured results, with the run and
-the commit that each figure came from. R5 and T12 are the release run's
-slice and top (`make signoff` from a clean checkout of `4769736`), whose
-final databases are R4's and T11's bit for bit; R6 and T13, from `2e1bb19`,
-gave the same figures wherever they name them. Where no release run has yet
-made a figure, the earlier run on the same database gives it.
+the commit that each figure came from. R5 and T12 are the first release
+run's slice and top (`make signoff` from a clean checkout of `4769736`);
+R6 and T13 (`2e1bb19`) and R7 and T14 (`da33f1b`) gave the same figures
+wherever they name them. Where no release run has made a figure, the
+earlier run on the same database gives it.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Slice updates per 1,000 cycles (workload) | at least 500 | 500 | R5 and R6 sign-off, slice bench `+test=workload` (`4769736`, `2e1bb19`) |
-| Slice updates per 1,000 cycles, every core backlogged | at least 500 | 250 (fails, listed) | R5 and R6 sign-off, slice bench `+test=backlog` (`4769736`, `2e1bb19`); record M1 |
-| Set-pending to ACTIVATE, uncontended | at most 10 cycles | 5 | R5 and R6 sign-off, slice bench `+test=workload` (`4769736`, `2e1bb19`) |
-| Private set to ACTIVATE, uncontended | at most 10 cycles | 8 | R5 and R6 sign-off, slice bench `+test=private` (`4769736`, `2e1bb19`) |
-| Private update behind private TAKEs | bound of 480 cycles (specification 6.7) | 255 | R5 and R6 sign-off, slice bench `+test=private` (`4769736`, `2e1bb19`) |
+| Slice updates per 1,000 cycles (workload) | at least 500 | 500 | R5 to R7 sign-off, slice bench `+test=workload` (`4769736`, `2e1bb19`, `da33f1b`) |
+| Slice updates per 1,000 cycles, every core backlogged | at least 500 | 250 (fails, listed) | R5 to R7 sign-off, slice bench `+test=backlog` (`4769736`, `2e1bb19`, `da33f1b`); record M1 |
+| Set-pending to ACTIVATE, uncontended | at most 10 cycles | 5 | R5 to R7 sign-off, slice bench `+test=workload` (`4769736`, `2e1bb19`, `da33f1b`) |
+| Private set to ACTIVATE, uncontended | at most 10 cycles | 8 | R5 to R7 sign-off, slice bench `+test=private` (`4769736`, `2e1bb19`, `da33f1b`) |
+| Private update behind private TAKEs | bound of 480 cycles (specification 6.7) | 255 | R5 to R7 sign-off, slice bench `+test=private` (`4769736`, `2e1bb19`, `da33f1b`) |
 | Message to slice port | at most 8 cycles | 7 | `make test-latency`, release runs (`4769736`, `2e1bb19`) |
 | Control outputs known after reset | no X | none in 2,826 main cycles | `make test-xprop`, release runs (`4769736`, `2e1bb19`) |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 on the 11 runs before the backlog run; not judged with it | R4 sign-off (`4c18227`) |
@@ -112,10 +126,10 @@ made a figure, the earlier run on the same database gives it.
 | Coverage, lines and branches | 90% | slice 99.9%, 99.8% (11 runs); top 96.3%, 95.8% | R4 sign-off (`4c18227`), T11 sign-off (`0a85379`) |
 | BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist`, R5 and T12, R6 and T13 netlists (`4769736`, `2e1bb19`) |
 | Scan chains | 40, at most 1,000 flops | slice 8 of 584 (588 at the top); the top's own 7 of 496 to 497 and 1 of 463; all 40 shift through | `make test-scan`, R5 and T12, R6 and T13 netlists (`4769736`, `2e1bb19`) |
-| Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R5, R6 (`4769736`, `2e1bb19`) |
-| Top cells of its own | planned 25,800 (first estimate 15,000) | 29,562 (25,757 in T5 before the hold margin) | T12, T13 (`4769736`, `2e1bb19`) |
-| Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | R5 and R6 sign-off (`4769736`, `2e1bb19`) |
-| Top setup and hold WNS | at least 0 | setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps (typical), +36.2 ps (slow), every mode | T11 sign-off (`0a85379`); T12's and T13's flow reports the same |
+| Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R5 to R7 (`4769736`, `2e1bb19`, `da33f1b`) |
+| Top cells of its own | planned 25,800 (first estimate 15,000) | 29,562 (25,757 in T5 before the hold margin) | T12 to T14 (`4769736`, `2e1bb19`, `da33f1b`) |
+| Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | R5 to R7 sign-off (`4769736`, `2e1bb19`, `da33f1b`) |
+| Top setup and hold WNS | at least 0 | setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps (typical), +36.2 ps (slow), every mode | T11 sign-off (`0a85379`); T12's to T14's flow reports the same |
 | Top slew and capacitance | sign-off limits | no miss; clock-pin slew at typical 54.8 ps (limit 60 ps; T8 61.4 ps) | T11 sign-off (`0a85379`) |
 | Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast (T6); routed, within 2.3 ps at slow and 2.2 ps at fast (T8, whose trunk T11 and T12 keep) | T6 clock tree stage (`6c18724`), T8 final stage (`7116c5a`) |
 | Top registers against slice registers | within 10 ps at each corner | flat: +4.4 ps slow, +1.3 ps typical, -0.3 ps fast (F6 on T10: -17.0, -22.5, -26.4 ps) | F8, `make top-flat` on T11 and R4 (`0a85379`) |
@@ -125,7 +139,7 @@ made a figure, the earlier run on the same database gives it.
 | Utilization (slice) | 54% | 53.1% routed | R4 (`4c18227`), R5 the same database |
 | Channels between slices | at most 12 um | 10.37 um | T12 (`4769736`) |
 | SLVT share | at most 35% | slice 15.9%, top 7.6% | R5, T12 (`4769736`, `scripts/vt_share.py`) |
-| Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | R5 and R6 sign-off (`4769736`, `2e1bb19`) |
+| Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | R5 to R7 sign-off (`4769736`, `2e1bb19`, `da33f1b`) |
 | IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VDD 2.33%, VSS 2.48% at the points where sign-off puts the slices' current (fails, `tool:` row); with that current spread along the slices' pins 1.14%, 1.02%, and 1.24%, 1.49% elsewhere (`make top-slice-drop`) | R5 sign-off (`4769736`); T11 sign-off (`0a85379`), record T8 |
 | DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | R5 sign-off (`4769736`); T11 sign-off (`0a85379`) |
 
@@ -154,20 +168,20 @@ made a figure, the earlier run on the same database gives it.
 - The worst flat hold is +1.5 ps at fast (F8), on the path out of u_slice3
   into slice_scan_out_band[26]; the slice-pin hold stage's 15 ps margin
   with the views left that much.
-- Scan capture and ATPG have not been run. The top's LEF and Liberty views
-  (`make handoff`) are a draft from T11 (its sign-off is open, not passed).
-- Release 1.0 is not made. Two runs of `make signoff` from a clean
-  checkout have rebuilt both levels to GDS: R5 and T12 from `4769736`
-  (record `runs/r5_t12_release.rst`, resumed once by its stamps), whose
-  final databases are R4's and T11's bit for bit, and R6 and T13 from
-  `2e1bb19` on an empty build cache (record `runs/r6_t13_release.rst`),
-  with R4's and T11's figures. In both the slice's sign-off ends as R4's
-  last run did, and the top's sign-off (about 3 hours) was ended unfinished
-  when the session stopped. A whole run takes about 7.5 hours: the slice
-  1 h 40 min, the top's flow 2 h 45 min to 3 h, its sign-off about 3 hours.
-  Until one run has gone through the top's sign-off, flat timing and the
-  drop check under the slices, the top's sign-off figures above come from
-  T11's own sign-off run, on the same database as T12's.
+- Scan capture and ATPG have not been run. The views for the chip
+  (`make handoff`) are drafts. The slice's were written again from R7 in
+  the clean checkout of the third release run (`make handoff-slice
+  HANDOFF_DRAFT=1`); the top's last hand-off is T11's, at commit
+  `4769736`.
+- No release run has gone through the top's sign-off, flat timing and the
+  drop check under the slices: a whole `make signoff` takes about 7 h 45
+  min, longer than the working sessions in which the three release runs
+  ran, and the build cache did not outlast a session (R5 and T12 were
+  resumed once by their stamps). The top's sign-off figures come from
+  T11's own whole run, on the database that T12 rebuilt bit for bit, and
+  the flat timing and drop check figures from F8 and T11's drop run.
+  `signoff run signoff/NAME.toml --release` has not been run, since items
+  are open at both levels.
 - The ECO stage's retry after a router stop on a pin without access points
   (DRT-1231) has only been seen to end with violations it could not clear
   (records R4 and T5).
