@@ -94,10 +94,23 @@ buffers, +2.4, -0.3 and -1.6 ps on the timer after them.
 ==========================
 
 The top's final database was written at 07:12, about half an hour before
-this record was committed. The top's sign-off (about 3 h 7
-min), its SRAM path check, flat timing, the drop check under the slices,
-the netlist tests (scan, BIST, four-state, latency) and the top's hand-off
-views have not run on this build. The slice's hand-off views were written
-from R7 in this build (section 2).
+this record was committed. ``make top-sram-paths`` then found 15 pin
+groups and no miss, as on T12 and T13. The netlist tests began beside
+it: ``make test-slice-drop-case`` passed ("slice_drop case: PASS"), and
+``make test-scan`` ended as in R5 to R6 and T12 to T13: "SCAN PASS" at both
+levels, the slice's 8 chains of 584 flops and the top's 40 chains (32 of
+588 through the slices, 7 of 496 to 497 and 1 of 463, on fabric_clk), and
+the bad-input copy with one scan input tied low fails on chain 3 ("SCAN
+FAIL: 1 of 8 chains"). ``make test-bist`` had passed on RTL, without
+faults and with the 19 faults, and was building the netlists' simulator
+when this record was committed; the four-state and latency runs had not
+started. The top's sign-off (about 3 h 7 min), flat
+timing, the drop check under the slices and the top's hand-off views have
+not run on this build. A sign-off run with ``--only parasitics``, for the
+hand-off, was started at 07:13 and had not ended either; make's own whole
+sign-off of the top then stopped at once ("SIGNOFF ERROR: another run is
+using .../build/signoff/irqd"); a whole run could not have ended in time.
+The slice's hand-off views were written from R7 in this build
+(section 2).
 
 The machine's memory in use peaked at 29.1 GB (sampled each minute).
