@@ -60,10 +60,10 @@ sign-off passed before the bench's backlog run was added and is now open
 under that run's listed miss, and the top's from T11's layout, whose
 sign-off is open on its drop check (a fault of the analysis' model, record
 T8) and on its levels check, open while the slice's own run is open (record
-T11). Both sets are therefore drafts. The slice's views were last written
-from R7 in the build of a clean checkout of commit ``da33f1b`` (``make
-handoff-slice HANDOFF_DRAFT=1``, the third release run), and the top's from
-T11 (``make handoff HANDOFF_DRAFT=1`` at commit ``4769736``). The three SPEF files of a
+T11). Both sets are therefore drafts. Both were last written from R7 and
+T14 (T11's layout, whose sign-off T14's repeats) in the build of a clean
+checkout of commit ``da33f1b`` (``make handoff HANDOFF_DRAFT=1``, the third
+release run, record R7 and T14). The three SPEF files of a
 level are one extraction: the kit has one set of extraction rules, so the
 corners differ in the cells' Liberty and in the 5% derates, not in the
 parasitics. Figures below that the
@@ -109,17 +109,18 @@ port with its BUFx4 driver and gives higher figures.
 =========== =========== ================================ ======== ======== ========
 Clock       Level       Source                           slow     typical  fast
 =========== =========== ================================ ======== ======== ========
-main_clk    irqd        irqd_latency.txt (T11)           746.6    554.7    442.7
-main_clk    irqd        sign-off (T11)                   756.3    561.1    447.2
-fabric_clk  irqd        irqd_latency.txt (T11)           123.4    88.6     68.6
-fabric_clk  irqd        sign-off (T11)                   142.4    99.9     76.2
+main_clk    irqd        irqd_latency.txt (T14)           746.6    554.7    442.7
+main_clk    irqd        sign-off (T14)                   756.3    561.1    447.2
+fabric_clk  irqd        irqd_latency.txt (T14)           123.4    88.6     68.6
+fabric_clk  irqd        sign-off (T14)                   142.4    99.9     76.2
 main_clk    irqd_slice  irqd_slice_latency.txt (R4)      279.9    206.4    162.6
 main_clk    irqd_slice  sign-off (R4)                    317.6    226.6    174.5
 =========== =========== ================================ ======== ======== ========
 
 All figures are in ps. The sign-off figures are the mean arrival at the
 top's own registers in its timing sessions (func mode). Sign-off gives a
-clock skew of 148.0 ps at the top (T11) and 49.4 ps in the slice (R4).
+clock skew of 148.0 ps at the top (T14, as T11) and 49.4 ps in the slice
+(R4 to R7). T14's figures are T11's (record R7 and T14).
 T11's main_clk figures are about 21 ps (slow) to 25 ps (fast) above T10's:
 the register window step delays the top's registers to the slices' (record
 T11).
@@ -346,7 +347,7 @@ VSS    65     51.84, 54.0              54 in x and y     16 x 16
 The top's static drop is budgeted at 2.0% from the bumps and the slice's at
 0.5% from the slice's pins. Sign-off feeds each pad over the whole length of
 the two straps under it. With these sites and the slices' 28.68 mW each, T11
-reads 2.33% on VDD and 2.48% on VSS (its sign-off), at the points where the
+and T14 read 2.33% on VDD and 2.48% on VSS (their sign-off), at the points where the
 analysis puts each slice's current: the middle of each of its M6 supply
 pins. With the current spread along the pins, as the slice draws it, the
 project's check (``make top-slice-drop``) reads at most 1.14% on VDD and

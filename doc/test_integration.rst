@@ -121,9 +121,9 @@ Chain    Level          Slice port    Clock      Flops        Inverts Limit
 The counts were traced and shifted by ``make test-scan`` in the routed
 netlists (``6_final.v``) of slice run R4 and top run T5, with the four slices
 of the top taken from the one R4 netlist, and again, with the same counts, in
-the final netlists of the delivered layouts: slice runs R5 and R6 (R4's
-layout) with top runs T12 and T13 (T11's layout), in the release runs of
-records R5 and T12 and R6 and T13. The slice holds 4,672 scan flops in
+the final netlists of the delivered layouts: slice runs R5 to R7 (R4's
+layout) with top runs T12 to T14 (T11's layout), in the three release runs
+of records R5 and T12, R6 and T13, and R7 and T14. The slice holds 4,672 scan flops in
 8 chains of 584, and the top holds 3,941 scan flops in its own 8 chains. The
 make variables SLICE_NETLIST and TOP_NETLIST name the netlists, and the
 counts above came from::
@@ -244,8 +244,9 @@ runs in Icarus and BIST in Verilator. The netlists are the routed netlists
 (``6_final.v``) of slice run R4 and top run T5, and the top's four slices are
 all taken from the one R4 netlist. Table 4.1 lists the runs and their results.
 Every run of the table was repeated on the final netlists of the delivered
-layouts, slice R5 with top T12 and slice R6 with top T13 (the release runs
-of records R5 and T12 and R6 and T13), with the same results.
+layouts, slice R5 with top T12, slice R6 with top T13 and slice R7 with
+top T14 (the release runs of records R5 and T12, R6 and T13, and R7 and
+T14), with the same results.
 
 ======================================================= ================ ==============================
 Run                                                     Netlists         Result

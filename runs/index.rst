@@ -56,7 +56,8 @@ T12   irqd         GDS                +90.3      0.0          +5.3       0      
 R6    irqd_slice   GDS, SIGNOFF OPEN  +13.1      0.0          +7.5       0          0          5,286        r6_t13_release.rst
 T13   irqd         GDS                +90.3      0.0          +5.3       0          0 router   3,883        r6_t13_release.rst
 R7    irqd_slice   GDS, SIGNOFF OPEN  +13.1      0.0          +7.5       0          0          5,286        r7_t14_release.rst
-T14   irqd         GDS                +90.3      0.0          +5.3       0          0 router   3,883        r7_t14_release.rst
+T14   irqd         GDS, SIGNOFF OPEN  +90.3      0.0          +5.3       0          0          3,883        r7_t14_release.rst
+F9    both         flat timing        +15.6      0.0          +1.5       ..         ..         ..           r7_t14_release.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -114,5 +115,7 @@ gives T11's figures, and its sign-off was ended unfinished when the session
 stopped. R7 and T14 are ``make -j3 signoff`` from a clean checkout of
 commit da33f1b on a machine with an empty build cache (the third
 release run): R7's final database is R6's bit for bit and its sign-off
-ends as R6's; T14's databases are T13's bit for bit, and its row gives the
-flow's final report; its sign-off has not run.
+ends as R6's; T14's databases are T13's bit for bit. T14's sign-off ran
+whole in the same checkout and build after make's run, with make's own
+command, and gives T11's figures; its row gives them. F9 timed T14 with R7
+flat, from their sign-off runs, and gives F8's figures.

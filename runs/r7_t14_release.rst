@@ -90,27 +90,120 @@ register window plan of top-hold is T11's: the routed window of -17.5,
 -22.9 and -26.8 ps (slow, typical, fast), seven Vt swaps and three delay
 buffers, +2.4, -0.3 and -1.6 ps on the timer after them.
 
-4 What the run leaves open
+4 Netlist tests and the SRAM path check
+======================================
+
+The top's final database was written at 07:12. ``make top-sram-paths``
+then found 15 pin groups and no miss, as on T12 and T13. The netlist tests
+(the signoff-tests part of ``make -j3 signoff``) ran beside it and ended at
+07:36, every part as in R5 to R6 and T12 to T13:
+
+- test-slice-drop-case: "slice_drop case: PASS";
+- test-scan: "SCAN PASS" at both levels, the slice's 8 chains of 584 flops
+  and the top's 40 chains (32 of 588 through the slices, 7 of 496 to 497
+  and 1 of 463, on fabric_clk); the bad-input copy with one scan input tied
+  low fails on chain 3 ("SCAN FAIL: 1 of 8 chains");
+- test-bist: "BIST PASS" on RTL and on the final netlists, fault-free
+  (20,679 main_clk cycles from start to done) and with a stuck bit in each
+  of the 19 macros; the two bad-input runs end in "BIST FAIL: 1 mismatches"
+  and "BIST FAIL: 2 mismatches" ("12 passed, 0 failed");
+- test-xprop: "no unknown control output in 2826 main cycles";
+- test-latency: 7 cycles from message to slice port (limit 8).
+
+5 The top's sign-off
+====================
+
+make's own whole sign-off of the top (the signoff-top part) did not run: a
+sign-off run with ``--only parasitics`` for the hand-off had been started at
+07:13 in the same output folder, so make's run stopped at once ("SIGNOFF
+ERROR: another run is using .../build/signoff/irqd"), and the working
+session then ended. The build survived into the next session, and the same
+command that make runs, ``signoff run signoff/irqd.toml -j 6 --out
+build/signoff/irqd``, ran in the same checkout on the same build from 07:54
+to 11:05 (sign-off 1.6d, 3 h 5 min)::
+
+    PASS  lvs          7 of 7 items passed, 4996 s
+    PASS  slack        63 of 63 items passed, 6130 s
+    PASS  clocks       24 of 24 items passed, 8068 s
+    PASS  drc          3 of 3 items passed, 8536 s
+    OPEN  ir           0 of 2 items passed, 8922 s
+            fail drop/VDD: 2.3279 % (at most 2), 16.3 mV at u_slice3 (649.08, 47.877) [open: tool: ...]
+            fail drop/VSS: 2.4791 % (at most 2), 17.4 mV at u_slice1 (287.064, 47.493) [open: tool: ...]
+    PASS  routing      5 of 5 items passed, 11097 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF OPEN irqd (not signed off): 28 passed; open: ir, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure is T11's: setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps
+(typical) and +36.2 ps (slow), the same in func, shift and bist; clock-pin
+slew 54.8 ps; main_clk latency 756.3, 561.1 and 447.2 ps and fabric_clk
+142.4, 99.9 and 76.2 ps (slow, typical, fast); skew 148.0 ps; port skew
+37.7 ps; 29,562 placed cells, 3,882.8 um2; 135.5 mW; DRC 0 in 504 windows;
+LVS pass. The record check, not applicable on T11 since runs/signoff.csv
+did not yet exist, finds each of the 23 main figures within 2% of that
+file. The two open checks are those of T11: the drop, a ``tool:`` row, and
+levels, open while the slice's own run is open. Only the flat timing and
+the drop check under the slices (section 6) ran beside it; the hand-off
+(section 7) followed it. The sign-off took 2 min less than T11's.
+
+6 Flat timing and the drop under the slices
+===========================================
+
+``make top-flat`` (flat run F9: T14 with R7, both from their sign-off
+runs' netlists and parasitics, two threads a session) ran from 07:58 to
+08:21 beside the sign-off and gives F8's figures in every mode and corner
+(excerpt; four of nine rows and five of fifteen columns)::
+
+    Mode   Corner  Setup WNS  Setup TNS   Hold WNS   Hold TNS  ...  Result
+    func   slow         15.6        0.0       33.4        0.0  ...  ok
+    func   typical      189.8        0.0       17.1        0.0  ...  ok
+    func   fast        231.5        0.0        1.5        0.0  ...  ok
+    shift  fast        837.6        0.0        1.5        0.0  ...  ok
+    Register window, func mode, top less slices (ps, at most 10 apart): slow 4.4, typical 1.3, fast -0.3: PASS
+
+Its first start, ahead of the sign-off's extraction, failed on the missing
+SPEF files, as it should ("flat_timing: missing .../parasitics/SS.spef" for
+each session, exit 2).
+
+``make top-slice-drop`` on the sign-off run's drop folder (9 min 10 s)
+gives T11's figures: at most 1.14% (VDD) and 1.02% (VSS) under the slices
+with their current spread along the pins, 1.24% and 1.49% elsewhere as the
+analysis solved it; PASS on both nets.
+
+``make top-image-final`` and ``make slice-image-final`` on T14 and R7 draw
+the committed pictures byte for byte.
+
+7 Hand-off
+==========
+
+``make handoff HANDOFF_DRAFT=1`` in the same checkout (11:05 to 11:16,
+10 min 41 s) wrote both levels' views from R7's and T14's sign-off runs and
+flow databases, 14 views a level, each manifest naming run, verdict (OPEN),
+the checks not passed (slice: bench, coverage, gatesim, mutants; top: ir,
+levels), commit da33f1b and draft. The slice's LEF and Liberty are the flow
+views of R6 and R7 bit for bit (sha1 in section 2). The top's latency file
+reads T11's figures: main_clk 746.6, 554.7 and 442.7 ps, fabric_clk 123.4,
+88.6 and 68.6 ps (slow, typical, fast). sha1 of the top's abstract and
+models::
+
+    74604c8810bb56f2675b5da304cf565305550dcc  irqd.lef
+    6f3147151e881545b520f53580d240ec835a77c9  irqd_slow.lib
+    90450e8d36983f4a378012442aaef843130ecea5  irqd_typical.lib
+    87443dd2f8bf83e8538e209e937a45d32680faf7  irqd_fast.lib
+
+T11's hand-off build is gone, so these were not compared with T11's views.
+
+8 What the run leaves open
 ==========================
 
-The top's final database was written at 07:12, about half an hour before
-this record was committed. ``make top-sram-paths`` then found 15 pin
-groups and no miss, as on T12 and T13. The netlist tests began beside
-it: ``make test-slice-drop-case`` passed ("slice_drop case: PASS"), and
-``make test-scan`` ended as in R5 to R6 and T12 to T13: "SCAN PASS" at both
-levels, the slice's 8 chains of 584 flops and the top's 40 chains (32 of
-588 through the slices, 7 of 496 to 497 and 1 of 463, on fabric_clk), and
-the bad-input copy with one scan input tied low fails on chain 3 ("SCAN
-FAIL: 1 of 8 chains"). ``make test-bist`` had passed on RTL, without
-faults and with the 19 faults, and was building the netlists' simulator
-when this record was committed; the four-state and latency runs had not
-started. The top's sign-off (about 3 h 7 min), flat
-timing, the drop check under the slices and the top's hand-off views have
-not run on this build. A sign-off run with ``--only parasitics``, for the
-hand-off, was started at 07:13 and had not ended either; make's own whole
-sign-off of the top then stopped at once ("SIGNOFF ERROR: another run is
-using .../build/signoff/irqd"); a whole run could not have ended in time.
-The slice's hand-off views were written from R7 in this build
-(section 2).
+With sections 4 to 7, the third release run has made every figure of the
+README's Table 1 that ``make signoff`` makes, from one clean checkout and
+one build, in two parts: make's run up to the top's sign-off, and the top's
+sign-off, flat timing, drop check under the slices and hand-off run by hand
+with make's own commands. Both levels end in SIGNOFF OPEN, on the items
+listed in the README. ``signoff run signoff/NAME.toml --release`` has not
+been run, since items are open at both levels.
 
-The machine's memory in use peaked at 29.1 GB (sampled each minute).
+The machine's memory in use peaked at 29.1 GB during the flow (sampled
+each minute) and at 35 GB during the top's sign-off (read by hand during
+its power and drop checks).
