@@ -91,7 +91,7 @@ register window plan of top-hold is T11's: the routed window of -17.5,
 buffers, +2.4, -0.3 and -1.6 ps on the timer after them.
 
 4 Netlist tests and the SRAM path check
-======================================
+=======================================
 
 The top's final database was written at 07:12. ``make top-sram-paths``
 then found 15 pin groups and no miss, as on T12 and T13. The netlist tests
