@@ -18,6 +18,7 @@ all: test
 -include flow/irqd/power.mk
 -include flow/irqd/checks.mk
 -include flow/handoff.mk
+-include flow/sram_views.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models, run outside CI
@@ -30,7 +31,7 @@ model:
 # ----------------------------------------------------------------------------
 .PHONY: ci test-model test-latency test-xprop
 
-ci:
+ci: sram-views
 	python3 scripts/ci.py
 
 test: test-model test-latency test-xprop
@@ -102,7 +103,7 @@ SIGNOFF_JOBS ?= 6
 signoff: signoff-slice signoff-top signoff-scripts signoff-tests
 
 signoff-slice-built:
-	$(MAKE) -j1 slice-views slice-clock slice-sram-paths
+	$(MAKE) -j1 sram-views slice-views slice-clock slice-sram-paths
 
 signoff-slice: signoff-slice-built
 	signoff run signoff/irqd_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/irqd_slice

@@ -37,7 +37,7 @@ irqd_slice,excepted_endpoints,0
 irqd_slice,exceptions,4
 irqd_slice,hold_slack_ns,0.007473
 irqd_slice,period_ns,1.176
-irqd_slice,power_mw,28.6788
+irqd_slice,power_mw,18.9849
 irqd_slice,setup_slack_ns,0.013068
 irqd_slice,synth_cells,40291
 irqd_slice,timed_endpoints,30564

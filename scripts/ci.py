@@ -20,6 +20,7 @@ BUILD = pathlib.Path("build")
 LANES = [
     [
         ("lock", ["signoff", "lock"], 120),
+        ("sram-views-case", ["make", "test-sram-views-case"], 120),
         ("model-unit", ["python3", "-m", "pytest", "-q", "tests/model"], 300),
         ("slice-drop-case", ["make", "test-slice-drop-case"], 300),
         ("latency", ["make", "test-latency"], 900),

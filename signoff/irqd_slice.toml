@@ -5,9 +5,11 @@
 include = "signoff/irqd_slice.limits.toml"
 design  = "designs/irqd_slice.json"
 
-# The build folder can be moved with -D build=FOLDER.
+# The build folder can be moved with -D build=FOLDER. make sram-views writes
+# the SRAM views.
 [vars]
-build = "build"
+build      = "build"
+sram_views = "build/sram_views"
 
 [files]
 synth = "$build/irqd_slice/1_2_yosys.v"
@@ -17,17 +19,23 @@ gds   = "$build/irqd_slice/6_final.gds"
 # ----------------------------------------------------------------------------
 # SRAMs, with the project's whole-word models
 # ----------------------------------------------------------------------------
+# The kit's Liberty gives every fakeram the same placeholder power, which
+# sign-off would add to [power.macro_mw]. These copies keep the kit's timing
+# with no power, so the specification's estimate is each SRAM's whole power.
 [[macro]]
 name  = "fakeram_256x128"
 model = ["models/sram/fakeram_256x128.v"]
+lib   = { slow = "$sram_views/fakeram_256x128.lib", typical = "$sram_views/fakeram_256x128.lib", fast = "$sram_views/fakeram_256x128.lib" }
 
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["models/sram/fakeram7_64x256.v"]
+lib   = { slow = "$sram_views/fakeram7_64x256.lib", typical = "$sram_views/fakeram7_64x256.lib", fast = "$sram_views/fakeram7_64x256.lib" }
 
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["models/sram/fakeram7_128x64.v"]
+lib   = { slow = "$sram_views/fakeram7_128x64.lib", typical = "$sram_views/fakeram7_128x64.lib", fast = "$sram_views/fakeram7_128x64.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes
