@@ -183,8 +183,11 @@ RTL unless the row says otherwise, and the runs are named as in the run table.
      - slice bench saturate run
      - Open, and kept as a listed miss. ``+test=backlog`` gives 250 updates
        per 1,000 cycles with every core backlogged, and ``+test=saturate``
-       570 with every core busy in its samples. Three update schemes within
-       the 19 SRAMs reach at most 380 in the model (M1).
+       570 with every core busy in its samples. Of four update schemes
+       within the 19 SRAMs modelled in M1, three reach at most 380. The
+       fourth, a flop copy of each core's winner word (2,663 flops a
+       slice), reaches 500 with no margin and only in the bench's order of
+       winners, and needs a larger slice outline.
    * - 15
      - With IDs 1, 33 and 34 pending and 34 the winner, a TAKE of 34 between
        the two slots of a merged pair is undone by the held word, and 34 is

@@ -742,6 +742,9 @@ class Scheme:
     updates_per_take: int = 1
     deferred_clears: int = 0
     skip_unchanged: bool = False
+    winner_copy: bool = False
+    copy_miss_ports: tuple = ()
+    late_writes: bool = False
 
 
 CURRENT_SCHEME = Scheme("current: one slot every two cycles, updates and TAKEs alternate")
@@ -755,6 +758,19 @@ SCHEMES = [
            update_ports=(("pending", (0, 1)), ("mirror", (0, 1)), ("summary", (2, 3))),
            take_ports=(("pending", (0,)), ("mirror", (0,)), ("summary", (1, 2))),
            updates_per_take=2, deferred_clears=4, skip_unchanged=True),
+    # A TAKE that hits its copy keeps its summary word in a register for a
+    # cycle. Its read and write then fall two cycles apart, on the cycles that
+    # the updates' summary reads leave free.
+    Scheme("flop copy of each core's winner word, which holds its deferred clears; a TAKE that "
+           "hits the copy reads u_mirror and u_summary only, one that misses reads its word from "
+           "u_pending and writes the old copy back; an update to a copied word takes it from the "
+           "copy; a changed summary entry is written in the first free cycle after its read; "
+           "updates win two slots in three",
+           update_ports=(("pending", (0, 1)), ("mirror", (0, 1)), ("summary", (2, 3))),
+           take_ports=(("mirror", (0,)), ("summary", (0, 2))),
+           updates_per_take=2, skip_unchanged=True, winner_copy=True,
+           copy_miss_ports=(("pending", (0,)), ("mirror", (0,)), ("summary", (1, 2))),
+           late_writes=True),
 ]
 
 SETTLE_AFTER_ISSUE = 5
@@ -785,6 +801,9 @@ class _Core:
     queue: list = field(default_factory=list)
     masked_until: int = 0
     deferred: int = 0
+    copy_block: int = -1
+    copy_dirty: bool = False
+    copy_ready: int = 0
 
 
 class SlotThroughput:
@@ -815,7 +834,13 @@ class SlotThroughput:
         self.take_pointer = 0
         self.accepted = 0
         self.activations = 0
+        self.copy_hits = 0
+        self.copy_misses = 0
+        self.port_cycles = {"pending": 0, "mirror": 0, "summary": 0}
+        self.summary_writes = []
+        self.summary_words = {}
         self.counting = False
+        self.window = 0
 
     # state of one core
     def _best(self, core, visible=True):
@@ -877,6 +902,9 @@ class SlotThroughput:
 
     def _hold(self, ports):
         self.busy.update(ports)
+        if self.counting:
+            for macro, _ in ports:
+                self.port_cycles[macro] += 1
 
     # update port and merge stage
     def _port(self):
@@ -963,51 +991,144 @@ class SlotThroughput:
         for step in range(SLICE_CORES):
             core = (self.take_pointer + step) % SLICE_CORES
             best = self._deliverable(core)
-            if best is not None:
-                return core, best
+            # A TAKE would read the summary word of an update that may still
+            # write it, and one of the two writes would be lost.
+            if best is None or (self.scheme.late_writes and self._summary_word_open(core, best[0])):
+                continue
+            return core, best
         return None
+
+    def _copy_hits(self, items):
+        return [self.cores[item.core] for item in items
+                if self.cores[item.core].copy_block == item.number >> 7]
+
+    def _take_ports(self, core, number):
+        state = self.cores[core]
+        if self.scheme.winner_copy and state.copy_block != number >> 7:
+            ports = self._ports(self.scheme.copy_miss_ports)
+            # the old copy goes back to its word
+            if state.copy_dirty:
+                ports.append(("pending", self.cycle + 1))
+            return ports
+        ports = self._ports(self.scheme.take_ports)
+        # the last deferred clear of a core writes its word back
+        if state.deferred == self.scheme.deferred_clears - 1:
+            ports.append(("pending", self.cycle + 1))
+        return ports
+
+    def _take(self, core, number, level, ports):
+        state = self.cores[core]
+        self._hold(ports)
+        del state.pending[number]
+        state.masked_until = self.cycle + SETTLE_AFTER_TAKE
+        if self.scheme.deferred_clears:
+            state.deferred = (state.deferred + 1) % self.scheme.deferred_clears
+        if self.scheme.winner_copy:
+            hit = state.copy_block == number >> 7
+            if self.counting:
+                self.copy_hits += hit
+                self.copy_misses += not hit
+            if not hit:
+                state.copy_block = number >> 7
+                state.copy_ready = self.cycle + 2
+            state.copy_dirty = True
+        self._activate(core, number, level)
+        self.take_pointer = (core + 1) % SLICE_CORES
+        self.updates_since_take = 0
+
+    def _update_ports(self):
+        skip = self._unchanged(self.head)
+        copied = []
+        if self.scheme.winner_copy:
+            copied = self._copy_hits(self.head)
+            if copied:
+                skip.add(("pending", 0))
+        if self.scheme.late_writes and not copied:
+            # the old bit is known only from the read, too late to free the write
+            skip.discard(("pending", 1))
+        ports = self._ports(self.scheme.update_ports, skip)
+        summary_write = None
+        if self.scheme.late_writes:
+            write = ("summary", self.cycle + max(dict(self.scheme.update_ports)["summary"]))
+            if write in ports:
+                ports.remove(write)
+                summary_write = write[1]
+        return ports, copied, summary_write
+
+    def _update_ready(self, ports, copied):
+        # A word still loading into its copy has neither a valid copy nor a
+        # current u_pending word, so an update to it waits.
+        if any(state.copy_ready > self.cycle for state in copied):
+            return False
+        if any(due <= self.cycle + 1 for due, _ in self.summary_writes):
+            return False
+        return self._free(ports)
 
     def _issue(self):
         if self._direct():
             return
-        update = None
+        update, copied, summary_write = None, [], None
         if self.head and self.head[0].op in (UPDATE_SET, UPDATE_CLEAR, UPDATE_PRIORITY, UPDATE_READ):
-            update = self._ports(self.scheme.update_ports, self._unchanged(self.head))
+            update, copied, summary_write = self._update_ports()
         elif self.head:
             self.head = []
         take = self._take_candidate()
         take_ports = None
         if take is not None:
-            take_ports = self._ports(self.scheme.take_ports)
-            # the last deferred clear of a core writes its word back
-            if self.cores[take[0]].deferred == self.scheme.deferred_clears - 1:
-                take_ports.append(("pending", self.cycle + 1))
+            take_ports = self._take_ports(take[0], take[1][0])
         prefer_take = self.updates_since_take >= self.scheme.updates_per_take
         if take is not None and (update is None or prefer_take) and self._free(take_ports):
             core, (number, level) = take
-            state = self.cores[core]
-            self._hold(take_ports)
-            del state.pending[number]
-            state.masked_until = self.cycle + SETTLE_AFTER_TAKE
-            if self.scheme.deferred_clears:
-                state.deferred = (state.deferred + 1) % self.scheme.deferred_clears
-            self._activate(core, number, level)
-            self.take_pointer = (core + 1) % SLICE_CORES
-            self.updates_since_take = 0
-        elif update is not None and self._free(update):
+            self._take(core, number, level, take_ports)
+        elif update is not None and self._update_ready(update, copied):
             self._hold(update)
+            if self.scheme.late_writes:
+                self._open_summary_words(summary_write)
+            if ("pending", self.cycle + 1) in update:
+                for state in copied:
+                    state.copy_dirty = False
             for item in self.head:
                 self._apply(item)
             self.head = []
             self.updates_since_take += 1
+
+    # late summary writes
+    def _open_summary_words(self, due):
+        words = {(item.core, item.number >> 9) for item in self.head}
+        for word in words:
+            self.summary_words[word] = None if due is not None else self.cycle + 3
+        if due is not None:
+            self.summary_writes.append((due, words))
+
+    def _place_summary_write(self):
+        # An update learns from its summary read whether its entry changes.
+        # The write then takes the first free cycle, and a later update waits
+        # while one is left over.
+        if self.summary_writes and self.summary_writes[0][0] <= self.cycle + 1:
+            port = ("summary", self.cycle + 1)
+            if port not in self.busy:
+                self._hold([port])
+                _, words = self.summary_writes.pop(0)
+                for word in words:
+                    self.summary_words[word] = self.cycle + 2
+
+    def _summary_word_open(self, core, number):
+        release = self.summary_words.get((core, number >> 9), 0)
+        return release is None or release > self.cycle
 
     def step(self):
         self.busy = {port for port in self.busy if port[1] >= self.cycle}
         self._cluster()
         self._port()
         self._merge()
+        self._place_summary_write()
         self._issue()
         self.cycle += 1
+
+    def port_load(self):
+        """Cycles per 1,000 in which each macro's port was held in the window."""
+        return {macro: count * 1000 // self.window
+                for macro, count in self.port_cycles.items()}
 
     # workloads
     def workload(self, cycles=20000, count_from=4000):
@@ -1029,11 +1150,15 @@ class SlotThroughput:
                     item = update_set(core, number, self.level[number])
                 self.offers.append(item)
             self.step()
-        window = cycles - count_from
-        return self.accepted * 1000 // window, self.activations * 1000 // window
+        self.window = cycles - count_from
+        return self.accepted * 1000 // self.window, self.activations * 1000 // self.window
 
-    def backlog(self, cycles=7000, count_from=1000, backlog_ids=192):
-        """Every core backlogged at priority 20, new SETs at 100 to other words."""
+    def backlog(self, cycles=7000, count_from=1000, backlog_ids=192, priority_step=0):
+        """Every core backlogged at priority 20, new SETs at 100 to other words.
+
+        With priority_step each SET is that much better than the one before it
+        in its group, so that every SET changes its group's summary entry.
+        """
         for state in self.cores:
             for number in range(backlog_ids):
                 state.pending[number] = 20
@@ -1044,11 +1169,13 @@ class SlotThroughput:
             if self.cycle % 2 == 0:
                 core = offered % SLICE_CORES
                 block = 8 + (offered // SLICE_CORES) % 8
-                self.offers.append(update_set(core, block * 128 + (offered // 128) % 128, 100))
+                index = (offered // 128) % 128
+                priority = 100 - priority_step * index
+                self.offers.append(update_set(core, block * 128 + index, priority))
                 offered += 1
             self.step()
-        window = cycles - count_from
-        return self.accepted * 1000 // window, self.activations * 1000 // window
+        self.window = cycles - count_from
+        return self.accepted * 1000 // self.window, self.activations * 1000 // self.window
 
 
 def scheme_figures(scheme, seed=1):
@@ -1059,7 +1186,13 @@ def scheme_figures(scheme, seed=1):
 
 
 if __name__ == "__main__":
-    print(f"{'workload':>9} {'act':>5} {'backlog':>8} {'act':>5}  scheme")
-    for item in SCHEMES:
-        (updates, activations), (backlogged, taken) = scheme_figures(item)
-        print(f"{updates:9d} {activations:5d} {backlogged:8d} {taken:5d}  {item.name}")
+    print(f"{'':30}port cycles in backlog")
+    print(f"{'no':>2} {'workload':>8} {'act':>4} {'backlog':>7} {'act':>4} "
+          f"{'pending':>7} {'mirror':>6} {'summary':>7}  scheme")
+    for number, item in enumerate(SCHEMES):
+        updates, activations = SlotThroughput(item).workload()
+        backlog = SlotThroughput(item)
+        backlogged, taken = backlog.backlog()
+        load = backlog.port_load()
+        print(f"{number:2d} {updates:8d} {activations:4d} {backlogged:7d} {taken:4d} "
+              f"{load['pending']:7d} {load['mirror']:6d} {load['summary']:7d}  {item.name}")

@@ -219,7 +219,33 @@ def test_backlogged_updates_alternate_with_takes():
     assert (updates, activations) == (250, 250)
 
 
-def test_no_scheme_keeps_up_with_a_backlog():
+def test_takes_that_read_u_pending_keep_updates_below_500():
     for scheme in m.SCHEMES:
+        if scheme.winner_copy:
+            continue
         updates, activations = m.SlotThroughput(scheme).backlog(cycles=3000)
         assert updates < 500 and activations > 100
+
+
+def test_winner_copy_figures():
+    scheme = m.SCHEMES[3]
+    assert m.SlotThroughput(scheme).workload() == (500, 63)
+    model = m.SlotThroughput(scheme)
+    assert model.backlog() == (500, 250)
+    assert model.port_load() == {"pending": 1000, "mirror": 750, "summary": 1000}
+    assert (model.copy_hits, model.copy_misses) == (1500, 0)
+
+
+def test_winner_copy_misses_when_the_winner_changes_word():
+    model = m.SlotThroughput(m.SCHEMES[3])
+    for state in model.cores:
+        for offset in range(80):
+            state.pending[offset] = state.pending[128 + offset] = 20 + offset
+    assert model.backlog(cycles=3000, backlog_ids=0) == (333, 167)
+    assert model.copy_hits == 0
+
+
+def test_winner_copy_gives_takes_no_cycle_when_sets_win_their_groups():
+    model = m.SlotThroughput(m.SCHEMES[3])
+    assert model.backlog(cycles=3000, priority_step=1) == (500, 0)
+    assert model.port_load()["summary"] == 1000
