@@ -405,3 +405,115 @@ through the top on fabric_clk (*Ports and registers* 2). No chain holds more
 than 1,000 flops, so a full load takes at most 10 us at the shift rate of
 100 MHz. Shift with test_mode and test_scan_enable high and both clocks at
 10 ns.
+
+11 What the slice models leave out
+==================================
+
+The top's sign-off times the four slices from irqd_slice_CORNER.lib, and
+the top's models, irqd_CORNER.lib, are timed with the same slice models.
+Each slice model holds one setup and one hold value for each input and one
+clock-to-output table for each output, indexed by output load alone. It
+therefore does not follow the slew that reaches an input pin, it takes the
+SDC's 5% derates as if the slice were one cell, and it carries no
+max_transition. Flat timing of T14 with R7 (run F10) gives the difference
+at every slice pin in func mode. Tables 11.1 and 11.2 give it by port group
+as flat less model, min / mean / max over the timed pins of the four
+slices, in ps. The slew is the worst that flat timing reads at the cell
+behind an input pin.
+
+Table 11.1: slice inputs, flat less model
+
+============ ======= ==== ====================== ===================== =========
+Slice inputs Corner  Pins Setup slack            Hold slack            Slew (ps)
+============ ======= ==== ====================== ===================== =========
+update_*     slow    116  -82.1 / -30.7 / -21.1  -22.9 / -16.7 / +34.9 331
+             typical 116  -70.3 / -22.7 / -16.4  -14.9 / -10.4 / +31.3 326
+             fast    116  -55.3 / -17.1 / -13.0  -10.8 / -7.6 / +17.0  324
+notify_*     slow    4    -80.7 / -53.4 / -21.8  -21.7 / +3.4 / +26.2  326
+             typical 4    -52.6 / -36.2 / -17.0  -14.2 / +5.3 / +23.2  240
+             fast    4    -35.6 / -25.5 / -13.5  -10.3 / +3.8 / +16.8  199
+bist_*       slow    28   -106.4 / -77.6 / -54.8 +3.1 / +23.1 / +53.4  528
+             typical 28   -83.6 / -57.5 / -36.9  -1.1 / +19.2 / +45.0  478
+             fast    28   -66.7 / -45.2 / -29.3  -2.4 / +9.9 / +23.1   452
+scan_*       slow    32   -31.5 / -24.0 / -18.5  -21.8 / -17.1 / -9.7  184
+             typical 32   -22.2 / -17.7 / -14.6  -14.2 / -11.2 / -6.4  140
+             fast    32   -17.6 / -13.8 / -11.6  -10.2 / -8.3 / -5.1   118
+cluster_rx_* slow    112  -25.0 / -23.9 / -20.8  -22.9 / -22.2 / -20.8 14
+             typical 112  -18.8 / -18.1 / -16.2  -15.0 / -14.6 / -14.0 9
+             fast    112  -14.9 / -14.4 / -13.0  -11.1 / -10.8 / -10.1 7
+cluster_tx_* slow    4    -22.9 / -22.8 / -22.7  -22.7 / -22.6 / -22.5 12
+             typical 4    -17.6 / -17.6 / -17.5  -15.3 / -15.3 / -15.2 8
+             fast    4    -14.1 / -14.1 / -14.1  -11.1 / -11.1 / -11.0 6
+main_rst_n   slow    4    -78.9 / -71.0 / -63.8  +15.3 / +23.2 / +31.2 324
+             typical 4    -55.9 / -49.4 / -42.2  +11.6 / +21.6 / +29.9 289
+             fast    4    -38.6 / -34.1 / -28.3  +6.6 / +15.6 / +22.9  271
+============ ======= ==== ====================== ===================== =========
+
+Table 11.2: slice outputs, flat less model
+
+============= ======= ==== ==================== ===================== ===================== =====================
+Slice outputs Corner  Pins Setup slack          Hold slack            Late arrival          Early arrival
+============= ======= ==== ==================== ===================== ===================== =====================
+update_*      slow    4    +8.0 / +10.0 / +10.8 -24.0 / -23.8 / -23.5 -11.0 / -10.4 / -9.2  -25.2 / -24.3 / -23.8
+              typical 4    +6.6 / +7.5 / +8.4   -17.9 / -17.5 / -17.0 -8.6 / -8.5 / -8.3    -18.0 / -17.8 / -17.5
+              fast    4    +5.5 / +6.0 / +6.5   -13.8 / -13.5 / -13.3 -6.9 / -6.8 / -6.5    -13.7 / -13.5 / -13.2
+notify_*      slow    140  +8.0 / +9.5 / +11.0  -28.4 / -25.4 / -23.3 -11.3 / -10.8 / -10.5 -26.0 / -25.0 / -23.8
+              typical 140  +6.8 / +7.8 / +8.7   -20.2 / -18.6 / -17.5 -8.9 / -8.6 / -8.2    -19.4 / -18.7 / -18.0
+              fast    140  +5.5 / +6.5 / +7.0   -15.6 / -14.5 / -13.4 -7.3 / -6.9 / -6.5    -15.4 / -14.6 / -13.8
+bist_*        slow    8    +8.8 / +10.3 / +11.0 -26.5 / -24.3 / -23.6 -11.1 / -10.9 / -10.8 -24.4 / -24.3 / -24.1
+              typical 8    +7.4 / +8.0 / +8.7   -18.6 / -18.3 / -17.7 -8.8 / -8.7 / -8.5    -18.6 / -18.4 / -18.2
+              fast    8    +5.8 / +6.5 / +7.1   -14.8 / -14.4 / -13.6 -7.2 / -7.0 / -6.6    -14.5 / -14.4 / -14.1
+scan_*        slow    32   -8.7 / +7.2 / +18.2  -36.6 / -26.4 / -13.0 -17.3 / -10.8 / -4.4  -37.6 / -29.3 / -21.8
+              typical 32   -4.3 / +5.9 / +12.4  -26.9 / -19.0 / -9.2  -13.2 / -9.7 / -6.8   -29.5 / -22.3 / -16.8
+              fast    32   -0.5 / +5.9 / +11.2  -21.0 / -14.6 / -8.3  -11.7 / -8.6 / -6.8   -24.7 / -17.9 / -13.6
+cluster_rx_*  slow    4    +8.9 / +8.9 / +9.0   -28.8 / -28.7 / -28.6 -11.2 / -11.2 / -11.1 -27.0 / -27.0 / -26.9
+              typical 4    +7.9 / +8.0 / +8.0   -20.6 / -20.6 / -20.6 -9.0 / -8.9 / -8.9    -20.0 / -20.0 / -19.9
+              fast    4    +6.8 / +6.8 / +6.9   -15.5 / -15.5 / -15.4 -7.3 / -7.3 / -7.2    -15.2 / -15.2 / -15.1
+cluster_tx_*  slow    104  +8.6 / +8.9 / +9.2   -29.1 / -27.2 / -26.1 -11.4 / -10.9 / -9.0  -29.1 / -25.3 / -24.3
+              typical 104  +7.7 / +7.9 / +8.1   -20.7 / -19.4 / -18.6 -8.9 / -8.7 / -7.9    -20.7 / -18.6 / -17.9
+              fast    104  +6.6 / +6.7 / +7.1   -15.3 / -14.6 / -14.1 -7.1 / -7.0 / -6.9    -15.2 / -14.4 / -13.9
+============= ======= ==== ==================== ===================== ===================== =====================
+
+A negative slack difference, a positive late arrival difference and a
+negative early arrival difference each mean that the models are
+optimistic. The models are optimistic for setup at every slice input and
+for hold at every slice output. Where the edge at an input is sharp, as on
+the cluster links, the difference is even across the pins. Where the top's
+net reaches the pin slowly (bist_*, main_rst_n, some update_* pins and
+notify_credit), setup is up to 106.4 ps worse than the models give, and
+hold is mostly better. Out of the slices, setup is better than the models
+give at every pin but scan_out[6] (up to 8.7 ps worse at slow). test_mode,
+scan_enable, cluster_rx_data[36:0], update_data[15:10] and
+cluster_tx_data[38:0] are not timed in func mode. Shift and bist modes were
+not measured.
+
+The cluster links run from the top's ports through port buffers straight
+to the slice pins (clusterS_rx_* and clusterS_tx_credit in, clusterS_tx_*
+and clusterS_rx_credit out), so irqd_CORNER.lib inherits the cluster rows
+of the tables. A chip that times irqd from its models must tighten the
+cluster ports by the amounts of Table 11.3. Output setup needs no margin,
+since the models are pessimistic there by 6.6 ps or more.
+
+Table 11.3: margins on the clusterS_* ports with irqd_CORNER.lib (ps)
+
+=============================================== ====== ======== ======
+Check                                           slow   typical  fast
+=============================================== ====== ======== ======
+input setup (clusterS_rx_*, clusterS_tx_credit) 25.0   18.8     14.9
+input hold (clusterS_rx_*, clusterS_tx_credit)  22.9   15.3     11.1
+output hold (clusterS_tx_*, clusterS_rx_credit) 29.1   20.7     15.5
+=============================================== ====== ======== ======
+
+A chip that times the slices from irqd_slice_CORNER.lib must apply the
+worst figure of Tables 11.1 and 11.2 at each slice pin, by group and
+corner. A chip that times irqd flat, from the hand-off's netlists and
+parasitics, needs no margin. The figures hold for T14's nets at the slice
+pins, and the slew part of them moves with any change to those nets.
+
+Since the models carry no max_transition, the top's sign-off does not check
+the slew at the slice inputs. Flat timing reads 15 slice inputs above the
+kit's 320 ps at slow and 11 at typical and fast: test_mode on all four
+slices (up to 1.81 ns, held static in func mode), bist_* inputs (up to
+528 ps), and update_data[9], notify_credit and main_rst_n on one slice
+each (at most 331 ps). They are open at T14, and a flat check at the chip
+level will report them.

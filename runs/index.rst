@@ -58,6 +58,7 @@ T13   irqd         GDS                +90.3      0.0          +5.3       0      
 R7    irqd_slice   GDS, SIGNOFF OPEN  +13.1      0.0          +7.5       0          0          5,286        r7_t14_release.rst
 T14   irqd         GDS, SIGNOFF OPEN  +90.3      0.0          +5.3       0          0          3,883        r7_t14_release.rst
 F9    both         flat timing        +15.6      0.0          +1.5       ..         ..         ..           r7_t14_release.rst
+F10   both         models vs flat     ..         ..           ..         ..         ..         ..           f10_model_tolerance.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -118,4 +119,7 @@ release run): R7's final database is R6's bit for bit and its sign-off
 ends as R6's; T14's databases are T13's bit for bit. T14's sign-off ran
 whole in the same checkout and build after make's run, with make's own
 command, and gives T11's figures; its row gives them. F9 timed T14 with R7
-flat, from their sign-off runs, and gives F8's figures.
+flat, from their sign-off runs, and gives F8's figures. F10 timed T14 with R7
+twice a corner in func mode, once with the slice models and once flat, and
+gives the difference at every slice pin by port group (the models' tolerance
+in the integration notes).

@@ -200,6 +200,21 @@ top-flat:
 	  FLAT_THREADS=$(FLAT_THREADS) sta -no_splash -exit scripts/flat_timing.tcl
 
 # ----------------------------------------------------------------------------
+# Slice models against flat timing
+# ----------------------------------------------------------------------------
+# The levels as for top-flat, and the slice models from SLICE_VIEWS. The
+# sessions run one at a time.
+.PHONY: top-model-tolerance
+
+TOLERANCE_OUT     ?= $(TOP_BUILD)/tolerance
+TOLERANCE_THREADS ?= 2
+
+top-model-tolerance:
+	TOLERANCE_TOP=$(abspath $(FLAT_TOP)) TOLERANCE_SLICE=$(abspath $(FLAT_SLICE)) TOLERANCE_VIEWS=$(TOP_VIEWS) \
+	  TOLERANCE_OUT=$(abspath $(TOLERANCE_OUT)) TOLERANCE_THREADS=$(TOLERANCE_THREADS) \
+	  sta -no_splash -exit scripts/model_tolerance.tcl
+
+# ----------------------------------------------------------------------------
 # Constraints and taps of the placed top, as CI runs them
 # ----------------------------------------------------------------------------
 top-early: top-gpl
