@@ -896,7 +896,13 @@ drop is measured from its own pins, and the top's from the bumps to the slice
 pins and its own cells.
 
 Table 13.2 gives the SRAM power used for the analysis. These figures are
-estimates, because the macros' Liberty is typical only.
+estimates, because the macros' Liberty is typical only. Each figure is the
+macro's whole power, read and write energy, clock and leakage together. The
+kit's Liberty gives every fakeram size the same placeholder power (1.345 pJ
+on each clock edge and 128.9 uW of leakage), so sign-off reads copies of it
+that keep the timing and hold no power (``make sram-views``). The switching
+power of the nets that an SRAM drives is counted with those nets, as for any
+other driver.
 
 ==================== ==================== ============== ==============
 Macro                Instances            Each (mW)      Total (mW)
