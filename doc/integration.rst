@@ -346,14 +346,35 @@ VSS    65     51.84, 54.0              54 in x and y     16 x 16
 
 The top's static drop is budgeted at 2.0% from the bumps and the slice's at
 0.5% from the slice's pins. Sign-off feeds each pad over the whole length of
-the two straps under it. With these sites and the slices' 28.68 mW each, T11
-and T14 read 2.33% on VDD and 2.48% on VSS (their sign-off), at the points where the
-analysis puts each slice's current: the middle of each of its M6 supply
-pins. With the current spread along the pins, as the slice draws it, the
-project's check (``make top-slice-drop``) reads at most 1.14% on VDD and
-1.02% on VSS under the slices, and 1.24% and 1.49% elsewhere (record T8).
-The top's drop is therefore not signed off; the chip's own analysis should
-model each slice's current as spread over its area.
+the two straps under it, and puts each slice's current at the middle of
+each of its M6 supply pins. With these sites, S2 reads 1.54% on VDD and
+1.64% on VSS, each at a slice, at the middle of its supply pins (u_slice3 on VDD, u_slice1 on VSS), and S1 reads 0.27% inside the slice. With each
+slice's current spread along its pins, as the slice draws it, the project's
+check (``make top-slice-drop``) reads 0.76% on VDD and 0.67% on VSS
+under the slices. The chip's own analysis should model each slice's current
+as spread over its area.
+
+8.3 Power
+---------
+
+Table 8.3 gives the power of each level in the workload run at the typical
+corner (sign-off runs S1 and S2). Each SRAM counts with the estimate of the
+*Specification*, table 13.2, alone, since the kit's Liberty holds only a
+placeholder. The top's figure holds its four slices.
+
+====== =========== ========== =========== ========== ==========
+Level  SRAMs (mW)  Cells (mW) Slices (mW) Total (mW) Run
+====== =========== ========== =========== ========== ==========
+slice  8.01        10.97      ..          18.98      S1 on R7
+top    5.02        8.56       75.94       89.52      S2 on T14
+====== =========== ========== =========== ========== ==========
+
+The SRAM column holds the switching power of the nets that the SRAMs drive
+(0.51 mW in a slice, 0.02 mW at the top), as sign-off books it.
+
+Release 1.0 gave 28.68 mW for the slice and 135.5 mW for the top, because
+its sign-off added the kit Liberty's placeholder power (2.42 mW an SRAM) to
+each estimate.
 
 9 BIST
 ======

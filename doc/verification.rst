@@ -89,8 +89,9 @@ fabric reset               hold is 4 cycles, not 5                    (23): "ahb
 ========================== ========================================== =====================================================
 
 The project's check of the drop under the slices (scripts/slice_drop.py,
-``make top-slice-drop``, which stands in where sign-off's drop analysis puts a
-slice's whole current at the middle of its supply pins) runs in CI on a
+``make top-slice-drop``, which gives the drop with each slice's current
+spread along its supply pins, where sign-off's drop analysis puts it at the
+middle of each pin) runs in CI on a
 small grid written by tests/cases/slice_drop/make_case.py
 (``make test-slice-drop-case``). With 1 mW on the grid's slice it passes;
 with 200 mW it fails, as it must: "current spread along the pins 528.52 mV

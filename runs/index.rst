@@ -59,6 +59,8 @@ R7    irqd_slice   GDS, SIGNOFF OPEN  +13.1      0.0          +7.5       0      
 T14   irqd         GDS, SIGNOFF OPEN  +90.3      0.0          +5.3       0          0          3,883        r7_t14_release.rst
 F9    both         flat timing        +15.6      0.0          +1.5       ..         ..         ..           r7_t14_release.rst
 F10   both         models vs flat     ..         ..           ..         ..         ..         ..           f10_model_tolerance.rst
+S1    irqd_slice   sign-off (R7)      +13.1      0.0          +7.5       0          0          5,286        s1_s2_sram_power.rst
+S2    irqd         sign-off (T14)     +90.3      0.0          +5.3       0          0          3,883        s1_s2_sram_power.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -122,4 +124,7 @@ command, and gives T11's figures; its row gives them. F9 timed T14 with R7
 flat, from their sign-off runs, and gives F8's figures. F10 timed T14 with R7
 twice a corner in func mode, once with the slice models and once flat, and
 gives the difference at every slice pin by port group (the models' tolerance
-in the integration notes).
+in the integration notes). S1 and S2 are the sign-off runs of R7's and
+T14's final databases with each SRAM's power counted once (SRAM views with
+the kit's timing and no power): S1 ends in SIGNOFF OPEN under the backlog
+miss as R7's did, at 18.98 mW in place of 28.68 mW, and S2 ends in SIGNOFF OPEN on levels alone, at 89.52 mW in place of 135.55 mW, with the drop at 1.54% (VDD) and 1.64% (VSS), so the drop row is gone.

@@ -15,7 +15,7 @@ irqd,exceptions,50
 irqd,hold_slack_ns,0.005311
 irqd,max_delays_ns,11.176
 irqd,period_ns,1.176
-irqd,power_mw,135.547
+irqd,power_mw,89.5182
 irqd,setup_slack_ns,0.090263
 irqd,synth_cells,25194
 irqd,timed_endpoints,26785

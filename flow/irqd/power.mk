@@ -33,8 +33,10 @@ top-drop-map:
 # ----------------------------------------------------------------------------
 # Sign-off's drop analysis puts each slice's power at the middle of each of
 # its supply pins. scripts/slice_drop.py solves the same grid segments round
-# each slice with that current spread along the pins, and reads every other
-# point of the top as sign-off solved it (doc/verification.rst).
+# each slice with that current spread along the pins, as the slice draws it,
+# and reads every other point of the top as sign-off solved it. Sign-off
+# judges the drop itself; this gives the figure under the slices that it
+# does not show.
 SLICE_DROP_IR   ?= $(abspath $(BUILD))/signoff/irqd/ir
 SLICE_DROP_SIZE  = 170.64 90.18
 SLICE_DROP_LIMIT = 2.0
