@@ -23,50 +23,59 @@ blocks are SRAMs. The routed slice alone (run R4, `make slice-image-final`) is
 u_summary in the north, u_private below u_mirror, logic in the loop column
 and the south strip.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `1179147`, tagged `v1.0`. Its design inputs (RTL,
-constraints, flow scripts and settings) are those of commit `0a85379`, and
-its RTL is frozen at `f377daa`; the commits after `0a85379` change only the
-scheduling of `make signoff` (`2e1bb19`), comments in two scripts, the
-documents, the records and the scripts that draw the top's picture. The
-commits after `v1.0` change only the README, the documents and the records:
-they add the end of the third release run (the top's sign-off, flat timing,
-drop check and hand-off), which ran after the tag on the release's build.
-**Neither level is signed off.** Open at release 1.0:
+Release 1.1 is commit `d27984c`. It is release 1.0's design: the RTL, the
+outlines, the limits, the flow and its databases are unchanged, and the
+design inputs are still those of commit `0a85379`. It changes how the
+SRAMs' power enters sign-off. The kit's fakeram Liberty gives every SRAM
+size the same placeholder power (1.345 pJ on each clock edge and 128.9 uW
+of leakage), which sign-off added to the specification's estimate, so
+every SRAM was counted about twice. Sign-off now reads copies of the kit's
+Liberty with the timing kept and the power removed (`make sram-views`,
+checked against the kit's files), and each SRAM's power is the
+specification's estimate alone. Signed off again on the same layouts, the
+slice (S1, on R7) draws 18.98 mW in place of 28.68 mW, the top (S2, on
+T14) 89.52 mW in place of 135.5 mW, and the top's drop is 1.54%
+(VDD) and 1.64% (VSS) against its limit of 2%, so the drop passes and
+its `tool:` row is gone (record S1 and S2). Timing, layout and every other
+figure are unchanged.
+**Neither level is signed off.** Open at release 1.1:
 
-- The slice's sign-off ends in SIGNOFF OPEN: 25 checks pass, every layout
+- The slice's sign-off ends in SIGNOFF OPEN: 24 checks pass, every layout
   and timing check among them (setup +13.1 ps, hold +7.5 ps). The bench run
   `+test=backlog` gives 250 updates per 1,000 cycles with every core
   backlogged, against the 500 that the requirements ask for; it stays in
   as a listed miss, and coverage, mutants and gate-level simulation, which
   need every bench run to pass, are open under it (`signoff/pending`).
-- The top's sign-off (T14's whole run in the third release run, as T11's)
-  ends in SIGNOFF OPEN: 28 checks pass (DRC, LVS, routing, placement, grid,
-  power, slack, clocks, electrical, crossings, bench, gate-level
-  simulation, mutants, coverage and the record of main figures among
-  them). Open are the static drop, a `tool:` row (below), and levels, which
-  stays open while the slice's own run is open.
+- The top's sign-off (S2) ends in SIGNOFF OPEN on levels alone, which stays
+  open while the slice's own run is open. Every other check passes.
 - The chip's views (`make handoff`) are drafts, since neither sign-off
   passed.
 
-Three runs of `make signoff` from clean checkouts have rebuilt both levels
-to GDS: R5 and T12 from `4769736`, R6 and T13 from `2e1bb19` on an empty
-build cache, and R7 and T14 from `da33f1b` on a machine with an empty
-build cache (records `runs/r5_t12_release.rst`, `runs/r6_t13_release.rst`
-and `runs/r7_t14_release.rst`). R5's and T12's final databases are R4's and
-T11's bit for bit; R7's final database and views are R6's bit for bit,
-and T14's databases are T13's (sha1 in the records). The slice's sign-off
-ran whole in each of them and ended as R4's last run did. The third
-release run is the one behind the figures of Table 1: its build outlasted
-the session in which it ran, and in that build, from the same checkout,
-the top's whole sign-off, flat timing (F9), the drop check under the
-slices and both levels' hand-off views ran after make's run with make's own
-commands. make's own sign-off of the top had stopped at once, since a
-sign-off run for the hand-off held its output folder (record R7 and T14,
-section 5). T14's sign-off gives every figure of T11's, and F9 every figure
-of F8's. A whole `make signoff` takes about 7 h 45 min here (the slice 1 h
-35 min, the top's flow 3 h to 3 h 45 min, the top's sign-off 3 h 5 min).
+Release 1.0 is commit `1179147`, with the same design inputs. Its sign-off
+counted every SRAM's power twice, as above, and its top's drop stood open
+under a `tool:` row (2.33% and 2.48%). The tag `v1.0` was not carried with
+the project's main, so each release is named by its commit.
+
+The release run of 1.1 is `make -j3 signoff` on a clean checkout of
+`d27984c` with an empty build folder (runs R8 and T15). It started once
+S2 had ended and runs across working sessions: each part resumes from the
+run's own stamps in the same checkout and build, with the commit unchanged
+and `git status` clean. It has not yet reached its end, so no figure of Table 1 comes from
+it, and its record will give where it resumed and the time of each part.
+
+Three earlier runs of `make signoff` from clean checkouts rebuilt both
+levels to GDS: R5 and T12 from `4769736`, R6 and T13 from `2e1bb19`, and R7
+and T14 from `da33f1b` (records `runs/r5_t12_release.rst`,
+`runs/r6_t13_release.rst` and `runs/r7_t14_release.rst`). Each rebuilt the
+same final databases bit for bit (sha1 in the records). None of them ran
+to its end as one invocation: T14's sign-off and the steps after it were
+started by hand in the same checkout and build, with make's own commands,
+after make's own top sign-off had stopped on a sign-off run of the
+hand-off that held its output folder. A whole `make signoff` takes about
+8 h 20 min here (the slice 1 h 35 min, the top's flow 3 h 45 min, the
+top's sign-off 3 h 5 min).
 
 ## Status
 
@@ -87,58 +96,58 @@ setup (+15.6 ps) and hold at every corner in every mode, shift included:
 +33.4 ps (slow), +17.1 ps (typical), +1.5 ps (fast). `make top-flat`
 fails when the window is more than 10 ps at a corner; on T10 it did.
 
-The drop: each bump pad feeds the whole length of the two straps under it,
-and T11 reads 2.33% on VDD and 2.48% on VSS (limit 2%), each at a slice, as
-T7 and T10 did with the same feed; sign-off 1.6d, run again on T11, gives
-the same figures. The drop analysis puts each slice's 28.68 mW at the
-middle of each of its 17 M6 supply pins, which its segment currents show;
-the slice draws it along the pins' whole length. The project's check `make
-top-slice-drop` solves the analysis' own grid segments with the current
-spread along the pins and reads at most 1.14% (VDD) and 1.02% (VSS) under
-the slices, and 1.24% and 1.49% everywhere else as the analysis solved it,
-on T11's run. The drop stays open as a fault of the command's model (a
-`tool:` row in `signoff/pending`), with that check standing in (record
-T8). The release run's T14 sign-off (sign-off 1.6d) and `make
-top-slice-drop` on it read the same figures again.
+The drop: each bump pad feeds the whole length of the two straps under it.
+With each SRAM's power counted once, S2 reads 1.54% on VDD and
+1.64% on VSS (limit 2%), each at a slice, at the middle of its supply pins (u_slice3 on VDD, u_slice1 on VSS), and the drop passes in sign-off.
+Release 1.0's sign-off added the kit Liberty's placeholder power to every
+SRAM's estimate, with each slice at 28.68 mW, and T7 to T14 read 2.33% and
+2.48%. That stood open as a `tool:` row, because the analysis puts each
+slice's current at the middle of each of its 17 M6 supply pins while the
+slice draws it along their whole length (record T8). It still does. `make
+top-slice-drop` solves the analysis' own grid segments round each slice
+with the current spread along the pins and reads every other point as the
+analysis solved it. It no longer stands in for sign-off and is kept for the
+figure under the slices, which sign-off does not show: on S2 it reads at most 0.76% (VDD) and 0.67% (VSS) under the slices, and 0.82% and 0.99% everywhere else as the analysis solved it (PASS).
 
 No RTL change has been made since the freeze. The figures below name the
 run that gave each one; runs are listed in `runs/index.rst`. T11 was built
 with the flow of commit `aa51a08` (later commits change only comments in
 its scripts), and its sign-off, flat timing (F8), scan, BIST and SRAM path
-runs ran on the design inputs of commit `0a85379`; the slice's figures are
-R4's and its last sign-off run's. T14 and R7, the third release run, were
-built from a clean checkout of `da33f1b` with those design inputs, and
-every figure they made is the earlier runs'.
+runs ran on the design inputs of commit `0a85379`. T14 and R7, the third
+release run, were built from a clean checkout of `da33f1b` with those
+design inputs, and every figure they made is the earlier runs'. S1 and S2
+are the sign-off runs of R7's and T14's final databases on the tree of
+commit `632113d`, with each SRAM's power counted once.
 
 Table 1 gives the targets against the measured results, with the run and
-the commit that each figure came from. R5 and T12 are the first release
+the commit that each figure came from. Every figure of S1 and S2 other than
+power and drop equals R7's and T14's. R5 and T12 are the first release
 run's slice and top (`make signoff` from a clean checkout of `4769736`);
 R6 and T13 (`2e1bb19`) and R7 and T14 (`da33f1b`) gave the same figures
-wherever they name them; the third release run ran every step of `make
-signoff` (T14's sign-off and F9 among them). Where no release run has made
-a figure, the earlier run on the same database gives it: the slice's
-mutants and coverage (open under the backlog miss since R4), the clock-pin
-match of T6 and T8, and the figures read off the databases by script.
+wherever they name them. Where no release run has made a figure, the
+earlier run on the same database gives it: the slice's mutants and
+coverage (open under the backlog miss since R4), the clock-pin match of T6
+and T8, and the figures read off the databases by script.
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| Slice updates per 1,000 cycles (workload) | at least 500 | 500 | R5 to R7 sign-off, slice bench `+test=workload` (`4769736`, `2e1bb19`, `da33f1b`) |
-| Slice updates per 1,000 cycles, every core backlogged | at least 500 | 250 (fails, listed) | R5 to R7 sign-off, slice bench `+test=backlog` (`4769736`, `2e1bb19`, `da33f1b`); record M1 |
-| Set-pending to ACTIVATE, uncontended | at most 10 cycles | 5 | R5 to R7 sign-off, slice bench `+test=workload` (`4769736`, `2e1bb19`, `da33f1b`) |
-| Private set to ACTIVATE, uncontended | at most 10 cycles | 8 | R5 to R7 sign-off, slice bench `+test=private` (`4769736`, `2e1bb19`, `da33f1b`) |
-| Private update behind private TAKEs | bound of 480 cycles (specification 6.7) | 255 | R5 to R7 sign-off, slice bench `+test=private` (`4769736`, `2e1bb19`, `da33f1b`) |
+| Slice updates per 1,000 cycles (workload) | at least 500 | 500 | S1 sign-off, slice bench `+test=workload` (`632113d`); R5 to R7 the same |
+| Slice updates per 1,000 cycles, every core backlogged | at least 500 | 250 (fails, listed) | S1 sign-off, slice bench `+test=backlog` (`632113d`); R5 to R7 the same; record M1 |
+| Set-pending to ACTIVATE, uncontended | at most 10 cycles | 5 | S1 sign-off, slice bench `+test=workload` (`632113d`); R5 to R7 the same |
+| Private set to ACTIVATE, uncontended | at most 10 cycles | 8 | S1 sign-off, slice bench `+test=private` (`632113d`); R5 to R7 the same |
+| Private update behind private TAKEs | bound of 480 cycles (specification 6.7) | 255 | S1 sign-off, slice bench `+test=private` (`632113d`); R5 to R7 the same |
 | Message to slice port | at most 8 cycles | 7 | `make test-latency`, release runs (`4769736`, `2e1bb19`, `da33f1b`) |
 | Control outputs known after reset | no X | none in 2,826 main cycles | `make test-xprop`, release runs (`4769736`, `2e1bb19`, `da33f1b`) |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 on the 11 runs before the backlog run; not judged with it | R4 sign-off (`4c18227`) |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (one more proved equivalent in each draw; survivors and reasons in the verification document) | T14 sign-off (`da33f1b`), as T11's (`0a85379`) |
-| Coverage, lines and branches | 90% | slice 99.9%, 99.8% (11 runs); top 96.3%, 95.8% | R4 sign-off (`4c18227`); T14 sign-off (`da33f1b`), as T11's |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (one more proved equivalent in each draw; survivors and reasons in the verification document) | S2 sign-off (`632113d`), as T14's (`da33f1b`) and T11's (`0a85379`) |
+| Coverage, lines and branches | 90% | slice 99.9%, 99.8% (11 runs); top 96.3%, 95.8% | R4 sign-off (`4c18227`); S2 sign-off (`632113d`), as T14's and T11's |
 | BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist`, R5 and T12, R6 and T13, R7 and T14 netlists (`4769736`, `2e1bb19`, `da33f1b`) |
 | Scan chains | 40, at most 1,000 flops | slice 8 of 584 (588 at the top); the top's own 7 of 496 to 497 and 1 of 463; all 40 shift through | `make test-scan`, R5 and T12, R6 and T13, R7 and T14 netlists (`4769736`, `2e1bb19`, `da33f1b`) |
 | Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R5 to R7 (`4769736`, `2e1bb19`, `da33f1b`) |
 | Top cells of its own | planned 25,800 (first estimate 15,000) | 29,562 (25,757 in T5 before the hold margin) | T12 to T14 (`4769736`, `2e1bb19`, `da33f1b`) |
-| Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | R5 to R7 sign-off (`4769736`, `2e1bb19`, `da33f1b`) |
-| Top setup and hold WNS | at least 0 | setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps (typical), +36.2 ps (slow), every mode | T14 sign-off (`da33f1b`), as T11's (`0a85379`); T12's to T14's flow reports the same |
-| Top slew and capacitance | sign-off limits | no miss; clock-pin slew at typical 54.8 ps (limit 60 ps; T8 61.4 ps) | T14 sign-off (`da33f1b`), as T11's (`0a85379`) |
+| Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | S1 sign-off (`632113d`); R5 to R7 the same |
+| Top setup and hold WNS | at least 0 | setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps (typical), +36.2 ps (slow), every mode | S2 sign-off (`632113d`), as T14's (`da33f1b`) and T11's (`0a85379`); T12's to T14's flow reports the same |
+| Top slew and capacitance | sign-off limits | no miss; clock-pin slew at typical 54.8 ps (limit 60 ps; T8 61.4 ps) | S2 sign-off (`632113d`), as T14's (`da33f1b`) and T11's (`0a85379`) |
 | Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast (T6); routed, within 2.3 ps at slow and 2.2 ps at fast (T8, whose trunk T11 and T12 keep) | T6 clock tree stage (`6c18724`), T8 final stage (`7116c5a`) |
 | Top registers against slice registers | within 10 ps at each corner | flat: +4.4 ps slow, +1.3 ps typical, -0.3 ps fast (F6 on T10: -17.0, -22.5, -26.4 ps) | F9, `make top-flat` on T14 and R7 (`da33f1b`), as F8 on T11 and R4 (`0a85379`) |
 | Flat timing, both levels | at least 0 | setup +15.6 ps; hold +33.4 ps (slow), +17.1 ps (typical), +1.5 ps (fast); every mode, shift included (F6 on T10: +4.4 ps at fast) | F9, `make top-flat` on T14 and R7 (`da33f1b`), as F8 on T11 and R4 (`0a85379`) |
@@ -147,24 +156,44 @@ match of T6 and T8, and the figures read off the databases by script.
 | Utilization (slice) | 54% | 53.1% routed | R4 (`4c18227`), R5 the same database |
 | Channels between slices | at most 12 um | 10.37 um | T12 (`4769736`) |
 | SLVT share | at most 35% | slice 15.9%, top 7.6% | R5, T12 (`4769736`, `scripts/vt_share.py`) |
-| Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | R5 to R7 sign-off (`4769736`, `2e1bb19`, `da33f1b`) |
-| IR drop | 0.5% slice, 2.0% top | slice 0.30%; top VDD 2.33%, VSS 2.48% at the points where sign-off puts the slices' current (fails, `tool:` row); with that current spread along the slices' pins 1.14%, 1.02%, and 1.24%, 1.49% elsewhere (`make top-slice-drop`) | R5 sign-off (`4769736`); T14 sign-off and `make top-slice-drop` (`da33f1b`), as T11's (`0a85379`); record T8 |
-| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | R5 sign-off (`4769736`); T14 sign-off (`da33f1b`), as T11's (`0a85379`) |
+| Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | S1 sign-off (`632113d`); R5 to R7 the same |
+| IR drop | 0.5% slice, 2.0% top | slice 0.27%; top VDD 1.54%, VSS 1.64%; under the slices with their current spread along their pins 0.76%, 0.67% (`make top-slice-drop`) | S1 and S2 sign-off (`632113d`); `make top-slice-drop` on S2; release 1.0 (T14): 2.33%, 2.48% with each SRAM counted twice |
+| Power, workload run at the typical corner | none; SRAMs at the specification's estimate | slice 18.98 mW (release 1.0: 28.68 mW); top with its four slices 89.52 mW (135.5 mW) | S1 and S2 sign-off (`632113d`); record S1 and S2 |
+| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | S1 and S2 sign-off (`632113d`), as R5's and T14's |
 
 ## Open items
 
 - The slice accepts 250 updates per 1,000 cycles when every core is
   backlogged (requirement 500). Each SET to a new word needs a read and a
   write of the single-port u_pending, and updates and TAKEs alternate in one
-  slot. Three schemes within the 19 SRAMs reached at most 380 in the model
-  (record M1), so the RTL is unchanged. While this run fails, the slice's
-  coverage, mutants and gate-level simulation are open (`signoff/pending`).
-- The top is not signed off: T14's sign-off, as T11's, is open on the
-  static drop, 2.33% (VDD) and 2.48% (VSS) where sign-off puts each slice's
-  current, at the middle of its supply pins; the project's check with that
-  current spread along the pins reads at most 1.49%, and the item is a
-  `tool:` row (record T8; sign-off 1.6d, tried again on T14, gives the same
-  figures). The levels check stays open while the slice's own run is open.
+  slot. Four schemes within the 19 SRAMs were tried in the model (record
+  M1). The first three reached at most 380. The fourth keeps a flop copy of
+  each core's winner word (2,663 flops a slice), so that a TAKE that hits it
+  needs no u_pending cycle. It reaches 500 in both bench runs, but with
+  u_pending and u_summary busy in every cycle of the backlog run, so with no
+  margin, and only while a core's successive winners lie in one word and
+  new SETs leave their summary entries unchanged, as in the bench. It would
+  also need a slice outline beyond the slice's die-area target. The RTL is
+  unchanged. While this run fails, the slice's coverage, mutants and
+  gate-level simulation are open (`signoff/pending`).
+- The top is not signed off: its levels check stays open while the slice's
+  own run is open.
+- The slice's timing models carry no slew limit, so the top's sign-off does
+  not see the slew at the slice inputs. Flat timing (F10) reads 15 slice
+  inputs above the kit's 320 ps at slow: test_mode on all four slices (up
+  to 1.81 ns, static in func mode), bist_* inputs (up to 528 ps), and
+  update_data[9], notify_credit and main_rst_n on one slice each (at most
+  331 ps). The models are also optimistic by up to 106.4 ps of setup at slow
+  where such slow edges reach a slice input, and by up to 29.1 ps of hold
+  out of the slices; the integration notes give the tolerance by port
+  group. Flat timing still meets setup and hold.
+- The slice-pin hold stage keeps 15 ps at the slice pins with the views
+  (`PIN_HOLD_MARGIN`), while F10 measures hold up to 21.0 ps (scan_out) and
+  15.6 ps (notify_*) worse flat than with the models at fast. The worst
+  flat hold is +1.5 ps at fast (F8, F9), on the path out of u_slice3 into
+  slice_scan_out_band[26]. `flow/irqd/pin_hold.tcl` reads pin slack with
+  clock reconvergence pessimism removal on, which F10 found can take
+  another path's credit.
 - The register window is closed on T11 by a routed ECO (record T11), but
   the flow's balance at the clock tree (`post_cts.tcl`) and in the ECO
   stage (`clock_tune.tcl`) still counts the slices' insertion delay from
@@ -173,19 +202,16 @@ match of T6 and T8, and the figures read off the databases by script.
   views and holds only while the slice views and the trunk's last buffers
   stay as they are. The final report's "Slice registers" lines leave the
   allowance out.
-- The worst flat hold is +1.5 ps at fast (F8, F9), on the path out of u_slice3
-  into slice_scan_out_band[26]; the slice-pin hold stage's 15 ps margin
-  with the views left that much.
 - Scan capture and ATPG have not been run. The views for the chip
   (`make handoff`) are drafts, since neither sign-off passed; both levels'
-  were written from R7 and T14 in the clean checkout of the third release
-  run (`make handoff HANDOFF_DRAFT=1`, record R7 and T14, section 7).
-- No single `make signoff` invocation has run to its end: a whole run takes
-  about 7 h 45 min, longer than a working session, and the third release
-  run finished in the same checkout and build with make's own commands
-  for the top's sign-off, flat timing, drop check and hand-off (record R7
-  and T14, sections 5 to 8). `signoff run signoff/NAME.toml --release` has
-  not been run, since items are open at both levels.
+  were last written from R7 and T14 in the clean checkout of the third
+  release run (`make handoff HANDOFF_DRAFT=1`, record R7 and T14, section
+  7), from release 1.0's runs.
+- The release run of 1.1 has not yet run to its end. No earlier `make
+signoff` invocation did either (the third release run finished in the same
+checkout and build with make's own commands, record R7 and T14, sections 5
+to 8). `signoff run signoff/NAME.toml --release` has not been
+  run, since items are open at both levels.
 - The ECO stage's retry after a router stop on a pin without access points
   (DRT-1231) has only been seen to end with violations it could not clear
   (records R4 and T5).
