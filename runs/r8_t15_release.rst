@@ -1,0 +1,101 @@
+.. ============================================================================
+.. r8_t15_release.rst : record of the release run of release 1.1
+.. ============================================================================
+
+=====================================================================
+otterburn-irqd: make signoff from a clean checkout of 1.1 (R8, T15)
+=====================================================================
+
+1 Set-up
+========
+
+The run is ``make -j3 signoff`` on a clean clone of commit d27984c (release
+1.1), with build/ a link to an empty folder outside the checkout and the
+commit checked out detached. Against release 1.0's third release run
+(record R7 and T14, commit da33f1b), d27984c changes what sign-off reads
+for the SRAMs' power (``make sram-views``, which ``make signoff`` now runs
+ahead of the slice's views) and the sign-off configurations' SRAM Liberty
+names, and nothing that the flow builds. The design inputs are those of
+commit 0a85379. Every flow stage runs alone at the thread count pinned in
+its rules, and both sign-off runs take ``-j 6``. Nothing else was started
+into the run's build folder.
+
+The run spans working sessions, since it takes longer than one. Each stop
+of a session ends it; each part is the same command, ``make -j3 signoff``,
+started again in the same checkout and build, with ``git status`` clean
+and HEAD at d27984c, and make resumes from the run's own stage stamps. A
+stage that a stop cut short has no stamp and runs again whole.
+
+Table 1: parts of the run
+
+====== ====================== ====================== ==========================================
+Part   Start                  End                    Reached
+====== ====================== ====================== ==========================================
+1      Dec 26 18:57           Dec 26 19:13 (stop)    slice to its clock tree; global route cut short
+2      Dec 26 19:26           running                the slice to its sign-off; the top's flow
+====== ====================== ====================== ==========================================
+
+2 Slice (R8)
+============
+
+Part 1 ran the slice's stages from synthesis to the clock tree (s): yosys
+134, synth 20, floorplan 69, global placement 250, placement 142, clock
+tree 76. Part 2 found them up to date, ran sram-views again (its check:
+"PASS, 0 of 5 views fail") and went on: global route 363 (run again
+whole), detailed route 5,047, ECO 100, fill 21, final 217. The slice's
+flow took 1 h 45 min of stage time in all (R7: 1 h 34 min); its detailed
+route took 16% longer than R7's at the same thread count.
+
+The final database, netlist, DEF and views are R7's bit for bit::
+
+    c36f176aa411b8ef74aeb1388dbbf1f6de23f757  6_final.odb
+    a1e6e9f48fb74afc1ab48ca713350c56ef757c6f  6_final.v
+    c0a50c5f54ad91eab1acc07ca1a742bf6664523c  6_final.def
+    2c8084dee8142b1a98d43b50b169b27d6d737009  views/irqd_slice.lef
+    c826b3e6c53b354145795f74190b6a4ad6590546  views/irqd_slice_slow.lib
+    e9e36f9478b34715fc3c819d0953362296bb2251  views/irqd_slice_typical.lib
+    0845ac612c2ad95ee6b943d5209a3733e627f4be  views/irqd_slice_fast.lib
+
+The latency file reads 279.9, 206.4 and 162.6 ps (slow, typical, fast), as
+in R4 to R7.
+
+The slice's sign-off (``signoff run signoff/irqd_slice.toml -j 6 --out
+build/signoff/irqd_slice``, sign-off 1.6d, 21:08 to 21:21, beside the top's
+first stages) ends as S1 did::
+
+    SIGNOFF OPEN irqd_slice (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure is S1's: setup +13.1 ps (slow), hold +7.5 ps (fast), clock
+latency 317.6 ps, skew 49.4 ps, port skew 15.7 ps; 18.98 mW (SRAMs 8.01
+mW); drop 0.27% (1.9 mV); 39,171 placed cells; DRC 0, LVS pass. The record
+check, not applicable in S1, whose run wrote runs/signoff.csv
+(``--record``), finds each of the 24 main figures within 2% of that
+file. The open checks are the listed backlog miss (bench 14 of 15:
+250 updates per 1,000 cycles, 500 required; record M1) and the three
+checks that need every bench run to pass; the reason texts are those of
+d27984c's signoff/pending.
+
+3 Top (T15)
+===========
+
+Not yet reached: the run goes on in its next part.
+
+4 Netlist tests and the SRAM path check
+=======================================
+
+Not yet reached: the run goes on in its next part.
+
+5 The top's sign-off
+====================
+
+Not yet reached: the run goes on in its next part.
+
+6 Flat timing and the drop under the slices
+===========================================
+
+Not yet reached: the run goes on in its next part.
+
+7 What the run leaves open
+==========================
+
+Not yet reached: the run goes on in its next part.
