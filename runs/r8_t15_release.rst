@@ -18,7 +18,8 @@ ahead of the slice's views) and the sign-off configurations' SRAM Liberty
 names, and nothing that the flow builds. The design inputs are those of
 commit 0a85379. Every flow stage runs alone at the thread count pinned in
 its rules, and both sign-off runs take ``-j 6``. Nothing else was started
-into the run's build folder.
+into the run's build folder; other work on the machine during the run is
+named where it overlapped.
 
 The run spans working sessions, since it takes longer than one. Each stop
 of a session ends it; each part is the same command, ``make -j3 signoff``,
@@ -78,7 +79,32 @@ d27984c's signoff/pending.
 3 Top (T15)
 ===========
 
-Not yet reached: the run goes on in its next part.
+Part 2 ran the top's flow after the slice's views, from 21:08 to 00:50.
+Stage times (s): synth 90, floorplan 83, global placement 378, placement
+116, clock tree 245, global route 511, detailed route 2,671, ECO 5,069
+(clock tuning, slew repair and its detailed route), top-hold 3,453
+(register window plan, slice-pin hold buffers and one detailed route), Vt
+110, fill 101, final 410; 3 h 41 min in all (T14: 3 h 43 min).
+
+The databases are T14's bit for bit::
+
+    c534324ba97a88a1ef0627980f18294ea1626c33  1_synth.odb
+    c9dfae0a283f2a7daf1a6228966c2a1245320e0d  5_2_eco.odb
+    4cbb1206e544d8e23931a015303c61e605a6909a  5_2_hold.odb
+    64026aa87416fe755f3143076cf80275cc3d70b1  6_final.odb
+    416d12518a458671f37555595a486559b5e1bc93  6_final.v
+    fb4db9e730b5864805c37e5478b87e78e4224da8  6_final.def
+
+The flow's final report gives T11's to T14's figures: 29,562 own cells,
+3,882.8 um2, setup +90.3 ps (slow), hold +5.3 ps (fast) and +36.2 ps
+(slow). ``make top-sram-paths`` then found 15 pin groups and no miss
+("check_sram_paths: 15 pin groups, 0 misses"), as on T12 to T14.
+
+The machine's memory in use, sampled each minute, peaked at 27.7 GB during
+the top's flow, with the slice's sign-off beside its first stages, and at
+31.5 GB while a CI trial of the project (a clean clone of commit 67cea01 in
+a folder and build of its own, 16 min) ran beside the top's ECO stage and
+top-hold, from 23:48 to 00:04. Nothing of it wrote into the run's build.
 
 4 Netlist tests and the SRAM path check
 =======================================
