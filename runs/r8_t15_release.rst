@@ -33,7 +33,7 @@ Table 1: parts of the run
 Part   Start                  End                    Reached
 ====== ====================== ====================== ==========================================
 1      Dec 26 18:57           Dec 26 19:13 (stop)    slice to its clock tree; global route cut short
-2      Dec 26 19:26           running                the slice to its sign-off; the top's flow
+2      Dec 26 19:26           Dec 27 01:15 (stop)    slice and its sign-off; top's flow; top sign-off cut short
 ====== ====================== ====================== ==========================================
 
 2 Slice (R8)
@@ -109,12 +109,21 @@ top-hold, from 23:48 to 00:04. Nothing of it wrote into the run's build.
 4 Netlist tests and the SRAM path check
 =======================================
 
-Not yet reached: the run goes on in its next part.
+make's top sign-off and the netlist tests (the signoff-tests part) started
+at 00:50 and were cut short by the stop that ended part 2, at about 01:15.
+By then the netlist tests had given: test-slice-drop-case "slice_drop case:
+PASS"; test-scan "SCAN PASS" at both levels, with the bad-input copy failing
+on chain 3 ("SCAN FAIL: 1 of 8 chains"); test-bist "BIST PASS" fault-free
+(20,679 main_clk cycles from start to done) and with a stuck bit in each of
+the 19 macros, each found at its address. Its bad-input runs, test-xprop and
+test-latency had not ended. make reruns the whole part in the next part,
+since these tests leave no stamp.
 
 5 The top's sign-off
 ====================
 
-Not yet reached: the run goes on in its next part.
+Started at 00:50 and cut short by the stop; it runs again whole in the
+next part.
 
 6 Flat timing and the drop under the slices
 ===========================================
