@@ -34,6 +34,7 @@ Part   Start                  End                    Reached
 ====== ====================== ====================== ==========================================
 1      Dec 26 18:57           Dec 26 19:13 (stop)    slice to its clock tree; global route cut short
 2      Dec 26 19:26           Dec 27 01:15 (stop)    slice and its sign-off; top's flow; top sign-off cut short
+3      Dec 27 01:26           running                netlist tests; slice's sign-off again; top's sign-off
 ====== ====================== ====================== ==========================================
 
 2 Slice (R8)
@@ -76,6 +77,13 @@ file. The open checks are the listed backlog miss (bench 14 of 15:
 checks that need every bench run to pass; the reason texts are those of
 d27984c's signoff/pending.
 
+make's slice sign-off leaves no stamp, so part 3 ran it again, from 01:31
+to 01:45, beside the netlist tests, after the first sub-make had written
+the slice's views again bit for bit (section 4). It ended with the same
+verdict line, the same 25 passed and the same figures line
+(power_mw=18.985, setup_slack_ns=0.013068, hold_slack_ns=0.007473); the
+record check again passed 24 of 24.
+
 3 Top (T15)
 ===========
 
@@ -110,14 +118,41 @@ top-hold, from 23:48 to 00:04. Nothing of it wrote into the run's build.
 =======================================
 
 make's top sign-off and the netlist tests (the signoff-tests part) started
-at 00:50 and were cut short by the stop that ended part 2, at about 01:15.
-By then the netlist tests had given: test-slice-drop-case "slice_drop case:
-PASS"; test-scan "SCAN PASS" at both levels, with the bad-input copy failing
-on chain 3 ("SCAN FAIL: 1 of 8 chains"); test-bist "BIST PASS" fault-free
-(20,679 main_clk cycles from start to done) and with a stuck bit in each of
-the 19 macros, each found at its address. Its bad-input runs, test-xprop and
-test-latency had not ended. make reruns the whole part in the next part,
-since these tests leave no stamp.
+at 00:50 in part 2 and were cut short by the stop that ended it, at about
+01:15. By then the drop case, scan at both levels and BIST's fault-free and
+stuck-bit runs had passed; BIST's bad-input runs, test-xprop and
+test-latency had not ended. These tests leave no stamp, so part 3 ran them
+all again, from about 01:32 to about 01:52, beside the slice's sign-off
+(run again, section 2) and the top's. Part 3's results:
+
+- test-slice-drop-case: "slice_drop case: PASS"; its good case passes
+  (u_slice0's VDD: 3.28 mV with the current at the pins' middle, 2.64 mV
+  spread along them, against sign-off's 10.00 mV) and its bad case fails
+  (656.81 mV).
+- test-scan: "SCAN PASS" on the slice (8 chains of 584 flops, longest
+  584 of 1,000 allowed, 4,672 scan flops, 201 bits compared per chain) and
+  on the top (40 chains: 32 through the slices of 588 flops, 8 of the top's
+  own of 463 to 497 flops; 3,941 scan flops, longest 588; the report's
+  "synchronizer first stages 277, plain 277"). The bad-input copy, with flop 100
+  of scan_in[3] cut from its chain, fails: "SCAN FAIL: 1 of 8 chains";
+  its case runner: "5 passed, 0 failed".
+- test-bist: "BIST PASS" on the RTL and on both final netlists, with
+  test_bist_start and with BIST_CONTROL (20,679 main_clk cycles, 24.32 us,
+  from start to test_bist_done), fault-free and with a stuck bit in each of
+  the 19 macros, each found at its address. The bad-input runs fail as
+  they must ("BIST FAIL: 1 mismatches", "BIST FAIL: 2 mismatches"); the
+  case runner: "12 passed, 0 failed".
+- test-xprop: "xprop: no unknown control output in 2826 main cycles".
+- test-latency: "latency: 7 cycles, limit 8" (8 samples over the four
+  slices, 7 cycles each).
+
+Part 3 also ran the first sub-make again: sram-views ("PASS, 0 of 5 views
+fail"), the slice's views (the LEF and three Liberty files as in section 2,
+bit for bit; clock report at slow "mean 340.4 ps, skew 52.2 ps, port
+registers within 16.7 ps of the mean, 0 misses"), and the slice's SRAM path
+check ("8 paths read, 0 misses"). It then found every stage of the top's
+flow up to date, and ``make top-sram-paths`` again gave "15 pin groups, 0
+misses".
 
 5 The top's sign-off
 ====================
