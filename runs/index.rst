@@ -62,7 +62,8 @@ F10   both         models vs flat     ..         ..           ..         ..     
 S1    irqd_slice   sign-off (R7)      +13.1      0.0          +7.5       0          0          5,286        s1_s2_sram_power.rst
 S2    irqd         sign-off (T14)     +90.3      0.0          +5.3       0          0          3,883        s1_s2_sram_power.rst
 R8    irqd_slice   GDS, SIGNOFF OPEN  +13.1      0.0          +7.5       0          0          5,286        r8_t15_release.rst
-T15   irqd         running            ..         ..           ..         ..         ..         ..           r8_t15_release.rst
+T15   irqd         GDS, SIGNOFF OPEN  +90.3      0.0          +5.3       0          0          3,883        r8_t15_release.rst
+F11   both         flat timing        +15.6      0.0          +1.5       ..         ..         ..           r8_t15_release.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -131,6 +132,8 @@ T14's final databases with each SRAM's power counted once (SRAM views with
 the kit's timing and no power): S1 ends in SIGNOFF OPEN under the backlog
 miss as R7's did, at 18.98 mW in place of 28.68 mW, and S2 ends in SIGNOFF OPEN on levels alone, at 89.52 mW in place of 135.55 mW, with the drop at 1.54% (VDD) and 1.64% (VSS), so the drop row is gone. R8 and T15 are the release run of release 1.1, ``make -j3 signoff``
 from a clean checkout of commit d27984c on an empty build folder, started
-after S2 and resumed across working sessions from its own stamps: R8's
-final database and views are R7's bit for bit and its sign-off ends as
-S1's, with the record check passing; T15 is still running.
+after S2 and resumed in three parts across working sessions from its own
+stamps, to its end: R8's final database and views and T15's final
+database are R7's and T14's bit for bit, R8's sign-off ends as S1's and T15's as S2's (SIGNOFF
+OPEN on levels alone, 29 passed), each with the record check passing. F11
+is that run's ``make top-flat`` on T15 with R8 and gives F9's figures.

@@ -34,7 +34,7 @@ Part   Start                  End                    Reached
 ====== ====================== ====================== ==========================================
 1      Dec 26 18:57           Dec 26 19:13 (stop)    slice to its clock tree; global route cut short
 2      Dec 26 19:26           Dec 27 01:15 (stop)    slice and its sign-off; top's flow; top sign-off cut short
-3      Dec 27 01:26           running                netlist tests; slice's sign-off again; top's sign-off
+3      Dec 27 01:26           Dec 27 06:45 (exit 0)  netlist tests, slice's sign-off again, top's sign-off, flat timing, drop under the slices
 ====== ====================== ====================== ==========================================
 
 2 Slice (R8)
@@ -157,15 +157,87 @@ misses".
 5 The top's sign-off
 ====================
 
-Started at 00:50 and cut short by the stop; it runs again whole in the
-next part.
+make's top sign-off (``signoff run signoff/irqd.toml -j 6 --out
+build/signoff/irqd``, sign-off 1.6d) started in part 2 at 00:50 and was
+cut short by its stop; it has no stamp, so part 3 ran it again whole, from
+01:45 to 06:02 (4 h 17 min; S2: 3 h 28 min). Beside it ran the netlist
+tests and the slice's sign-off (to 01:52) and, from 05:40 to 05:55, a CI
+trial of the project (a clean clone of commit 6c0dfd9 in a folder and build
+of its own: 14 passed, 15 min 8 s), which wrote nothing into the run's
+build. The routing check, the long pole, took
+15,430 s (S2: 12,449 s). It ends as S2 did::
+
+    SIGNOFF OPEN irqd (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+
+The levels check is open for the reason of d27984c's signoff/pending: the
+slice's own sign-off ends in SIGNOFF OPEN under the backlog miss. Every
+other check passes, the record check among them ("23 of 23 items
+passed"), which S2, whose run wrote runs/signoff.csv, could not run. Every
+figure is S2's:
+
+- setup +90.3 ps (func, slow; u_notify.buffer_count[8] to
+  u_notify.current_op[1]); hold +5.3 ps (fast), +17.1 ps (typical) and
+  +36.2 ps (slow), each on u_line_sync.window_level[4] into a scan input,
+  and the same hold in shift and bist mode at each corner;
+- power 89.52 mW on the workload run at the typical corner (macros 80.96
+  mW); 100% of 100,456 pins annotated;
+- drop "1.5413 % (at most 2), 10.8 mV at u_slice3 (649.08, 47.877)" on VDD
+  and "1.6417 % (at most 2), 11.5 mV at u_slice1 (287.064, 47.493)" on VSS;
+- DRC: 0 violations on the 504 windows the deck ran (244,368 markers in 19
+  rules that stock blocks break too, not judged); LVS passes (7 of 7);
+- 3,882.8 um2 of the top's own cells, 26,785 timed endpoints, 50
+  exceptions.
 
 6 Flat timing and the drop under the slices
 ===========================================
 
-Not yet reached: the run goes on in its next part.
+``make top-flat`` (flat run F11: T15 with R8, both from their sign-off
+runs' netlists and parasitics, two threads a session) ran from 06:02 to
+06:33, alone, and gives F9's and F8's figures in every mode and corner
+(excerpt; five of fifteen columns)::
 
+    Mode   Corner  Setup WNS  Setup TNS   Hold WNS   Hold TNS  ...  Result
+    func   slow         15.6        0.0       33.4        0.0  ...  ok
+    shift  slow        517.9        0.0       33.4        0.0  ...  ok
+    bist   slow         15.6        0.0       33.4        0.0  ...  ok
+    func   typical     189.8        0.0       17.1        0.0  ...  ok
+    shift  typical     723.1        0.0       17.1        0.0  ...  ok
+    bist   typical     189.8        0.0       17.1        0.0  ...  ok
+    func   fast        231.5        0.0        1.5        0.0  ...  ok
+    shift  fast        837.6        0.0        1.5        0.0  ...  ok
+    bist   fast        231.5        0.0        1.5        0.0  ...  ok
+    Register window, func mode, top less slices (ps, at most 10 apart): slow 4.4, typical 1.3, fast -0.3: PASS
+
+Every session reports "0 loaded nets without parasitics" and no unclocked endpoint.
+
+``make top-slice-drop`` on the sign-off run's drop folder (06:33 to 06:45)
+gives S2's figures: at most 0.76% (VDD, u_slice3) and 0.67% (VSS,
+u_slice3) under the slices with their current spread along the pins, and
+0.82% (VDD) and 0.99% (VSS) elsewhere as the analysis solved it; "slice_drop:
+PASS" on both nets. make's run ended there, at 06:45, with exit 0.
 7 What the run leaves open
 ==========================
 
-Not yet reached: the run goes on in its next part.
+With sections 2 to 6, one ``make -j3 signoff`` invocation from a clean
+checkout of d27984c, in one build, has run to its end, in three parts
+resumed from its own stamps. Nothing in it was started by hand. Both
+levels end in SIGNOFF OPEN: the slice under the listed backlog miss (bench,
+and the coverage, mutants and gate-level simulation that need every bench
+run to pass), the top on levels alone, which stays open while the slice's
+run is open. ``signoff run signoff/NAME.toml --release`` has not been run,
+since items are open at both levels. ``make signoff`` does not write the
+chip's views; ``make handoff`` was not run on R8 and T15, so the draft
+views are still those written from R7 and T14 (record R7 and T14, section
+7), whose databases R8's and T15's equal bit for bit.
+
+make reran two things whole because they leave no stamp: the netlist tests
+and the slice's sign-off, each run to its end in part 2 or 3 and begun
+again in the next. The slice's views are written again on each
+invocation, bit for bit the same here, and the top's stages, stamped by
+content, stayed up to date.
+
+The machine's memory in use, sampled each minute, peaked at 44.1 GB of 47
+GB at 02:27 in part 3, with the top's sign-off alone running at ``-j 6``
+(its LVS check ended at 02:29), and at 42.8 GB at 05:45,
+with the CI trial beside the routing check. A top sign-off at ``-j 6``
+beside other large work could therefore run this machine out of memory.

@@ -59,17 +59,21 @@ under a `tool:` row (2.33% and 2.48%). The tag `v1.0` was not carried with
 the project's main, so each release is named by its commit.
 
 The release run of 1.1 is `make -j3 signoff` on a clean checkout of
-`d27984c` with an empty build folder (runs R8 and T15). It started once
-S2 had ended and runs across working sessions: each part resumes from the
-run's own stamps in the same checkout and build, with the commit unchanged
-and `git status` clean (record R8 and T15, which gives where it resumed and
-the time of each part). So far: the slice (R8) rebuilt R7's final
-database, netlist, DEF and views bit for bit, and its sign-off ended as
-S1's (SIGNOFF OPEN, 25 passed, the record check among them, every figure
-S1's); the top's flow (T15) rebuilt T14's databases bit for bit and its
-SRAM path check found no miss. The top's sign-off, flat timing, the drop
-check under the slices and the netlist tests had not ended when the second
-part stopped, so the top's figures of Table 1 still come from S2.
+`d27984c` with an empty build folder (runs R8 and T15, flat run F11). It
+started once S2 had ended and ran in three parts across working sessions:
+each part resumed from the run's own stamps in the same checkout and build,
+with the commit unchanged and `git status` clean (record R8 and T15, which
+gives where it resumed and the time of each part). It has run to its end,
+the first `make signoff` invocation to do so. The slice (R8) rebuilt R7's
+final database, netlist, DEF and views bit for bit, and its sign-off ended
+as S1's (SIGNOFF OPEN, 25 passed, the record check among them, every figure
+S1's). The top's flow (T15) rebuilt T14's databases bit for bit, its SRAM
+path check found no miss, and its sign-off ended as S2's: SIGNOFF OPEN on
+levels alone, 29 passed, the record check among them, every figure S2's.
+Flat timing of T15 with R8 (F11) and the drop under the slices give
+F9's and S2's figures. The netlist tests passed: the drop case, scan at
+both levels and BIST each fail on their bad input, as they must; xprop and
+latency pass.
 
 Three earlier runs of `make signoff` from clean checkouts rebuilt both
 levels to GDS: R5 and T12 from `4769736`, R6 and T13 from `2e1bb19`, and R7
@@ -79,9 +83,10 @@ same final databases bit for bit (sha1 in the records). None of them ran
 to its end as one invocation: T14's sign-off and the steps after it were
 started by hand in the same checkout and build, with make's own commands,
 after make's own top sign-off had stopped on a sign-off run of the
-hand-off that held its output folder. A whole `make signoff` takes about
-8 h 20 min here (the slice 1 h 35 min, the top's flow 3 h 45 min, the
-top's sign-off 3 h 5 min).
+hand-off that held its output folder. A whole `make signoff` takes about 10 h here: in R8 and T15 the
+slice's flow took 1 h 45 min and its sign-off 13 min, the top's flow 3 h
+41 min, its sign-off 4 h 17 min with other work beside it (S2 alone: 3 h
+28 min), and flat timing and the drop under the slices 43 min.
 
 ## Status
 
@@ -142,30 +147,30 @@ and T8, and the figures read off the databases by script.
 | Set-pending to ACTIVATE, uncontended | at most 10 cycles | 5 | S1 sign-off, slice bench `+test=workload` (`632113d`); R5 to R7 the same, and R8's sign-off (`d27984c`) |
 | Private set to ACTIVATE, uncontended | at most 10 cycles | 8 | S1 sign-off, slice bench `+test=private` (`632113d`); R5 to R7 the same, and R8's sign-off (`d27984c`) |
 | Private update behind private TAKEs | bound of 480 cycles (specification 6.7) | 255 | S1 sign-off, slice bench `+test=private` (`632113d`); R5 to R7 the same, and R8's sign-off (`d27984c`) |
-| Message to slice port | at most 8 cycles | 7 | `make test-latency`, release runs (`4769736`, `2e1bb19`, `da33f1b`) |
-| Control outputs known after reset | no X | none in 2,826 main cycles | `make test-xprop`, release runs (`4769736`, `2e1bb19`, `da33f1b`) |
+| Message to slice port | at most 8 cycles | 7 | `make test-latency`, release runs (`4769736`, `2e1bb19`, `da33f1b`, `d27984c`) |
+| Control outputs known after reset | no X | none in 2,826 main cycles | `make test-xprop`, release runs (`4769736`, `2e1bb19`, `da33f1b`, `d27984c`) |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 on the 11 runs before the backlog run; not judged with it | R4 sign-off (`4c18227`) |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (one more proved equivalent in each draw; survivors and reasons in the verification document) | S2 sign-off (`632113d`), as T14's (`da33f1b`) and T11's (`0a85379`) |
-| Coverage, lines and branches | 90% | slice 99.9%, 99.8% (11 runs); top 96.3%, 95.8% | R4 sign-off (`4c18227`); S2 sign-off (`632113d`), as T14's and T11's |
-| BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist`, R5 and T12, R6 and T13, R7 and T14 netlists (`4769736`, `2e1bb19`, `da33f1b`) |
-| Scan chains | 40, at most 1,000 flops | slice 8 of 584 (588 at the top); the top's own 7 of 496 to 497 and 1 of 463; all 40 shift through | `make test-scan`, R5 and T12, R6 and T13, R7 and T14 netlists (`4769736`, `2e1bb19`, `da33f1b`) |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (one more proved equivalent in each draw; survivors and reasons in the verification document) | S2 sign-off (`632113d`), as T14's (`da33f1b`) and T11's (`0a85379`); T15's sign-off the same (`d27984c`) |
+| Coverage, lines and branches | 90% | slice 99.9%, 99.8% (11 runs); top 96.3%, 95.8% | R4 sign-off (`4c18227`); S2 sign-off (`632113d`), as T14's and T11's; T15's sign-off the same (`d27984c`) |
+| BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist`, R5 and T12, R6 and T13, R7 and T14, R8 and T15 netlists (`4769736`, `2e1bb19`, `da33f1b`, `d27984c`) |
+| Scan chains | 40, at most 1,000 flops | slice 8 of 584 (588 at the top); the top's own 7 of 496 to 497 and 1 of 463; all 40 shift through | `make test-scan`, R5 and T12, R6 and T13, R7 and T14, R8 and T15 netlists (`4769736`, `2e1bb19`, `da33f1b`, `d27984c`) |
 | Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R5 to R8 (`4769736`, `2e1bb19`, `da33f1b`, `d27984c`) |
 | Top cells of its own | planned 25,800 (first estimate 15,000) | 29,562 (25,757 in T5 before the hold margin) | T12 to T15 (`4769736`, `2e1bb19`, `da33f1b`, `d27984c`) |
 | Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | S1 sign-off (`632113d`); R5 to R7 the same, and R8's sign-off (`d27984c`) |
-| Top setup and hold WNS | at least 0 | setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps (typical), +36.2 ps (slow), every mode | S2 sign-off (`632113d`), as T14's (`da33f1b`) and T11's (`0a85379`); T12's to T14's flow reports the same |
-| Top slew and capacitance | sign-off limits | no miss; clock-pin slew at typical 54.8 ps (limit 60 ps; T8 61.4 ps) | S2 sign-off (`632113d`), as T14's (`da33f1b`) and T11's (`0a85379`) |
+| Top setup and hold WNS | at least 0 | setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps (typical), +36.2 ps (slow), every mode | S2 sign-off (`632113d`), as T14's (`da33f1b`) and T11's (`0a85379`); T15's sign-off the same (`d27984c`); T12's to T15's flow reports the same |
+| Top slew and capacitance | sign-off limits | no miss; clock-pin slew at typical 54.8 ps (limit 60 ps; T8 61.4 ps) | S2 sign-off (`632113d`), as T14's (`da33f1b`) and T11's (`0a85379`); T15's sign-off the same (`d27984c`) |
 | Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast (T6); routed, within 2.3 ps at slow and 2.2 ps at fast (T8, whose trunk T11 and T12 keep) | T6 clock tree stage (`6c18724`), T8 final stage (`7116c5a`) |
-| Top registers against slice registers | within 10 ps at each corner | flat: +4.4 ps slow, +1.3 ps typical, -0.3 ps fast (F6 on T10: -17.0, -22.5, -26.4 ps) | F9, `make top-flat` on T14 and R7 (`da33f1b`), as F8 on T11 and R4 (`0a85379`) |
-| Flat timing, both levels | at least 0 | setup +15.6 ps; hold +33.4 ps (slow), +17.1 ps (typical), +1.5 ps (fast); every mode, shift included (F6 on T10: +4.4 ps at fast) | F9, `make top-flat` on T14 and R7 (`da33f1b`), as F8 on T11 and R4 (`0a85379`) |
+| Top registers against slice registers | within 10 ps at each corner | flat: +4.4 ps slow, +1.3 ps typical, -0.3 ps fast (F6 on T10: -17.0, -22.5, -26.4 ps) | F9, `make top-flat` on T14 and R7 (`da33f1b`), as F8 on T11 and R4 (`0a85379`); F11 on T15 and R8 the same (`d27984c`) |
+| Flat timing, both levels | at least 0 | setup +15.6 ps; hold +33.4 ps (slow), +17.1 ps (typical), +1.5 ps (fast); every mode, shift included (F6 on T10: +4.4 ps at fast) | F9, `make top-flat` on T14 and R7 (`da33f1b`), as F8 on T11 and R4 (`0a85379`); F11 on T15 and R8 the same (`d27984c`) |
 | SRAM paths with their collars, slice | at least 0 | setup +77.6 ps (u_summary input, slow), hold +8.7 ps (u_private input, fast) | `make slice-sram-paths`, R5 (`4769736`) |
-| SRAM paths with their collars, top | at least 0 | setup +168.7 ps (u_config, slow), hold +10.4 ps (u_msi_table1 write data, fast); 15 pin groups, no miss | `make top-sram-paths`, T12 with its flow extraction (`4769736`); no miss on T13 and T14 (`2e1bb19`, `da33f1b`) |
+| SRAM paths with their collars, top | at least 0 | setup +168.7 ps (u_config, slow), hold +10.4 ps (u_msi_table1 write data, fast); 15 pin groups, no miss | `make top-sram-paths`, T12 with its flow extraction (`4769736`); no miss on T13 to T15 (`2e1bb19`, `da33f1b`, `d27984c`) |
 | Utilization (slice) | 54% | 53.1% routed | R4 (`4c18227`), R5 the same database |
 | Channels between slices | at most 12 um | 10.37 um | T12 (`4769736`) |
 | SLVT share | at most 35% | slice 15.9%, top 7.6% | R5, T12 (`4769736`, `scripts/vt_share.py`) |
 | Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | S1 sign-off (`632113d`); R5 to R7 the same, and R8's sign-off (`d27984c`) |
-| IR drop | 0.5% slice, 2.0% top | slice 0.27%; top VDD 1.54%, VSS 1.64%; under the slices with their current spread along their pins 0.76%, 0.67% (`make top-slice-drop`) | S1 and S2 sign-off (`632113d`); `make top-slice-drop` on S2; release 1.0 (T14): 2.33%, 2.48% with each SRAM counted twice |
-| Power, workload run at the typical corner | none; SRAMs at the specification's estimate | slice 18.98 mW (release 1.0: 28.68 mW); top with its four slices 89.52 mW (135.5 mW) | S1 and S2 sign-off (`632113d`); record S1 and S2 |
-| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | S1 and S2 sign-off (`632113d`), as R5's and T14's |
+| IR drop | 0.5% slice, 2.0% top | slice 0.27%; top VDD 1.54%, VSS 1.64%; under the slices with their current spread along their pins 0.76%, 0.67% (`make top-slice-drop`) | S1 and S2 sign-off (`632113d`), R8's and T15's the same (`d27984c`); `make top-slice-drop` on S2 and on T15's sign-off (`d27984c`); release 1.0 (T14): 2.33%, 2.48% with each SRAM counted twice |
+| Power, workload run at the typical corner | none; SRAMs at the specification's estimate | slice 18.98 mW (release 1.0: 28.68 mW); top with its four slices 89.52 mW (135.5 mW) | S1 and S2 sign-off (`632113d`), R8's and T15's the same (`d27984c`); record S1 and S2 |
+| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | S1 and S2 sign-off (`632113d`), as R5's and T14's; R8's and T15's the same (`d27984c`) |
 
 ## Open items
 
@@ -213,12 +218,12 @@ and T8, and the figures read off the databases by script.
   were last written from R7 and T14 in the clean checkout of the third
   release run (`make handoff HANDOFF_DRAFT=1`, record R7 and T14, section
   7), from release 1.0's runs.
-- The release run of 1.1 has not yet run to its end: the slice's part
-  and the top's flow have (R8, T15), the top's sign-off has not. No
-  earlier `make signoff` invocation did either (the third release run finished in the same
-checkout and build with make's own commands, record R7 and T14, sections 5
-to 8). `signoff run signoff/NAME.toml --release` has not been
-  run, since items are open at both levels.
+- `signoff run signoff/NAME.toml --release` has not been run, since items
+  are open at both levels. The release run of 1.1 (R8, T15) ran to its end
+  in three parts across working sessions, each resumed from its stamps;
+  make reruns a cut sign-off or a cut set of netlist tests whole, since
+  they leave no stamp. The top's sign-off at `-j 6` peaked at 44.1 GB of
+  the machine's 47 GB in use (record R8 and T15).
 - The ECO stage's retry after a router stop on a pin without access points
   (DRT-1231) has only been seen to end with violations it could not clear
   (records R4 and T5).
