@@ -142,6 +142,7 @@ module irqd_slice
   logic [CORES-1:0]                        recent_added;
   logic [CORES-1:0][6:0]                   threshold;
   logic [CORES-1:0]                        direct_room;
+  logic [CORES-1:0]                        set_queued;
   logic                                    direct_free;
   quarter_best_t [CORES-1:0][QUARTERS-1:0] quarter_best;
   logic [CORES-1:0][QUARTERS-1:0]          quarter_mask;
@@ -217,6 +218,7 @@ module irqd_slice
     .winner               (winner),
     .threshold            (threshold),
     .direct_room          (direct_room),
+    .set_queued           (set_queued),
     .queue_added          (queue_added),
     .direct_free          (direct_free),
     .direct_new           (direct_new),
@@ -370,6 +372,8 @@ module irqd_slice
       .acknowledge_commit  (acknowledge_commit[c]),
       .running_write       (running_write[c]),
       .running_level       (running_level),
+      .set_id              (merge_first.id),
+      .set_queued          (set_queued[c]),
       .winner              (winner[c]),
       .winner_request      (winner_request[c]),
       .queue_added         (queue_added[c]),

@@ -31,6 +31,10 @@ module irqd_slice_core
   input  logic                         running_write,
   input  logic [6:0]                   running_level,
 
+  // Shared ID of the SET at the head of the merge register
+  input  logic [10:0]                  set_id,
+  output logic                         set_queued,
+
   // State seen by issue and transmit
   output candidate_t                   winner,
   output logic                         winner_request,
@@ -92,6 +96,15 @@ module irqd_slice_core
   end
 
   assign acknowledge_match = |entry_match;
+
+  // An ID is held in the delivery queue once at most (protocol rule 6): a
+  // SET of a shared ID that a valid entry holds is not delivered directly.
+  always_comb begin
+    set_queued = 1'b0;
+    for (int i = 0; i < DELIVERY_DEPTH; i++)
+      if (entry[i].valid && !entry[i].is_private && entry[i].id == set_id)
+        set_queued = 1'b1;
+  end
 
   // The acknowledge is committed a cycle after its search
   logic [DELIVERY_DEPTH-1:0] entry_match_held;
@@ -202,6 +215,7 @@ module irqd_slice_core
   // --------------------------------------------------------------------------
   candidate_t [QUARTERS:0]  candidate;
   logic [QUARTERS:0]        eligible;
+  logic [QUARTERS:0]        queued;
   logic [QUARTERS-1:0]      quarter_valid;
   logic [QUARTERS-1:0][6:0] quarter_level;
   logic [QUARTERS-1:0]      shared_choice;
@@ -233,11 +247,24 @@ module irqd_slice_core
     end
   end
 
+  // A candidate that a valid entry already holds, matched on ID and private
+  // bit, is not requested again until that entry is acknowledged (protocol
+  // rule 6), whatever its level now.
+  always_comb begin
+    for (int k = 0; k <= QUARTERS; k++) begin
+      queued[k] = 1'b0;
+      for (int i = 0; i < DELIVERY_DEPTH; i++)
+        if (entry[i].valid && entry[i].is_private == candidate[k].is_private
+            && entry[i].id == candidate[k].id)
+          queued[k] = 1'b1;
+    end
+  end
+
   // Each candidate is checked against the threshold beside the tree, and the
   // tree's choice then selects the result.
   always_comb begin
     for (int k = 0; k <= QUARTERS; k++)
-      eligible[k] = !candidate[k].held && candidate[k].level < threshold;
+      eligible[k] = !candidate[k].held && !queued[k] && candidate[k].level < threshold;
     for (int q = 0; q < QUARTERS; q++) begin
       quarter_valid[q] = quarter_best[q].valid;
       quarter_level[q] = quarter_best[q].level;

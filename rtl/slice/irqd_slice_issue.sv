@@ -18,6 +18,7 @@ module irqd_slice_issue
   input  candidate_t [CORES-1:0]         winner,
   input  logic [CORES-1:0][6:0]          threshold,
   input  logic [CORES-1:0]               direct_room,
+  input  logic [CORES-1:0]               set_queued,
   input  logic [CORES-1:0]               queue_added,
   input  logic                           direct_free,
   input  logic                           direct_new,
@@ -103,6 +104,7 @@ module irqd_slice_issue
       core_ok[c] = (!holder.valid || set_level < holder.level)
                 && set_level < threshold[c]
                 && direct_room[c]
+                && !set_queued[c]
                 && !queue_added[c]
                 && !granted[c]
                 && !private_block[c]
