@@ -22,10 +22,11 @@ set_clock_uncertainty -hold  10   [get_clocks fabric_clk]
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: no scan shift.
 set_case_analysis 0 [get_ports test_scan_enable]
-# Functional mode: each top SRAM collar selects its functional port. The
-# collars' mode registers hold equal values and synthesis may merge them, so
-# the pattern takes those that remain. They have QN only, so QN = 1 is mode 0.
-set_case_analysis 1 [get_pins *.mode_q*/QN]
+
+# No case analysis on the collars. Each top SRAM collar takes its side from a
+# mode register that the BIST controller drives, and when it falls at the end
+# of a run the first sweep write is taken at the next edge. Both sides of
+# every collar are timed, here and in bist mode alike.
 
 # ----------------------------------------------------------------------------
 # Derates
@@ -35,9 +36,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs have a typical view only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x32}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x32}]
+# The SRAMs have a typical view only, so they take 10%. Their setup and hold
+# checks grow by 10% at both ends, since a smaller hold would help.
+set srams [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late  1.10 -cell_delay $srams
+set_timing_derate -early 1.10 -cell_check $srams
+set_timing_derate -late  1.10 -cell_check $srams
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -30,9 +30,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs have a typical view only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x32}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x32}]
+# The SRAMs have a typical view only, so they take 10%. Their setup and hold
+# checks grow by 10% at both ends, since a smaller hold would help.
+set srams [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late  1.10 -cell_delay $srams
+set_timing_derate -early 1.10 -cell_check $srams
+set_timing_derate -late  1.10 -cell_check $srams
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -8,8 +8,12 @@
 # SRAM paths with their collars
 # ----------------------------------------------------------------------------
 # The functional SDC is read, since the collar paths must meet timing with no
-# exception. Each corner takes its own extraction, which may be a sign-off
-# run's parasitics/SS.spef and parasitics/FF.spef.
+# exception. Each collar's pin groups and its select are reported, and the
+# SRAMs' check derates as the SDC sets them. Each corner takes its own
+# extraction, which may be a sign-off run's parasitics/SS.spef and
+# parasitics/FF.spef. Before layout, give both SPEF names empty and an earlier
+# database: it is then timed with ideal clocks, and with placement wires once
+# placed.
 TOP_SRAMS          ?= u_config u_msi_table0 u_msi_table1
 TOP_SRAM_ODB       ?= $(TOP_BUILD)/6_final.odb
 TOP_SRAM_SPEF_SLOW ?= $(TOP_BUILD)/6_final.spef

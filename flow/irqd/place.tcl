@@ -7,12 +7,12 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Slice scan path registers
+# Slice band registers
 # ----------------------------------------------------------------------------
-# Held in place through global placement by scan_path.tcl, and now left to
-# the legalizer
+# Scan path and reset registers, held in place through global placement by
+# scan_path.tcl, and now left to the legalizer
 foreach inst [$block getInsts] {
-  if {[regexp {^(slice_scan_\w+|test_scan_out)\\?\[} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+  if {[regexp {^(slice_scan_\w+|slice_reset_n_band|test_scan_out)\\?\[} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_path.tcl : places the slice scan path registers of the top
+# scan_path.tcl : places the top's band registers of the slices
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -13,11 +13,13 @@ source [file join [file dirname [info script]] setup.tcl]
 # global placement, so that the timing-driven placer buffers the nets from
 # those places. place.tcl then leaves them to the legalizer.
 # Synthesis names a flop after the net on its output, which for the west
-# output registers is the port. The database keeps the brackets escaped.
+# output registers is the port. The database keeps the brackets escaped. Tie
+# cells take the name of the flop that they serve, so only flops are taken.
 set registers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(slice_scan_\w+|test_scan_out)\\?\[(\d+)\\?\]} [$inst getName] -> name chain]} {
-    dict set registers $name $chain $inst
+  if {![string match DFF* [[$inst getMaster] getName]]} continue
+  if {[regexp {^(slice_scan_\w+|slice_reset_n_band|test_scan_out)\\?\[(\d+)\\?\]} [$inst getName] -> name index]} {
+    dict set registers $name $index $inst
   }
 }
 
@@ -42,4 +44,14 @@ for {set chain 0} {$chain < 32} {incr chain} {
     lassign [pin_centre [[$slice findITerm "$pin\[$bit\]"] getBBox]] pin_x pin_y
     put_register $registers $band $chain $pin_x $band_y
   }
+}
+
+# ----------------------------------------------------------------------------
+# Slice reset registers
+# ----------------------------------------------------------------------------
+# One above each slice's main_rst_n pin, held as the band scan registers are
+foreach slice $slices {
+  regexp {(\d+)$} [$slice getName] -> index
+  lassign [pin_centre [[$slice findITerm main_rst_n] getBBox]] pin_x pin_y
+  put_register $registers slice_reset_n_band $index $pin_x $band_y
 }

@@ -139,11 +139,28 @@ module irqd
   assign line_enable  = ~bist_busy;
 
   // The slices stay in reset until the first table sweep has ended, so that
-  // they return no update or receive credit before it. In test the reset pin
-  // drives them directly.
-  logic slice_reset_n;
+  // they return no update or receive credit before it. In test they take the
+  // reset pin through the synchronizer's bypass.
+  logic       slice_reset_n;
+  logic [3:0] slice_reset_n_band;
 
   assign slice_reset_n = test_mode ? main_reset_n : (main_reset_n & ingress_open);
+
+  // A register in the band above each slice gives the wire into the slice a
+  // cycle of its own on release. It clears with the synchronizer, so that a
+  // slice enters reset as early as without it, and like the synchronizer it
+  // stays out of scan. The four hold one value and are kept apart from
+  // synthesis, which would merge them.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice_reset
+    (* keep *)
+    always_ff @(posedge main_clk or negedge main_reset_n) begin
+      if (!main_reset_n) begin
+        slice_reset_n_band[slice] <= 1'b0;
+      end else begin
+        slice_reset_n_band[slice] <= slice_reset_n;
+      end
+    end
+  end
 
   irqd_init_sweep u_init_sweep (
     .clk           (main_clk),
@@ -286,6 +303,7 @@ module irqd
     .clk         (main_clk),
     .reset_n     (main_reset_n),
     .enable      (line_enable),
+    .bist_end    (bist_end),
     .wired_irq   (wired_irq),
     .ended_valid (ended_valid),
     .ended_line  (ended_line),
@@ -785,7 +803,7 @@ module irqd
 
   irqd_slice u_slice0 (
     .main_clk          (main_clk),
-    .main_rst_n        (slice_reset_n),
+    .main_rst_n        (slice_reset_n_band[0]),
     .update_valid      (slice_update_valid[0]),
     .update_op         (slice_update_op[0]),
     .update_core       (slice_update_core[0]),
@@ -816,7 +834,7 @@ module irqd
 
   irqd_slice u_slice1 (
     .main_clk          (main_clk),
-    .main_rst_n        (slice_reset_n),
+    .main_rst_n        (slice_reset_n_band[1]),
     .update_valid      (slice_update_valid[1]),
     .update_op         (slice_update_op[1]),
     .update_core       (slice_update_core[1]),
@@ -847,7 +865,7 @@ module irqd
 
   irqd_slice u_slice2 (
     .main_clk          (main_clk),
-    .main_rst_n        (slice_reset_n),
+    .main_rst_n        (slice_reset_n_band[2]),
     .update_valid      (slice_update_valid[2]),
     .update_op         (slice_update_op[2]),
     .update_core       (slice_update_core[2]),
@@ -878,7 +896,7 @@ module irqd
 
   irqd_slice u_slice3 (
     .main_clk          (main_clk),
-    .main_rst_n        (slice_reset_n),
+    .main_rst_n        (slice_reset_n_band[3]),
     .update_valid      (slice_update_valid[3]),
     .update_op         (slice_update_op[3]),
     .update_core       (slice_update_core[3]),

@@ -9,6 +9,7 @@ module irqd_line_sync
   input  logic         clk,
   input  logic         reset_n,
   input  logic         enable,
+  input  logic         bist_end,
   input  logic [WIRED_LINES-1:0] wired_irq,
 
   // ENDED of a wired ID
@@ -49,6 +50,9 @@ module irqd_line_sync
         resend_request[line] = ended_valid;
   end
 
+  // Every line is recorded low again when a BIST run ends, as after reset, so
+  // that a line still high after the sweep that follows is sent as a rise.
+  // Edges seen during the run stay recorded and are sent after the sweep.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       level_q        <= '0;
@@ -56,7 +60,7 @@ module irqd_line_sync
       fall_pending   <= '0;
       resend_pending <= '0;
     end else begin
-      level_q        <= level;
+      level_q        <= bist_end ? '0 : level;
       rise_pending   <= (rise_pending & ~serve_rise) | (level & ~level_q);
       fall_pending   <= (fall_pending & ~serve_fall) | (~level & level_q);
       resend_pending <= (resend_pending & ~serve_resend) | (resend_request & level);

@@ -86,11 +86,18 @@ module irqd_table_arbiter
   // --------------------------------------------------------------------------
   // Grant
   // --------------------------------------------------------------------------
-  // Lookups come first, but a waiting write-back or register access takes the
-  // third cycle. Between the two, the one served last yields. The choice is
-  // made without the port being open, so the slot, and with it the table
-  // address, does not wait on the occupancy and hold terms.
-  logic [1:0] lost_count;
+  // A write-back or register access that finds the port busy with lookups
+  // lets two of them pass, as an ACTIVATED and ENDED pair may still cancel
+  // in that time. From then on, until none of them waits, write-backs and
+  // register accesses go first, and a waiting lookup takes the port after
+  // two of them in a row. Between a write-back and a register access, and
+  // between a message and a line event, the one served last yields. The
+  // choice is made without the port being open, so the slot, and with it the
+  // table address, does not wait on the occupancy and hold terms.
+  logic [1:0] lookups_passed;
+  logic [1:0] others_passed;
+  logic       other_first;
+  logic       lookup_due;
   logic       prefer_line;
   logic       prefer_control;
   logic       pick_lookup;
@@ -101,7 +108,10 @@ module irqd_table_arbiter
   logic       grant_line;
   logic       grant_control;
 
-  assign pick_lookup  = lookup_request & ~(other_request & (lost_count == 2'd2));
+  assign other_first = (lookups_passed == 2'd2);
+  assign lookup_due  = (others_passed == 2'd2);
+
+  assign pick_lookup  = lookup_request & (~other_request | ~other_first | lookup_due);
   assign pick_line    = line_request & (prefer_line | ~message_request);
   assign pick_control = control_request & (prefer_control | ~writeback_request);
 
@@ -118,17 +128,23 @@ module irqd_table_arbiter
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      lost_count     <= '0;
+      lookups_passed <= '0;
+      others_passed  <= '0;
       prefer_line    <= 1'b0;
       prefer_control <= 1'b0;
     end else begin
+      if (!other_request) begin
+        lookups_passed <= '0;
+      end else if (grant_lookup && !other_first) begin
+        lookups_passed <= lookups_passed + 2'd1;
+      end
       if (grant_lookup) begin
-        prefer_line <= ~grant_line;
-        lost_count  <= other_request ? lost_count + 2'd1 : 2'd0;
+        prefer_line   <= ~grant_line;
+        others_passed <= '0;
       end
       if (grant_other) begin
         prefer_control <= ~grant_control;
-        lost_count     <= '0;
+        others_passed  <= lookup_request ? others_passed + 2'd1 : 2'd0;
       end
     end
   end
