@@ -89,10 +89,10 @@
       "+test=config_race",
       "+test=wired",
       "+test=reset_alone",
-      "+test=reset_sweep +reset=main +seed=2",
-      "+test=reset_sweep +reset=fabric +seed=3",
-      "+test=reset_sweep +reset=both +seed=5",
+      "+test=reset_sweep +seed=2 +reset=main:2,fabric:3,both:5",
       "+test=bist",
+      "+test=bist_sweep",
+      "+test=sustain",
       "+test=cores",
       "+test=faults +sram_fault0=u_config:181:9:1 +sram_fault1=u_config:200:9:1 +sram_fault2=u_config:200:3:1 +sram_fault3=u_msi_table0:181:9:0 +sram_fault4=u_slice3.u_pending:181:9:0 +sram_fault5=u_config:220:16:1 +sram_fault6=u_config:220:9:1 +sram_fault7=u_config:240:35:0"
     ],

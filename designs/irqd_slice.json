@@ -57,8 +57,8 @@
       "+test=collide",
       "+test=credits",
       "+test=private",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=requeue",
+      "+test=random +seed=1 +rounds=2",
       "+test=reset",
       "+test=bist"
     ]

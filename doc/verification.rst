@@ -11,8 +11,8 @@ otterburn-irqd: verification
 
 Each level has one self-checking testbench that drives only the level's
 ports and checks every delivery in its scoreboard. The slice bench has 12
-runs and the top bench 12. The top bench's runs total 322,600 main-clock
-cycles and took 31.1 s of simulation in all in a sign-off bench check, against
+runs and the top bench 12. The top bench's runs total 421,100 main-clock
+cycles and took 36.9 s of simulation in all in a sign-off bench check, against
 a limit of 40 s.
 
 Table 1.1 lists the top bench's runs and what each checks beyond the common
@@ -27,13 +27,18 @@ retarget          CONFIG writes that move a pending ID between cores and slices
 config_race       register writes that meet a lookup of the same ID
 wired             level and edge lines, exact ACTIVATE cycles of cancelled pairs
 reset_alone       each reset alone with traffic, exact five-cycle HREADYOUT hold
-reset_sweep (3)   main, fabric and both resets at every crossing offset
+reset_sweep       main, fabric and both resets at every crossing offset, one kind after
+                  another, each from its own seed
 bist              BIST from AHB-Lite and the test port, rebuilds after BIST, a merged
                   pair of SETs in two groups after BIST
 cores             every core blocked and released, private IDs held for odd and even
                   times, notify collisions at slice 0
 faults            stuck bits in SRAM models, SECDED correction and detection, BIST
                   results and exact select timing on the test port
+bist_sweep        a level line held high through BIST is sent again after the sweep; a
+                  start in the reset sweep, with STATUS polled and BIST_RESULT read
+sustain           messages through all 512 translation entries offered at 588 and 294 per
+                  1,000 cycles: at least 195 complete and msg_ready falls
 ================= ==========================================================================
 
 2 Mutants

@@ -434,6 +434,17 @@ module irqd_slice_scoreboard
     return 1;
   endfunction
 
+  // Entries acknowledged in the last RUNNING_SETTLE cycles count, since the
+  // slice frees an entry some cycles after its ACKNOWLEDGE is accepted.
+  function automatic bit queue_holds(int core, bit private_id, int number, bit open_only);
+    queue_prune(core);
+    foreach (queue[core][i])
+      if (queue[core][i].private_id == private_id && queue[core][i].number == number
+          && (!open_only || queue[core][i].acknowledged < 0))
+        return 1;
+    return 0;
+  endfunction
+
   function automatic bit queue_requires(int core, int level);
     queue_prune(core);
     if (queue[core].size() >= DEPTH)
@@ -632,6 +643,8 @@ module irqd_slice_scoreboard
     if (!running_allows(core, level))
       error($sformatf("ACTIVATE of %s at priority %0d against running priority %0d",
                       name, level, running[core]));
+    if (queue_holds(core, private_id, number, 1))
+      error($sformatf("ACTIVATE of %s while its earlier ACTIVATE is unacknowledged", name));
     if (queue_open(core) >= DEPTH)
       error($sformatf("ACTIVATE of %s with %0d unacknowledged activations", name, queue_open(core)));
     else if (!queue_allows(core, level))
@@ -646,7 +659,8 @@ module irqd_slice_scoreboard
       int other_key;
       pair_identity(other, other_private, other_number);
       other_key = key_of(core, other_private, other_number);
-      if (other != pair && definitely_pending(other) && !attribute_lowered(other_key))
+      if (other != pair && definitely_pending(other) && !attribute_lowered(other_key)
+          && !queue_holds(core, other_private, other_number, 0))
         if (better(attribute_worst(other_key), other_private, other_number, level, private_id, number))
           error($sformatf("ACTIVATE of %s at priority %0d passes over %s at priority %0d",
                           name, level, name_of(other_private, core, other_number),
@@ -962,7 +976,14 @@ module irqd_slice_scoreboard
     for (int core = 0; core < SLICE_CORES; core++) begin
       int level;
       int best = settled_best(core, level);
-      if (best >= 0 && liveness_enable && !notify_blocked && !bist_active && !sweeping
+      bit best_private;
+      int best_number;
+      bit best_queued = 0;
+      if (best >= 0) begin
+        pair_identity(best, best_private, best_number);
+        best_queued = queue_holds(core, best_private, best_number, 0);
+      end
+      if (best >= 0 && liveness_enable && !notify_blocked && !bist_active && !sweeping && !best_queued
           && tx_credits > 0 && running_requires(core, level) && queue_requires(core, level)) begin
         if (starve_since[core] < 0)
           starve_since[core] = cycle;

@@ -142,6 +142,7 @@ module irqd_slice_tb;
   // Random numbers
   // --------------------------------------------------------------------------
   int unsigned seed;
+  int unsigned first_seed;
 
   function automatic int unsigned random_next();
     seed ^= seed << 13;
@@ -1558,11 +1559,137 @@ module irqd_slice_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // SET of an ID whose ACTIVATE is unacknowledged
+  // --------------------------------------------------------------------------
+  // ACTIVATEs of one core and ID since the watch began, with the priority of
+  // the latest
+  int watch_core;
+  bit watch_private;
+  int watch_number;
+  int watch_count;
+  int watch_level;
+
+  always @(posedge main_clk)
+    if (main_rst_n && cluster_tx_valid && cluster_tx_data[59:56] == watch_core[3:0]
+        && cluster_tx_data[55] == watch_private
+        && (watch_private ? int'(cluster_tx_data[48:44]) : int'(cluster_tx_data[54:44])) == watch_number) begin
+      watch_count++;
+      watch_level = cluster_tx_data[43:37];
+    end
+
+  function automatic void watch(int core, bit private_id, int number);
+    watch_core = core;
+    watch_private = private_id;
+    watch_number = number;
+    watch_count = 0;
+    watch_level = -1;
+  endfunction
+
+  function automatic void configure(int core, bit private_id, int number, int level);
+    if (private_id)
+      private_write(core, number, level, 0, 1);
+    else
+      program_priority(core, number, level, 0);
+  endfunction
+
+  function automatic void pend(int core, bit private_id, int number);
+    if (private_id)
+      receive(CLUSTER_PRIVATE_SET, core, 1, number, 0);
+    else
+      set_pending(core, number);
+  endfunction
+
+  // Way 0 lowers the priority of the ID once it pends again, and way 1 lowers
+  // it before the second SET, which then beats the queued entry at issue. The
+  // first ACTIVATE stays unacknowledged until the hold has passed.
+  task automatic requeue_case(int way, int core, bit private_id, int number, int first, int second, int gap);
+    string label = $sformatf("%s %0d at core %0d, way %0d, gap %0d", private_id ? "private" : "shared", number,
+                             core, way, gap);
+
+    reset_slice();
+    configure(core, private_id, number, first);
+    settle();
+    watch(core, private_id, number);
+    pend(core, private_id, number);
+    settle();
+    require(watch_count == 1 && watch_level == first,
+            $sformatf("%s: %0d ACTIVATEs at priority %0d for the first SET, expected one at %0d", label,
+                      watch_count, watch_level, first));
+
+    tick(gap);
+    if (way == 0) begin
+      pend(core, private_id, number);
+      tick(100);
+      configure(core, private_id, number, second);
+    end else begin
+      configure(core, private_id, number, second);
+      tick(60);
+      pend(core, private_id, number);
+    end
+    settle(160);
+    if (watch_count != 1) begin
+      fail($sformatf("%s: activated %0d times before the first ACTIVATE was acknowledged, last at priority %0d",
+                     label, watch_count, watch_level));
+      return;
+    end
+
+    acknowledge(core, private_id, number, first);
+    settle(100);
+    require(watch_count == 2 && watch_level == second,
+            $sformatf("%s: %0d ACTIVATEs after the acknowledge, last at priority %0d, expected 2 with %0d", label,
+                      watch_count, watch_level, second));
+
+    acknowledge(core, private_id, number, second);
+    settle(24);
+    finish_interrupt(core, private_id, number, first);
+    finish_interrupt(core, private_id, number, PRIORITY_IDLE);
+    wait_idle();
+    require(watch_count == 2, $sformatf("%s: %0d ACTIVATEs in all, expected 2", label, watch_count));
+  endtask
+
+  // Each case starts from a reset, so that a failing case, which stops at its
+  // first miss, leaves the next one clean.
+  task automatic test_requeue();
+    int cases = 0;
+    u_cluster.auto_reply = 0;
+    for (int gap = 0; gap <= 40; gap += 20) begin
+      requeue_case(0, 3, 0, 777, 96, 57, gap);
+      requeue_case(1, 3, 0, 777, 96, 57, gap);
+      requeue_case(0, 6, 1, 13, 90, 60, gap);
+      requeue_case(1, 6, 1, 13, 90, 60, gap);
+      requeue_case(0, 12, 0, 1290 + gap, 96, 57, gap);
+      requeue_case(1, 12, 0, 1290 + gap, 96, 57, gap);
+      cases += 6;
+    end
+    $display("requeue: %0d cases", cases);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Random traffic
   // --------------------------------------------------------------------------
+  // Each round starts from a reset with the seed that a run of its own
+  // would take, so +seed=1 +rounds=2 repeats +seed=1 and +seed=2.
   task automatic test_random();
+    int rounds;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 1;
+    for (int round = 0; round < rounds; round++) begin
+      seed = (first_seed + round) * 32'h9E3779B9 + 32'h6D2B79F5;
+      random_round();
+    end
+  endtask
+
+  task automatic random_round();
     longint stop;
+    int activations;
+    int cleared;
+    u_cluster.auto_reply = 0;
+    u_cluster.acknowledge_delay = 4;
+    u_cluster.end_delay = 16;
+    notify_delay = 1;
     reset_slice();
+    activations = u_scoreboard.activations;
+    cleared = u_scoreboard.cleared_checked;
     random_targets();
     for (int number = 0; number < SHARED_IDS; number += 4)
       program_priority(target[number], number, random_below(128), random_below(2));
@@ -1609,9 +1736,10 @@ module irqd_slice_tb;
         read_group(core, group * 32);
     wait_idle();
     $display("random: %0d activations, %0d reads, %0d CLEARED checked",
-             u_scoreboard.activations, u_scoreboard.reads_checked, u_scoreboard.cleared_checked);
-    require(u_scoreboard.activations > 300, "too few activations");
-    require(u_scoreboard.cleared_checked > 20, "too few CLEARED reports");
+             u_scoreboard.activations - activations, u_scoreboard.reads_checked,
+             u_scoreboard.cleared_checked - cleared);
+    require(u_scoreboard.activations - activations > 300, "too few activations");
+    require(u_scoreboard.cleared_checked - cleared > 20, "too few CLEARED reports");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1861,9 +1989,9 @@ module irqd_slice_tb;
     test_errors = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "directed";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    seed = seed * 32'h9E3779B9 + 32'h6D2B79F5;
+    if (!$value$plusargs("seed=%d", first_seed))
+      first_seed = 1;
+    seed = first_seed * 32'h9E3779B9 + 32'h6D2B79F5;
     watchdog_cycles = 200000;
     mirror_reset();
     for (int number = 0; number < SHARED_IDS; number++)
@@ -1881,6 +2009,7 @@ module irqd_slice_tb;
       "random":   test_random();
       "reset":    test_reset();
       "bist":     test_bist();
+      "requeue":  test_requeue();
       default:    fail({"unknown test ", test_name});
     endcase
 

@@ -1675,8 +1675,47 @@ module irqd_tb;
   // ==========================================================================
   // Run: short resets swept over the clock crossings
   // ==========================================================================
+  // +reset= names one kind or a list such as main:2,fabric:3,both:5. Each
+  // kind is swept in turn, from the seed after its colon or else +seed.
   task automatic run_reset_sweep();
-    string       kind;
+    string kinds;
+    string names [$];
+    int    seeds [$];
+    int    start;
+    if (!$value$plusargs("reset=%s", kinds))
+      kinds = "both";
+    start = 0;
+    for (int k = 0; k <= kinds.len(); k++)
+      if (k == kinds.len() || kinds[k] == ",") begin
+        string item;
+        int    colon;
+        item  = kinds.substr(start, k - 1);
+        colon = -1;
+        for (int c = 0; c < item.len(); c++)
+          if (item[c] == ":")
+            colon = c;
+        if (colon < 0) begin
+          names.push_back(item);
+          seeds.push_back(seed);
+        end
+        else begin
+          names.push_back(item.substr(0, colon - 1));
+          seeds.push_back(item.substr(colon + 1, item.len() - 1).atoi());
+        end
+        start = k + 1;
+      end
+
+    watchdog_cycles = 0;
+    foreach (names[k])
+      watchdog_cycles = watchdog_cycles + (names[k] == "fabric" ? 60000 : 160000);
+    start_up();
+    foreach (names[k]) begin
+      void'($urandom(seeds[k]));
+      reset_sweep(names[k]);
+    end
+  endtask
+
+  task automatic reset_sweep(input string kind);
     bit          main;
     bit          fabric;
     int          crossing;
@@ -1684,12 +1723,8 @@ module irqd_tb;
     int          accepted;
     logic [31:0] data;
     int          status;
-    if (!$value$plusargs("reset=%s", kind))
-      kind = "both";
     main   = kind != "fabric";
     fabric = kind != "main";
-    watchdog_cycles = main ? 160000 : 60000;
-    start_up();
 
     // measure the register crossing
     for (int core = 0; core < 64; core++)
@@ -2587,6 +2622,267 @@ module irqd_tb;
   endtask
 
   // ==========================================================================
+  // Run: sustained message rate
+  // ==========================================================================
+  localparam int SUSTAIN_WARM   = 1000;
+  localparam int SUSTAIN_LENGTH = 8000;
+  localparam int SUSTAIN_FLOOR  = 195;
+
+  int sustain_fabric  = 0;
+  int sustain_refused = 0;
+  int sustain_ends    = 0;
+  int sustain_next    = 0;
+
+  always @(posedge fabric_clk)
+    if (fabric_rst_n) begin
+      sustain_fabric = sustain_fabric + 1;
+      if (msg_valid && !msg_ready)
+        sustain_refused = sustain_refused + 1;
+    end
+
+  always @(posedge main_clk)
+    if (main_rst_n)
+      for (int slice = 0; slice < 4; slice++)
+        if (rx_valid[slice] && rx_data[slice][63:60] == FLIT_END && !rx_data[slice][55])
+          sustain_ends = sustain_ends + 1;
+
+  // Messages through the translation entries in turn, one offer every gap + 1
+  // fabric cycles. A refused offer is held, so the offered rate is the
+  // source's own, and each rate is per 1,000 main cycles of the window that
+  // follows the warm-up.
+  task automatic sustain_rate(input int gap, output int offered, output int accepted, output int completed,
+                              output int refused);
+    int start;
+    int mark;
+    int fabric;
+    int refusals;
+    int taken;
+    int ends;
+    int length;
+    u_source.gap_min = gap;
+    u_source.gap_max = gap;
+    start = u_scoreboard.cycle;
+    mark  = -1;
+    while (u_scoreboard.cycle - start < SUSTAIN_WARM + SUSTAIN_LENGTH) begin
+      if (mark < 0 && u_scoreboard.cycle - start >= SUSTAIN_WARM) begin
+        mark     = u_scoreboard.cycle;
+        fabric   = sustain_fabric;
+        refusals = sustain_refused;
+        taken    = u_source.accepted;
+        ends     = sustain_ends;
+      end
+      while (u_source.waiting() < 4) begin
+        send_message(sustain_next);
+        sustain_next = (sustain_next + 1) % TRANSLATION_ENTRIES;
+      end
+      fabric_cycles(1);
+    end
+    length    = u_scoreboard.cycle - mark;
+    offered   = (sustain_fabric - fabric) * 1000 / (length * (gap + 1));
+    refused   = sustain_refused - refusals;
+    accepted  = (u_source.accepted - taken) * 1000 / length;
+    completed = (sustain_ends - ends) * 1000 / length;
+    drain(20000);
+    u_source.gap_min = 0;
+    u_source.gap_max = 0;
+  endtask
+
+  // Every translation entry leads to an enabled ID of its own, eight at each
+  // core. Each core acknowledges 4 cycles after an ACTIVATE and ends 16 later.
+  task automatic run_sustain();
+    int gaps [2] = '{0, 1};
+    watchdog_cycles = 160000;
+    start_up();
+    u_scoreboard.latency_message = 480;
+    u_scoreboard.active_margin   = 400;
+    for (int core = 0; core < 64; core++)
+      set_end_delay(core, 16);
+    for (int index = 0; index < TRANSLATION_ENTRIES; index++) begin
+      program_config(1024 + index, 1 + (index * 37) % 120, index % 2, 1, 0, index % 64);
+      program_translation(index, 1024 + index);
+    end
+
+    foreach (gaps[k]) begin
+      int offered;
+      int accepted;
+      int completed;
+      int refused;
+      sustain_rate(gaps[k], offered, accepted, completed, refused);
+      $display("sustain: offered %0d, accepted %0d, completed %0d per 1000 cycles, %0d offers refused",
+               offered, accepted, completed, refused);
+      if (k == 0) begin
+        $display("FIGURE sustained_offered_per_kcycle %0d", offered);
+        $display("FIGURE sustained_completed_per_kcycle %0d", completed);
+      end
+      if (completed < SUSTAIN_FLOOR)
+        report($sformatf("%0d interrupts completed per 1000 cycles with %0d offered, %0d required", completed,
+                         offered, SUSTAIN_FLOOR));
+      if (refused == 0)
+        report($sformatf("msg_ready never fell with %0d messages offered per 1000 cycles", offered));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: BIST against the initialization sweep
+  // ==========================================================================
+  int   bist_done_rise = -NEVER;
+  logic bist_done_seen = 1'b0;
+
+  always @(posedge main_clk) begin
+    if (test_bist_done === 1'b1 && bist_done_seen !== 1'b1)
+      bist_done_rise = u_scoreboard.cycle;
+    bist_done_seen = test_bist_done;
+  end
+
+  // Level line 77 stays high through a run from BIST_CONTROL. Its second
+  // activation is held open at core 41, which the run discards. The sweep
+  // after the run sends the line as a rise against the swept entry, so it
+  // pends at core 0 until the CONFIG write moves it back to core 41.
+  task automatic line_through_bist();
+    int      line;
+    int      core;
+    int      mark;
+    record_t record;
+    line = 77;
+    core = 41;
+    set_end_delay(core, 120);
+    program_config(line, 30, 0, 1, 1, core);
+    mark = u_scoreboard.cycle;
+    off_edge();
+    u_wired.set_line(line, 1);
+    while (u_scoreboard.activations_of(line, mark) < 2 && u_scoreboard.cycle - mark < 3000)
+      main_cycles(8);
+    if (u_scoreboard.activations_of(line, mark) < 2)
+      report($sformatf("level line %0d held high was not served again before BIST", line));
+    hold_end(core, 1);
+    main_cycles(200);
+
+    bist_run(0);
+    u_scoreboard.lines_restart();
+    hold_end(core, 0);
+    main_cycles(200);
+    expect_pending(0, line, 1);
+
+    mark = u_scoreboard.cycle;
+    program_config(line, 30, 0, 1, 1, core);
+    wait_activation(line, mark, 1000);
+    record = u_scoreboard.last_activation(line);
+    if (record.cycle >= mark && record.core != core)
+      report($sformatf("level line %0d delivered at core %0d after BIST, expected core %0d", line, record.core,
+                       core));
+    while (u_scoreboard.activations_of(line, mark) < 2 && u_scoreboard.cycle - mark < 3000)
+      main_cycles(8);
+    if (u_scoreboard.activations_of(line, mark) < 2)
+      report($sformatf("level line %0d held high was not served again after BIST", line));
+    expect_pending(0, line, 0);
+    off_edge();
+    u_wired.set_line(line, 0);
+    set_end_delay(core, 16);
+    drain(4000);
+  endtask
+
+  // A start on the test port during the sweep after a main reset. Software
+  // then reads STATUS back to back until bist_done and init_done, as the
+  // integration notes say, and reads every result at once.
+  task automatic bist_in_reset_sweep();
+    logic [31:0] data;
+    logic [31:0] last;
+    int          status;
+    int          running_from;
+    int          errors_seen;
+    int          reads;
+    int          start;
+    int          mark;
+    u_scoreboard.main_error_allowed = 1;
+    u_scoreboard.status_check_off   = 1;
+    quiet_clusters(1);
+    off_edge();
+    pulse_reset(1, 0, 20.0);
+    main_cycles(400);
+    off_edge();
+    test_bist_start = 1'b0;
+    main_cycles(1);
+    off_edge();
+    test_bist_start = 1'b1;
+    u_scoreboard.bist_begin();
+
+    start        = u_scoreboard.cycle;
+    running_from = -NEVER;
+    reads        = 0;
+    last         = '0;
+    forever begin
+      bus(0, REG_STATUS, 0, data, status);
+      reads = reads + 1;
+      if (status == RESPONSE_OKAY) begin
+        last = data;
+        if (data[1] && running_from < 0)
+          running_from = u_scoreboard.cycle;
+        if (data[1] && data[0] && running_from >= 0 && u_scoreboard.cycle - running_from > 64) begin
+          report($sformatf("STATUS reads %08h during the BIST run, expected init_done 0", data));
+          running_from = NEVER;
+        end
+        if (data[2] && data[0])
+          break;
+      end
+      if (u_scoreboard.cycle - start > 60000) begin
+        report($sformatf("STATUS never showed bist_done and init_done, last %08h", last));
+        finish_run();
+      end
+    end
+    $display("bist_sweep: %0d STATUS reads, last %08h, %0d cycles after test_bist_done rose", reads, last,
+             u_scoreboard.cycle - bist_done_rise);
+    if (running_from == -NEVER)
+      report("STATUS never showed bist_running after a start in the reset sweep");
+    if (u_scoreboard.cycle - bist_done_rise < 2000)
+      report($sformatf("STATUS read %08h %0d cycles after test_bist_done rose, before the sweep after the run ended",
+                       last, u_scoreboard.cycle - bist_done_rise));
+
+    errors_seen = 0;
+    for (int macro = 0; macro < BIST_MACROS; macro++) begin
+      bus(0, REG_BIST_RESULT + 18'(4 * macro), 0, data, status);
+      if (status != RESPONSE_OKAY) begin
+        if (errors_seen == 0)
+          report($sformatf("BIST_RESULT[%0d] answered ERROR after STATUS read %08h", macro, last));
+        errors_seen = errors_seen + 1;
+      end
+      else if (data != 32'h1)
+        report($sformatf("BIST_RESULT[%0d] reads %08h, expected 00000001", macro, data));
+    end
+    if (errors_seen > 1)
+      report($sformatf("%0d of %0d BIST_RESULT reads answered ERROR", errors_seen, BIST_MACROS));
+
+    // the rest of the sweep, where STATUS ended the poll too early
+    mark = u_scoreboard.cycle;
+    do begin
+      fabric_cycles(64);
+      bus(0, REG_BIST_RESULT, 0, data, status);
+    end while (status != RESPONSE_OKAY && u_scoreboard.cycle - mark < 8000);
+    read_status(data);
+    if (data != 32'h5)
+      report($sformatf("STATUS reads %08h after the run, expected 00000005", data));
+    off_edge();
+    test_bist_start = 1'b0;
+    u_scoreboard.bist_end();
+    quiet_clusters(0);
+    u_scoreboard.main_error_allowed = 0;
+    u_scoreboard.status_check_off   = 0;
+
+    // traffic again
+    program_config(900, 44, 1, 1, 0, 12);
+    mark = u_scoreboard.cycle;
+    set_pending(900);
+    wait_activation(900, mark, 600);
+    drain(4000);
+  endtask
+
+  task automatic run_bist_sweep();
+    watchdog_cycles = 160000;
+    start_up();
+    line_through_bist();
+    bist_in_reset_sweep();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   initial begin
@@ -2605,6 +2901,8 @@ module irqd_tb;
       "bist":        run_bist();
       "faults":      run_faults();
       "cores":       run_cores();
+      "sustain":     run_sustain();
+      "bist_sweep":  run_bist_sweep();
       default:       report($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -460,6 +460,10 @@ module irqd_tb_scoreboard (
         report($sformatf("core %0d: ACTIVATE of %0d at priority %0d behind unacknowledged %0d at %0d",
                          core, id, priority_value, delivery[core][k].id,
                          delivery[core][k].priority_value));
+    foreach (delivery[core][k])
+      if (delivery[core][k].id == id && delivery[core][k].is_private == is_private)
+        report($sformatf("core %0d: ACTIVATE of %s %0d while its ACTIVATE of cycle %0d is unacknowledged", core,
+                         is_private ? "private" : "shared", id, delivery[core][k].cycle));
     if (delivery[core].size() >= irqd_slice_pkg::DELIVERY_DEPTH)
       report($sformatf("core %0d: ACTIVATE with %0d activations unacknowledged", core,
                        delivery[core].size()));
@@ -1310,6 +1314,14 @@ module irqd_tb_scoreboard (
       if (!activation_log[k].is_private && activation_log[k].id == id)
         record = activation_log[k];
     return record;
+  endfunction
+
+  // The line synchronizers restart with every line recorded low, so a line
+  // that is high when the sweep ends is sent as a rise.
+  function automatic void lines_restart();
+    for (int line = 0; line < 256; line++)
+      if (line_state[line])
+        add_shared(line, cycle, cycle + latency_wired + settle_window, 1, SOURCE_WIRED, 0);
   endfunction
 
   function automatic void bist_begin();
