@@ -178,9 +178,9 @@ timing of both levels.
 main_rst_n and fabric_rst_n are asynchronous and active low. Either may be
 asserted alone or with the other, and they may be released in any order. Both
 clocks must run while a reset is asserted, because every flop outside the
-reset synchronizers has a synchronous reset. The core clusters must be reset
-whenever main_rst_n is asserted, because the slices' link credit counters
-start from zero.
+reset synchronizers and the registers above the slices has a synchronous
+reset. The core clusters must be reset whenever main_rst_n is asserted,
+because the slices' link credit counters start from zero.
 
 Table 4.1 gives what follows the release of each reset.
 
@@ -188,11 +188,13 @@ Table 4.1 gives what follows the release of each reset.
 Reset released Delay after the pin rises           Event
 ============== =================================== ===========================================
 main_rst_n     2 to 3 main_clk cycles              the top's main domain leaves reset
-main_rst_n     2 main_clk cycles after the top     the slices leave reset
-main_rst_n     256 main_clk cycles after a slice   the slice's sweep ends and it returns four
-               leaves reset                        credits on clusterS_rx_credit
-main_rst_n     about 2,048 main_clk cycles (2.4    the u_config sweep ends, msg_ready rises and
+main_rst_n     about 2,050 main_clk cycles (2.4    the u_config sweep ends, msg_ready rises and
                us)                                 main-domain registers are served
+main_rst_n     2 main_clk cycles after the end of  the slices leave reset
+               the u_config sweep
+main_rst_n     256 main_clk cycles after the       each slice's sweep ends and it returns four
+               slices leave reset (about 2,310     credits on clusterS_rx_credit
+               in all)
 fabric_rst_n   5 fabric_clk cycles                 ahb_hreadyout is released (section 6)
 ============== =================================== ===========================================
 
@@ -206,7 +208,7 @@ register access in flight.
 ============== ======================================== ===================================
 Reset          Asserted for at least                    Deepest need
 ============== ======================================== ===================================
-main_rst_n     20 ns with both clocks running (17       3 main_clk edges (the slices) and
+main_rst_n     20 ns with both clocks running (17       2 main_clk edges (the slices) and
                main_clk and 10 fabric_clk cycles)       1 fabric_clk edge
 fabric_rst_n   20 ns with both clocks running           1 fabric_clk edge and 1 main_clk
                                                         edge
@@ -219,8 +221,9 @@ Each cluster link carries one 64-bit flit per valid cycle in each direction,
 with one credit per freed buffer entry (*Ports and registers* 7). After main
 reset it starts in this order:
 
-1. main_rst_n is released. The slice leaves reset a few main_clk cycles later,
-   and every credit counter on both sides is zero.
+1. main_rst_n is released. The slice leaves reset two main_clk cycles after
+   the top's u_config sweep ends, about 2,050 cycles later, and every credit
+   counter on both sides is zero.
 2. The slice sweeps its SRAMs in 256 cycles and then returns four credits on
    clusterS_rx_credit, one for each entry of its receive buffer.
 3. The cluster returns one credit for each entry of its own receive buffer, up
@@ -389,10 +392,11 @@ the run ends. Software must therefore program TRANSLATION, CONFIG and PRIVATE
 again after every run. Message sources should be stopped and interrupts masked
 at the cores before a run. Messages offered during a run wait in the FIFO and
 are then looked up in the invalid translation tables, which reject them.
-Wired-line changes during a run are sent after the sweep against the swept
-entries and pend at core 0 until software programs them. A run takes about
-27 us at 850 MHz, the sweep that follows it included, and up to seven macros
-are active at once (*Specification*, section 11.2).
+Wired-line changes during a run, and every line that is high when the sweep
+ends, are sent after the sweep against the swept entries and pend at core 0
+until software programs them. A run takes about 27 us at 850 MHz, the sweep
+that follows it included, and up to seven macros are active at once
+(*Specification*, section 11.2).
 
 9.2 From software
 -----------------

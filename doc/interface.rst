@@ -98,25 +98,32 @@ Either reset clears both sides of the message FIFO and of the register
 handshake, because a pointer reset on one side alone replays stale entries.
 A message held in the FIFO when either reset is asserted is lost. A register
 access in flight when either reset is asserted ends with an ERROR response if
-the AHB-Lite slave is not itself in reset.
+the AHB-Lite slave is not itself in reset. An access that ends within two
+fabric_clk cycles of the assertion may instead end with OKAY and the main
+side's answer.
 
 After main_rst_n is released, the initialization sweep writes every SRAM
 (u_config to disabled entries with priority 127, the translation tables to
 invalid, and in each slice u_pending and u_summary to empty, u_mirror to
 priority 127 and group 0, and u_private to disabled). The sweep of u_config
-takes 2,048 cycles and ends last. Until it ends, ``msg_ready`` is low, no
-update is sent to a slice, the slices return no update or receive credit, and
-every AHB-Lite access to a main-domain register ends with ERROR. STATUS is a
-fabric-domain register and can be read at any time outside fabric reset.
+takes 2,048 cycles. Until it ends, ``msg_ready`` is low and every AHB-Lite
+access to a main-domain register ends with ERROR. The slices leave reset when
+it ends, sweep their own macros in 256 cycles and then return four credits on
+clusterS_rx_credit and their update credits, about 2,310 cycles after
+main_rst_n rises, so the slices' sweep ends last. Until then no update is sent
+to a slice. STATUS is a fabric-domain register and can be read at any time
+outside fabric reset.
 
 3.2 Minimum length and ports in reset
 -------------------------------------
 
 Each reset must be held low for at least 20 ns with both clocks running. That
 is 10 fabric_clk and 17 main_clk cycles, which covers the two-stage reset
-synchronizers in both domains and the toggle handshake of a register access
-in flight. No port accepts a transfer while the logic behind it is in reset:
-``msg_ready`` is low during either reset and until the sweep ends,
+synchronizers in both domains and the toggle handshake of a register access in
+flight. Either clock may run below its rated frequency, at any ratio to the
+other. Each reset then lasts at least 20 ns, 17 main_clk cycles and 10
+fabric_clk cycles. No port accepts a transfer while the logic behind it is in
+reset: ``msg_ready`` is low during either reset and until the sweep ends,
 ``ahb_hreadyout`` is high with OKAY during fabric reset and main-domain
 accesses end with ERROR during main reset, and no credit is returned on the
 update, notify or cluster links during main reset.
@@ -138,10 +145,11 @@ hit when it is valid, its device tag equals device_id[23:4], device_id[31:24]
 is zero and event_id[31:5] is zero. A hit sends SET for the entry's
 interrupt ID. Every other message is rejected and counts in REJECT_COUNT.
 
-msg_ready falls when the 8-entry message FIFO is full. A message to the
-slice's update port takes 7 cycles without contention, counted from the
-cycle in which it leaves the FIFO's read side to the cycle in which
-update_valid is high at the slice port (limit 8).
+msg_ready falls when the 8-entry message FIFO and the 2-entry skid buffer
+before it are full, so up to 10 messages are taken while the main side takes
+none. A message to the slice's update port takes 7 cycles without contention,
+counted from the cycle in which it leaves the FIFO's read side to the cycle in
+which update_valid is high at the slice port (limit 8).
 
 5 Wired lines
 =============
@@ -150,19 +158,24 @@ Each wired line has a two-stage synchronizer. A change of a synchronized line
 is recorded and sent in a round-robin scan as one event for that ID, which is
 looked up in u_config. Table 5.1 gives what each event does.
 
-=============== ================ ==========================================
+================ ================ ==========================================
 Trigger (CONFIG) Line change      Update sent to the target core
-=============== ================ ==========================================
-level (1)       rises            SET
-level (1)       falls            CLEAR
-edge (0)        rises            SET
-edge (0)        falls            none
-=============== ================ ==========================================
+================ ================ ==========================================
+level (1)        rises            SET
+level (1)        falls            CLEAR
+edge (0)         rises            SET
+edge (0)         falls            none
+================ ================ ==========================================
 
 When ENDED arrives for a wired ID whose line is configured level-sensitive
 and still high, the scan sends SET again, also where the ACTIVATED and ENDED
 pair cancels in the notify collector. A level line that stays high is
-therefore served again after each END.
+therefore served again after each END. A fall shortly after the END may be
+looked up before or after the SET that the END brings, so the line may be
+served once more after it falls.
+
+In an idle block a line change leads to its ACTIVATE within 20 cycles. Under
+load the scan and the table port add delay, with no stated bound.
 
 6 AHB-Lite registers
 ====================
@@ -172,7 +185,10 @@ therefore served again after each END.
 
 Only single word transfers are served (ahb_hsize = 3'b010, address aligned).
 Any other size, a misaligned address, or an address outside the map ends
-with a two-cycle ERROR response. A write to a read-only field is ignored.
+with a two-cycle ERROR response. A write to a read-only register or field is
+ignored and a read of a write-only register returns 0, both with OKAY. There
+is no ahb_hburst port. Each word transfer, NONSEQ or SEQ, is served alone,
+and IDLE and BUSY get a zero-wait OKAY.
 Main-domain registers insert wait states while the access crosses to
 main_clk and back, and end with ERROR before the initialization sweep ends
 and while BIST runs. Table 6.1 gives the register map.
@@ -198,36 +214,38 @@ Offset          Register              Access Domain
 Table 6.2 gives the fields and their values after reset. A field not listed
 reads 0.
 
-=============== =========== ===================================== =======
-Register        Bits        Field                                  Reset
-=============== =========== ===================================== =======
-STATUS          [0]         init_done: sweep has ended             0
-STATUS          [1]         bist_running                           0
-STATUS          [2]         bist_done: a BIST run has ended        0
-STATUS          [3]         bist_fail: some macro failed           0
-BIST_CONTROL    [0]         write 1 to start a BIST run            ..
-REJECT_COUNT    [15:0]      rejected messages, saturating          0
-SET_PENDING     [10:0]      shared ID, sent as SET like a message  ..
-CLEAR_PENDING   [10:0]      shared ID, sent as CLEAR to its target ..
-BIST_RESULT     [0]         done                                   0
-BIST_RESULT     [1]         fail                                   0
-BIST_RESULT     [26:16]     first failing address                  0
-TRANSLATION     [31]        valid                                  0
-TRANSLATION     [30:20]     interrupt ID                           0
+=============== =========== ========================================= =======
+Register        Bits        Field                                     Reset
+=============== =========== ========================================= =======
+STATUS          [0]         init_done: sweep has ended                0
+STATUS          [1]         bist_running                              0
+STATUS          [2]         bist_done: a BIST run has ended           0
+STATUS          [3]         bist_fail: some macro failed              0
+BIST_CONTROL    [0]         write 1 to start a BIST run               ..
+REJECT_COUNT    [15:0]      rejected messages, saturating             0
+SET_PENDING     [10:0]      shared ID, sent as SET like a message     ..
+CLEAR_PENDING   [10:0]      shared ID, sent as CLEAR to its target    ..
+BIST_RESULT     [0]         done                                      0
+BIST_RESULT     [1]         fail                                      0
+BIST_RESULT     [26:16]     first failing address                     0
+TRANSLATION     [31]        valid                                     0
+TRANSLATION     [30:20]     interrupt ID                              0
 TRANSLATION     [19:0]      device tag, compared with device_id[23:4] 0
-CONFIG          [6:0]       priority                               127
-CONFIG          [7]         group bit                              0
-CONFIG          [8]         enable                                 0
-CONFIG          [9]         trigger: 1 level, 0 edge               0
-CONFIG          [15:10]     target core                            0
-CONFIG          [16]        active, read-only                      0
-PRIVATE         [6:0]       priority                               127
-PRIVATE         [7]         group bit                              0
-PRIVATE         [8]         enable                                 0
-PRIVATE         [9]         pending, read-only                     0
-PRIVATE         [10]        active, read-only                      0
-PENDING         [31:0]      bit k: ID group * 32 + k pending       0
-=============== =========== ===================================== =======
+CONFIG          [6:0]       priority                                  127
+CONFIG          [7]         group bit                                 0
+CONFIG          [8]         enable                                    0
+CONFIG          [9]         trigger: 1 level, 0 edge                  0
+CONFIG          [15:10]     target core                               0
+CONFIG          [16]        active, read-only                         0
+PRIVATE         [6:0]       priority                                  127
+PRIVATE         [7]         group bit                                 0
+PRIVATE         [8]         enable                                    0
+PRIVATE         [9]         pending, read-only                        0
+PRIVATE         [10]        active, read-only: set by an              0
+                            ACKNOWLEDGE that matches a queue
+                            entry, cleared by END
+PENDING         [31:0]      bit k: ID group * 32 + k pending          0
+=============== =========== ========================================= =======
 
 BIST_RESULT index m is 0 for u_msi_table0, 1 for u_msi_table1, 2 for
 u_config, and ``3 + 4 * s + k`` for macro k of slice s (k = 0 u_pending,
@@ -293,6 +311,7 @@ these hold:
 
 * its effective priority is strictly below the core's running priority and
   strictly below the priority of every entry in the core's delivery queue,
+* no entry of the core's delivery queue holds its ID and private bit,
 * the delivery queue has room and the slice holds a transmit credit.
 
 Activation clears the pending bit and enters the interrupt in the delivery
@@ -301,7 +320,9 @@ entry, sets the running priority from the flit and, for a shared ID, sends
 ACTIVATED to the top. An END sets the running priority from the flit and, for
 a shared ID, sends ENDED. An ACKNOWLEDGE that matches no entry is dropped.
 
-Transmit arbitration is round robin over the 16 cores.
+Transmit arbitration is round robin over the 16 cores. A SET delivered
+directly at its issue is sent ahead of the round robin in the first cycle
+with a transmit credit.
 
 8.2 Settling windows
 --------------------
@@ -333,7 +354,9 @@ Requests                                        Outcome
 Two updates to one pending word, back to back   merged into one operation with one pending write; both
                                                 take effect in port order
 Two SETs of one ID                              one pending bit; at most one ACTIVATE for both
-SET of an ID whose ACTIVATE is in the queue     pends the ID again; it is delivered once more later
+SET of an ID whose ACTIVATE is in the queue     pends the ID again, whatever its priority; it is
+                                                delivered once more after the core acknowledges the
+                                                first
 SET accepted within 32 cycles before an         order free: it merges into that activation, or pends the
 ACTIVATE of the same ID                         ID again
 CLEAR against an activation of the same ID      activation is final; a CLEAR that issues after the TAKE
@@ -361,11 +384,18 @@ cluster flit of the same private ID             show the flit's change to the pe
 
 A BIST run destroys the contents of every SRAM. From the start of a run
 until the initialization sweep that follows it ends, no message is accepted
-from the FIFO, no update is sent, the slices return no receive credit and
-main-domain register accesses end with ERROR. When the run ends, the sweep
-runs as after a reset, every slice clears its pending state, running
-priorities and delivery queues, and the BIST results are kept. Software then
-programs the tables again.
+from the FIFO, no update is sent and main-domain register accesses end with
+ERROR. From the start of the march until each slice's own 256-cycle sweep,
+which starts when the u_config sweep ends, has ended, cluster flits are
+dropped and their credits returned. An ACTIVATE decided before the run may
+still be sent during it. The activation is discarded with the others when
+the run ends.
+
+When the run ends, the sweep runs as after a reset. Every slice clears its
+pending state, running priorities and delivery queues, and the line
+synchronizers restart with every line recorded low, so a line that is high
+when the sweep ends is sent as a rise against its swept entry. The BIST
+results and REJECT_COUNT are kept. Software then programs the tables again.
 
 9 Slice ports
 =============

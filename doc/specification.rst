@@ -185,15 +185,21 @@ mode has its own SDC at each level.
 ====== ================================================================== ======================
 Mode   Held by case analysis                                              Clocks
 ====== ================================================================== ======================
-func   test_mode = 0, test_scan_enable = 0, collars on the functional     main_clk, fabric_clk
-       side
+func   test_mode = 0, test_scan_enable = 0                                main_clk, fabric_clk
 shift  test_mode = 1, test_scan_enable = 1                                both at 10 ns
-bist   test_mode = 0, test_scan_enable = 0, collars on the BIST side      main_clk, fabric_clk
+bist   test_mode = 0, test_scan_enable = 0                                main_clk, fabric_clk
 ====== ================================================================== ======================
 
-In bist mode the collar select is held by case analysis on the output of the
-BIST controller's collar select register at the top, and of the matching
-register in each slice.
+No mode holds a collar select. Each collar takes its side from a register
+that changes while main_clk runs: the BIST controller's mode registers at the
+top, and in each slice the collar select register that bist_valid sets. At
+the end of a run the top's mode registers fall and the first sweep write, to
+address 0, is taken at the next edge. Both sides of every collar, the select
+paths included, are therefore timed to the functional targets with no
+exception, in func and bist mode alike. The SRAMs' setup and hold checks
+carry the 10% derate of a typical-only view at both levels, and the SRAM path
+check reports the select's slack for each collar of the top beside its pin
+groups.
 
 3 Resets
 ========
@@ -204,13 +210,17 @@ register in each slice.
 main_rst_n and fabric_rst_n are asynchronous and active low. Each reset pin
 feeds one two-stage synchronizer in each clock domain, four in all. The
 synchronizer flops clear asynchronously, so a reset takes effect at once, and
-they release two edges after the pin rises. These four pairs are the only flops
-with an asynchronous clear. They are left out of the scan chains, and in
-test_mode the reset pin drives the logic directly. Every other flop uses a
-synchronous reset, because the kit's scan flops have no asynchronous reset.
+they release two edges after the pin rises. In test_mode the reset pin
+drives the logic directly.
 
 The slices receive main_rst_n from the top's main-domain synchronizer through
-a register above each slice and the slice's own port register. While a domain
+a register above each slice and the slice's own port register. The register
+above each slice clears with the synchronizer, so a slice enters reset as
+early as the top, and it gives the wire into the slice a cycle of its own on
+release. These four registers and the four synchronizer pairs are the only
+flops with an asynchronous clear, and they are left out of the scan chains.
+Every other flop uses a synchronous reset, because the kit's scan flops have
+no asynchronous reset. While a domain
 is in reset every clock gate in it is held open, so that gated registers see
 the edges that clear them.
 
@@ -225,12 +235,13 @@ translation, lookup, fan-out and notify pipelines, every credit counter and
 queue, the running priorities and the delivery queues. Through its
 fabric-domain synchronizer it also clears the fabric side of the message FIFO
 and of the register handshake. The AHB-Lite slave keeps running and answers
-main-domain accesses with ERROR. After release the initialization sweep
-writes every SRAM with the values that *Ports and registers* 3.1 gives. Each
-slice sweeps its four macros in parallel in 256 cycles. The u_config sweep
-takes 2,048 cycles (2.4 us) and ends last. The line synchronizers restart
-with every line recorded low, so a line that is high when the sweep ends is
-sent as a rise and looked up in its swept entry.
+main-domain accesses with ERROR. After release the initialization sweep writes
+every SRAM with the values that *Ports and registers* 3.1 gives. The u_config
+sweep takes 2,048 cycles (2.4 us). The slices are held in reset until it ends
+and then sweep their four macros in parallel in 256 cycles, so the slices'
+sweep ends last. The line synchronizers restart with every line recorded low,
+so a line that is high when the sweep ends is sent as a rise and looked up in
+its swept entry.
 
 fabric_rst_n alone clears the AHB-Lite slave, the message skid buffer and both
 sides of the FIFO and of the register handshake. Messages held in the FIFO are
@@ -254,8 +265,9 @@ Part                                         Clock       Path of the reset      
 ============================================ =========== ================================================== =====
 top main-domain logic, FIFO read side, main  main_clk    synchronizer, first edge                           1
 side of the handshake
-slice logic, slot pipeline, update queue,    main_clk    synchronizer, register above the slice, slice port 3
-delivery queues                                          register, first edge
+slice logic, slot pipeline, update queue,    main_clk    synchronizer and register above the slice          2
+delivery queues                                          (both clear at once), slice port register, first
+                                                         edge
 fabric-domain logic, skid buffer, FIFO write fabric_clk  synchronizer, first edge                           1
 side, fabric side of the handshake
 gated registers                              either      clock gate held open by the reset                  0
@@ -270,16 +282,16 @@ pointer or toggle has to drain across the crossing.
 On release each domain leaves reset two to three of its own edges after the
 pin rises. Until the other side is released, the domain released first sees
 only reset values from it, so neither the FIFO nor the handshake can show a
-false entry or toggle. A slice leaves reset two main_clk edges after the top,
-and the top cannot send it anything before then. Its update credit counter for
-the slice holds zero until the slice returns four credits at the end of its
-own sweep, and the top returns the slice's four notify credits only in the
-cycle after that first update credit. The cluster link starts the same way
-(*Integration notes*, section 3).
+false entry or toggle. A slice leaves reset two main_clk edges after the
+u_config sweep ends, and the top cannot send it anything before then. Its update credit counter for the
+slice holds zero until the slice returns four credits at the end of its own
+sweep, and the top returns the slice's four notify credits only in the cycle
+after that first update credit. The cluster link starts the same way
+(*Integration notes*, section 5).
 
-The deepest part needs 3 main_clk edges (3.5 ns) and 1 fabric_clk edge
+The deepest part needs 2 main_clk edges (2.4 ns) and 1 fabric_clk edge
 (2.0 ns). The minimum length of 20 ns in *Ports and registers* 3.2 gives 17
-main_clk and 10 fabric_clk edges with both clocks running, more than five
+main_clk and 10 fabric_clk edges with both clocks running, more than eight
 times the need in each domain. The reset tests of both benches run at exactly
 that length.
 
@@ -541,8 +553,8 @@ line sync          main_clk      256 two-stage synchronizers and change detect. 
                                  events by trigger (*Ports and registers* 5), and sends SET again when ENDED arrives for a
                                  level line that is still high. A pulse shorter than the scan keeps both edges, and the one
                                  against the present level is sent first.
-message ingress    fabric_clk,   fabric-side skid buffer and the 8-entry asynchronous FIFO. msg_ready falls when the FIFO
-                   main_clk      is full.
+message ingress    fabric_clk,   fabric-side 2-entry skid buffer and the 8-entry asynchronous FIFO. msg_ready falls when
+                   main_clk      both are full.
 translation        main_clk      index {device_id[3:0], event_id[4:0]}, bank by device_id[3], tag and range check. Misses
                                  are rejected and counted in REJECT_COUNT.
 lookup             main_clk      one u_config read, SECDED correction, enable, priority and target decode into an update. A
@@ -554,8 +566,10 @@ notify collector   main_clk      round robin over the four slices. Writes the ac
                                  and READ_DATA to the register engine.
 register engine    fabric_clk,   AHB-Lite slave, handshake into main_clk, and access to u_config, the translation tables
                    main_clk      and the slices
-table arbiter      main_clk      one access a cycle to u_config and to each translation bank. Lookups go first, but
-                                 write-backs and register accesses win one cycle in three while they wait. Every
+table arbiter      main_clk      one access a cycle to u_config and to each translation bank. A write-back or register
+                                 access that finds lookups running lets two of them pass, so that an ACTIVATED and ENDED
+                                 pair can still cancel. From then until none waits, write-backs and register accesses go
+                                 first, and a waiting lookup takes the port after two of them in a row. Every
                                  read-modify-write holds the port for two consecutive cycles.
 BIST controller    main_clk      March C- at speed on all 19 macros, with the result of each macro on AHB-Lite and the test
                                  port (section 11.2)
@@ -711,7 +725,7 @@ on fabric_clk. *Ports and registers* 2 maps chains to ports. Bit 39 of
 test_scan_in and test_scan_out belongs to the fabric_clk chain and is timed
 on fabric_clk in shift mode, the other bits on main_clk. No chain mixes clocks,
 and none ends on the first stage of a synchronizer. The four reset
-synchronizers are not scanned.
+synchronizers and the register above each slice are not scanned.
 
 Table 11.1 gives the chain lengths. The first estimates assumed one flop in
 four cells; the measured lengths are counted through the netlists by
@@ -772,10 +786,15 @@ credit is back and the notify buffers and write-back queue are empty, and then
 clears its update credit counters, since each slice returns four credits again
 when BIST ends. A notification that arrives after the start is taken and
 dropped with its credit returned, and no write-back is made.
-At the end, it sends op 0 to every slice, which sweeps its macros, clears its
-pending state, running priorities and delivery queues and returns four update
-credits. The top then sweeps its own three macros and releases traffic when
-the u_config sweep ends. The results of the run are kept.
+At the end, the top sweeps its own three macros. When the u_config sweep ends,
+it sends op 0 to every slice and releases traffic. Each slice then sweeps its
+macros in 256 cycles, clears its pending state, running priorities and
+delivery queues and returns four update credits, so updates wait for the
+slices' sweep. The line synchronizers restart with every line recorded low,
+so a line that is high when the sweep ends is sent as a rise, and edges seen
+during the run are kept. init_done stays 0 from the start of a run until the
+sweep after it has ended, also for a run started during the sweep after
+reset. The results of the run are kept.
 
 12 Floorplan
 ============

@@ -65,6 +65,7 @@ each scan flop inverts the data that passes through it.
 Plain flops                                 Flops  Reason
 =========================================== ====== ==================================================
 the four reset synchronizers                8      cleared asynchronously, and bypassed in test_mode
+the register above each slice on main_rst_n 4      cleared asynchronously with the main synchronizer
 first stage of every other synchronizer     273    a chain must not end on it
 two registers at each end of a slice chain  128    cut the long wires between the west port and the
                                                    slices
