@@ -105,10 +105,13 @@ slice-grt: $(call slice_after,slice-cts)
 	@$(SLICE_STAGE) $(SLICE_BUILD)/grt.stamp $(SLICE_BUILD)/5_1_grt.odb $(SLICE_GRT_IN) -- \
 	  bash -c "$(SLICE_ORFS) do-5_1_grt && cp $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_BUILD)/"
 
-# Detailed route with antenna repair
+# Detailed route with antenna repair. It takes about 85 minutes on four
+# threads, so it has eight of its own; its result is repeatable at that count.
+SLICE_ROUTE_CORES = 8
+
 slice-route: $(call slice_after,slice-grt)
 	@$(SLICE_STAGE) $(SLICE_BUILD)/route.stamp $(SLICE_BUILD)/5_2_route.odb $(SLICE_ROUTE_IN) -- \
-	  bash -c "$(SLICE_ORFS) do-5_2_route && cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_BUILD)/"
+	  bash -c "$(SLICE_ORFS) NUM_CORES=$(SLICE_ROUTE_CORES) do-5_2_route && cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_BUILD)/"
 
 # Timing repair on the routed database. With nothing to repair the database
 # passes through unchanged.

@@ -215,7 +215,6 @@ module irqd_slice_core
   // --------------------------------------------------------------------------
   candidate_t [QUARTERS:0]  candidate;
   logic [QUARTERS:0]        eligible;
-  logic [QUARTERS:0]        queued;
   logic [QUARTERS-1:0]      quarter_valid;
   logic [QUARTERS-1:0][6:0] quarter_level;
   logic [QUARTERS-1:0]      shared_choice;
@@ -247,24 +246,11 @@ module irqd_slice_core
     end
   end
 
-  // A candidate that a valid entry already holds, matched on ID and private
-  // bit, is not requested again until that entry is acknowledged (protocol
-  // rule 6), whatever its level now.
-  always_comb begin
-    for (int k = 0; k <= QUARTERS; k++) begin
-      queued[k] = 1'b0;
-      for (int i = 0; i < DELIVERY_DEPTH; i++)
-        if (entry[i].valid && entry[i].is_private == candidate[k].is_private
-            && entry[i].id == candidate[k].id)
-          queued[k] = 1'b1;
-    end
-  end
-
   // Each candidate is checked against the threshold beside the tree, and the
   // tree's choice then selects the result.
   always_comb begin
     for (int k = 0; k <= QUARTERS; k++)
-      eligible[k] = !candidate[k].held && !queued[k] && candidate[k].level < threshold;
+      eligible[k] = !candidate[k].held && candidate[k].level < threshold;
     for (int q = 0; q < QUARTERS; q++) begin
       quarter_valid[q] = quarter_best[q].valid;
       quarter_level[q] = quarter_best[q].level;
@@ -293,6 +279,19 @@ module irqd_slice_core
   assign best            = take_shared ? shared_best : candidate[0];
   assign best_eligible   = take_shared ? shared_eligible : eligible[0];
 
+  // A winner that a valid entry already holds, matched on ID and private
+  // bit, is not requested again until that entry is acknowledged (protocol
+  // rule 6), whatever its level now. Only the winner is compared, after the
+  // tree, to keep the area down; the request path has the slack for it.
+  logic best_queued;
+
+  always_comb begin
+    best_queued = 1'b0;
+    for (int i = 0; i < DELIVERY_DEPTH; i++)
+      if (entry[i].valid && entry[i].is_private == best.is_private && entry[i].id == best.id)
+        best_queued = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (clear) begin
       winner         <= '0;
@@ -300,7 +299,7 @@ module irqd_slice_core
       queue_added    <= 1'b0;
     end else begin
       winner         <= best;
-      winner_request <= best.valid && best_eligible && queue_room;
+      winner_request <= best.valid && best_eligible && !best_queued && queue_room;
       queue_added    <= grant_allocate || direct_allocate;
     end
   end
