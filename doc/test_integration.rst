@@ -188,10 +188,18 @@ registers between test_bist_select and the result pins.
 ========================================== ================== ============
 Interval                                   main_clk cycles    Time
 ========================================== ================== ============
-test_bist_start rise to test_bist_done     20,679             24.3 us
+test_bist_start rise to test_bist_done,    about 20,500       24.1 us
+idle block
 test_bist_done to the end of the sweep     about 2,100        2.5 us
 test_bist_select change to its result      2 rising edges     ..
 ========================================== ================== ============
+
+In an idle block the run took 20,491 cycles from the port and 20,496 from
+BIST_CONTROL, each started 1,000 cycles after init_done (``tests/bist/run.sh
+--idle 1000``). A start soon after init_done rises waits until the slices
+have ended their own sweep and returned their update credits, which adds up
+to about 190 cycles: a port start in the cycle after STATUS first reads
+init_done took 20,680 cycles.
 
 The test port shows results as soon as test_bist_done is high. The AHB-Lite
 registers of the main domain answer ERROR from the start of a run until the
@@ -315,8 +323,8 @@ Index  Instance           Bit stuck    Injected   AHB-Lite BIST_RESULT Test port
 
 The run without faults reads fail 0 and address 0 for all 19 macros, both
 over AHB-Lite and on the test port, and STATUS reads 0x00000005. Both runs
-take 20,679 main_clk cycles (24.32 us) from the start to test_bist_done, as
-on RTL. The table was produced by the command below, which runs BIST on
+start in the cycle after STATUS first reads init_done and took 20,679 main_clk
+cycles (24.32 us) to test_bist_done on these netlists, as on their RTL. The table was produced by the command below, which runs BIST on
 RTL and on the netlists and then the bad inputs of section 4.3::
 
    make test-bist SLICE_NETLIST=<R4>/6_final.v TOP_NETLIST=<T5>/6_final.v

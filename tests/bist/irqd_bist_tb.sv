@@ -156,6 +156,7 @@ module irqd_bist_tb;
   // --------------------------------------------------------------------------
   string       macro_name [MACROS];
   string       start_from;
+  integer      idle_cycles;
   bit          expect_fail    [MACROS];
   integer      expect_address [MACROS];
   bit          any_fail;
@@ -176,6 +177,7 @@ module irqd_bist_tb;
       macro_name[6 + 4 * slice] = $sformatf("u_slice%0d.u_private", slice);
     end
     if (!$value$plusargs("start=%s", start_from)) start_from = "port";
+    if (!$value$plusargs("idle=%d", idle_cycles)) idle_cycles = 0;
     any_fail = 1'b0;
     for (int macro = 0; macro < MACROS; macro++) begin
       expect_fail[macro] = $value$plusargs($sformatf("expect%0d=%%d", macro), expect_address[macro]);
@@ -190,6 +192,9 @@ module irqd_bist_tb;
     main_rst_n   = 1'b1;
     fabric_rst_n = 1'b1;
     wait_status(32'h1, "initialization sweep ended");
+
+    // Optional wait before the start
+    repeat (idle_cycles) @(negedge main_clk);
 
     // Start
     start_time  = $realtime;

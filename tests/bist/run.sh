@@ -17,6 +17,7 @@ faults=()
 fault_file=""
 expect=""
 start=port
+idle=0
 sim=verilator
 build=${BUILD_DIR:-}
 reuse=""
@@ -36,6 +37,7 @@ while [ $# -gt 0 ]; do
     --faults)        fault_file=$2; shift 2 ;;
     --expect)        expect=$2; shift 2 ;;
     --start)         start=$2; shift 2 ;;
+    --idle)          idle=$2; shift 2 ;;
     --sim)           sim=$2; shift 2 ;;
     --build)         build=$2; shift 2 ;;
     --reuse)         reuse=$2; shift 2 ;;
@@ -141,7 +143,7 @@ echo "bist: design $design"
 # ----------------------------------------------------------------------------
 python3 tests/bist/fault_models.py --models models/sram/*.v --out "$build/models" || fail "no SRAM models"
 
-plusargs="+start=$start"
+plusargs="+start=$start +idle=$idle"
 if [ -n "$fault_file" ]; then
   [ -f "$fault_file" ] || fail "no fault list $fault_file"
   while read -r index address bit value rest; do
@@ -263,6 +265,7 @@ echo "BIST PASS"
 #                                                       in build/
 #   A netlist is written from its database when only --top-odb or
 #   --slice-odb is given. --start register starts the run by BIST_CONTROL.
+#   --idle N waits N main_clk cycles after init_done before the start.
 #   --reuse DIR runs the simulator built in DIR when its sources match.
 #
 #   The SRAM models are copied into the build folder, each with one stuck bit
