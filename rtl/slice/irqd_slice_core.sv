@@ -86,6 +86,8 @@ module irqd_slice_core
   logic [DELIVERY_DEPTH-1:0]            direct_slot;
   logic [$clog2(DELIVERY_DEPTH+1)-1:0]  entry_count;
   logic                                 queue_room;
+  logic                                 winner_wanted;
+  logic                                 winner_queued;
   logic [6:0]                           queue_minimum;
 
   always_comb begin
@@ -208,7 +210,7 @@ module irqd_slice_core
   end
 
   // A grant may land in the same cycle as a direct delivery, so room for both is needed
-  assign direct_room = int'(entry_count) + int'(winner_request) < DELIVERY_DEPTH;
+  assign direct_room = int'(entry_count) + int'(winner_wanted) < DELIVERY_DEPTH;
 
   // --------------------------------------------------------------------------
   // Winner
@@ -279,29 +281,29 @@ module irqd_slice_core
   assign best            = take_shared ? shared_best : candidate[0];
   assign best_eligible   = take_shared ? shared_eligible : eligible[0];
 
-  // A winner that a valid entry already holds, matched on ID and private
-  // bit, is not requested again until that entry is acknowledged (protocol
-  // rule 6), whatever its level now. Only the winner is compared, after the
-  // tree, to keep the area down; the request path has the slack for it.
-  logic best_queued;
-
-  always_comb begin
-    best_queued = 1'b0;
-    for (int i = 0; i < DELIVERY_DEPTH; i++)
-      if (entry[i].valid && entry[i].is_private == best.is_private && entry[i].id == best.id)
-        best_queued = 1'b1;
-  end
-
   always_ff @(posedge clk) begin
     if (clear) begin
       winner         <= '0;
-      winner_request <= 1'b0;
+      winner_wanted  <= 1'b0;
       queue_added    <= 1'b0;
     end else begin
       winner         <= best;
-      winner_request <= best.valid && best_eligible && !best_queued && queue_room;
+      winner_wanted  <= best.valid && best_eligible && queue_room;
       queue_added    <= grant_allocate || direct_allocate;
     end
   end
+
+  // A winner that a valid entry already holds, matched on ID and private
+  // bit, is not requested again until that entry is acknowledged (protocol
+  // rule 6), whatever its level now. The registered winner is compared, so
+  // the compare needs no copy of the tree.
+  always_comb begin
+    winner_queued = 1'b0;
+    for (int i = 0; i < DELIVERY_DEPTH; i++)
+      if (entry[i].valid && entry[i].is_private == winner.is_private && entry[i].id == winner.id)
+        winner_queued = 1'b1;
+  end
+
+  assign winner_request = winner_wanted && !winner_queued;
 
 endmodule
