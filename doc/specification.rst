@@ -472,9 +472,9 @@ cells are used on the loop where placed timing needs them.
 
 A SET is delivered at issue, with no slot, when its interrupt beats the core's
 winner, the running priority, every operation in flight for that core and
-every entry in its delivery queue, and the queue has room. It enters the
-delivery queue at issue and its pending bit is never set. The ACTIVATE needs
-a transmit credit like any other.
+every entry in its delivery queue, the queue has room and no entry of the
+queue holds its ID. It enters the delivery queue at issue and its pending bit
+is never set. The ACTIVATE needs a transmit credit like any other.
 
 6.5 TAKE and masking
 --------------------
@@ -492,8 +492,12 @@ kinds of ID are masked from it:
   core,
 * an ID in the core's delivery queue whose TAKE has not yet written back.
 
-A SET of an ID after its TAKE pends it again in the usual way, and it is
-delivered once more later.
+A SET of an ID after its TAKE pends it again in the usual way. While the
+core's delivery queue holds that ID, the winner register is compared with the
+queue entries on ID and private bit, and a winner that matches is not
+requested in transmit arbitration. The core's other pending interrupts wait
+behind it, as behind any winner, and the ID is delivered once more after the
+core's ACKNOWLEDGE frees its entry.
 
 6.6 Merge and the follow-on slot
 --------------------------------
