@@ -23,6 +23,39 @@ blocks are SRAMs. The routed slice alone (run R4, `make slice-image-final`) is
 u_summary in the north, u_private below u_mirror, logic in the loop column
 and the south strip.
 
+## Revision after release 1.1
+
+Main has moved past release 1.1 with changes to the RTL, the top's
+constraints and the flow. They mend four faults of 1.1's RTL, add the
+register above each slice that the specification places on main_rst_n, and
+restore two SRAM timing checks at the top:
+
+- An ID held in a core's delivery queue is not activated again until its
+  entry is acknowledged, however its priority changes (protocol rule 6).
+  The slice compares the registered winner and each direct-delivery SET
+  with its core's queue entries. Slice bench run `+test=requeue`.
+- The table arbiter lets a waiting write-back or register access take the
+  port after two lookups, and a lookup after two of them, so the block
+  completes 200 interrupts per 1,000 cycles with messages offered at 588
+  (was 160 to 171) and msg_ready falls. Top bench run `+test=sustain`.
+- init_done stays low through a BIST run started during the sweep after
+  reset, and every wired line is recorded low when a run ends, so a level
+  line held high through a run is served after the sweep. Top bench run
+  `+test=bist_sweep`.
+- A register above each slice, cleared with the main synchronizer, drives
+  the slice's main_rst_n; the slices leave reset two cycles after the
+  u_config sweep ends.
+- The top's mode SDCs time both sides of every SRAM collar in func and bist
+  mode, and derate the top SRAMs' setup and hold checks by 10% as the
+  slice's SDCs do; `make top-sram-paths` reports the collar select.
+
+Both levels are laid out again from these inputs (runs R9 and T16, record
+`runs/r9_t16_fault_mends.rst`), which had not reached sign-off at this
+commit. Until they are signed off, **no figure in Table 1 is of this
+revision's design**: Table 1 gives release 1.1's runs (design inputs of
+commit `0a85379`). The bench runs above pass on this revision in the
+landing checks.
+
 ## Releases
 
 Release 1.1 is commit `d27984c`. It is release 1.0's design: the RTL, the
@@ -120,8 +153,8 @@ with the current spread along the pins and reads every other point as the
 analysis solved it. It no longer stands in for sign-off and is kept for the
 figure under the slices, which sign-off does not show: on S2 it reads at most 0.76% (VDD) and 0.67% (VSS) under the slices, and 0.82% and 0.99% everywhere else as the analysis solved it (PASS).
 
-No RTL change has been made since the freeze. The figures below name the
-run that gave each one; runs are listed in `runs/index.rst`. T11 was built
+The figures below are of release 1.1's design, before the revision above,
+and name the run that gave each one; runs are listed in `runs/index.rst`. T11 was built
 with the flow of commit `aa51a08` (later commits change only comments in
 its scripts), and its sign-off, flat timing (F8), scan, BIST and SRAM path
 runs ran on the design inputs of commit `0a85379`. T14 and R7, the third
