@@ -76,6 +76,7 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL         = $(IRQD_BLOCK)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(IRQD_LIB)/report_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 

@@ -48,7 +48,8 @@ SLICE_CTS_IN    = $(SLICE_SETTINGS) $(COMMON_MK)@Corners $(COMMON_MK)@Repair $(S
                   $(SLICE_BUILD)/3_place.odb $(SLICE_SDC) flow/irqd_slice/clock.tcl flow/lib/macro_clocks.tcl \
                   flow/lib/post_cts.tcl flow/lib/report_sram_paths.tcl
 SLICE_GRT_IN    = $(SLICE_SETTINGS) $(COMMON_MK)@Corners $(COMMON_MK)@Repair $(SLICE_MK)@Routing \
-                  $(SLICE_BUILD)/4_cts.odb flow/lib/report_grt.tcl flow/lib/report_sram_paths.tcl
+                  $(SLICE_BUILD)/4_cts.odb flow/irqd_slice/pre_grt.tcl flow/lib/report_grt.tcl \
+                  flow/lib/report_sram_paths.tcl
 SLICE_ROUTE_IN  = $(SLICE_SETTINGS) $(SLICE_MK)@Routing $(SLICE_BUILD)/5_1_grt.odb
 SLICE_ECO_IN    = $(SLICE_SETTINGS) $(COMMON_MK)@Corners $(COMMON_MK)@Repair $(SLICE_MK)@ECO \
                   $(SLICE_BUILD)/5_2_route.odb $(SLICE_SDC) flow/lib/extract.tcl flow/lib/eco.tcl
