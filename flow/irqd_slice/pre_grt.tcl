@@ -3,10 +3,9 @@
 # ============================================================================
 # Repair after global route puts a buffer on a long net where its Steiner tree
 # runs, which may be over u_mirror or u_summary. The nearest row may then lie
-# over 600 sites or 100 rows away, beyond the legalizer's default reach, and
-# the stage stops on DPL-0036. The legalizer calls of the stage therefore
-# reach 3,000 sites and 300 rows, which spans the macro block from either
-# side.
+# beyond the legalizer's default reach of 500 sites and 100 rows (27 um each
+# way), and the stage stops on DPL-0036. The stage's legalizer calls are given
+# a reach of 3,000 um by 300 um (in microns), which no longer bounds them.
 
 rename detailed_placement detailed_placement_near
 
