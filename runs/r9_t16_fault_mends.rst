@@ -1,0 +1,89 @@
+.. ============================================================================
+.. r9_t16_fault_mends.rst : record of the layout of the revision after 1.1
+.. ============================================================================
+
+=====================================================================
+otterburn-irqd: both levels laid out again after 1.1 (R9, T16)
+=====================================================================
+
+1 Cause
+=======
+
+The revision after release 1.1 changes the RTL of both levels, the top's
+mode SDCs and the top's flow scripts (README, "Revision after release
+1.1"): the slice compares its winner and each direct-delivery SET with the
+core's delivery queue, the top's table arbiter, init sweep and line
+synchronizers change, a register above each slice drives its main_rst_n,
+both sides of the top's SRAM collars are timed and the top SRAMs' checks
+take the 10% check derate. No earlier database could be reused: the
+machine's build cache was empty at the start of the working session, so
+both levels are laid out from synthesis with the committed flow.
+
+2 Slice area
+============
+
+The first form of the slice's compare checked every candidate of the
+winner tree (five per core) against the two queue entries. Synthesis grew
+from 9,618.7 um2 (40,295 cells, commit 1c02e63) to 10,002.7 um2 (43,220
+cells), and the floorplan check of the landing checks failed on global
+placement::
+
+    MISS  utilization            55.0% of 9952 um2 outside the macros (cells 5473 um2), target 54%
+
+Global route of that run (killed in detailed route) had 260 ps of setup
+slack on every core's winner_request, so the compare was moved after the
+tree, on the winner alone. Synthesis copied the tree to meet the request
+register's timing and grew further, and the check failed again::
+
+    MISS  utilization            55.7% of 9952 um2 outside the macros (cells 5541 um2), target 54%
+
+Two variants were synthesized beside each other: the SET's compare alone
+(9,675.5 um2, 40,461 cells, so 56.8 um2 for the direct-delivery compare)
+and the SET's compare with the registered winner compared to the
+registered entries, the request leaving the core being the registered
+request less that compare (9,847.5 um2, 42,056 cells). The second is what
+is built (commit 9e33c08). The bench passes with it as before, and the
+SET's compare alone fails the slice's requeue run ("ACTIVATE of ID 777 at
+core 3 while its earlier ACTIVATE is unacknowledged"), so the run sees the
+winner's compare. The landing checks of 9e33c08 read::
+
+    ok    utilization            53.7% of 9952 um2 outside the macros (cells 5344 um2), target 54%
+
+Table 2.1: the slice's compare at synthesis and global placement
+
+=========================================== ============ ====== ==============
+Form                                        Area (um2)   Cells  Utilization
+=========================================== ============ ====== ==============
+none (1c02e63)                              9,618.7      40,295 ..
+every candidate and the SET                 10,002.7     43,220 55.0%
+winner ahead of its register and the SET    10,067.2     44,347 55.7%
+SET alone (variant, not built)              9,675.5      40,461 ..
+registered winner and the SET (9e33c08)     9,847.5      42,056 53.7%
+=========================================== ============ ====== ==============
+
+3 Slice (R9)
+============
+
+R9 is the slice's flow on commit 9e33c08 with the detailed route on eight
+threads of its own (SLICE_ROUTE_CORES). Its first start (18:31) stopped in
+global route, after the repair there::
+
+    [INFO RSZ-0038] Inserted 14 buffers in 8 nets.
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  wire6821
+    [ERROR DPL-0036] Detailed placement failed.
+
+The stage was replayed on its input database up to the same legalizer call.
+Repair had put a BUFx16f (wire6820 in the replay) on a 90 um net from an
+AND2x6 in the loop column to 13 loads in the summary column, at (84.9,
+89.1), on u_mirror; the nearest row lay beyond the legalizer's default
+reach (500 sites and 100 rows, about 27 um each way). Called again with
+``-max_displacement {3000 300}`` the legalizer placed it at (49.5, 88.8),
+west of the mirror. A pre-global-route hook (flow/irqd_slice/pre_grt.tcl,
+commit fb1103e) gives the stage's legalizer calls that reach, and the stage
+then ended in 262 s with setup +5.7 ps and hold +9.8 ps (fast).
+
+4 Top (T16)
+===========
+
+T16 follows R9's views.

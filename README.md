@@ -207,6 +207,26 @@ and T8, and the figures read off the databases by script.
 
 ## Open items
 
+- This revision's layout (R9, T16) is not signed off, so its sign-off at
+  both levels, flat timing, the SRAM path checks (the collar select among
+  them) and the netlist tests of scan, BIST, four-state and latency are
+  open. Every figure of Table 1 is release 1.1's.
+- Noticed in this revision and left:
+  - `test_bist_start` held high through main reset starts a run right
+    after release, because the sampled pin's previous value resets to 0.
+    That goes against "only a rise starts a run".
+  - The top bench's scoreboard fails any ACTIVATE during a BIST run, while
+    Ports and registers 8.4 allows one decided before the run. No run has
+    hit it.
+  - The slice scoreboard does not check that a winner held back by the
+    delivery queue holds back its core's other pending interrupts
+    (Specification 6.5).
+  - The top bench's `reset_sweep` run takes the fabric clock's starting
+    phase from one seed for all three reset kinds, where three runs took
+    it from three seeds.
+  - `+test=sustain` meets its floor of 195 completed per 1,000 cycles at
+    exactly 200, and the top bench's runs take 36.9 s of the 40 s that
+    sign-off allows them together.
 - The slice accepts 250 updates per 1,000 cycles when every core is
   backlogged (requirement 500). Each SET to a new word needs a read and a
   write of the single-port u_pending, and updates and TAKEs alternate in one
