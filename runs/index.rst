@@ -11,7 +11,8 @@ otterburn-irqd: run table
 
 Every run below was made with 4 threads on this project's flow, apart from
 the top's route stage and its top-hold stage, which run on 8
-(TOP_ROUTE_CORES in flow/irqd/rules.mk, first used for T6's detailed route). Setup figures
+(TOP_ROUTE_CORES in flow/irqd/rules.mk, first used for T6's detailed route),
+and the slice's route stage from R9 on, which runs on 8 (SLICE_ROUTE_CORES). Setup figures
 are at the slow corner and hold figures at the fast corner, with 5% OCV, 10% on
 the SRAMs and the specification's uncertainty. Placement figures use ideal
 clocks and placement parasitics, routed figures extracted parasitics. Table 1.1
@@ -64,6 +65,7 @@ S2    irqd         sign-off (T14)     +90.3      0.0          +5.3       0      
 R8    irqd_slice   GDS, SIGNOFF OPEN  +13.1      0.0          +7.5       0          0          5,286        r8_t15_release.rst
 T15   irqd         GDS, SIGNOFF OPEN  +90.3      0.0          +5.3       0          0          3,883        r8_t15_release.rst
 F11   both         flat timing        +15.6      0.0          +1.5       ..         ..         ..           r8_t15_release.rst
+R9    irqd_slice   GDS, SIGNOFF OPEN  +7.1       0.0          +4.5       0          0          5,529        r9_t16_fault_mends.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -136,4 +138,7 @@ after S2 and resumed in three parts across working sessions from its own
 stamps, to its end: R8's final database and views and T15's final
 database are R7's and T14's bit for bit, R8's sign-off ends as S1's and T15's as S2's (SIGNOFF
 OPEN on levels alone, 29 passed), each with the record check passing. F11
-is that run's ``make top-flat`` on T15 with R8 and gives F9's figures.
+is that run's ``make top-flat`` on T15 with R8 and gives F9's figures. R9
+is the slice of the revision after 1.1 (commit 9e33c08, flow of fb1103e),
+laid out from synthesis on an empty build folder: its sign-off ends in
+SIGNOFF OPEN under the backlog miss alone, with the figures recorded anew.

@@ -83,6 +83,68 @@ west of the mirror. A pre-global-route hook (flow/irqd_slice/pre_grt.tcl,
 commit fb1103e) gives the stage's legalizer calls that reach, and the stage
 then ended in 262 s with setup +5.7 ps and hold +9.8 ps (fast).
 
+The rest of R9 ran on fb1103e's flow. Stage times (s): yosys 82, synth 12,
+floorplan 49, global placement 178, placement 83, clock tree 51, global
+route 262, detailed route 2,041 (eight threads), ECO 1,905, fill 18, final
+181; 1 h 21 min in all. The ECO found setup at -20.7 ps on the routed
+database (u_update_queue.owed[1]), made 11 Vt swaps and split one net for
+slew, and routed the whole block again on four threads, which is most of
+its time::
+
+    [INFO FLW-0940] eco: routed setup WNS -20.7 ps, hold WNS 5.0 ps, 2 slew and cap misses
+    [INFO FLW-0946] eco: 11 Vt swaps, setup WNS 12.7 ps, hold WNS 5.0 ps
+    [INFO FLW-0942] eco: 35 nets to route again
+
+Commit 5754097 changes only a comment in pre_grt.tcl. ``make -j3 signoff``
+in the same checkout at ad73102 ran global route again, since its input's
+content changed, and wrote 5_1_grt.odb bit for bit
+(fd1c47f1fb8bbc92b1067b77bab75cf2b12bb3d8), so every later stage was up to
+date.
+
+Table 3.1 gives R9 against R8, the slice of release 1.1.
+
+============================================ ================ ================
+Figure                                       R8 (d27984c)     R9 (9e33c08)
+============================================ ================ ================
+synthesized cells (sign-off)                 40,291           42,052
+cell area, sign-off (um2)                    5,236.0          5,478.7
+utilization, global placement                ..               53.7%
+utilization, routed (check_floorplan.py)     53.1% (R4)       55.6%
+setup WNS, sign-off (ps)                     +13.1            +7.1
+hold WNS, sign-off, fast (ps)                +7.5             +4.5
+wire length (um)                             310,213          335,659
+power, workload at typical (mW)              18.98            19.15
+SRAM paths, worst setup and hold (ps)        +77.6, +8.7 (R5) +80.2, +5.0
+clock skew at slow (ps)                      49               51.4
+SLVT share                                   15.9% (R5)       14.7%
+============================================ ================ ================
+
+The routed utilization of 55.6% lies above the 54% at which the outline was
+derived at RTL freeze. The floorplan check of the landing checks measures
+it at global placement (53.7%) and passes; the die area is a locked limit,
+so the outline is unchanged, and the routed figure is listed as a miss of
+the freeze target in the README.
+
+4 Slice sign-off
+================
+
+``make -j3 signoff`` ran the slice's sign-off on R9's final database at
+20:30. It failed on its record check alone, since the figures above moved
+beyond 2% of runs/signoff.csv::
+
+    fail cell_area_um2: 5478.7, recorded as 5236 (within 105)
+    fail synth_cells: 42052, recorded as 40291 (within 806)
+    fail wire_length_um: 3.3566e+05, recorded as 3.1021e+05 (within 6.2e+03)
+
+That stopped make from starting the top's sign-off; the top's flow, already
+running beside it, went on. ``signoff run signoff/irqd_slice.toml --record``
+wrote R9's figures (commit c1630ab) and ended in SIGNOFF OPEN: 23 passed,
+open on bench, coverage, mutants and gatesim, each under the backlog run
+alone (250 updates per 1,000 cycles, as before). Every other bench run,
+requeue among them, passes on the RTL and on the synthesized and final
+netlists at every seed. The lock check had no reference in the run's
+checkout and was not applicable.
+
 4 Top (T16)
 ===========
 
