@@ -50,11 +50,27 @@ restore two SRAM timing checks at the top:
   slice's SDCs do; `make top-sram-paths` reports the collar select.
 
 Both levels are laid out again from these inputs (runs R9 and T16, record
-`runs/r9_t16_fault_mends.rst`), which had not reached sign-off at this
-commit. Until they are signed off, **no figure in Table 1 is of this
+`runs/r9_t16_fault_mends.rst`). **No figure in Table 1 is of this
 revision's design**: Table 1 gives release 1.1's runs (design inputs of
-commit `0a85379`). The bench runs above pass on this revision in the
-landing checks.
+commit `0a85379`). Table 2 gives what this revision's runs have reached.
+The slice (R9) is routed and signed off as far as release 1.1's slice was:
+SIGNOFF OPEN under the backlog miss alone. The top (T16) was in its flow
+when this README was written, so its sign-off, flat timing and the
+netlist tests are open.
+
+Table 2: the revision's runs (commits `9e33c08` for the design, `fb1103e`
+for the flow)
+
+| Figure | Limit | R9 | R8 (release 1.1) |
+|---|---|---|---|
+| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 passed; bench, coverage, mutants, gatesim open under the backlog run | the same, 24 passed with the record check |
+| Slice setup and hold WNS (sign-off) | at least 0 | +7.1 ps, +4.5 ps | +13.1 ps, +7.5 ps |
+| Slice cells, synthesized | planned 40,300 | 42,052 | 40,291 |
+| Slice utilization | 54% at freeze | 53.7% placed (check passes), 55.6% routed | 53.1% routed (R4) |
+| Slice SRAM paths with collars | at least 0 | setup +80.2 ps, hold +5.0 ps | +77.6 ps, +8.7 ps (R5) |
+| Slice power, workload at typical | none | 19.15 mW | 18.98 mW |
+| Slice DRC, LVS | the kit's rules | pass, pass | pass, pass |
+| Top mutants, coverage (bench of this revision) | 26 of 30, 14 of 20; 90% | 29, 19; lines 96.4%, branches 95.6% (landing checks of `9e33c08`) | 29, 19; 96.3%, 95.8% |
 
 ## Releases
 
@@ -207,10 +223,14 @@ and T8, and the figures read off the databases by script.
 
 ## Open items
 
-- This revision's layout (R9, T16) is not signed off, so its sign-off at
-  both levels, flat timing, the SRAM path checks (the collar select among
+- The top of this revision (T16) is not signed off: its flow, sign-off,
+  flat timing with R9, the top's SRAM path check (the collar select among
   them) and the netlist tests of scan, BIST, four-state and latency are
   open. Every figure of Table 1 is release 1.1's.
+- R9's routed utilization is 55.6%, above the 54% at which the slice's
+  outline was derived at RTL freeze (53.7% at global placement, where the
+  landing checks measure it). The queue compares of this revision added
+  229 um2 at synthesis, and the die area is a locked limit.
 - Noticed in this revision and left:
   - `test_bist_start` held high through main reset starts a run right
     after release, because the sampled pin's previous value resets to 0.
