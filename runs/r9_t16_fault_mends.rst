@@ -143,7 +143,11 @@ open on bench, coverage, mutants and gatesim, each under the backlog run
 alone (250 updates per 1,000 cycles, as before). Every other bench run,
 requeue among them, passes on the RTL and on the synthesized and final
 netlists at every seed. The lock check had no reference in the run's
-checkout and was not applicable.
+checkout and was not applicable. With the reference in place, a plain
+``signoff run signoff/irqd_slice.toml -j 6`` on the same database (21:00 to
+21:13, beside the top's flow) ended in SIGNOFF OPEN with 25 passed, the
+lock check and the record check (24 of 24) among them. Its report is the
+one that the top's sign-off reads.
 
 4 Top (T16)
 ===========

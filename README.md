@@ -63,7 +63,7 @@ for the flow)
 
 | Figure | Limit | R9 | R8 (release 1.1) |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 passed; bench, coverage, mutants, gatesim open under the backlog run | the same, 24 passed with the record check |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, lock and record among them; bench, coverage, mutants, gatesim open under the backlog run | the same (R8's sign-off) |
 | Slice setup and hold WNS (sign-off) | at least 0 | +7.1 ps, +4.5 ps | +13.1 ps, +7.5 ps |
 | Slice cells, synthesized | planned 40,300 | 42,052 | 40,291 |
 | Slice utilization | 54% at freeze | 53.7% placed (check passes), 55.6% routed | 53.1% routed (R4) |
