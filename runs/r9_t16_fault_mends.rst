@@ -149,7 +149,33 @@ checkout and was not applicable. With the reference in place, a plain
 lock check and the record check (24 of 24) among them. Its report is the
 one that the top's sign-off reads.
 
-4 Top (T16)
+5 Top (T16)
 ===========
 
-T16 follows R9's views.
+T16 is the top's flow of ``make -j3 signoff`` on R9's views, started at
+20:30 beside the slice's sign-off. Stage times (s): synth 61, floorplan 64,
+global placement 286, placement 76, clock tree 188, global route 487 (no
+overflow), detailed route 2,600 (0 violations).
+
+Table 5.1 gives T16's flow reports by stage (setup WNS at slow, hold WNS
+at fast).
+
+==================== ============ ============
+Stage                Setup (ps)   Hold (ps)
+==================== ============ ============
+placement            +82.6        +0.5
+clock tree           +80.8        +25.0
+global route         +10.9        +24.1
+==================== ============ ============
+
+Before R9's views existed, the top's global placement was tried on views
+written from R9's first floorplan (a slice without cells, outside the
+run). It stopped in the timing-driven repair, on this revision and on
+commit 1c02e63 alike::
+
+    [CRITICAL RSZ-2008] buffering pin input576/Y: wire step options empty
+
+input576 is the port buffer of test_bist_start. With the placement
+unchanged but timing-driven mode off the stage ended; with R9's routed
+views T16's global placement ended in 286 s. The cause was not looked
+into further.
