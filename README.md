@@ -58,6 +58,10 @@ SIGNOFF OPEN under the backlog miss alone. The top (T16) was in its flow
 when this README was written, so its sign-off, flat timing and the
 netlist tests are open.
 
+The routed slice of this revision (run R9, drawn by `make
+slice-image-final`) is `doc/images/irqd_slice_r9.png`, with the same
+macros and columns as R4's.
+
 Table 2: the revision's runs (commits `9e33c08` for the design, `fb1103e`
 for the flow)
 
@@ -65,7 +69,7 @@ for the flow)
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, lock and record among them; bench, coverage, mutants, gatesim open under the backlog run | the same (R8's sign-off) |
 | Slice setup and hold WNS (sign-off) | at least 0 | +7.1 ps, +4.5 ps | +13.1 ps, +7.5 ps |
-| Slice cells, synthesized | planned 40,300 | 42,052 | 40,291 |
+| Slice cells, synthesized and placed | planned 40,300 | 42,052 and 42,720 | 40,291 and 39,171 |
 | Slice utilization | 54% at freeze | 53.7% placed (check passes), 55.6% routed | 53.1% routed (R4) |
 | Slice SRAM paths with collars | at least 0 | setup +80.2 ps, hold +5.0 ps | +77.6 ps, +8.7 ps (R5) |
 | Slice power, workload at typical | none | 19.15 mW | 18.98 mW |
