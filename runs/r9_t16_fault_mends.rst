@@ -149,6 +149,12 @@ checkout and was not applicable. With the reference in place, a plain
 lock check and the record check (24 of 24) among them. Its report is the
 one that the top's sign-off reads.
 
+``make test-scan-slice test-scan-case`` on R9's final netlist (21:50, in
+the same checkout) passed: eight chains of 584 flops each shift through
+("SCAN PASS"), and the copy with one scan input tied low fails at that
+chain ("SCAN FAIL: 1 of 8 chains"), as it must. The top's scan, BIST,
+four-state and latency tests need T16's netlist and have not run.
+
 5 Top (T16)
 ===========
 
