@@ -174,6 +174,24 @@ clock tree           +80.8        +25.0
 global route         +10.9        +24.1
 ==================== ============ ============
 
+The ECO stage (from 21:39) tuned the clock balance by 11 Vt swaps, which
+left the top's registers 14.3 ps from the slices' at the worst corner on
+the views' figures (the register window step of top-hold follows), found
+setup +127.0 ps and hold +4.6 ps on the routed database and split one net
+for slew::
+
+    [INFO FLW-0950] clock_tune: 11 swaps, worst corner 48.3 ps before, 14.3 ps after
+    [WARNING FLW-0951] clock_tune: registers and slices still 14.3 ps apart
+    [INFO FLW-0940] eco: routed setup WNS 127.0 ps, hold WNS 4.6 ps, 2 slew and cap misses
+    [INFO FLW-0942] eco: 2 nets to route again
+
+Its detailed route of the whole block on four threads (259 violations
+after the first pass, 177 at 40% of the second at 22:21) had not ended
+when the working session stopped, which ends the run. The stages after it
+(top-hold, top-vt, fill, final), the top's sign-off, flat timing, the
+SRAM path check and the netlist tests have not run on this revision.
+``make -j3 signoff`` in the same checkout resumes from the ECO stage.
+
 Before R9's views existed, the top's global placement was tried on views
 written from R9's first floorplan (a slice without cells, outside the
 run). It stopped in the timing-driven repair, on this revision and on

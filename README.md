@@ -54,9 +54,10 @@ Both levels are laid out again from these inputs (runs R9 and T16, record
 revision's design**: Table 1 gives release 1.1's runs (design inputs of
 commit `0a85379`). Table 2 gives what this revision's runs have reached.
 The slice (R9) is routed and signed off as far as release 1.1's slice was:
-SIGNOFF OPEN under the backlog miss alone. The top (T16) was in its flow
-when this README was written, so its sign-off, flat timing and the
-netlist tests are open.
+SIGNOFF OPEN under the backlog miss alone. The top (T16) is routed with
+no violations (setup +127.0 ps, hold +4.6 ps before its ECO), and its ECO
+stage had not ended at this commit, so the rest of its flow, its sign-off,
+flat timing and the netlist tests are open.
 
 The routed slice of this revision (run R9, drawn by `make
 slice-image-final`) is `doc/images/irqd_slice_r9.png`, with the same
