@@ -252,6 +252,12 @@ and T8, and the figures read off the databases by script.
   - `+test=sustain` meets its floor of 195 completed per 1,000 cycles at
     exactly 200, and the top bench's runs take 36.9 s of the 40 s that
     sign-off allows them together.
+  - A trial of the top's global placement with slice views written from a
+    slice floorplan (no cells) stopped on "[CRITICAL RSZ-2008] buffering
+    pin input576/Y: wire step options empty", at the port buffer of
+    test_bist_start, on this revision and on `1c02e63` alike. With R9's
+    routed views T16's global placement ended. The cause was not looked
+    into (record R9 and T16).
 - The slice accepts 250 updates per 1,000 cycles when every core is
   backlogged (requirement 500). Each SET to a new word needs a read and a
   write of the single-port u_pending, and updates and TAKEs alternate in one
