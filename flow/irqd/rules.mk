@@ -117,7 +117,8 @@ top-route: $(call top_after,top-grt)
 # session of their own. The clock balance between the top's registers and
 # the slices' is tuned first by Vt swaps, which keep every wire, and timing is
 # then repaired. With nothing to repair the database passes through
-# unchanged.
+# unchanged. A change re-routes the whole block, on the route's eight
+# threads (on four, its first iteration had not ended after 24 minutes).
 top-eco: $(call top_after,top-route)
 	@$(TOP_STAGE) $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/5_2_eco.odb $(TOP_ECO_IN) -- \
 	  bash -c "$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/extract.tcl) RUN_LOG_NAME_STEM=5_2_extract \
@@ -125,7 +126,7 @@ top-eco: $(call top_after,top-route)
 	           $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/irqd/clock_tune.tcl) RUN_LOG_NAME_STEM=5_2_tune \
 	             TUNE_ODB=$(TOP_BUILD)/5_2_route.odb TUNE_SPEF=$(TOP_BUILD)/5_2_route.spef \
 	             TUNE_OUT=$(TOP_BUILD)/5_2_tuned.odb && \
-	           $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco \
+	           $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/lib/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco \
 	             ECO_ODB=$(TOP_BUILD)/5_2_tuned.odb ECO_SPEF=$(TOP_BUILD)/5_2_route.spef \
 	             ECO_OUT=$(TOP_BUILD)/5_2_eco.odb ECO_LOG=$(TOP_WORK)/logs/asap7/irqd/base/5_2_eco.log"
 
