@@ -114,22 +114,21 @@ Chain    Level          Slice port    Clock      Flops        Inverts Limit
 8 to 15  u_slice1       0 to 7        main_clk   2 + 584 + 2  no      1,000
 16 to 23 u_slice2       0 to 7        main_clk   2 + 584 + 2  no      1,000
 24 to 31 u_slice3       0 to 7        main_clk   2 + 584 + 2  no      1,000
-32       top            ..            main_clk   496          no      1,000
-33 to 38 top            ..            main_clk   497          yes     1,000
+32 to 34 top            ..            main_clk   497          yes     1,000
+35       top            ..            main_clk   498          no      1,000
+36, 37   top            ..            main_clk   497          yes     1,000
+38       top            ..            main_clk   498          no      1,000
 39       top            ..            fabric_clk 463          yes     1,000
 ======== ============== ============= ========== ============ ======= =========
 
 The counts were traced and shifted by ``make test-scan`` in the routed
-netlists (``6_final.v``) of slice run R4 and top run T5, with the four slices
-of the top taken from the one R4 netlist, and again, with the same counts, in
-the final netlists of the delivered layouts: slice runs R5 to R7 (R4's
-layout) with top runs T12 to T14 (T11's layout), in the three release runs
-of records R5 and T12, R6 and T13, and R7 and T14. The slice holds 4,672 scan flops in
-8 chains of 584, and the top holds 3,941 scan flops in its own 8 chains. The
-make variables SLICE_NETLIST and TOP_NETLIST name the netlists, and the
-counts above came from::
+netlists (``6_final.v``) of slice run R9 and top run T16, with the four
+slices of the top taken from the one R9 netlist (record R9 and T16). The
+slice holds 4,672 scan flops in 8 chains of 584, and the top holds 3,944
+scan flops in its own 8 chains. The make variables SLICE_NETLIST and
+TOP_NETLIST name the netlists, and the counts above came from::
 
-   make test-scan SLICE_NETLIST=<R4>/6_final.v TOP_NETLIST=<T5>/6_final.v
+   make test-scan SLICE_NETLIST=<R9>/6_final.v TOP_NETLIST=<T16>/6_final.v
 
 3 Memory BIST
 =============
@@ -250,30 +249,27 @@ A select of 19 or more shows fail 0 and address 0 on the port.
 The scan and BIST simulations run on netlists of both levels with the kit's
 cell models, written from Liberty, and with the project's SRAM models. Scan
 runs in Icarus and BIST in Verilator. The netlists are the routed netlists
-(``6_final.v``) of slice run R4 and top run T5, and the top's four slices are
-all taken from the one R4 netlist. Table 4.1 lists the runs and their results.
-Every run of the table was repeated on the final netlists of the delivered
-layouts, slice R5 with top T12, slice R6 with top T13 and slice R7 with
-top T14 (the release runs of records R5 and T12, R6 and T13, and R7 and
-T14), with the same results.
+(``6_final.v``) of slice run R9 and top run T16, and the top's four slices
+are all taken from the one R9 netlist (record R9 and T16). Table 4.1 lists
+the runs and their results.
 
-======================================================= ================ ==============================
-Run                                                     Netlists         Result
-======================================================= ================ ==============================
-scan shift, slice, 8 chains                             slice R4         8 chains of 584, SCAN PASS
-scan shift, top, 40 chains                              top T5, slice R4 40 chains as in table 2.3,
-                                                                         SCAN PASS
-bad input: scan, SI of flop 100 of chain 3 tied low     slice R4 copy    chain 3 breaks, SCAN FAIL
-BIST without faults, started on test_bist_start         RTL              19 of 19 pass
-BIST with the faults of table 4.2, by BIST_CONTROL      RTL              19 of 19 fail, each at the
-                                                                         address of its fault
-BIST without faults, started on test_bist_start         top T5, slice R4 19 of 19 pass
-BIST with the faults of table 4.2, by BIST_CONTROL      top T5, slice R4 19 of 19 fail, each at the
-                                                                         address of its fault
-bad input: table 4.2 faults, index 7 expected at 129    top T5, slice R4 index 7 alone mismatches,
-                                                                         BIST FAIL
-bad input: stuck bit in index 13 at 37, none expected   top T5, slice R4 index 13 mismatches, BIST FAIL
-======================================================= ================ ==============================
+======================================================= ================= ==============================
+Run                                                     Netlists          Result
+======================================================= ================= ==============================
+scan shift, slice, 8 chains                             slice R9          8 chains of 584, SCAN PASS
+scan shift, top, 40 chains                              top T16, slice R9 40 chains as in table 2.3,
+                                                                          SCAN PASS
+bad input: scan, SI of flop 100 of chain 3 tied low     slice R9 copy     chain 3 breaks, SCAN FAIL
+BIST without faults, started on test_bist_start         RTL               19 of 19 pass
+BIST with the faults of table 4.2, by BIST_CONTROL      RTL               19 of 19 fail, each at the
+                                                                          address of its fault
+BIST without faults, started on test_bist_start         top T16, slice R9 19 of 19 pass
+BIST with the faults of table 4.2, by BIST_CONTROL      top T16, slice R9 19 of 19 fail, each at the
+                                                                          address of its fault
+bad input: table 4.2 faults, index 7 expected at 129    top T16, slice R9 index 7 alone mismatches,
+                                                                          BIST FAIL
+bad input: stuck bit in index 13 at 37, none expected   top T16, slice R9 index 13 mismatches, BIST FAIL
+======================================================= ================= ==============================
 
 Each scan run shifts a random pattern 200 bits longer than the longest chain
 through all chains at once and compares every bit that comes out after the
@@ -323,11 +319,12 @@ Index  Instance           Bit stuck    Injected   AHB-Lite BIST_RESULT Test port
 
 The run without faults reads fail 0 and address 0 for all 19 macros, both
 over AHB-Lite and on the test port, and STATUS reads 0x00000005. Both runs
-start in the cycle after STATUS first reads init_done and took 20,679 main_clk
-cycles (24.32 us) to test_bist_done on these netlists, as on their RTL. The table was produced by the command below, which runs BIST on
-RTL and on the netlists and then the bad inputs of section 4.3::
+start in the cycle after STATUS first reads init_done and took 20,680
+main_clk cycles (24.32 us) to test_bist_done on these netlists, as on their
+RTL. The table was produced by the command below, which runs BIST on RTL and
+on the netlists and then the bad inputs of section 4.3::
 
-   make test-bist SLICE_NETLIST=<R4>/6_final.v TOP_NETLIST=<T5>/6_final.v
+   make test-bist SLICE_NETLIST=<R9>/6_final.v TOP_NETLIST=<T16>/6_final.v
 
 4.3 Bad inputs
 --------------

@@ -187,10 +187,56 @@ for slew::
 
 Its detailed route of the whole block on four threads (259 violations
 after the first pass, 177 at 40% of the second at 22:21) had not ended
-when the working session stopped, which ends the run. The stages after it
-(top-hold, top-vt, fill, final), the top's sign-off, flat timing, the
-SRAM path check and the netlist tests have not run on this revision.
-``make -j3 signoff`` in the same checkout resumes from the ECO stage.
+when that working session stopped, which ended the run.
+
+``make -k -j3 signoff-slice signoff-top-built signoff-tests`` in the same
+checkout, pulled to commit 0c1b3f9 (documents, records and the ECO stage's
+thread count changed since ad73102), resumed at the ECO stage at 22:53;
+every earlier stage of both levels was up to date. The ECO stage now gives
+its detailed route the route's eight threads (TOP_ROUTE_CORES). It found
+the same figures and the same two nets as before, and its whole-block
+route went from 259 violations to 99, 99, 2, 2 and 0 in 34 min 49 s.
+Stage times (s): ECO 2,410, top-hold 2,320 (its route 32 min 49 s, eight
+threads), top-vt 72, fill 75, final 349; the final database was written at
+00:19.
+
+The window step of top-hold, on the ECO database at slow, typical and
+fast with WINDOW_SLICE_EXTRA, chose 21 Vt swaps in the top's register tree
+and 4 delay buffers before it, and the slice-pin hold step added 5 delay
+buffers at 5 slice pins below its 15 ps margin::
+
+    [INFO FLW-0982] window: registers less slices (ps) as routed: slow -9.7, typical -19.4, fast -25.4
+    [INFO FLW-0984] window: 21 Vt swaps and 4 delay buffers, registers less slices (ps): slow -3.2, typical -0.7, fast 2.3
+    [INFO FLW-0973] pin_hold: 5 delay buffers, setup WNS 121.4 ps, hold WNS 5.1 ps
+    [INFO FLW-0974] pin_hold: 15 nets to route again
+    [INFO FLW-0964] vt_eco: 1 Vt swaps, worst clock-pin slew at typical 57.0 ps
+    [INFO FLW-0966] vt_eco: setup 119.1 ps (slow), hold 5.1 ps (fast), 40.7 ps (slow), 0 slew and cap misses
+
+The final report (build/irqd/final_summary.rpt) gives 30,085 cells of the
+top's own, 3,940.4 um2 of cell area, setup +119.1 ps (slow), hold +5.1 ps
+(fast) and +40.7 ps (slow). The main_clk registers arrive at 797.3 ps on
+average at slow (spread 160.0 ps), and the slices' main_clk pins at 490.7
+to 494.3 ps. sha1 of the final databases: T16 6_final.odb
+0dd3ef4a6f505eb697434637e195fbd64eb1adfb, 6_final.gds
+4e8e57b8057b71880b439244ea6e29320ee8dc24; R9 6_final.odb
+003e748cd86a6cff009accc3e44a31e9566dcb0e, 6_final.gds
+46aafa008fc64319465c21a7bc8e989f4f731e69.
+
+Table 5.2 gives T16 against T15, the top of release 1.1, from the flows'
+final reports.
+
+==================================== ================ ================
+Figure                               T15 (d27984c)    T16 (0c1b3f9)
+==================================== ================ ================
+cells of the top's own               29,562           30,085
+cell area (um2)                      3,882.8          3,940.4
+setup WNS, slow (ps)                 +90.3            +119.1
+hold WNS, fast (ps)                  +5.3             +5.1
+hold WNS, slow (ps)                  +36.2            +40.7
+==================================== ================ ================
+
+The layout picture of T16 with R9 (``make top-image-final``) is
+doc/images/irqd_final.png.
 
 Before R9's views existed, the top's global placement was tried on views
 written from R9's first floorplan (a slice without cells, outside the
