@@ -55,15 +55,11 @@ manifest as a draft. The sources are given as make variables, with the
 project's build folders as defaults (``HANDOFF_SLICE_BUILD``,
 ``HANDOFF_TOP_BUILD``, ``HANDOFF_SLICE_RUN``, ``HANDOFF_TOP_RUN``).
 
-The slice's views come from a layout that is R4's bit for bit, whose
-sign-off passed before the bench's backlog run was added and is now open
-under that run's listed miss, and the top's from T11's layout, whose
-sign-off is open on its drop check (a fault of the analysis' model, record
-T8) and on its levels check, open while the slice's own run is open (record
-T11). Both sets are therefore drafts. Both were last written from R7 and
-T14 (T11's layout, whose sign-off T14's repeats) in the build of a clean
-checkout of commit ``da33f1b`` (``make handoff HANDOFF_DRAFT=1``, the third
-release run, record R7 and T14). The three SPEF files of a
+The slice's views come from R9, whose sign-off is open under the bench's
+listed backlog miss, and the top's from T16, whose sign-off is open on its
+levels check alone, open while the slice's own run is open (record R9 and
+T16). Both sets are therefore drafts. They were written in the build of a
+checkout of commit ``0c1b3f9`` (``make handoff HANDOFF_DRAFT=1``). The three SPEF files of a
 level are one extraction: the kit has one set of extraction rules, so the
 corners differ in the cells' Liberty and in the 5% derates, not in the
 parasitics. Figures below that the
@@ -109,21 +105,19 @@ port with its BUFx4 driver and gives higher figures.
 =========== =========== ================================ ======== ======== ========
 Clock       Level       Source                           slow     typical  fast
 =========== =========== ================================ ======== ======== ========
-main_clk    irqd        irqd_latency.txt (T14)           746.6    554.7    442.7
-main_clk    irqd        sign-off (T14)                   756.3    561.1    447.2
-fabric_clk  irqd        irqd_latency.txt (T14)           123.4    88.6     68.6
-fabric_clk  irqd        sign-off (T14)                   142.4    99.9     76.2
-main_clk    irqd_slice  irqd_slice_latency.txt (R4)      279.9    206.4    162.6
-main_clk    irqd_slice  sign-off (R4)                    317.6    226.6    174.5
+main_clk    irqd        irqd_latency.txt (T16)           739.9    555.7    448.8
+main_clk    irqd        sign-off (T16)                   749.6    562.1    453.3
+fabric_clk  irqd        irqd_latency.txt (T16)           119.3    85.8     66.6
+fabric_clk  irqd        sign-off (T16)                   139.3    97.7     74.4
+main_clk    irqd_slice  irqd_slice_latency.txt (R9)      281.2    207.8    163.9
+main_clk    irqd_slice  sign-off (R9)                    319.7    228.3    176.3
 =========== =========== ================================ ======== ======== ========
 
 All figures are in ps. The sign-off figures are the mean arrival at the
 top's own registers in its timing sessions (func mode). Sign-off gives a
-clock skew of 148.0 ps at the top (T14, as T11) and 49.4 ps in the slice
-(R4 to R7). T14's figures are T11's (record R7 and T14).
-T11's main_clk figures are about 21 ps (slow) to 25 ps (fast) above T10's:
-the register window step delays the top's registers to the slices' (record
-T11).
+clock skew of 151.0 ps at the top (T16) and 47.3 ps in the slice (R9).
+The top's main_clk figures include the delay of the register window step,
+which brings the top's registers to the slices' (record R9 and T16).
 
 3 Port budgets
 ==============
@@ -350,10 +344,11 @@ VSS    65     51.84, 54.0              54 in x and y     16 x 16
 The top's static drop is budgeted at 2.0% from the bumps and the slice's at
 0.5% from the slice's pins. Sign-off feeds each pad over the whole length of
 the two straps under it, and puts each slice's current at the middle of
-each of its M6 supply pins. With these sites, S2 reads 1.54% on VDD and
-1.64% on VSS, each at a slice, at the middle of its supply pins (u_slice3 on VDD, u_slice1 on VSS), and S1 reads 0.27% inside the slice. With each
-slice's current spread along its pins, as the slice draws it, the project's
-check (``make top-slice-drop``) reads 0.76% on VDD and 0.67% on VSS
+each of its M6 supply pins. With these sites, T16's sign-off reads 1.55%
+on VDD and 1.66% on VSS, each at a slice, at the middle of its supply pins
+(u_slice3 on VDD, u_slice1 on VSS), and R9's reads 0.26% inside the slice.
+With each slice's current spread along its pins, as the slice draws it,
+the project's check (``make top-slice-drop``) reads 0.76% on VDD and 0.68% on VSS
 under the slices. The chip's own analysis should model each slice's current
 as spread over its area.
 
@@ -361,19 +356,19 @@ as spread over its area.
 ---------
 
 Table 8.3 gives the power of each level in the workload run at the typical
-corner (sign-off runs S1 and S2). Each SRAM counts with the estimate of the
+corner (sign-off of R9 and T16). Each SRAM counts with the estimate of the
 *Specification*, table 13.2, alone, since the kit's Liberty holds only a
 placeholder. The top's figure holds its four slices.
 
 ====== =========== ========== =========== ========== ==========
 Level  SRAMs (mW)  Cells (mW) Slices (mW) Total (mW) Run
 ====== =========== ========== =========== ========== ==========
-slice  8.01        10.97      ..          18.98      S1 on R7
-top    5.02        8.56       75.94       89.52      S2 on T14
+slice  8.04        11.11      ..          19.15      R9
+top    5.02        8.67       76.60       90.29      T16
 ====== =========== ========== =========== ========== ==========
 
-The SRAM column holds the switching power of the nets that the SRAMs drive
-(0.51 mW in a slice, 0.02 mW at the top), as sign-off books it.
+The SRAM column also holds the switching power of the nets that the SRAMs
+drive (0.54 mW in a slice, 0.02 mW at the top), as sign-off books it.
 
 Release 1.0 gave 28.68 mW for the slice and 135.5 mW for the top, because
 its sign-off added the kit Liberty's placeholder power (2.42 mW an SRAM) to
@@ -440,7 +435,7 @@ Each slice model holds one setup and one hold value for each input and one
 clock-to-output table for each output, indexed by output load alone. It
 therefore does not follow the slew that reaches an input pin, it takes the
 SDC's 5% derates as if the slice were one cell, and it carries no
-max_transition. Flat timing of T14 with R7 (run F10) gives the difference
+max_transition. Flat timing of T16 with R9 (run F13) gives the difference
 at every slice pin in func mode. Tables 11.1 and 11.2 give it by port group
 as flat less model, min / mean / max over the timed pins of the four
 slices, in ps. The slew is the worst that flat timing reads at the cell
@@ -451,63 +446,63 @@ Table 11.1: slice inputs, flat less model
 ============ ======= ==== ====================== ===================== =========
 Slice inputs Corner  Pins Setup slack            Hold slack            Slew (ps)
 ============ ======= ==== ====================== ===================== =========
-update_*     slow    116  -82.1 / -30.7 / -21.1  -22.9 / -16.7 / +34.9 331
-             typical 116  -70.3 / -22.7 / -16.4  -14.9 / -10.4 / +31.3 326
-             fast    116  -55.3 / -17.1 / -13.0  -10.8 / -7.6 / +17.0  324
-notify_*     slow    4    -80.7 / -53.4 / -21.8  -21.7 / +3.4 / +26.2  326
-             typical 4    -52.6 / -36.2 / -17.0  -14.2 / +5.3 / +23.2  240
-             fast    4    -35.6 / -25.5 / -13.5  -10.3 / +3.8 / +16.8  199
-bist_*       slow    28   -106.4 / -77.6 / -54.8 +3.1 / +23.1 / +53.4  528
-             typical 28   -83.6 / -57.5 / -36.9  -1.1 / +19.2 / +45.0  478
-             fast    28   -66.7 / -45.2 / -29.3  -2.4 / +9.9 / +23.1   452
-scan_*       slow    32   -31.5 / -24.0 / -18.5  -21.8 / -17.1 / -9.7  184
-             typical 32   -22.2 / -17.7 / -14.6  -14.2 / -11.2 / -6.4  140
-             fast    32   -17.6 / -13.8 / -11.6  -10.2 / -8.3 / -5.1   118
-cluster_rx_* slow    112  -25.0 / -23.9 / -20.8  -22.9 / -22.2 / -20.8 14
-             typical 112  -18.8 / -18.1 / -16.2  -15.0 / -14.6 / -14.0 9
-             fast    112  -14.9 / -14.4 / -13.0  -11.1 / -10.8 / -10.1 7
-cluster_tx_* slow    4    -22.9 / -22.8 / -22.7  -22.7 / -22.6 / -22.5 12
-             typical 4    -17.6 / -17.6 / -17.5  -15.3 / -15.3 / -15.2 8
-             fast    4    -14.1 / -14.1 / -14.1  -11.1 / -11.1 / -11.0 6
-main_rst_n   slow    4    -78.9 / -71.0 / -63.8  +15.3 / +23.2 / +31.2 324
-             typical 4    -55.9 / -49.4 / -42.2  +11.6 / +21.6 / +29.9 289
-             fast    4    -38.6 / -34.1 / -28.3  +6.6 / +15.6 / +22.9  271
+update_*     slow    116  -71.8 / -33.1 / -23.1  -23.3 / -14.9 / +20.9 256
+             typical 116  -50.3 / -23.6 / -17.0  -15.9 / -9.9 / +19.3  198
+             fast    116  -36.3 / -17.4 / -13.1  -11.8 / -7.5 / +14.7  180
+notify_*     slow    4    -90.0 / -55.5 / -27.8  -16.3 / +7.8 / +38.9  398
+             typical 4    -60.7 / -38.0 / -19.8  -10.9 / +9.2 / +35.3  346
+             fast    4    -45.2 / -27.7 / -14.9  -8.1 / +6.7 / +26.0   320
+bist_*       slow    28   -109.2 / -81.1 / -56.3 -2.5 / +22.5 / +51.0  509
+             typical 28   -88.0 / -61.3 / -41.1  -4.2 / +16.7 / +36.1  463
+             fast    28   -67.9 / -47.3 / -29.7  -4.8 / +8.4 / +19.2   438
+scan_*       slow    32   -34.5 / -24.9 / -19.7  -21.6 / -16.0 / -6.3  220
+             typical 32   -22.9 / -17.7 / -14.8  -14.7 / -11.3 / -4.8  178
+             fast    32   -18.0 / -13.5 / -11.3  -10.8 / -8.8 / -4.5   159
+cluster_rx_* slow    112  -25.4 / -24.3 / -21.3  -21.9 / -21.2 / -20.1 21
+             typical 112  -18.4 / -17.8 / -16.4  -15.2 / -14.6 / -13.8 14
+             fast    112  -14.4 / -14.0 / -13.2  -11.4 / -11.1 / -10.6 10
+cluster_tx_* slow    4    -23.3 / -23.2 / -23.1  -21.9 / -21.8 / -21.6 12
+             typical 4    -17.2 / -17.1 / -17.1  -15.4 / -15.4 / -15.3 8
+             fast    4    -13.5 / -13.5 / -13.4  -11.3 / -11.3 / -11.2 6
+main_rst_n   slow    4    -22.8 / -21.1 / -19.6  -20.3 / -19.7 / -19.0 23
+             typical 4    -16.7 / -15.8 / -15.1  -13.8 / -13.5 / -13.1 14
+             fast    4    -13.0 / -12.5 / -12.1  -10.4 / -10.2 / -9.9  10
 ============ ======= ==== ====================== ===================== =========
 
 Table 11.2: slice outputs, flat less model
 
-============= ======= ==== ==================== ===================== ===================== =====================
-Slice outputs Corner  Pins Setup slack          Hold slack            Late arrival          Early arrival
-============= ======= ==== ==================== ===================== ===================== =====================
-update_*      slow    4    +8.0 / +10.0 / +10.8 -24.0 / -23.8 / -23.5 -11.0 / -10.4 / -9.2  -25.2 / -24.3 / -23.8
-              typical 4    +6.6 / +7.5 / +8.4   -17.9 / -17.5 / -17.0 -8.6 / -8.5 / -8.3    -18.0 / -17.8 / -17.5
-              fast    4    +5.5 / +6.0 / +6.5   -13.8 / -13.5 / -13.3 -6.9 / -6.8 / -6.5    -13.7 / -13.5 / -13.2
-notify_*      slow    140  +8.0 / +9.5 / +11.0  -28.4 / -25.4 / -23.3 -11.3 / -10.8 / -10.5 -26.0 / -25.0 / -23.8
-              typical 140  +6.8 / +7.8 / +8.7   -20.2 / -18.6 / -17.5 -8.9 / -8.6 / -8.2    -19.4 / -18.7 / -18.0
-              fast    140  +5.5 / +6.5 / +7.0   -15.6 / -14.5 / -13.4 -7.3 / -6.9 / -6.5    -15.4 / -14.6 / -13.8
-bist_*        slow    8    +8.8 / +10.3 / +11.0 -26.5 / -24.3 / -23.6 -11.1 / -10.9 / -10.8 -24.4 / -24.3 / -24.1
-              typical 8    +7.4 / +8.0 / +8.7   -18.6 / -18.3 / -17.7 -8.8 / -8.7 / -8.5    -18.6 / -18.4 / -18.2
-              fast    8    +5.8 / +6.5 / +7.1   -14.8 / -14.4 / -13.6 -7.2 / -7.0 / -6.6    -14.5 / -14.4 / -14.1
-scan_*        slow    32   -8.7 / +7.2 / +18.2  -36.6 / -26.4 / -13.0 -17.3 / -10.8 / -4.4  -37.6 / -29.3 / -21.8
-              typical 32   -4.3 / +5.9 / +12.4  -26.9 / -19.0 / -9.2  -13.2 / -9.7 / -6.8   -29.5 / -22.3 / -16.8
-              fast    32   -0.5 / +5.9 / +11.2  -21.0 / -14.6 / -8.3  -11.7 / -8.6 / -6.8   -24.7 / -17.9 / -13.6
-cluster_rx_*  slow    4    +8.9 / +8.9 / +9.0   -28.8 / -28.7 / -28.6 -11.2 / -11.2 / -11.1 -27.0 / -27.0 / -26.9
-              typical 4    +7.9 / +8.0 / +8.0   -20.6 / -20.6 / -20.6 -9.0 / -8.9 / -8.9    -20.0 / -20.0 / -19.9
-              fast    4    +6.8 / +6.8 / +6.9   -15.5 / -15.5 / -15.4 -7.3 / -7.3 / -7.2    -15.2 / -15.2 / -15.1
-cluster_tx_*  slow    104  +8.6 / +8.9 / +9.2   -29.1 / -27.2 / -26.1 -11.4 / -10.9 / -9.0  -29.1 / -25.3 / -24.3
-              typical 104  +7.7 / +7.9 / +8.1   -20.7 / -19.4 / -18.6 -8.9 / -8.7 / -7.9    -20.7 / -18.6 / -17.9
-              fast    104  +6.6 / +6.7 / +7.1   -15.3 / -14.6 / -14.1 -7.1 / -7.0 / -6.9    -15.2 / -14.4 / -13.9
-============= ======= ==== ==================== ===================== ===================== =====================
+============= ======= ==== ===================== ===================== ===================== =====================
+Slice outputs Corner  Pins Setup slack           Hold slack            Late arrival          Early arrival
+============= ======= ==== ===================== ===================== ===================== =====================
+update_*      slow    4    +11.0 / +11.1 / +11.4 -24.4 / -24.3 / -23.9 -11.6 / -11.3 / -11.2 -24.6 / -24.6 / -24.4
+              typical 4    +7.4 / +7.7 / +8.0    -17.7 / -17.4 / -16.8 -8.4 / -8.1 / -7.8    -17.9 / -17.6 / -17.3
+              fast    4    +5.1 / +5.8 / +6.3    -13.7 / -13.2 / -12.6 -6.5 / -6.3 / -6.0    -13.6 / -13.4 / -13.0
+notify_*      slow    140  +5.5 / +10.6 / +11.6  -27.6 / -24.9 / -22.2 -12.1 / -11.3 / -10.0 -26.5 / -25.2 / -23.1
+              typical 140  +3.7 / +7.3 / +8.3    -19.5 / -17.6 / -15.3 -8.8 / -8.0 / -6.2    -19.0 / -18.0 / -16.1
+              fast    140  +2.5 / +5.6 / +6.5    -14.8 / -13.4 / -11.8 -6.9 / -6.1 / -4.1    -14.8 / -13.7 / -11.8
+bist_*        slow    8    +9.3 / +10.8 / +11.6  -25.7 / -24.5 / -23.8 -11.8 / -11.5 / -11.3 -24.8 / -24.6 / -24.4
+              typical 8    +7.0 / +7.6 / +8.1    -18.0 / -17.4 / -16.7 -8.5 / -8.3 / -8.0    -18.0 / -17.7 / -17.3
+              fast    8    +5.4 / +6.0 / +6.3    -14.0 / -13.4 / -12.3 -6.7 / -6.4 / -6.1    -13.9 / -13.5 / -13.0
+scan_*        slow    32   -6.7 / +7.0 / +11.1   -34.5 / -25.7 / -12.0 -14.0 / -10.6 / -4.5  -34.6 / -28.3 / -23.2
+              typical 32   -4.0 / +4.8 / +8.4    -24.4 / -17.6 / -7.9  -11.0 / -8.7 / -5.9   -26.3 / -20.8 / -17.5
+              fast    32   -1.9 / +4.6 / +9.6    -18.7 / -13.4 / -7.3  -9.8 / -7.6 / -6.5    -21.3 / -16.6 / -13.3
+cluster_rx_*  slow    4    +10.5 / +10.6 / +10.8 -25.8 / -25.6 / -25.6 -10.6 / -10.5 / -10.4 -26.7 / -26.6 / -26.5
+              typical 4    +7.8 / +7.8 / +7.9    -18.6 / -18.6 / -18.5 -8.3 / -8.2 / -8.2    -19.0 / -19.0 / -18.9
+              fast    4    +5.8 / +5.8 / +5.9    -14.7 / -14.6 / -14.6 -6.6 / -6.5 / -6.5    -14.8 / -14.7 / -14.7
+cluster_tx_*  slow    104  +8.9 / +9.5 / +10.1   -29.3 / -28.3 / -27.4 -12.1 / -11.4 / -9.5  -29.3 / -26.1 / -25.1
+              typical 104  +7.3 / +7.6 / +8.0    -20.0 / -19.5 / -19.1 -8.8 / -8.4 / -7.7    -20.0 / -18.6 / -18.2
+              fast    104  +6.0 / +6.3 / +6.7    -15.0 / -14.6 / -14.2 -6.8 / -6.6 / -6.4    -14.8 / -14.3 / -13.9
+============= ======= ==== ===================== ===================== ===================== =====================
 
 A negative slack difference, a positive late arrival difference and a
 negative early arrival difference each mean that the models are
 optimistic. The models are optimistic for setup at every slice input and
 for hold at every slice output. Where the edge at an input is sharp, as on
 the cluster links, the difference is even across the pins. Where the top's
-net reaches the pin slowly (bist_*, main_rst_n, some update_* pins and
-notify_credit), setup is up to 106.4 ps worse than the models give, and
-hold is mostly better. Out of the slices, setup is better than the models
-give at every pin but scan_out[6] (up to 8.7 ps worse at slow). test_mode,
+net reaches the pin slowly (bist_*, notify_credit and some update_* pins),
+setup is up to 109.2 ps worse than the models give, and hold is mostly
+better. Out of the slices, setup is better than the models give at every
+pin but scan_out[6] (up to 6.7 ps worse at slow). test_mode,
 scan_enable, cluster_rx_data[36:0], update_data[15:10] and
 cluster_tx_data[38:0] are not timed in func mode. Shift and bist modes were
 not measured.
@@ -517,28 +512,27 @@ to the slice pins (clusterS_rx_* and clusterS_tx_credit in, clusterS_tx_*
 and clusterS_rx_credit out), so irqd_CORNER.lib inherits the cluster rows
 of the tables. A chip that times irqd from its models must tighten the
 cluster ports by the amounts of Table 11.3. Output setup needs no margin,
-since the models are pessimistic there by 6.6 ps or more.
+since the models are pessimistic there by 5.8 ps or more.
 
 Table 11.3: margins on the clusterS_* ports with irqd_CORNER.lib (ps)
 
 =============================================== ====== ======== ======
 Check                                           slow   typical  fast
 =============================================== ====== ======== ======
-input setup (clusterS_rx_*, clusterS_tx_credit) 25.0   18.8     14.9
-input hold (clusterS_rx_*, clusterS_tx_credit)  22.9   15.3     11.1
-output hold (clusterS_tx_*, clusterS_rx_credit) 29.1   20.7     15.5
+input setup (clusterS_rx_*, clusterS_tx_credit) 25.4   18.4     14.4
+input hold (clusterS_rx_*, clusterS_tx_credit)  21.9   15.4     11.4
+output hold (clusterS_tx_*, clusterS_rx_credit) 29.3   20.0     15.0
 =============================================== ====== ======== ======
 
 A chip that times the slices from irqd_slice_CORNER.lib must apply the
 worst figure of Tables 11.1 and 11.2 at each slice pin, by group and
 corner. A chip that times irqd flat, from the hand-off's netlists and
-parasitics, needs no margin. The figures hold for T14's nets at the slice
+parasitics, needs no margin. The figures hold for T16's nets at the slice
 pins, and the slew part of them moves with any change to those nets.
 
 Since the models carry no max_transition, the top's sign-off does not check
 the slew at the slice inputs. Flat timing reads 15 slice inputs above the
-kit's 320 ps at slow and 11 at typical and fast: test_mode on all four
-slices (up to 1.81 ns, held static in func mode), bist_* inputs (up to
-528 ps), and update_data[9], notify_credit and main_rst_n on one slice
-each (at most 331 ps). They are open at T14, and a flat check at the chip
-level will report them.
+kit's 320 ps at slow, 12 at typical and 10 at fast: test_mode on all four
+slices (up to 2.28 ns, held static in func mode), bist_* inputs (up to
+509 ps) and notify_credit on u_slice3 (398 ps at slow). They are open at
+T16, and a flat check at the chip level will report them.

@@ -53,7 +53,10 @@ slice  25,000                   40,291 (R4 netlist)    39,171 (R4)
 ====== ======================== ====================== ==================
 
 The slice is 61% above its estimate and the top 72% above its own, and both
-stay within their limits. The per-core delivery queue depth
+stay within their limits. The RTL after release 1.1 (the delivery queue
+compares, the register above each slice) gives 42,052 synthesized and
+41,012 placed cells in the slice (R9's sign-off, 4% above its planned
+size) and 30,085 placed cells of the top's own (T16's final report). The per-core delivery queue depth
 ``DELIVERY_DEPTH`` (planned 4, accepted 2 to 8) was meant to bring the slice
 to its estimate. It is set to 2, the smallest accepted value. Each step of
 depth adds 336 flops to a slice, and synthesis of the RTL before the freeze

@@ -45,10 +45,10 @@ sustain           messages through all 512 translation entries offered at 588 an
 =========
 
 Mutants are drawn and judged by sign-off. On the top, with the bench and
-RTL of commit 9e33c08 (its landing checks), 29 of 30 mutants of the whole
-design and 19 of 20 of the control set are caught, as with the bench of run
-T7's sign-off; one in each draw was proved equivalent. Line and branch
-coverage are 96.4% and 95.6%. Table 2.1 gives the two that survive and why
+RTL of commit 9e33c08 (its landing checks, and again in the sign-off of
+top run T16), 29 of 30 mutants of the whole design and 19 of 20 of the
+control set are caught; one in each draw was proved equivalent. Line and
+branch coverage are 96.4% and 95.6%. Table 2.1 gives the two that survive and why
 no port can show them.
 
 ====== ============================================= ==========================================================

@@ -66,7 +66,9 @@ R8    irqd_slice   GDS, SIGNOFF OPEN  +13.1      0.0          +7.5       0      
 T15   irqd         GDS, SIGNOFF OPEN  +90.3      0.0          +5.3       0          0          3,883        r8_t15_release.rst
 F11   both         flat timing        +15.6      0.0          +1.5       ..         ..         ..           r8_t15_release.rst
 R9    irqd_slice   GDS, SIGNOFF OPEN  +7.1       0.0          +4.5       0          0          5,529        r9_t16_fault_mends.rst
-T16   irqd         detailed route     +127.0     0.0          +4.6       0          0          3,940        r9_t16_fault_mends.rst
+T16   irqd         GDS, SIGNOFF OPEN  +119.1     0.0          +5.1       0          0          3,940        r9_t16_fault_mends.rst
+F12   both         flat timing        +7.1       0.0          +1.3       ..         ..         ..           r9_t16_fault_mends.rst
+F13   both         models vs flat     ..         ..           ..         ..         ..         ..           r9_t16_fault_mends.rst
 ===== ============ ================== ========== ============ ========== ========== ========== ============ ==========================
 
 Area is the standard-cell area of the level's own cells, taps included.
@@ -143,6 +145,9 @@ is that run's ``make top-flat`` on T15 with R8 and gives F9's figures. R9
 is the slice of the revision after 1.1 (commit 9e33c08, flow of fb1103e),
 laid out from synthesis on an empty build folder: its sign-off ends in
 SIGNOFF OPEN under the backlog miss alone, with the figures recorded anew. T16
-is the top on R9's views, routed with no violations; its ECO stage was cut
-by the end of a working session, so its row gives the routed database as
-the ECO stage read it.
+is the top on R9's views, resumed in a second working session from its ECO
+stage by its stamps, through top-hold, top-vt, fill and final; its row gives
+its sign-off's figures, which end in SIGNOFF OPEN on levels alone. F12 timed
+T16 with R9 flat from their sign-off runs: setup and hold met in every mode,
+the register window within 3.1 ps. F13 timed T16 with R9 twice a corner in
+func mode, with R9's models and flat, as F10 did for T14 and R7.

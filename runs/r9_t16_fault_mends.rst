@@ -153,7 +153,13 @@ one that the top's sign-off reads.
 the same checkout) passed: eight chains of 584 flops each shift through
 ("SCAN PASS"), and the copy with one scan input tied low fails at that
 chain ("SCAN FAIL: 1 of 8 chains"), as it must. The top's scan, BIST,
-four-state and latency tests need T16's netlist and have not run.
+four-state and latency tests on T16's netlist follow in section 6.
+
+In the second working session, ``make -k -j3 signoff-slice ...`` (section
+5) ran the slice's sign-off again on the same database (about 12 minutes,
+beside the top's ECO stage):
+SIGNOFF OPEN, 25 passed, open on bench, coverage, mutants and gatesim under
+the backlog run alone, every figure as above.
 
 5 Top (T16)
 ===========
@@ -249,3 +255,171 @@ input576 is the port buffer of test_bist_start. With the placement
 unchanged but timing-driven mode off the stage ended; with R9's routed
 views T16's global placement ended in 286 s. The cause was not looked
 into further.
+
+6 SRAM paths and netlist tests
+==============================
+
+``make top-sram-paths`` on T16's final database (part of make's run above)
+reads the top's func SDC, with the 10% check derate on both top SRAMs and
+no case analysis on the collars' mode registers, and reports the collar
+select as a pin group of its own::
+
+    check_sram_paths: 18 pin groups, 0 misses, report in .../build/irqd/sram_paths.rpt
+
+Excerpt of the report (slack in ps)::
+
+    Macro              Check early  Check late
+    fakeram7_2048x39          1.10        1.10
+    fakeram7_256x32           1.10        1.10
+
+    Collar                 Macro              Pins     Side     Setup slow   Hold slow  Setup fast   Hold fast
+    u_config               fakeram7_2048x39   addr_in  input         140.0       127.2       627.0        25.3
+    u_config               fakeram7_2048x39   select   select        453.4       182.6       739.6        68.0
+    u_msi_table0           fakeram7_256x32    select   select        379.1       243.4       719.6        78.6
+    u_msi_table1           fakeram7_256x32    wd_in    input         444.3        89.1       769.5         6.5
+    u_msi_table1           fakeram7_256x32    select   select        448.5       203.7       764.1        67.1
+
+The worst setup is +140.0 ps (u_config address, slow) and the worst hold
++6.5 ps (u_msi_table1 write data, fast). The select, timed now in func
+mode, has at least +379.1 ps of setup and +67.1 ps of hold. The slice's
+check on R9 (``make slice-sram-paths``, rerun in the same make run) read 8
+paths and no miss, as in section 3.
+
+The netlist tests ran after the top's final stage in the same make run
+(``signoff-tests``), on the final netlists of R9 and T16, beside the top's
+sign-off:
+
+- ``make test-slice-drop-case``: the drop script passes on its good case
+  and fails on its bad one ("slice_drop case: PASS").
+- ``make test-scan``: the slice's 8 chains of 584 flops and the top's 40
+  chains (32 through the slices, 2 + 584 + 2 flops; the top's own 497,
+  497, 497, 498, 497, 497, 498 and 463) shift through ("SCAN PASS" at
+  each level); the broken-chain copy fails at chain 3 ("SCAN FAIL: 1 of 8
+  chains").
+- ``make test-bist``: on the RTL and on the netlists, the run without
+  faults passes on all 19 macros and the run with a stuck bit in every
+  macro finds each at its address, over AHB-Lite and on the test port;
+  both take 20,680 main_clk cycles from the start to test_bist_done (one
+  more than release 1.1's 20,679, with the register above each slice).
+  The two bad expectations fail as they must ("BIST FAIL: 1 mismatches",
+  "BIST FAIL: 2 mismatches").
+- ``make test-xprop``: no unknown control output in 2,826 main cycles.
+- ``make test-latency``: 7 cycles from message to slice port (limit 8) in
+  all eight samples.
+
+7 Flat timing (F12)
+===================
+
+``make top-flat`` (F12) timed T16 with R9 flat, from their sign-off runs'
+netlists and parasitics (the top's extracted at 00:39 by the sign-off
+running beside it), two threads a session, from 01:01 to 01:25::
+
+    Mode   Corner  Setup WNS  Setup TNS   Hold WNS   Hold TNS  Cross setup WNS  Cross hold WNS  Result
+    func   slow          7.1        0.0       37.4        0.0             10.5            50.7  ok
+    func   typical     222.4        0.0       19.6        0.0            294.4            22.7  ok
+    func   fast        257.3        0.0        1.3        0.0            387.1             1.3  ok
+    shift  fast        805.8        0.0        1.3        0.0           7795.7             1.3  ok
+    Register window, func mode, top less slices (ps, at most 10 apart): slow -0.4, typical 0.7, fast 3.1: PASS
+
+(Excerpt: four of nine rows and eight of fifteen columns; bist gives
+func's figures.) Setup and hold are met in every mode at every corner.
+The worst setup, +7.1 ps at slow, is R9's own; the worst hold, +1.3 ps at
+fast, is the path from u_slice1's update_credit register to
+slice_scan_out_band[15] in the top (F8 to F11: +1.5 ps on the same kind of
+path out of u_slice3). The register window is within 3.1 ps at every
+corner, with WINDOW_SLICE_EXTRA as measured on T10 with R4's views, so that
+allowance still holds for R9's views.
+
+8 Slice models against flat timing (F13)
+========================================
+
+``make top-model-tolerance`` (F13) timed T16 with R9 in func mode twice a
+corner, once with R9's timing models and once flat, from the same sign-off
+folders as F12 (01:28 to 01:50)::
+
+    Corner   Session  Setup WNS   Hold WNS   Pins  Peak MB  Time s  Result
+    slow     model        119.1       40.7    932     1126      50  ok
+    slow     flat           7.1       37.4    932     2957     276  ok
+    fast     model        257.3        5.1    932     1125      48  ok
+    fast     flat         257.3        1.3    932     2907     267  ok
+
+By port group (flat less model, ps, min mean max; excerpt at slow)::
+
+    Group          Dir     Pins Untimed  Setup slack           Hold slack            ...  Slew max
+    bist_*         input     28       0  -109.2  -81.1  -56.3    -2.5  +22.5  +51.0  ...     509    509
+    notify_*       input      4       0   -90.0  -55.5  -27.8   -16.3   +7.8  +38.9  ...     398    398
+    scan_*         output    32       0    -6.7   +7.0  +11.1   -34.5  -25.7  -12.0  ...     112    134
+    test_mode      input      4       4      ..     ..     ..      ..     ..     ..  ...    2259   2281
+    main_rst_n     input      4       0   -22.8  -21.1  -19.6   -20.3  -19.7  -19.0  ...      23     23
+
+The slice's main_rst_n pins, driven now by the register above each slice,
+see at most 23 ps of slew at slow (F10 on T14 and R7: up to 331 ps on one
+slice). Fifteen slice inputs still see more than the kit's 320 ps at slow:
+test_mode on all four slices (1.27 to 2.28 ns, static in func mode), ten
+bist_* inputs (343 to 509 ps: bist_background on u_slice0, 1 and 3,
+bist_select on u_slice0 and 1, bist_valid on u_slice0, bist_op on
+u_slice3) and notify_credit on u_slice3 (398 ps). The models are
+optimistic by up to 109.2 ps of setup at slow (bist_* inputs; F10: 106.4)
+and by up to 34.5 ps of hold out of the slices (scan_* outputs; F10:
+29.1). Flat timing (F12) still meets setup and hold at every corner.
+
+9 Top sign-off
+==============
+
+``signoff run signoff/irqd.toml -j 6 -v --record`` on T16's final database,
+in the same checkout and build, started at 00:20, once the top's final
+stage had ended, and ran beside the netlist tests, F12 and F13. Its checks
+ended as follows (seconds from its start)::
+
+    PASS  size         2 of 2 items passed, 115 s
+    PASS  bench        16 of 16 items passed, 301 s
+    PASS  coverage     3 of 3 items passed, 342 s
+    PASS  gatesim      24 of 24 items passed, 451 s
+    PASS  mutants      2 of 2 items passed, 1209 s
+    PASS  lvs          7 of 7 items passed, 1683 s
+    PASS  crossings    12 of 12 items passed, 4961 s
+    PASS  power        4 of 4 items passed, 6085 s
+    PASS  drc          3 of 3 items passed, 6236 s
+    PASS  slack        69 of 69 items passed, 7440 s
+    PASS  ir           2 of 2 items passed, 8409 s
+    PASS  clocks       24 of 24 items passed, 9613 s
+    PASS  routing      5 of 5 items passed, 11770 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN irqd (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+It took 3 h 20 min. levels stays open while the slice's own run is open;
+every other check passes. With ``--record`` the record check wrote T16's
+23 figures to runs/signoff.csv and compared none. The machine's memory in use, read seven times during the
+run (not sampled continuously), was at most 35 GB.
+
+Its figures: setup +119.1 ps (slow), hold +5.1 ps (fast), +19.7 ps
+(typical) and +40.7 ps (slow), the same in func, shift and bist; no slew or
+capacitance miss (worst data slew 285 ps at slow); clock-pin slew at
+typical 48.7 ps (limit 60 ps; T15 54.8 ps); main_clk port skew 47.6 ps
+(limit 58.8 ps); 90.29 mW in the workload run at typical, each slice
+counted with R9's 19.15 mW; drop 1.55% (VDD, at u_slice3) and 1.66% (VSS,
+at u_slice1) against 2%; DRC 0 in 504 windows; LVS pass. The bench's runs
+took 41 s, with the netlist tests beside them, and sign-off notes that
+over 40 s makes its gate-level and mutant runs slow. Mutants: 29 of 30 and
+19 of 20 caught, one more proved equivalent in each draw, the survivors
+those of the verification document (29 and 91); coverage 96.4% of lines
+and 95.6% of branches.
+
+10 Drop under the slices and hand-off
+=====================================
+
+After the top's sign-off, ``make top-slice-drop`` on its drop analysis
+(03:41 to 03:48) passed: with each slice's current spread along its supply
+pins, at most 0.76% (VDD, u_slice3) and 0.68% (VSS, u_slice3) under the
+slices, and 0.83% (VDD) and 1.00% (VSS) everywhere else as sign-off solved
+it. ``make handoff HANDOFF_DRAFT=1`` beside it (03:41 to 03:52) wrote 14
+views of each level from R9's and T16's sign-off runs; both manifests name
+verdict OPEN, commit 0c1b3f9 and DRAFT::
+
+    irqd_slice: run irqd_slice, verdict OPEN, commit 0c1b3f9, 14 views, DRAFT
+    irqd: run irqd, verdict OPEN, commit 0c1b3f9, 14 views, DRAFT
+
+The views' insertion delays (ps, slow, typical, fast): main_clk 739.9,
+555.7, 448.8 and fabric_clk 119.3, 85.8, 66.6 at the top; main_clk 281.2,
+207.8, 163.9 in the slice. The integration notes take their latency,
+power, drop and model tables from T16, R9 and F13.

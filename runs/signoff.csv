@@ -1,25 +1,27 @@
 name,figure,value
 irqd,bench_bist_cycles,22590
-irqd,bench_cycles,19902
-irqd,bench_interrupts_per_kcycle,108
+irqd,bench_cycles,19940
+irqd,bench_interrupts_per_kcycle,106
 irqd,bench_message_to_activate_cycles,16
-irqd,bench_register_crossing_cycles,20
-irqd,bench_storm_interrupts_per_kcycle,225
-irqd,bench_storm_ready_low_cycles,72
-irqd,bench_storm_register_access_cycles,58
-irqd,cell_area_um2,3882.83
+irqd,bench_register_crossing_cycles,21
+irqd,bench_storm_interrupts_per_kcycle,229
+irqd,bench_storm_ready_low_cycles,335
+irqd,bench_storm_register_access_cycles,46
+irqd,bench_sustained_completed_per_kcycle,200
+irqd,bench_sustained_offered_per_kcycle,588
+irqd,cell_area_um2,3940.38
 irqd,core_area_um2,244309
 irqd,die_area_um2,245463
-irqd,excepted_endpoints,10830
-irqd,exceptions,50
-irqd,hold_slack_ns,0.005311
+irqd,excepted_endpoints,10880
+irqd,exceptions,32
+irqd,hold_slack_ns,0.005134
 irqd,max_delays_ns,11.176
 irqd,period_ns,1.176
-irqd,power_mw,89.5182
-irqd,setup_slack_ns,0.090263
-irqd,synth_cells,25194
-irqd,timed_endpoints,26785
-irqd,wire_length_um,294900
+irqd,power_mw,90.2928
+irqd,setup_slack_ns,0.119104
+irqd,synth_cells,24656
+irqd,timed_endpoints,26829
+irqd,wire_length_um,300606
 irqd_slice,bench_activate_latency_cycles,5
 irqd_slice,bench_cycles,33438
 irqd_slice,bench_merged_updates_per_kcycle,810

@@ -11,24 +11,25 @@ deliver it over a credit link to the core cluster. ASAP7, 850 MHz main clock
 
 ![Assembled top](doc/images/irqd_final.png)
 
-The assembled top (run T11 with the slices of run R4, drawn by `make
-top-image-final`; the release run's T14 with R7 draws it byte for byte):
-the four slices along the south edge, each drawn with the cells of its own
-database inside a black frame, u_config upright near the
-middle of the band, the two translation tables to its north-west among the
-message logic, and the line synchronizers along the north edge. Blue cells
-are flops, orange are other logic, green are buffers and inverters, and grey
-blocks are SRAMs. The routed slice alone (run R4, `make slice-image-final`) is
-`doc/images/irqd_slice_final.png`: u_pending at the west edge, u_mirror and
-u_summary in the north, u_private below u_mirror, logic in the loop column
-and the south strip.
+The assembled top (run T16 with the slices of run R9, drawn by `make
+top-image-final`): the four slices along the south edge, each drawn with
+the cells of its own database inside a black frame, u_config upright near
+the middle of the band, the two translation tables to its north-west among
+the message logic, and the line synchronizers along the north edge. Blue
+cells are flops, orange are other logic, green are buffers and inverters,
+and grey blocks are SRAMs. The routed slice alone (run R9, `make
+slice-image-final`) is `doc/images/irqd_slice_final.png`: u_pending at the
+west edge, u_mirror and u_summary in the north, u_private below u_mirror,
+logic in the loop column and the south strip.
 
-## Revision after release 1.1
+## Status
 
-Main has moved past release 1.1 with changes to the RTL, the top's
-constraints and the flow. They mend four faults of 1.1's RTL, add the
-register above each slice that the specification places on main_rst_n, and
-restore two SRAM timing checks at the top:
+Main is a revision of release 1.1. Its design inputs are those of commit
+`9e33c08`, and its layouts were built with the flow of commit `fb1103e`
+(T16 from its ECO stage with that of `0c1b3f9`, which gives that stage's
+route eight threads; no script changed). It mends four faults of
+1.1's RTL, adds the register above each slice that the specification
+places on main_rst_n, and restores two SRAM timing checks at the top:
 
 - An ID held in a core's delivery queue is not activated again until its
   entry is acknowledged, however its priority changes (protocol rule 6).
@@ -49,33 +50,77 @@ restore two SRAM timing checks at the top:
   mode, and derate the top SRAMs' setup and hold checks by 10% as the
   slice's SDCs do; `make top-sram-paths` reports the collar select.
 
-Both levels are laid out again from these inputs (runs R9 and T16, record
-`runs/r9_t16_fault_mends.rst`). **No figure in Table 1 is of this
-revision's design**: Table 1 gives release 1.1's runs (design inputs of
-commit `0a85379`). Table 2 gives what this revision's runs have reached.
-The slice (R9) is routed and signed off as far as release 1.1's slice was:
-SIGNOFF OPEN under the backlog miss alone. The top (T16) is routed with
-no violations (setup +127.0 ps, hold +4.6 ps before its ECO), and its ECO
-stage had not ended at this commit, so the rest of its flow, its sign-off,
-flat timing and the netlist tests are open.
+Both levels were laid out again from synthesis with these inputs: R9, the
+slice, and T16, the top on R9's views (record
+`runs/r9_t16_fault_mends.rst`). No ECO or metal change was made on release
+1.1's databases, so no ECO script or patch of them is left over.
 
-The routed slice of this revision (run R9, drawn by `make
-slice-image-final`) is `doc/images/irqd_slice_r9.png`, with the same
-macros and columns as R4's.
+R9's sign-off ends in SIGNOFF OPEN with 25 passed, open only under the
+backlog run (bench, coverage, mutants and gate-level simulation), as
+release 1.1's slice did. T16's sign-off ends in SIGNOFF OPEN on its levels
+check alone, which stays open while the slice's own run is open; every
+other check passes, with setup +119.1 ps and hold +5.1 ps. Flat timing of
+T16 with R9 (F12) meets setup and hold in every mode at every corner and
+puts the top's registers within 3.1 ps of the slices'. The SRAM path
+checks find no miss at either level, the top's collar select included, and
+scan, BIST, four-state and latency tests pass on R9's and T16's netlists,
+each bad input failing as it must. **Neither level is signed off.**
 
-Table 2: the revision's runs (commits `9e33c08` for the design, `fb1103e`
-for the flow)
+The top's registers are brought to the slices' registers by the window
+step of `top-hold` (`flow/irqd/window.tcl`). It plans, on the timer at
+slow, typical and fast, Vt swaps in the top's register tree and delay
+buffers before it, counting the slices' registers as flat timing sees them
+(the views' insertion delay and an allowance measured by flat run F7). On
+T16's ECO database it chose 21 swaps and 4 delay buffers, and F12 reads the
+top's registers -0.4 ps (slow), +0.7 ps (typical) and +3.1 ps (fast) from
+the slices'. `make top-flat` fails when the window is more than 10 ps at a
+corner.
 
-| Figure | Limit | R9 | R8 (release 1.1) |
-|---|---|---|---|
-| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, lock and record among them; bench, coverage, mutants, gatesim open under the backlog run | the same (R8's sign-off) |
-| Slice setup and hold WNS (sign-off) | at least 0 | +7.1 ps, +4.5 ps | +13.1 ps, +7.5 ps |
-| Slice cells, synthesized and placed | planned 40,300 | 42,052 and 42,720 | 40,291 and 39,171 |
-| Slice utilization | 54% at freeze | 53.7% placed (check passes), 55.6% routed | 53.1% routed (R4) |
-| Slice SRAM paths with collars | at least 0 | setup +80.2 ps, hold +5.0 ps | +77.6 ps, +8.7 ps (R5) |
-| Slice power, workload at typical | none | 19.15 mW | 18.98 mW |
-| Slice DRC, LVS | the kit's rules | pass, pass | pass, pass |
-| Top mutants, coverage (bench of this revision) | 26 of 30, 14 of 20; 90% | 29, 19; lines 96.4%, branches 95.6% (landing checks of `9e33c08`) | 29, 19; 96.3%, 95.8% |
+The drop: each bump pad feeds the whole length of the two straps under
+it. The analysis puts each slice's current at the middle of each of its 17
+M6 supply pins, while the slice draws it along their whole length (record
+T8). `make top-slice-drop` solves the analysis' own grid segments round
+each slice with the current spread along the pins and gives the figure
+under the slices, which sign-off does not show: on T16's sign-off it reads at most 0.76% (VDD) and 0.68% (VSS) under the slices, and 0.83% and 1.00% everywhere else as the analysis solved it (PASS).
+
+Table 1 gives the targets against the measured results of this revision,
+with the run that gave each figure, and release 1.1's figure beside it
+(runs R8 and T15, sign-off S1 and S2, flat timing F11; design inputs of
+commit `0a85379`). R9's slice sign-off ran on the tree of commit
+`0c1b3f9`, and so did T16's sign-off, flat run F12 and the netlist tests.
+
+| Target | Limit | This revision | Run | Release 1.1 |
+|---|---|---|---|---|
+| Slice updates per 1,000 cycles (workload) | at least 500 | 500 | R9 sign-off, slice bench `+test=workload` | 500 |
+| Slice updates per 1,000 cycles, every core backlogged | at least 500 | 250 (fails, listed) | R9 sign-off, slice bench `+test=backlog`; record M1 | 250 |
+| Set-pending to ACTIVATE, uncontended | at most 10 cycles | 5 | R9 sign-off, `+test=workload` | 5 |
+| Private set to ACTIVATE, uncontended | at most 10 cycles | 8 | R9 sign-off, `+test=private` | 8 |
+| Private update behind private TAKEs | bound of 480 cycles (specification 6.7) | 255 | R9 sign-off, `+test=private` | 255 |
+| Completed interrupts per 1,000 cycles, messages at 588 | about 200 (specification 7.3) | 200, msg_ready falls | T16 sign-off, top bench `+test=sustain` | 160 to 171 (fault 2) |
+| Message to slice port | at most 8 cycles | 7 | `make test-latency` on T16's netlist | 7 |
+| Control outputs known after reset | no X | none in 2,826 main cycles | `make test-xprop` | the same |
+| Mutants caught, slice | 26 of 30, 14 of 20 | open under the backlog run | R9 sign-off | the same; 27, 19 on the 11 runs before the backlog run (R4) |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (one more proved equivalent in each draw; survivors and reasons in the verification document) | T16 sign-off | 29, 19 |
+| Coverage, lines and branches | 90% | slice open under the backlog run; top 96.4%, 95.6% | R9 and T16 sign-off | slice 99.9%, 99.8% (R4); top 96.3%, 95.8% |
+| BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes; 20,680 cycles | `make test-bist` on R9's and T16's netlists | the same; 20,679 cycles |
+| Scan chains | 40, at most 1,000 flops | slice 8 of 584 (588 at the top); the top's own 7 of 497 to 498 and 1 of 463; all 40 shift through | `make test-scan` on R9's and T16's netlists | the same, the top's own 7 of 496 to 497 |
+| Slice cells | planned 40,300 (first estimate 25,000) | 42,052 synthesized, 41,012 placed | R9 sign-off | 40,291, 39,171 |
+| Top cells of its own | planned 25,800 (first estimate 15,000) | 30,085 placed | T16 final report | 29,562 |
+| Slice setup and hold WNS | at least 0 | +7.1 ps and +4.5 ps | R9 sign-off | +13.1 ps, +7.5 ps |
+| Top setup and hold WNS | at least 0 | setup +119.1 ps (slow), hold +5.1 ps (fast), +19.7 ps (typical), +40.7 ps (slow), every mode | T16 sign-off | +90.3 ps; +5.3 ps (fast), +17.1 ps (typical), +36.2 ps (slow) |
+| Top slew and capacitance | sign-off limits | no miss; clock-pin slew at typical 48.7 ps (limit 60 ps); main_clk port skew 47.6 ps (limit 58.8 ps) | T16 sign-off | no miss; 54.8 ps |
+| Slice clock pins at the top | matched at every corner | within 3.6 ps at slow (490.7 to 494.3 ps) and 3.9 ps at fast (300.6 to 304.5 ps) | T16 final report | within 2.3 ps at slow (T8) |
+| Top registers against slice registers | within 10 ps at each corner | flat: -0.4 ps slow, +0.7 ps typical, +3.1 ps fast | F12, `make top-flat` on T16 and R9 | +4.4, +1.3, -0.3 ps |
+| Flat timing, both levels | at least 0 | setup +7.1 ps (R9's own, slow); hold +37.4 ps (slow), +19.6 ps (typical), +1.3 ps (fast); every mode, shift included | F12 | setup +15.6 ps; hold +33.4, +17.1, +1.5 ps |
+| SRAM paths with their collars, slice | at least 0 | setup +80.2 ps, hold +5.0 ps; 8 paths, no miss | `make slice-sram-paths` on R9 | +77.6 ps, +8.7 ps (R5) |
+| SRAM paths with their collars, top | at least 0 | setup +140.0 ps (u_config address, slow), hold +6.5 ps (u_msi_table1 write data, fast); collar select at least +379.1 ps setup and +67.1 ps hold; 18 pin groups, no miss; 10% check derate | `make top-sram-paths` on T16 | +168.7 ps, +10.4 ps; 15 pin groups, select not timed, no check derate |
+| Utilization (slice) | 54% at freeze | 53.7% at global placement; 55.6% routed (miss, listed) | R9 | 53.1% routed |
+| Channels between slices | at most 12 um | 10.37 um | T16 | 10.37 um |
+| SLVT share | at most 35% | slice 14.7%, top 9.5% | R9, T16 (`scripts/vt_share.py`) | 15.9%, 7.6% |
+| Clock skew and insertion (slice) | sign-off limits | 47.3 ps, 319.7 ps | R9 sign-off | 49 ps, 318 ps |
+| IR drop | 0.5% slice, 2.0% top | slice 0.26%; top VDD 1.55%, VSS 1.66%; under the slices with their current spread along their pins 0.76%, 0.68% (`make top-slice-drop`) | R9 and T16 sign-off | 0.27%; 1.54%, 1.64% |
+| Power, workload run at the typical corner | none; SRAMs at the specification's estimate | slice 19.15 mW; top with its four slices 90.29 mW | R9 and T16 sign-off | 18.98 mW; 89.52 mW |
+| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | R9 and T16 sign-off | the same |
 
 ## Releases
 
@@ -142,122 +187,13 @@ slice's flow took 1 h 45 min and its sign-off 13 min, the top's flow 3 h
 41 min, its sign-off 4 h 17 min with other work beside it (S2 alone: 3 h
 28 min), and flat timing and the drop under the slices 43 min.
 
-## Status
-
-T11 closes the register window. The top's registers saw main_clk 17.0 ps
-(slow) to 26.4 ps (fast) before the slices' in flat timing of T10 (F6).
-The top's tree scales more from fast to slow than the slices' path, so no
-plain delay can close both corners; the new window step of `top-hold`
-(`flow/irqd/window.tcl`) plans on the timer, at slow, typical and fast,
-whole levels of the top's register tree in a faster Vt together with delay
-buffers before it, counting the slices' registers as flat timing sees them
-(the views' insertion delay plus an allowance measured by flat run F7).
-On T10's ECO database it chose the tree's first three levels in SLVT and
-its fourth in LVT, and three LVT delay buffers; `top-hold` carried that
-out with its slice-pin hold buffers under one incremental route (record
-T11). Flat timing of T11 with R4 (F8) puts the top's registers +4.4 ps
-(slow), +1.3 ps (typical) and -0.3 ps (fast) from the slices', and meets
-setup (+15.6 ps) and hold at every corner in every mode, shift included:
-+33.4 ps (slow), +17.1 ps (typical), +1.5 ps (fast). `make top-flat`
-fails when the window is more than 10 ps at a corner; on T10 it did.
-
-The drop: each bump pad feeds the whole length of the two straps under it.
-With each SRAM's power counted once, S2 reads 1.54% on VDD and
-1.64% on VSS (limit 2%), each at a slice, at the middle of its supply pins (u_slice3 on VDD, u_slice1 on VSS), and the drop passes in sign-off.
-Release 1.0's sign-off added the kit Liberty's placeholder power to every
-SRAM's estimate, with each slice at 28.68 mW, and T7 to T14 read 2.33% and
-2.48%. That stood open as a `tool:` row, because the analysis puts each
-slice's current at the middle of each of its 17 M6 supply pins while the
-slice draws it along their whole length (record T8). It still does. `make
-top-slice-drop` solves the analysis' own grid segments round each slice
-with the current spread along the pins and reads every other point as the
-analysis solved it. It no longer stands in for sign-off and is kept for the
-figure under the slices, which sign-off does not show: on S2 it reads at most 0.76% (VDD) and 0.67% (VSS) under the slices, and 0.82% and 0.99% everywhere else as the analysis solved it (PASS).
-
-The figures below are of release 1.1's design, before the revision above,
-and name the run that gave each one; runs are listed in `runs/index.rst`. T11 was built
-with the flow of commit `aa51a08` (later commits change only comments in
-its scripts), and its sign-off, flat timing (F8), scan, BIST and SRAM path
-runs ran on the design inputs of commit `0a85379`. T14 and R7, the third
-release run, were built from a clean checkout of `da33f1b` with those
-design inputs, and every figure they made is the earlier runs'. S1 and S2
-are the sign-off runs of R7's and T14's final databases on the tree of
-commit `632113d`, with each SRAM's power counted once.
-
-Table 1 gives the targets against the measured results, with the run and
-the commit that each figure came from. Every figure of S1 and S2 other than
-power and drop equals R7's and T14's. R5 and T12 are the first release
-run's slice and top (`make signoff` from a clean checkout of `4769736`);
-R6 and T13 (`2e1bb19`) and R7 and T14 (`da33f1b`) gave the same figures
-wherever they name them. Where no release run has made a figure, the
-earlier run on the same database gives it: the slice's mutants and
-coverage (open under the backlog miss since R4), the clock-pin match of T6
-and T8, and the figures read off the databases by script.
-
-| Target | Limit | Measured | Run (commit) |
-|---|---|---|---|
-| Slice updates per 1,000 cycles (workload) | at least 500 | 500 | S1 sign-off, slice bench `+test=workload` (`632113d`); R5 to R7 the same, and R8's sign-off (`d27984c`) |
-| Slice updates per 1,000 cycles, every core backlogged | at least 500 | 250 (fails, listed) | S1 sign-off, slice bench `+test=backlog` (`632113d`); R5 to R7 the same, and R8's sign-off (`d27984c`); record M1 |
-| Set-pending to ACTIVATE, uncontended | at most 10 cycles | 5 | S1 sign-off, slice bench `+test=workload` (`632113d`); R5 to R7 the same, and R8's sign-off (`d27984c`) |
-| Private set to ACTIVATE, uncontended | at most 10 cycles | 8 | S1 sign-off, slice bench `+test=private` (`632113d`); R5 to R7 the same, and R8's sign-off (`d27984c`) |
-| Private update behind private TAKEs | bound of 480 cycles (specification 6.7) | 255 | S1 sign-off, slice bench `+test=private` (`632113d`); R5 to R7 the same, and R8's sign-off (`d27984c`) |
-| Message to slice port | at most 8 cycles | 7 | `make test-latency`, release runs (`4769736`, `2e1bb19`, `da33f1b`, `d27984c`) |
-| Control outputs known after reset | no X | none in 2,826 main cycles | `make test-xprop`, release runs (`4769736`, `2e1bb19`, `da33f1b`, `d27984c`) |
-| Mutants caught, slice | 26 of 30, 14 of 20 | 27, 19 on the 11 runs before the backlog run; not judged with it | R4 sign-off (`4c18227`) |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29, 19 (one more proved equivalent in each draw; survivors and reasons in the verification document) | S2 sign-off (`632113d`), as T14's (`da33f1b`) and T11's (`0a85379`); T15's sign-off the same (`d27984c`) |
-| Coverage, lines and branches | 90% | slice 99.9%, 99.8% (11 runs); top 96.3%, 95.8% | R4 sign-off (`4c18227`); S2 sign-off (`632113d`), as T14's and T11's; T15's sign-off the same (`d27984c`) |
-| BIST on all 19 macros, netlist | pass, fail and first failing address of each | a stuck bit in every macro, each found at its address over AHB-Lite and the test port; fault-free run passes | `make test-bist`, R5 and T12, R6 and T13, R7 and T14, R8 and T15 netlists (`4769736`, `2e1bb19`, `da33f1b`, `d27984c`) |
-| Scan chains | 40, at most 1,000 flops | slice 8 of 584 (588 at the top); the top's own 7 of 496 to 497 and 1 of 463; all 40 shift through | `make test-scan`, R5 and T12, R6 and T13, R7 and T14, R8 and T15 netlists (`4769736`, `2e1bb19`, `da33f1b`, `d27984c`) |
-| Slice cells | planned 40,300 (first estimate 25,000) | 39,171 placed | R5 to R8 (`4769736`, `2e1bb19`, `da33f1b`, `d27984c`) |
-| Top cells of its own | planned 25,800 (first estimate 15,000) | 29,562 (25,757 in T5 before the hold margin) | T12 to T15 (`4769736`, `2e1bb19`, `da33f1b`, `d27984c`) |
-| Slice setup and hold WNS | at least 0 | +13.1 ps and +7.5 ps | S1 sign-off (`632113d`); R5 to R7 the same, and R8's sign-off (`d27984c`) |
-| Top setup and hold WNS | at least 0 | setup +90.3 ps (slow), hold +5.3 ps (fast), +17.1 ps (typical), +36.2 ps (slow), every mode | S2 sign-off (`632113d`), as T14's (`da33f1b`) and T11's (`0a85379`); T15's sign-off the same (`d27984c`); T12's to T15's flow reports the same |
-| Top slew and capacitance | sign-off limits | no miss; clock-pin slew at typical 54.8 ps (limit 60 ps; T8 61.4 ps) | S2 sign-off (`632113d`), as T14's (`da33f1b`) and T11's (`0a85379`); T15's sign-off the same (`d27984c`) |
-| Slice clock pins at the top | matched at every corner | within 2 ps at slow and fast (T6); routed, within 2.3 ps at slow and 2.2 ps at fast (T8, whose trunk T11 and T12 keep) | T6 clock tree stage (`6c18724`), T8 final stage (`7116c5a`) |
-| Top registers against slice registers | within 10 ps at each corner | flat: +4.4 ps slow, +1.3 ps typical, -0.3 ps fast (F6 on T10: -17.0, -22.5, -26.4 ps) | F9, `make top-flat` on T14 and R7 (`da33f1b`), as F8 on T11 and R4 (`0a85379`); F11 on T15 and R8 the same (`d27984c`) |
-| Flat timing, both levels | at least 0 | setup +15.6 ps; hold +33.4 ps (slow), +17.1 ps (typical), +1.5 ps (fast); every mode, shift included (F6 on T10: +4.4 ps at fast) | F9, `make top-flat` on T14 and R7 (`da33f1b`), as F8 on T11 and R4 (`0a85379`); F11 on T15 and R8 the same (`d27984c`) |
-| SRAM paths with their collars, slice | at least 0 | setup +77.6 ps (u_summary input, slow), hold +8.7 ps (u_private input, fast) | `make slice-sram-paths`, R5 (`4769736`) |
-| SRAM paths with their collars, top | at least 0 | setup +168.7 ps (u_config, slow), hold +10.4 ps (u_msi_table1 write data, fast); 15 pin groups, no miss | `make top-sram-paths`, T12 with its flow extraction (`4769736`); no miss on T13 to T15 (`2e1bb19`, `da33f1b`, `d27984c`) |
-| Utilization (slice) | 54% | 53.1% routed | R4 (`4c18227`), R5 the same database |
-| Channels between slices | at most 12 um | 10.37 um | T12 (`4769736`) |
-| SLVT share | at most 35% | slice 15.9%, top 7.6% | R5, T12 (`4769736`, `scripts/vt_share.py`) |
-| Clock skew and insertion (slice) | sign-off limits | 49 ps, 318 ps | S1 sign-off (`632113d`); R5 to R7 the same, and R8's sign-off (`d27984c`) |
-| IR drop | 0.5% slice, 2.0% top | slice 0.27%; top VDD 1.54%, VSS 1.64%; under the slices with their current spread along their pins 0.76%, 0.67% (`make top-slice-drop`) | S1 and S2 sign-off (`632113d`), R8's and T15's the same (`d27984c`); `make top-slice-drop` on S2 and on T15's sign-off (`d27984c`); release 1.0 (T14): 2.33%, 2.48% with each SRAM counted twice |
-| Power, workload run at the typical corner | none; SRAMs at the specification's estimate | slice 18.98 mW (release 1.0: 28.68 mW); top with its four slices 89.52 mW (135.5 mW) | S1 and S2 sign-off (`632113d`), R8's and T15's the same (`d27984c`); record S1 and S2 |
-| DRC, LVS | the kit's rules | slice 0 markers, LVS passes; top DRC (504 windows) and LVS pass | S1 and S2 sign-off (`632113d`), as R5's and T14's; R8's and T15's the same (`d27984c`) |
-
 ## Open items
 
-- The top of this revision (T16) is not signed off: its flow, sign-off,
-  flat timing with R9, the top's SRAM path check (the collar select among
-  them) and the netlist tests of scan, BIST, four-state and latency are
-  open. Every figure of Table 1 is release 1.1's.
+- The top's sign-off (T16) ends in SIGNOFF OPEN on its levels check alone, which stays open while the slice's own run is open (below); every other check passes.
 - R9's routed utilization is 55.6%, above the 54% at which the slice's
   outline was derived at RTL freeze (53.7% at global placement, where the
   landing checks measure it). The queue compares of this revision added
   229 um2 at synthesis, and the die area is a locked limit.
-- Noticed in this revision and left:
-  - `test_bist_start` held high through main reset starts a run right
-    after release, because the sampled pin's previous value resets to 0.
-    That goes against "only a rise starts a run".
-  - The top bench's scoreboard fails any ACTIVATE during a BIST run, while
-    Ports and registers 8.4 allows one decided before the run. No run has
-    hit it.
-  - The slice scoreboard does not check that a winner held back by the
-    delivery queue holds back its core's other pending interrupts
-    (Specification 6.5).
-  - The top bench's `reset_sweep` run takes the fabric clock's starting
-    phase from one seed for all three reset kinds, where three runs took
-    it from three seeds.
-  - `+test=sustain` meets its floor of 195 completed per 1,000 cycles at
-    exactly 200, and the top bench's runs take 36.9 s of the 40 s that
-    sign-off allows them together.
-  - A trial of the top's global placement with slice views written from a
-    slice floorplan (no cells) stopped on "[CRITICAL RSZ-2008] buffering
-    pin input576/Y: wire step options empty", at the port buffer of
-    test_bist_start, on this revision and on `1c02e63` alike. With R9's
-    routed views T16's global placement ended. The cause was not looked
-    into (record R9 and T16).
 - The slice accepts 250 updates per 1,000 cycles when every core is
   backlogged (requirement 500). Each SET to a new word needs a read and a
   write of the single-port u_pending, and updates and TAKEs alternate in one
@@ -271,43 +207,61 @@ and T8, and the figures read off the databases by script.
   also need a slice outline beyond the slice's die-area target. The RTL is
   unchanged. While this run fails, the slice's coverage, mutants and
   gate-level simulation are open (`signoff/pending`).
-- The top is not signed off: its levels check stays open while the slice's
-  own run is open.
+- The top is not signed off while the slice's own run is open: its levels
+  check stays open.
+- Noticed and left:
+  - `test_bist_start` held high through main reset starts a run right
+    after release, because the sampled pin's previous value resets to 0.
+    That goes against "only a rise starts a run".
+  - The top bench's scoreboard fails any ACTIVATE during a BIST run, while
+    Ports and registers 8.4 allows one decided before the run. No run has
+    hit it.
+  - The slice scoreboard does not check that a winner held back by the
+    delivery queue holds back its core's other pending interrupts
+    (Specification 6.5).
+  - The top bench's `reset_sweep` run takes the fabric clock's starting
+    phase from one seed for all three reset kinds, where three runs took
+    it from three seeds.
+  - `+test=sustain` meets its floor of 195 completed per 1,000 cycles at
+    exactly 200. The top bench's runs took 41 s in T16's sign-off, with
+    other runs beside it, and sign-off notes that over 40 s makes its
+    gate-level and mutant runs slow (36.9 s alone in a landing check).
+  - A trial of the top's global placement with slice views written from a
+    slice floorplan (no cells) stopped on "[CRITICAL RSZ-2008] buffering
+    pin input576/Y: wire step options empty", at the port buffer of
+    test_bist_start, on this revision and on `1c02e63` alike. With R9's
+    routed views T16's global placement ended. The cause was not looked
+    into (record R9 and T16).
 - The slice's timing models carry no slew limit, so the top's sign-off does
-  not see the slew at the slice inputs. Flat timing (F10) reads 15 slice
-  inputs above the kit's 320 ps at slow: test_mode on all four slices (up
-  to 1.81 ns, static in func mode), bist_* inputs (up to 528 ps), and
-  update_data[9], notify_credit and main_rst_n on one slice each (at most
-  331 ps). The models are also optimistic by up to 106.4 ps of setup at slow
-  where such slow edges reach a slice input, and by up to 29.1 ps of hold
-  out of the slices; the integration notes give the tolerance by port
-  group. Flat timing still meets setup and hold.
+  not see the slew at the slice inputs. Flat timing of T14 with R7 (F10)
+  read 15 slice inputs above the kit's 320 ps at slow: test_mode on all
+  four slices (up to 1.81 ns, static in func mode), bist_* inputs (up to
+  528 ps), and update_data[9], notify_credit and main_rst_n on one slice
+  each (at most 331 ps). The models were also optimistic by up to 106.4 ps
+  of setup at slow where such slow edges reach a slice input, and by up to
+  29.1 ps of hold out of the slices; the integration notes give the
+  tolerance by port group. That measurement (`scripts/model_tolerance.py`)
+  has not been repeated on T16 and R9.
 - The slice-pin hold stage keeps 15 ps at the slice pins with the views
-  (`PIN_HOLD_MARGIN`), while F10 measures hold up to 21.0 ps (scan_out) and
-  15.6 ps (notify_*) worse flat than with the models at fast. The worst
-  flat hold is +1.5 ps at fast (F8, F9), on the path out of u_slice3 into
-  slice_scan_out_band[26]. `flow/irqd/pin_hold.tcl` reads pin slack with
-  clock reconvergence pessimism removal on, which F10 found can take
-  another path's credit.
-- The register window is closed on T11 by a routed ECO (record T11), but
-  the flow's balance at the clock tree (`post_cts.tcl`) and in the ECO
-  stage (`clock_tune.tcl`) still counts the slices' insertion delay from
-  the views without the flat allowance; the window step after them mends
-  that. Its allowance (`WINDOW_SLICE_EXTRA`) was measured on T10 with R4's
-  views and holds only while the slice views and the trunk's last buffers
-  stay as they are. The final report's "Slice registers" lines leave the
+  (`PIN_HOLD_MARGIN`), while F10 measured hold up to 21.0 ps (scan_out) and
+  15.6 ps (notify_*) worse flat than with the models at fast.
+  The worst flat hold is +1.3 ps at fast (F12), on the path out of u_slice1's update_credit register into slice_scan_out_band[15] (F8 to F11: +1.5 ps on the same kind of path out of u_slice3). `flow/irqd/pin_hold.tcl` reads pin slack with clock
+  reconvergence pessimism removal on, which F10 found can take another
+  path's credit.
+- The flow's balance at the clock tree (`post_cts.tcl`) and in the ECO
+  stage (`clock_tune.tcl`) counts the slices' insertion delay from the
+  views without the flat allowance; the window step after them mends that.
+  Its allowance (`WINDOW_SLICE_EXTRA`) was measured on T10 with R4's views;
+  F12 finds the window within 3.1 ps with it on R9's views, so it still holds, but it holds only while the slice views and the trunk's last buffers stay near what they are now. The final report's "Slice registers" lines leave the
   allowance out.
 - Scan capture and ATPG have not been run. The views for the chip
-  (`make handoff`) are drafts, since neither sign-off passed; both levels'
-  were last written from R7 and T14 in the clean checkout of the third
-  release run (`make handoff HANDOFF_DRAFT=1`, record R7 and T14, section
-  7), from release 1.0's runs.
+  (`make handoff HANDOFF_DRAFT=1`) are drafts, since neither sign-off
+  passed; both levels' views were written from R9 and T16 in the checkout of `0c1b3f9` (record R9 and T16, section 10).
 - `signoff run signoff/NAME.toml --release` has not been run, since items
-  are open at both levels. The release run of 1.1 (R8, T15) ran to its end
-  in three parts across working sessions, each resumed from its stamps;
-  make reruns a cut sign-off or a cut set of netlist tests whole, since
-  they leave no stamp. The top's sign-off at `-j 6` peaked at 44.1 GB of
-  the machine's 47 GB in use (record R8 and T15).
+  are open at both levels. make reruns a cut sign-off or a cut set of
+  netlist tests whole, since they leave no stamp. The top's sign-off at
+  `-j 6` peaked at 44.1 GB of the machine's 47 GB in use (record R8 and
+  T15).
 - The ECO stage's retry after a router stop on a pin without access points
   (DRT-1231) has only been seen to end with violations it could not clear
   (records R4 and T5).
@@ -324,6 +278,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and rumur for `make model`.
 | `make slice-final`, `make top-final` | each level to GDS, a database and content-hash stamp after each stage (`slice-cts`, `-grt`, `-route`, `-eco`, `-fill`, and the same for `top-`, whose `top-hold` and `top-vt` follow `top-eco`) |
 | `make slice-clock`, `make slice-sram-paths` | clock skew and insertion check, SRAM path check with the collars, on the routed slice |
 | `make slice-views` | the slice's LEF, GDS and Liberty per corner for the top |
+| `make top-flat`, `make top-model-tolerance`, `make top-slice-drop` | flat timing of both levels from their sign-off runs with the register window check; the slice models against flat timing by port group; the drop under the slices with their current spread along their pins |
 | `make top-sram-paths`, `make top-power-sources-check` | SRAM path check of the routed top; the power source list in `signoff/irqd.toml` against its generator |
 | `make handoff` | the views of both levels for the chip from the sign-off runs, with a manifest each (`build/handoff`) |
 | `make handoff-units` | hierarchical synthesis of both levels and their cells per unit (`build/units`) |
