@@ -81,7 +81,9 @@ it. The analysis puts each slice's current at the middle of each of its 17
 M6 supply pins, while the slice draws it along their whole length (record
 T8). `make top-slice-drop` solves the analysis' own grid segments round
 each slice with the current spread along the pins and gives the figure
-under the slices, which sign-off does not show: on T16's sign-off it reads at most 0.76% (VDD) and 0.68% (VSS) under the slices, and 0.83% and 1.00% everywhere else as the analysis solved it (PASS).
+under the slices, which sign-off does not show: on T16's sign-off it
+reads at most 0.76% (VDD) and 0.68% (VSS) under the slices, and 0.83% and
+1.00% everywhere else as the analysis solved it (PASS).
 
 Table 1 gives the targets against the measured results of this revision,
 with the run that gave each figure, and release 1.1's figure beside it
@@ -189,7 +191,14 @@ slice's flow took 1 h 45 min and its sign-off 13 min, the top's flow 3 h
 
 ## Open items
 
-- The top's sign-off (T16) ends in SIGNOFF OPEN on its levels check alone, which stays open while the slice's own run is open (below); every other check passes.
+- The top's sign-off (T16) ends in SIGNOFF OPEN on its levels check
+  alone, which stays open while the slice's own run is open (below); every
+  other check passes.
+- The revision's runs are not one `make signoff` from a clean checkout:
+  R9 and T16 were built in one checkout across two working sessions,
+  resumed by their stamps, and the top's sign-off, flat timing, the model
+  and drop checks and the hand-off were started by hand with make's own
+  commands (record R9 and T16).
 - R9's routed utilization is 55.6%, above the 54% at which the slice's
   outline was derived at RTL freeze (53.7% at global placement, where the
   landing checks measure it). The queue compares of this revision added
@@ -207,8 +216,6 @@ slice's flow took 1 h 45 min and its sign-off 13 min, the top's flow 3 h
   also need a slice outline beyond the slice's die-area target. The RTL is
   unchanged. While this run fails, the slice's coverage, mutants and
   gate-level simulation are open (`signoff/pending`).
-- The top is not signed off while the slice's own run is open: its levels
-  check stays open.
 - Noticed and left:
   - `test_bist_start` held high through main reset starts a run right
     after release, because the sampled pin's previous value resets to 0.
@@ -233,30 +240,35 @@ slice's flow took 1 h 45 min and its sign-off 13 min, the top's flow 3 h
     routed views T16's global placement ended. The cause was not looked
     into (record R9 and T16).
 - The slice's timing models carry no slew limit, so the top's sign-off does
-  not see the slew at the slice inputs. Flat timing of T14 with R7 (F10)
-  read 15 slice inputs above the kit's 320 ps at slow: test_mode on all
-  four slices (up to 1.81 ns, static in func mode), bist_* inputs (up to
-  528 ps), and update_data[9], notify_credit and main_rst_n on one slice
-  each (at most 331 ps). The models were also optimistic by up to 106.4 ps
-  of setup at slow where such slow edges reach a slice input, and by up to
-  29.1 ps of hold out of the slices; the integration notes give the
-  tolerance by port group. That measurement (`scripts/model_tolerance.py`)
-  has not been repeated on T16 and R9.
+  not see the slew at the slice inputs. Flat timing of T16 with R9 (F13)
+  reads 15 slice inputs above the kit's 320 ps at slow: test_mode on all
+  four slices (up to 2.28 ns, static in func mode), ten bist_* inputs (up
+  to 509 ps) and notify_credit on u_slice3 (398 ps). The register above
+  each slice brought main_rst_n down to 23 ps. The models are also
+  optimistic by up to 109.2 ps of setup at slow where such slow edges
+  reach a slice input, and by up to 34.5 ps of hold out of the slices; the
+  integration notes give the tolerance by port group. Flat timing (F12)
+  still meets setup and hold.
 - The slice-pin hold stage keeps 15 ps at the slice pins with the views
-  (`PIN_HOLD_MARGIN`), while F10 measured hold up to 21.0 ps (scan_out) and
-  15.6 ps (notify_*) worse flat than with the models at fast.
-  The worst flat hold is +1.3 ps at fast (F12), on the path out of u_slice1's update_credit register into slice_scan_out_band[15] (F8 to F11: +1.5 ps on the same kind of path out of u_slice3). `flow/irqd/pin_hold.tcl` reads pin slack with clock
-  reconvergence pessimism removal on, which F10 found can take another
-  path's credit.
+  (`PIN_HOLD_MARGIN`), while F13 measures hold up to 18.7 ps (scan_out) and
+  14.8 ps (notify_*) worse flat than with the models at fast. The worst
+  flat hold is +1.3 ps at fast (F12), on the path out of u_slice1's
+  update_credit register into slice_scan_out_band[15] (F8 to F11: +1.5 ps
+  on the same kind of path out of u_slice3). `flow/irqd/pin_hold.tcl`
+  reads pin slack with clock reconvergence pessimism removal on, which F10
+  found can take another path's credit.
 - The flow's balance at the clock tree (`post_cts.tcl`) and in the ECO
   stage (`clock_tune.tcl`) counts the slices' insertion delay from the
   views without the flat allowance; the window step after them mends that.
   Its allowance (`WINDOW_SLICE_EXTRA`) was measured on T10 with R4's views;
-  F12 finds the window within 3.1 ps with it on R9's views, so it still holds, but it holds only while the slice views and the trunk's last buffers stay near what they are now. The final report's "Slice registers" lines leave the
-  allowance out.
+  F12 finds the window within 3.1 ps with it on R9's views, so it still
+  holds, but only while the slice views and the trunk's last buffers stay
+  near what they are now. The final report's "Slice registers" lines leave
+  the allowance out.
 - Scan capture and ATPG have not been run. The views for the chip
   (`make handoff HANDOFF_DRAFT=1`) are drafts, since neither sign-off
-  passed; both levels' views were written from R9 and T16 in the checkout of `0c1b3f9` (record R9 and T16, section 10).
+  passed; both levels' views were written from R9 and T16 in the
+  checkout of `0c1b3f9` (record R9 and T16, section 10).
 - `signoff run signoff/NAME.toml --release` has not been run, since items
   are open at both levels. make reruns a cut sign-off or a cut set of
   netlist tests whole, since they leave no stamp. The top's sign-off at
