@@ -411,7 +411,8 @@ The results are kept until the next run starts or main_rst_n is asserted.
 
 1. Hold test_mode and test_scan_enable low and run main_clk at speed.
 2. Raise test_bist_start. A rise during a run is ignored, and one during the
-   sweep after reset starts the run when the sweep has ended.
+   sweep after reset starts the run when the sweep has ended. A pin that is
+   high when main_rst_n is released counts as a rise.
 3. Wait for test_bist_done.
 4. For each macro index m from 0 to 18, drive test_bist_select with m and read
    test_bist_fail and test_bist_address.

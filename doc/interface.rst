@@ -62,7 +62,7 @@ test_mode                   in    static     scan test mode
 test_scan_enable            in    static     scan shift enable
 test_scan_in[39:0]          in    main       scan chain inputs
 test_scan_out[39:0]         out   main       scan chain outputs
-test_bist_start             in    main       starts a BIST run on a rising level
+test_bist_start             in    main       a rise starts a BIST run; high at main_rst_n release counts as a rise
 test_bist_select[4:0]       in    main       macro whose result is shown
 test_bist_done              out   main       the BIST run has ended
 test_bist_fail              out   main       the selected macro failed

@@ -770,8 +770,8 @@ The controller knows the slice's fixed return latency and records the first
 failing address of each macro as a macro address, so word k of a descending
 element is address depth - 1 - k. A slice whose bist_last is missing or early
 is recorded as failing at the word where it was expected. The 2,048 words of
-u_config set the length of a run, about 20,700 cycles (24.3 us), and the sweep
-that follows adds about 2.5 us. At most seven macros are active at once.
+u_config set the length of a run, about 20,500 cycles (24.1 us) in an idle
+block (*Test integration* 3.3), and the sweep that follows adds about 2.5 us. At most seven macros are active at once.
 
 Results are kept per macro (done, fail, first failing address) and are read
 over AHB-Lite (BIST_RESULT) and on the test port (test_bist_select,

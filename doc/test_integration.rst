@@ -167,7 +167,8 @@ main_clk at speed and fabric_clk running:
 
 1. on the test port, by a rise of test_bist_start. The pin is sampled on
    main_clk, so it must be low for at least one rising edge and then high for
-   at least one. It may stay high, because only a rise starts a run.
+   at least one. It may stay high, because only a rise starts a run. A pin
+   that is high when main_rst_n is released counts as a rise.
 2. over AHB-Lite, by writing 1 to BIST_CONTROL[0].
 
 A start during a run is ignored. A start during the initialization sweep after

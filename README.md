@@ -217,9 +217,6 @@ slice's flow took 1 h 45 min and its sign-off 13 min, the top's flow 3 h
   unchanged. While this run fails, the slice's coverage, mutants and
   gate-level simulation are open (`signoff/pending`).
 - Noticed and left:
-  - `test_bist_start` held high through main reset starts a run right
-    after release, because the sampled pin's previous value resets to 0.
-    That goes against "only a rise starts a run".
   - The top bench's scoreboard fails any ACTIVATE during a BIST run, while
     Ports and registers 8.4 allows one decided before the run. No run has
     hit it.
